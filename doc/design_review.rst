@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before any design work, independently of its writing and
+against the requirements alone. Concrete cases were worked through it and its
+budgets were recomputed, and only faults that could be shown with a failing
+case were kept. Findings R1 to R11 come from that review. R12 to R14
+are cases found since, handled in the same way. Every fix is now part of
+*Output coordinate generator specification*, and no requirement was eased.
+The testbench runs named in the last column exist. Where a covering run or
+check does not exist yet, the column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Tiles N, N+1 and N+2 arrive back to back with N in slot A. Slot A
+       returns to the loader after the readers' last read, and N+2's first
+       beat overwrites A's shadow while N's last words are still in the tree.
+       N's tail is then judged by N+2's field bounds and core region, so
+       records are dropped or take slots that N+2 also gives out.
+     - high
+     - A slot and its shadow return to the loader only when the tile's end
+       entry has left the slot assigner.
+     - ``test=config`` (three back-to-back tiles with different core regions,
+       and core changes with ``east_ready`` held low across two small tiles).
+   * - R2
+     - A ``Z_RANGE`` write inside a tile changes the input filter for the rest
+       of that tile. In revision B a write between tiles would also clip
+       records of the earlier tile still in the tree, at a point that moves
+       with ``east_ready``.
+     - high
+     - A ``Z_RANGE`` write is held pending. Before the next tile's first key
+       beat the loader waits until every earlier tile has left the slot
+       assigner, then applies it.
+     - ``test=config`` (a write inside a tile and one between tiles with
+       records in flight). The revision B run of the same test does not exist
+       yet.
+   * - R3
+     - With the tile-end bit carried on the last kept record, the slot
+       assigner must hold each record until the next one arrives. A first
+       record followed by eight dropped halo records leaves at edge 16 to 21.
+       A held odd key also adds a flush write that the latency table left out.
+     - high
+     - Every tile closes with its own end record, and no record is held back.
+       The latency table counts the flush write, 13 edges in the worst case.
+     - ``test=latency`` (a first record followed by dropped halo records, and
+       a tile with a held odd key).
+   * - R4
+     - Every key of a tile lies at the field's z maximum. The dz = +1 readers
+       find no in-bound candidate but read all 128 words before they end, so
+       the root waits until about edge 139. The same holds at the y edge and
+       for a (dz, dy) pair with its three offsets disabled.
+     - high
+     - Each reader reads only from its first to its last useful word and
+       writes only its end entry when it has none. A word in that range with
+       no in-bound candidate gives a zero-mask bound entry that the nodes
+       merge and the slot assigner discards.
+     - ``test=latency`` (a tile at the z maximum, one at the y edge, and a
+       3x3x1 kernel).
+   * - R5
+     - A tile whose keys are all removed by the z-range filter writes no word,
+       so a handover at its last written word never happens. The next tiles
+       are read out of order and the empty tile never gets its end record.
+     - high
+     - The slot passes to the readers at the tile's last accepted beat with a
+       word count that may be zero. The readers of an empty slot write only
+       their end entries.
+     - ``test=limits`` (an all-filtered tile between two normal tiles).
+   * - R6
+     - The revision B comparator as an eight-stage AOI222 chain spans four
+       spare groups. At SS it takes 403 ps abutted and 580 to 910 ps at the
+       planned spacing, against a reserve of 350 ps.
+     - high
+     - Two MAJx2 chains, each within one group near the slot assigner,
+       compare one cycle ahead on the record leaving the root. A spare flop
+       with an AO22 hold mux keeps the result, so the keep stage gains only
+       one AND and reserves at least 60 ps for it.
+     - Trial ECO of change 1 at SS on revision A's placed database. Not run
+       yet.
+   * - R7
+     - A group of about 1.4 um2 on a 28 um grid gives 32 groups, about 1% of
+       the cell area against the 2 to 3% required.
+     - high
+     - The group count follows from the cell area, on a staggered grid 20 um
+       apart along the rows, with sites reserved before placement.
+     - Spare-cell check (area share, reach and contents). Does not exist
+       yet.
+   * - R8
+     - The size setting of 96,000 cells lets up to 144,000 synthesized cells
+       pass, because sign-off allows 1.5 times the planned size.
+     - medium
+     - Not adopted. The locked setting is a ceiling at twice the 48,000-cell
+       estimate, because synthesis settings alone move the count by half and
+       a locked bar that a legitimate mapping crosses cannot be mended. The
+       size is held by ``FIFO_DEPTH``, chosen at the first synthesis to come
+       nearest 48,000.
+     - No test. The cell count of every synthesis is recorded in the run
+       table in runs/. No synthesis has been recorded yet.
+   * - R9
+     - A 20 um channel holds two readers and a level-1 node, about 730 flops.
+       It runs at 55% at synthesis and 60 to 84% after routing growth, while
+       the west and east columns stay under 30%.
+     - medium
+     - Channels A to D start at 30 um and channel E at 20 um. The widths are
+       set from the synthesized reader area so that no channel is denser than
+       the block's average.
+     - Placement density by channel. Not run yet.
+   * - R10
+     - Each macro draws 4 mW over 702 um2 (5.7 W/mm2), and the north row runs
+       near 4.4 W/mm2. Scaling by power density from a drop of 1.3% at
+       1.6 W/mm2 on 50 um bumps gives an estimate of about 3.5% over the row,
+       against 3%.
+     - medium
+     - The static drop is run at floorplan with the nine macros at 4 mW, and
+       the strap pitch over the macro rows is set from that run.
+     - Floorplan IR run and the sign-off ir check. Neither run yet.
+   * - R11
+     - With each node reading and popping its child's output FIFO in the same
+       cycle, the 65 to 90 um links to level 3 and the root lie twice in one
+       cycle, estimated at 920 to 990 ps on RVT.
+     - medium
+     - The two-entry FIFO sits at the consuming node. The link carries data
+       one way and returns a registered free count.
+     - Placed timing at SS (runs/) of the node-to-node paths. Not run yet.
+   * - R12
+     - Keys sort by batch first. A tile holds (batch 0, z 40) and then
+       (batch 1, z 3) with the field's z maximum at 40. The dz = +1 readers
+       ended at once on the first key, so the outputs of the batch 1 key were
+       lost.
+     - high
+     - The early end on the z maximum is replaced by the useful-word range
+       that the loader records for each reader (the fix of R4).
+     - ``test=latency`` (a second batch after keys near the z maximum) and
+       ``test=limits`` (batch changes inside a tile).
+   * - R13
+     - Field and core minimum (0, 0, 0). Keys (0, 0, 0) and (0, 0, 1) are in
+       word 0 and (1, 0, 0) in word 1. Reader (-1, 0) pushed a bound at
+       (0, 0, 0) for word 0, which combined with the real record of reader
+       (0, 0). Its own real (0, 0, 0) from word 1 then left as a second
+       record and took a second slot.
+     - high
+     - On a tie where exactly one head is a bound, a node passes only the
+       bound and keeps the real entry. Two real entries combine, and two
+       bounds leave as one.
+     - ``test=latency`` (the bound tie at the field minimum).
+   * - R14
+     - A tile at the field floor holds 200 keys at z = 0 and 56 at z = 1. The
+       dz = -1 readers pushed bounds at the field minimum for 100 words before
+       their first real entry, and the first record missed the latency limit
+       by up to about 100 cycles.
+     - high
+     - Each reader starts at its first useful word.
+     - ``test=latency`` (the field floor case).
