@@ -1,0 +1,308 @@
+// Tile loader
+
+module ocg_loader (
+    input  logic                  clock,
+    input  logic                  reset,
+
+    // key beats from the west port
+    input  logic                  beat_valid,
+    input  logic                  beat_last,
+    input  logic [1:0]            beat_keep,
+    input  logic [63:0]           beat_data,
+    output logic                  beat_ready,
+
+    // z range and tile settings
+    input  logic [15:0]           z_range,
+    input  logic                  z_pending,
+    output logic                  z_apply,
+    input  logic [26:0]           enable_now,
+    input  logic [29:0]           field_min_now,
+    input  logic [29:0]           field_max_now,
+    input  logic [1:0][26:0]      offset_enable,
+    input  logic [1:0][29:0]      field_min,
+    input  logic [1:0][29:0]      field_max,
+    output logic                  tile_start,
+    output logic                  tile_slot,
+    output logic                  oversize,
+
+    // slot release after the end record
+    input  logic                  release_valid,
+    input  logic                  release_slot,
+
+    // write port shared by the nine copies
+    input  logic                  starve,
+    output logic                  write_enable,
+    output logic [7:0]            write_address,
+    output logic [63:0]           write_data,
+
+    // hand-over to the readers
+    output logic [1:0]            slot_ready,
+    output logic [1:0][8:0]       key_count,
+    output logic [1:0][8:0][6:0]  first_word,
+    output logic [1:0][8:0][6:0]  last_word,
+    output logic [1:0][8:0]       useful,
+
+    output logic                  clock_enable
+);
+
+    logic        in_tile;
+    logic        load_slot;
+    logic [1:0]  busy;
+    logic [8:0]  kept_count;
+    logic [6:0]  word_index;
+    logic        held_valid;
+    logic [31:0] held_key;
+    logic [8:0]  held_useful;
+    logic        flush_pending;
+
+    // Hold the word being written
+    logic        wr_valid;
+    logic        wr_last;
+    logic [6:0]  wr_word;
+    logic [63:0] wr_data;
+    logic [8:0]  wr_useful;
+
+    logic write_grant;
+
+    assign write_grant = wr_valid && !starve;
+
+    // Filter on the z range
+    logic [1:0]  lane_ok;
+    logic [31:0] lane0;
+    logic [31:0] lane1;
+
+    assign lane0 = beat_data[31:0];
+    assign lane1 = beat_data[63:32];
+    assign lane_ok[0] = beat_keep[0] && (lane0[29:22] >= z_range[7:0]) && (lane0[29:22] <= z_range[15:8]);
+    assign lane_ok[1] = beat_keep[1] && (lane1[29:22] >= z_range[7:0]) && (lane1[29:22] <= z_range[15:8]);
+
+    // Cap the tile at 256 keys
+    logic [8:0] kept_before;
+    logic       keep0;
+    logic       keep1;
+    logic [8:0] kept_after;
+
+    assign kept_before = in_tile ? kept_count : 9'd0;
+    assign keep0 = lane_ok[0] && !kept_before[8];
+    assign keep1 = lane_ok[1] && (kept_before + {8'd0, keep0} < 9'd256);
+    assign kept_after = kept_before + {8'd0, keep0} + {8'd0, keep1};
+
+    // Find the readers each key is useful to
+    // A key is useful to reader (dz, dy) when z + dz and y + dy are inside the field and some
+    // enabled dx keeps x + dx inside it. The first beat of a tile uses the live settings, which
+    // are copied into the slot shadow at the same edge.
+    function automatic logic shifted_in(input logic [10:0] value, input int offset,
+                                        input logic [10:0] low, input logic [10:0] high);
+        logic [11:0] value_wide;
+        logic [11:0] low_wide;
+        logic [11:0] high_wide;
+        value_wide = {1'b0, value};
+        low_wide = {1'b0, low};
+        high_wide = {1'b0, high};
+        if (offset < 0) begin
+            return (value_wide > low_wide) && ((value_wide <= high_wide) || (value_wide == high_wide + 12'd1));
+        end else if (offset > 0) begin
+            return ((value_wide >= low_wide) || (value_wide == low_wide - 12'd1)) && (value_wide < high_wide);
+        end else begin
+            return (value_wide >= low_wide) && (value_wide <= high_wide);
+        end
+    endfunction
+
+    function automatic logic [8:0] useful_to(input logic [29:0] key, input logic [26:0] enable,
+                                             input logic [29:0] low, input logic [29:0] high);
+        logic [2:0] z_ok;
+        logic [2:0] y_ok;
+        logic [2:0] x_ok;
+        logic [8:0] result;
+        for (int offset = 0; offset < 3; offset++) begin
+            z_ok[offset] = shifted_in({3'd0, key[29:22]}, offset - 1, {3'd0, low[29:22]}, {3'd0, high[29:22]});
+            y_ok[offset] = shifted_in(key[21:11], offset - 1, low[21:11], high[21:11]);
+            x_ok[offset] = shifted_in(key[10:0], offset - 1, low[10:0], high[10:0]);
+        end
+        for (int pair = 0; pair < 9; pair++) begin
+            result[pair] = z_ok[pair / 3] && y_ok[pair % 3] && ((x_ok & enable[3 * pair +: 3]) != 3'd0);
+        end
+        return result;
+    endfunction
+
+    logic [26:0] tile_enable;
+    logic [29:0] tile_min;
+    logic [29:0] tile_max;
+    logic [8:0]  lane0_useful;
+    logic [8:0]  lane1_useful;
+
+    assign tile_enable = in_tile ? offset_enable[load_slot] : enable_now;
+    assign tile_min = in_tile ? field_min[load_slot] : field_min_now;
+    assign tile_max = in_tile ? field_max[load_slot] : field_max_now;
+    assign lane0_useful = useful_to(lane0[29:0], tile_enable, tile_min, tile_max);
+    assign lane1_useful = useful_to(lane1[29:0], tile_enable, tile_min, tile_max);
+
+    // Pair keys into words
+    logic [31:0] first_lane;
+    logic        two_lanes;
+    logic        one_lane;
+    logic        word_ready;
+    logic [63:0] word_value;
+    logic [8:0]  word_useful;
+    logic        held_next_valid;
+    logic [31:0] held_next_key;
+    logic [8:0]  held_next_useful;
+    logic [8:0]  first_useful;
+
+    assign first_lane = keep0 ? lane0 : lane1;
+    assign first_useful = keep0 ? lane0_useful : lane1_useful;
+    assign two_lanes = keep0 && keep1;
+    assign one_lane = keep0 ^ keep1;
+
+    always_comb begin
+        word_ready = 1'b0;
+        word_value = {lane1, lane0};
+        word_useful = lane0_useful | lane1_useful;
+        held_next_valid = held_valid;
+        held_next_key = held_key;
+        held_next_useful = held_useful;
+        if (held_valid) begin
+            if (one_lane || two_lanes) begin
+                word_ready = 1'b1;
+                word_value = {first_lane, held_key};
+                word_useful = first_useful | held_useful;
+                held_next_valid = two_lanes;
+                held_next_key = lane1;
+                held_next_useful = lane1_useful;
+            end
+        end else begin
+            if (two_lanes) begin
+                word_ready = 1'b1;
+                held_next_valid = 1'b0;
+            end else if (one_lane) begin
+                held_next_valid = 1'b1;
+                held_next_key = first_lane;
+                held_next_useful = first_useful;
+            end
+        end
+    end
+
+    // Accept a beat
+    logic start_ok;
+    logic take;
+    logic handover_now;
+    logic handover;
+
+    assign start_ok = !wr_valid && !flush_pending && !busy[load_slot] && !z_pending;
+    assign beat_ready = (in_tile || start_ok) && (!wr_valid || write_grant) && !flush_pending;
+    assign take = beat_valid && beat_ready;
+    assign tile_start = take && !in_tile;
+    assign tile_slot = load_slot;
+    assign oversize = take && ((lane_ok[0] && !keep0) || (lane_ok[1] && !keep1));
+
+    // Hand the slot over at the last write, or at once when the tile ends without one
+    assign handover_now = take && beat_last && !word_ready && !held_next_valid;
+    assign handover = handover_now || (write_grant && wr_last);
+
+    // Apply a pending z range once every tile has left
+    assign z_apply = z_pending && !in_tile && (busy == 2'b00) && !wr_valid && !flush_pending;
+
+    // Update the loader state
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            in_tile <= 1'b0;
+            load_slot <= 1'b0;
+            busy <= 2'b00;
+            slot_ready <= 2'b00;
+            held_valid <= 1'b0;
+            flush_pending <= 1'b0;
+            wr_valid <= 1'b0;
+        end else begin
+            if (write_grant) begin
+                wr_valid <= 1'b0;
+            end
+            if (take) begin
+                in_tile <= !beat_last;
+                held_valid <= held_next_valid;
+                if (word_ready) begin
+                    wr_valid <= 1'b1;
+                end
+                if (beat_last && held_next_valid) begin
+                    if (word_ready) begin
+                        flush_pending <= 1'b1;
+                    end else begin
+                        wr_valid <= 1'b1;
+                        held_valid <= 1'b0;
+                    end
+                end
+            end
+            if (flush_pending && (!wr_valid || write_grant)) begin
+                wr_valid <= 1'b1;
+                held_valid <= 1'b0;
+                flush_pending <= 1'b0;
+            end
+            if (tile_start) begin
+                busy[load_slot] <= 1'b1;
+            end
+            if (handover) begin
+                slot_ready[load_slot] <= 1'b1;
+                load_slot <= !load_slot;
+            end
+            if (release_valid) begin
+                busy[release_slot] <= 1'b0;
+                slot_ready[release_slot] <= 1'b0;
+            end
+        end
+    end
+
+    // Fill the write register and count keys
+    always_ff @(posedge clock) begin
+        if (take) begin
+            kept_count <= kept_after;
+            key_count[load_slot] <= kept_after;
+            if (tile_start) begin
+                word_index <= 7'd0;
+            end
+            if (held_next_valid) begin
+                held_key <= held_next_key;
+                held_useful <= held_next_useful;
+            end
+        end
+        if (take && word_ready) begin
+            wr_data <= word_value;
+            wr_useful <= word_useful;
+            wr_last <= beat_last && !held_next_valid;
+            wr_word <= tile_start ? 7'd0 : word_index;
+            word_index <= (tile_start ? 7'd0 : word_index) + 7'd1;
+        end else if (take && beat_last && held_next_valid) begin
+            wr_data <= {32'd0, held_next_key};
+            wr_useful <= held_next_useful;
+            wr_last <= 1'b1;
+            wr_word <= tile_start ? 7'd0 : word_index;
+        end else if (flush_pending && (!wr_valid || write_grant)) begin
+            wr_data <= {32'd0, held_key};
+            wr_useful <= held_useful;
+            wr_last <= 1'b1;
+            wr_word <= word_index;
+        end
+    end
+
+    assign write_enable = write_grant;
+    assign write_address = {load_slot, wr_word};
+    assign write_data = wr_data;
+
+    // Record the first and last useful word of each reader
+    for (genvar slot = 0; slot < 2; slot++) begin : gen_slot
+        for (genvar pair = 0; pair < 9; pair++) begin : gen_pair
+            always_ff @(posedge clock) begin
+                if (tile_start && load_slot == slot) begin
+                    useful[slot][pair] <= 1'b0;
+                end else if (write_grant && load_slot == slot && wr_useful[pair]) begin
+                    if (!useful[slot][pair]) begin
+                        first_word[slot][pair] <= wr_word;
+                        useful[slot][pair] <= 1'b1;
+                    end
+                    last_word[slot][pair] <= wr_word;
+                end
+            end
+        end
+    end
+
+    assign clock_enable = reset || beat_valid || wr_valid || flush_pending || release_valid;
+
+endmodule
