@@ -27,7 +27,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=config", "+test=limits",
+                 "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ocg_model.py",

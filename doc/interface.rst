@@ -162,8 +162,9 @@ Tiles
 A tile is a run of key beats that ends with a beat that has ``west_last`` set.
 Configuration packets may come between the key beats of a tile.
 
-- Each lane whose ``west_keep`` bit is set carries a key. A beat with no lane set
-  carries no key, and a tile may consist of one such last beat.
+- Each lane whose ``west_keep`` bit is set carries a key, on any beat. A beat
+  with no lane set carries no key but still belongs to its tile, so it can
+  start a tile, and a tile may consist of one such last beat.
 - Keys of a tile must be strictly increasing, in lane order within a beat and
   from beat to beat. The block does not check this. With unsorted or repeated
   keys the records of that tile are undefined, but the tile still ends with its
@@ -171,7 +172,8 @@ Configuration packets may come between the key beats of a tile.
 - Keys whose z lies outside the configured z range (``Z_RANGE``) are removed on
   entry, before any other processing.
 - At most 256 keys of a tile are kept after the z-range filter. Further keys of
-  that tile are discarded and ``STATUS.oversize`` is set.
+  that tile are discarded, and ``STATUS.oversize`` is set when the beat that
+  holds the first discarded key is accepted.
 - A tile may hold any number of keys from 0 to 256, odd or even.
 
 Records
@@ -340,8 +342,14 @@ A read-back packet leaves after the end record of every tile that started
 before the request was accepted, and before any record of a tile that starts
 after it. Packets leave in request order. A request inside a tile is therefore
 answered after that tile's end record. Requests that wait for tiles to end
-are queued. When the queue is full, a further request waits on the west port
-with ``west_ready`` low.
+are held in a queue of four. When the queue is full, a further request waits
+on the west port with ``west_ready`` low until the oldest queued packet has
+left.
+
+A sender must place at most four read-back requests between the first and the
+last key beat of one tile. A fifth would wait for that tile's end record,
+which can't come while the tile's remaining beats wait behind the request, so
+the west port would stop.
 
 Where requests meet
 -------------------
