@@ -312,9 +312,14 @@ inside a tile applies from the next tile.
 A write to ``Z_RANGE`` is held pending. Before the next tile's first key beat
 is accepted, the block waits until the end record of every earlier tile has
 passed the slot assigner, one or two cycles before it shows on the east port,
-and then applies the new range. ``west_ready`` is low during
-that wait. Only the z range costs this drain. A second write before the next
-tile replaces the pending value.
+and then applies the new range. Only the z range costs this drain. A second
+write before the next tile replaces the pending value.
+
+Whenever the block holds a beat back (a z-range drain, a tile waiting for a
+free slot, a full read-back queue, a loader stall), the input register and its
+two-entry skid buffer can still take up to two more beats before
+``west_ready`` falls. Those beats are processed in port order, so the rules in
+this document are unaffected.
 
 A write to ``SLOT_BASE`` gives the next tile's first record the written slot.
 If that tile sends no record, the counter is still loaded, and its end record
@@ -343,8 +348,7 @@ before the request was accepted, and before any record of a tile that starts
 after it. Packets leave in request order. A request inside a tile is therefore
 answered after that tile's end record. Requests that wait for tiles to end
 are held in a queue of four. When the queue is full, a further request waits
-on the west port with ``west_ready`` low until the oldest queued packet has
-left.
+on the west port until the oldest queued packet has left.
 
 A sender must place at most four read-back requests between the first and the
 last key beat of one tile. A fifth would wait for that tile's end record,
@@ -366,7 +370,7 @@ the timing at the ports differs.
    * - Loader write against reader reads on an SRAM copy
      - Each copy has one port. The loader writes all nine copies in one cycle and wins, except in a cycle where a reader's leaf FIFO is empty and its stream has not ended; that cycle goes to the reads and the loader stalls, which can drop ``west_ready``. No key or record is lost and the order of records is unchanged. The loader only writes a tile slot that no reader owns.
    * - Third tile while two tiles are in flight
-     - Each copy holds two tile slots. The next tile's first key beat waits, with ``west_ready`` low, until the oldest tile's end record has passed the slot assigner.
+     - Each copy holds two tile slots. The next tile's first key beat waits until the oldest tile's end record has passed the slot assigner.
    * - Configuration write against tiles in flight
      - Tiles that have started keep their settings. The write applies from the next tile.
    * - ``Z_RANGE`` write with tiles in flight

@@ -1,7 +1,7 @@
 // Output coordinate generator
 
 module ocg #(
-    parameter int FIFO_DEPTH = 4
+    parameter int FIFO_DEPTH = 8
 ) (
     input  logic        west_valid,
     output logic        west_ready,

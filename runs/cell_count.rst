@@ -1,0 +1,64 @@
+Cell count by leaf FIFO depth
+=============================
+
+The leaf FIFO depth (``FIFO_DEPTH``) is the parameter that moves the size of
+the block the most. It was synthesized at each even depth from 2 to 8, with
+the full RTL and the synthesis settings of ``flow/synth/synth.tcl`` (slow
+corner, flops on LVT, logic on RVT, flattened, no adder map). Scan flops are
+not in these netlists yet. The swap to ``SDFHx1`` changes the flop area but
+not the count.
+
+The table was made with this command, from the repository's root:
+
+.. code-block:: sh
+
+   for depth in 2 4 6 8; do
+       make synth FIFO_DEPTH=$depth SYNTH_DIR=build/synth/depth$depth
+   done
+
+Each run writes ``ocg.count.txt`` and ``ocg.stat.txt`` in its folder. Logic
+cells are all cells except buffers and tie cells, as the size check counts
+them. Cell area is the standard-cell area in um2 and leaves out the nine SRAM
+macros (6,190 um2 by their Liberty).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIFO_DEPTH``
+     - All cells
+     - Logic cells
+     - Flops
+     - Cell area (um2)
+   * - 2
+     - 37,985
+     - 34,695
+     - 6,076
+     - 4,963.8
+   * - 4
+     - 40,807
+     - 37,324
+     - 6,733
+     - 5,375.6
+   * - 6
+     - 43,936
+     - 40,032
+     - 7,381
+     - 5,810.7
+   * - 8
+     - 47,037
+     - 42,801
+     - 8,038
+     - 6,232.0
+
+Each step of two entries adds 2,800 to 3,100 cells, about 650 flops and
+410 to 440 um2. Depth 8 comes nearest the planned 48,000 cells, with 47,037
+cells in all (42,801 logic cells). Depth 4, at which the throughput target is
+set, gives 40,807 cells.
+
+The counts depend on the synthesis settings, and in particular on the buffers
+that ABC inserts, which placement repair later rebuilds. Buffers and tie cells
+are 8.5 to 9.0% of all cells.
+
+The RTL was still changing while these runs were made, and the count at
+depth 4 moved between 37,213 and 40,807 cells from one edit to the next. Run
+the command again at RTL freeze, before the outline is fixed.
