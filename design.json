@@ -17,7 +17,7 @@
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
@@ -28,13 +28,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=config", "+test=limits",
-                 "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+                 "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+                 "+test=scan", "+test=slots"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ocg_model.py",
   "macros": ["fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func/ocg.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func/ocg.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

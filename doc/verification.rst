@@ -93,6 +93,10 @@ one operation a cycle or more, at the falling edge of ``core_clk``.
      - east hold
      - Hold ``east_ready`` low for the given number of cycles while the
        stimulus goes on.
+   * - 10
+     - west deadline
+     - Fail the run if the west beats that follow are not all taken within
+       the given number of cycles. An argument of 0 ends the deadline.
 
 The operation code is in [95:92] and its argument in [91:68]. Each expected
 line holds the east word in [80:0] (type in [80]), a flag in [82] that marks
@@ -104,11 +108,14 @@ Running the testbench
 The testbench instantiates ``ocg`` as ``dut`` with its default parameters. It
 drives ``core_clk`` at the period given by ``+period_ns`` (0.943 ns when the
 plusarg is absent), holds ``scan_mode``, ``scan_en`` and ``scan_in`` low and
-holds ``scan_clk`` low. It must be started from the repository root, because
-the case files are read from ``tests/cases/``. A build and one run with
-Verilator look like this::
+holds ``scan_clk`` low. The scan run is the exception: it raises
+``scan_mode``, drives ``scan_clk`` at 10 ns and holds ``core_clk`` low, with
+``scan_en`` still low, so the block works as in functional mode on the scan
+clock. The testbench must be started from the repository root, because the
+case files are read from ``tests/cases/``. A build and one run with Verilator
+look like this::
 
-    verilator --binary --timing -j 4 --top-module ocg_tb -Mdir build/bench/obj \
+    verilator --binary --timing -Wno-fatal -j 4 --top-module ocg_tb -Mdir build/bench/obj \
         tb/ocg_tb.sv rtl/*.sv rtl/models/*.sv -o ocg_tb
     build/bench/obj/ocg_tb +test=latency +period_ns=0.943
 
@@ -130,10 +137,15 @@ Besides the words themselves, every run checks that:
   ``rst_n`` falls until the third rising edge after it rises,
 - ``west_ready`` rises within three cycles after reset ends.
 
+In the scan run the synchronizer is bypassed, so the reset window is checked
+from the first rising edge after ``rst_n`` falls until the first rising edge
+after it rises. The latency run also fails when a qualifying tile's first
+record takes more than 14 cycles, the specification's limit.
+
 Runs
 ----
 
-All runs together take about 1.5 s of simulation on Verilator, without the
+All runs together take about 2 s of simulation on Verilator, without the
 build.
 
 .. list-table::
@@ -176,6 +188,24 @@ build.
      - Random tiles (0 to 270 keys in a small box, any batch), random
        configuration and read-back packets inside and between tiles, random
        ``east_ready`` patterns and west gaps. Seeds 1, 2 and 3 are run.
+   * - ``+test=scan``
+     - The block on ``scan_clk`` with ``scan_mode`` high. Random west inputs
+       before the first reset, register reads of the reset values, tiles in
+       both slots, mixed traffic, then a reset with records in flight, a
+       read-back request queued and slot-base and z-range writes pending, and
+       mixed traffic again.
+   * - ``+test=slots``
+     - A second tile sent while the first is held on the east port, in either
+       slot order. Its beats must all be taken within 60 cycles, because a
+       tile slot is free and none of the reasons the interface gives for
+       holding a beat back applies. Slot-base loads and settings written
+       right after a tile ends, under back-pressure, in either slot, with a
+       tile between two loads that keeps counting. Tiles that send only
+       their end record, each with its own slot-base load, while the east
+       port stalls at random. Field bounds and offset enables written inside
+       a tile, also with the tile's last key one step below the field
+       minimum. Back-to-back tiles whose readers start at different words,
+       and mixed traffic with ``east_ready`` in long random runs.
 
 Inside one tile the runs place at most four read-back requests, which is the
 depth of the block's read-back queue. A further request inside the same tile
@@ -226,8 +256,94 @@ tile. The run includes a full tile of the scene (which does not qualify,
 because its first output lies in the halo), a first record followed by dropped
 halo records, held odd keys with and without the z filter, a tile at the
 field's z maximum, one at its y edge, a 3x3x1 kernel, the field floor, the
-second batch near the z maximum, the bound tie and a full two-batch tile. The
-limit of 14 is checked by the sign-off goal, not by the run.
+second batch near the z maximum, the bound tie, a full two-batch tile and,
+for each reader in turn, a tile with only that reader's three offsets
+enabled, sent twice so that it lands in both slots. The run fails on a latency
+above 14 cycles, and the sign-off goal checks the printed figure.
+
+Four-state reset check
+----------------------
+
+Verilator starts every flop at a known value, so it can't show a control flop
+that reset leaves unknown. ``tests/fourstate/run.sh`` therefore simulates the
+RTL in Icarus Verilog (``iverilog -g2012``) with four-state values and no
+initialization, so every flop and every SRAM word starts at X. The testbench
+``tests/fourstate/ocg_fourstate_tb.sv`` runs three cycles from that state,
+holds ``rst_n`` low for the minimum of 4 cycles and then sends a short mixed
+sequence: tiles of 0 to 272 keys in three batches, a slot-base load, core-region,
+offset-enable and z-range writes, read-back requests, a reset in mid traffic
+and a second sequence. ``east_ready`` is high in two cycles of three.
+
+From the third rising edge after ``rst_n`` falls, the check fails any cycle in
+which ``west_ready`` or ``east_valid`` is X or Z, or in which ``east_valid``
+is high and ``east_type`` or ``east_data`` is not fully known. The run also
+fails when an end record or read-back packet is missing or the east port is
+silent for 5,000 cycles, so a block that never moves can't pass. Run it from
+the repository root::
+
+    tests/fourstate/run.sh
+
+It compiles into ``build/verif/fourstate``, prints its progress and ends with
+``FOURSTATE PASS`` and exit code 0, or ``FOURSTATE FAIL`` and exit code 1. A
+missing file, a compile error or a simulator crash is also a failure. An
+optional argument names another RTL folder, which must hold the files of
+``design.json`` and the kit-cell models in ``models/``.
+
+Note that ``east_type`` is X while ``east_valid`` is low, until the first east
+word after reset, because its flop has no reset. The interface gives no value
+for ``east_type`` without ``east_valid``, so the check reads it only with
+``east_valid`` high.
+
+Mutation check
+--------------
+
+The sign-off mutation check inserts one fault at a time into the RTL and
+counts a fault as caught when some run fails or hangs. Run it with::
+
+    signoff run signoff/ocg.toml --only mutants --out build/verif/mut -j 4
+
+``build/verif/mut/mutants/mutants.csv`` lists every drawn fault with its
+verdict and the run that caught it. These parts of the bench target faults
+that the other runs can't see:
+
+- ``test=scan`` catches faults in the scan-mode reset path, because every
+  other run holds ``scan_mode`` low.
+- ``test=slots`` catches faults that only matter for the second tile slot, for
+  a tile setting that keeps following its register inside a tile, or for an
+  end record that waits on the east port while the next slot-base load is
+  already set up.
+- The latency run fails any qualifying tile above the specification's limit
+  of 14 cycles.
+
+Some faults remain that no run can catch, and they are left as survivors
+rather than hidden by a change to the design or to the draw. Two kinds have
+been seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fault
+     - Why no run fails
+   * - ``load_slot == slot`` stuck in the slot 0 branch of the loader's
+       ``useful`` and ``first_word`` update, so that a tile start in slot 1
+       also clears ``useful`` of slot 0
+     - Equivalent. A slot 1 tile can only start once the slot 1 tile before
+       it has been released, and by then every reader has taken the slot 0
+       range at its own start, at the latest on the same edge. The cleared
+       bits are not read again before the next slot 0 tile clears them
+       anyway. The proof in the check gives up on the loader state within
+       its time limit.
+   * - Lost or lowered bounds in a reader (``emit_bound``, ``load_bound``,
+       ``c_free`` or the ``bound_key`` clamp bits)
+     - Bounds only let the merge tree move on early, so records and their
+       order are unchanged and only timing moves. Lowered bounds from the
+       (0, 0) reader were measured to add one cycle to the latency of tiles
+       whose first key gives that reader nothing, so the worst case reached
+       14 cycles, which is still within the limit. The workload figure did
+       not change. A stuck ``c_high == 0`` term in ``emit_bound`` is
+       equivalent, because a candidate that holds a bound never holds a
+       mask.
 
 Review findings
 ---------------

@@ -23,6 +23,7 @@ OP_RESET = 6
 OP_INFO = 7
 OP_RANDOM_DRIVE = 8
 OP_EAST_HOLD = 9
+OP_WEST_DEADLINE = 10
 
 # East ready modes
 READY_HIGH = 0
@@ -77,6 +78,9 @@ class Case:
 
     def west_gap(self, chance):
         self.op(OP_WEST_GAP, chance)
+
+    def west_deadline(self, cycles):
+        self.op(OP_WEST_DEADLINE, cycles)
 
     def random_drive(self, cycles):
         self.op(OP_RANDOM_DRIVE, cycles)
@@ -371,6 +375,13 @@ def latency_case():
 
     # Multi-batch tile, full size
     one(patch(0, 60, 5, 5, 8, 16) + patch(2, 61, 5, 5, 8, 16))
+
+    # One reader's offsets at a time, in either tile slot
+    for reader in range(9):
+        case.write(m.OFFSET_ENABLE, 7 << 3 * reader)
+        one(patch(0, 70, 70, 70, 4, 8))
+        one(patch(0, 70, 70, 70, 4, 8))
+    restore_defaults(case)
     return case
 
 
@@ -422,6 +433,137 @@ def reset_case():
     case.read(m.SLOT_BASE)
     case.read(m.CORE_MAX)
     case.tile(patch(0, 10, 3, 3, 3, 3))
+    return case
+
+
+def scan_case():
+    case = Case("scan", seed=21)
+    rng = case.rng
+    case.random_drive(40)
+    case.reset()
+    case.east_mode(READY_HIGH)
+
+    # Reset values and traffic in both slots
+    for address in range(8):
+        case.read(address)
+    case.tile(patch(0, 8, 9, 9, 4, 6))
+    case.write(m.SLOT_BASE, 0x3_0303)
+    case.tile(patch(1, 9, 9, 9, 3, 5))
+    case.east_mode(READY_RUNS, high_chance=128, run_length=20)
+    mixed_traffic(case, rng, 6, lidar_tiles(1))
+
+    # Reset with records in flight, requests queued and writes pending
+    case.east_hold(120)
+    case.tile(patch(0, 8, 9, 9, 16, 16))
+    case.read(m.CORE_MIN)
+    case.write(m.SLOT_BASE, 0x1234)
+    case.write(m.Z_RANGE, 0x0909)
+    case.idle(20)
+    case.reset()
+
+    # Fresh state, with a beat in the first cycle after reset
+    case.east_mode(READY_HIGH)
+    for address in range(8):
+        case.read(address)
+    case.tile(patch(0, 8, 9, 9, 4, 6))
+    case.east_mode(READY_RANDOM, high_chance=160)
+    mixed_traffic(case, rng, 6, [])
+    return case
+
+
+def slots_case():
+    case = Case("slots", seed=31)
+    rng = case.rng
+    case.reset()
+    case.east_mode(READY_HIGH)
+    small = patch(0, 10, 10, 10, 2, 3)
+    large = patch(0, 12, 20, 20, 4, 6)
+
+    # A second tile is taken while the first is held on the east port, into either slot
+    for order in range(2):
+        if order:
+            case.tile(small)
+            case.drain(0)
+        case.east_hold(300)
+        case.west_deadline(60)
+        case.tile(large)
+        case.tile(small)
+        case.west_deadline(0)
+        case.drain(0)
+
+    # Settings and slot-base loads written right after a tile ends, under back-pressure
+    for order in range(2):
+        case.east_hold(250)
+        case.write(m.SLOT_BASE, 0x5_A5A5 ^ order)
+        case.tile(large)
+        case.write(m.SLOT_BASE, 0xA_5A5A)
+        case.write(m.CORE_MIN, make_box(12, 21, 21))
+        case.write(m.OFFSET_ENABLE, 0x1FF << 9 | 1)
+        case.write(m.FIELD_MAX, make_box(13, 23, 24))
+        case.tile(large)
+        case.write(m.SLOT_BASE, 0xF_0F0F ^ order << 19)
+        restore_defaults(case)
+        case.tile(small)
+        case.tile(large)
+        case.write(m.SLOT_BASE, 0x0_F0F0)
+        case.tile(small)
+        case.drain(0)
+
+    # Tiles that send only their end record, with slot-base loads, under back-pressure
+    case.east_mode(READY_RANDOM, high_chance=48)
+    for order in range(2):
+        case.tile(large)
+        case.write(m.SLOT_BASE, 0x1_1111 + order)
+        case.tile([])
+        case.write(m.SLOT_BASE, 0x2_2222)
+        case.write(m.CORE_MIN, make_box(200, 0, 0))
+        case.tile(small)
+        case.write(m.CORE_MIN, 0)
+        case.write(m.SLOT_BASE, 0x3_3333)
+        case.tile(small)
+        case.drain(0)
+
+    # Field bounds and enables written inside a tile apply from the next tile, in either slot
+    keys = patch(0, 10, 20, 20, 2, 6, z_layers=3)
+    for address, value in [(m.FIELD_MIN, make_box(100, 0, 0)), (m.FIELD_MIN, make_box(0, 100, 0)),
+                           (m.FIELD_MIN, make_box(0, 0, 100)), (m.FIELD_MAX, make_box(5, 2047, 2047)),
+                           (m.FIELD_MAX, make_box(255, 5, 2047)), (m.FIELD_MAX, make_box(255, 2047, 5)),
+                           (m.OFFSET_ENABLE, 0)]:
+        for order in range(2):
+            beats = tile_beats(keys)
+            beats.insert(len(beats) // 3, write_beat(address, value))
+            case.beats(beats)
+            restore_defaults(case)
+
+    # Keys one step below the field minimum, after a write inside the tile that raises it
+    tails = [(make_box(0, 0, 21), patch(0, 10, 5, 21, 2, 6) + [make_key(0, 10, 7, 20)]),
+             (make_box(0, 21, 0), patch(0, 10, 21, 30, 2, 6) + [make_key(0, 11, 20, 30)]),
+             (make_box(21, 0, 0), patch(0, 21, 30, 30, 2, 6) + [make_key(1, 20, 30, 30)])]
+    for field_min, keys in tails:
+        for order in range(2):
+            case.write(m.FIELD_MIN, field_min)
+            beats = tile_beats(keys)
+            beats.insert(len(beats) - 1, write_beat(m.FIELD_MIN, make_box(100, 100, 100)))
+            case.beats(beats)
+    restore_defaults(case)
+
+    # Readers whose first useful word moves from tile to tile, back to back
+    case.east_mode(READY_RUNS, high_chance=100, run_length=40)
+    for index in range(12):
+        y0 = 100 + 3 * index
+        keys = patch(0, 30, y0, 50, 10, 12)
+        if index % 3:
+            case.write(m.FIELD_MIN, make_box(0, y0 + rng.randrange(1, 9), 0))
+        else:
+            case.write(m.FIELD_MIN, 0)
+        case.write(m.OFFSET_ENABLE, rng.choice([FULL_KERNEL, 0x1FF << 9, 0x492_4924, 0x124_9249]))
+        case.tile(keys)
+    case.drain(0)
+    restore_defaults(case)
+
+    # Mixed tiles in alternating slots under back-pressure
+    case.west_gap(0)
+    mixed_traffic(case, rng, 16, lidar_tiles(2))
     return case
 
 
@@ -735,7 +877,7 @@ def random_case(seed):
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     cases = [workload_case(), latency_case(), reset_case(), config_case(), limits_case(),
-             backpressure_case(), random_case(1), random_case(2), random_case(3)]
+             backpressure_case(), random_case(1), random_case(2), random_case(3), scan_case(), slots_case()]
     for case in cases:
         case.write_files()
 

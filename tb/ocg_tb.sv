@@ -10,6 +10,8 @@ module ocg_tb;
   localparam int WATCHDOG_CYCLES = 20000;
   localparam int CYCLE_LIMIT = 400000;
   localparam int PROGRESS_STEP = 4096;
+  localparam int LATENCY_LIMIT = 14;
+  localparam int SCAN_PERIOD_PS = 10000;
 
   // Stimulus operations
   localparam logic [3:0] OP_END = 4'd0;
@@ -22,6 +24,7 @@ module ocg_tb;
   localparam logic [3:0] OP_INFO = 4'd7;
   localparam logic [3:0] OP_RANDOM_DRIVE = 4'd8;
   localparam logic [3:0] OP_EAST_HOLD = 4'd9;
+  localparam logic [3:0] OP_WEST_DEADLINE = 4'd10;
 
   // East ready modes
   localparam logic [3:0] READY_HIGH = 4'd0;
@@ -86,6 +89,8 @@ module ocg_tb;
   int seed;
   real period_ns;
   int period_ps;
+  logic scan_run;
+  int unsigned reset_delay;
 
   // Clock and time
   int unsigned cycle;
@@ -101,6 +106,9 @@ module ocg_tb;
   logic offer_taken;
   logic [7:0] west_gap_chance;
   logic [31:0] random_state;
+  logic deadline_set;
+  int unsigned deadline_cycle;
+  int unsigned deadline_length;
 
   // Reset window
   int unsigned reset_fall_cycle;
@@ -188,7 +196,8 @@ module ocg_tb;
     logic taken;
 
     // Reset window
-    if (reset_window && cycle >= reset_fall_cycle + 3 && !(west_state == RESET_HIGH && cycle >= reset_rise_cycle + 3)) begin
+    if (reset_window && cycle >= reset_fall_cycle + reset_delay &&
+        !(west_state == RESET_HIGH && cycle >= reset_rise_cycle + reset_delay)) begin
       checking = 1'b0;
       east_waiting = 1'b0;
       if (west_ready !== 1'b0 || east_valid !== 1'b0)
@@ -234,6 +243,8 @@ module ocg_tb;
       if (int'(latency) > latency_worst)
         latency_worst = int'(latency);
       $display("[ocg_tb] tile %0d latency %0d cycles", want[95:84], latency);
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("tile %0d latency %0d cycles, over the limit of %0d", want[95:84], latency, LATENCY_LIMIT));
     end
 
     taken = east_ready;
@@ -316,6 +327,10 @@ module ocg_tb;
     logic [31:0] draw;
     logic busy;
 
+    if (deadline_set && cycle > deadline_cycle)
+      fail($sformatf("west beats still waiting %0d cycles after the deadline was set (stimulus line %0d)",
+                     deadline_length, op_index));
+
     if (west_state == OFFER && offer_taken) begin
       op_index = op_index + 1;
       west_state = FETCH;
@@ -348,7 +363,7 @@ module ocg_tb;
       RESET_HIGH: begin
         drive_idle();
         quiet_cycles = 0;
-        if (cycle < reset_rise_cycle + 3)
+        if (cycle < reset_rise_cycle + reset_delay)
           return;
 
         // Open the next section of expected words
@@ -423,6 +438,12 @@ module ocg_tb;
         end
         OP_EAST_HOLD: begin
           ready_hold_left = op_arg;
+          op_index = op_index + 1;
+        end
+        OP_WEST_DEADLINE: begin
+          deadline_set = op_arg != 0;
+          deadline_length = op_arg;
+          deadline_cycle = cycle + op_arg;
           op_index = op_index + 1;
         end
         OP_WEST_GAP: begin
@@ -553,6 +574,13 @@ module ocg_tb;
     if (random_state == 0)
       random_state = 32'h1;
 
+    // Reset window in edges after rst_n moves, one in scan mode where the synchronizer is bypassed
+    scan_run = test_name == "scan";
+    reset_delay = scan_run ? 1 : 3;
+    deadline_set = 1'b0;
+    deadline_cycle = 0;
+    deadline_length = 0;
+
     // Case files
     stim[0] = {OP_END, 92'd0};
     expected[0] = '0;
@@ -560,22 +588,39 @@ module ocg_tb;
     $readmemh({"tests/cases/", case_name, ".exp"}, expected);
     if (stim[0][95:92] != OP_RESET && stim[0][95:92] != OP_RANDOM_DRIVE)
       fail({"cannot read tests/cases/", case_name, ".stim"});
-    $display("[ocg_tb] run %s, core_clk period %0d ps, scan_clk held low", case_name, period_ps);
 
-    // Clock
-    fork
-      forever begin
-        #((period_ps - period_ps / 2) * 1ps);
-        core_clk = 1'b1;
-        cycle = cycle + 1;
-        #((period_ps / 2) * 1ps);
-        core_clk = 1'b0;
-      end
-    join_none
+    // Clock, from scan_clk with scan_mode high in the scan run
+    if (scan_run) begin
+      scan_mode = 1'b1;
+      $display("[ocg_tb] run %s, scan_clk period %0d ps, core_clk held low", case_name, SCAN_PERIOD_PS);
+      fork
+        forever begin
+          #((SCAN_PERIOD_PS / 2) * 1ps);
+          scan_clk = 1'b1;
+          cycle = cycle + 1;
+          #((SCAN_PERIOD_PS / 2) * 1ps);
+          scan_clk = 1'b0;
+        end
+      join_none
+    end else begin
+      $display("[ocg_tb] run %s, core_clk period %0d ps, scan_clk held low", case_name, period_ps);
+      fork
+        forever begin
+          #((period_ps - period_ps / 2) * 1ps);
+          core_clk = 1'b1;
+          cycle = cycle + 1;
+          #((period_ps / 2) * 1ps);
+          core_clk = 1'b0;
+        end
+      join_none
+    end
 
     // One step a cycle, at the falling edge
     forever begin
-      @(negedge core_clk);
+      if (scan_run)
+        @(negedge scan_clk);
+      else
+        @(negedge core_clk);
       east_step();
       west_step();
       quiet_cycles = quiet_cycles + 1;
