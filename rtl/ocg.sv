@@ -55,41 +55,45 @@ module ocg #(
     logic        beat_valid;
     logic        beat_type;
     logic        beat_last;
-    logic [1:0]  beat_keep;
+    logic [1:0]  beat_lane_kept;
     logic [63:0] beat_data;
     logic        beat_pop;
     logic        key_ready;
     logic        packet_ready;
+    logic [15:0] z_range_next;
 
     ocg_west_if u_west_if (
-        .clock      (clock),
-        .reset      (reset),
-        .west_valid (west_valid),
-        .west_ready (west_ready),
-        .west_type  (west_type),
-        .west_last  (west_last),
-        .west_keep  (west_keep),
-        .west_data  (west_data),
-        .beat_valid (beat_valid),
-        .beat_type  (beat_type),
-        .beat_last  (beat_last),
-        .beat_keep  (beat_keep),
-        .beat_data  (beat_data),
-        .beat_pop   (beat_pop)
+        .clock          (clock),
+        .reset          (reset),
+        .west_valid     (west_valid),
+        .west_ready     (west_ready),
+        .west_type      (west_type),
+        .west_last      (west_last),
+        .west_keep      (west_keep),
+        .west_data      (west_data),
+        .z_range_next   (z_range_next),
+        .beat_valid     (beat_valid),
+        .beat_type      (beat_type),
+        .beat_last      (beat_last),
+        .beat_lane_kept (beat_lane_kept),
+        .beat_data      (beat_data),
+        .beat_pop       (beat_pop)
     );
 
     assign beat_pop = beat_valid && (beat_type ? packet_ready : key_ready);
 
     // Hold the configuration
-    logic [15:0]      z_range;
     logic             z_pending;
     logic             z_apply;
     logic             tile_start;
-    logic             tile_slot;
+    logic [1:0]       slot_busy;
     logic             oversize;
-    logic [26:0]      enable_now;
-    logic [29:0]      field_min_now;
-    logic [29:0]      field_max_now;
+    logic             tile_hold;
+    logic [26:0]      tile_enable;
+    logic [29:0]      tile_min;
+    logic [29:0]      tile_max;
+    logic [2:0][11:0] tile_below;
+    logic [2:0][11:0] tile_above;
     logic [1:0][26:0] offset_enable;
     logic [1:0][29:0] field_min;
     logic [1:0][29:0] field_max;
@@ -108,15 +112,18 @@ module ocg #(
         .packet_valid    (beat_valid && beat_type),
         .packet_data     (beat_data),
         .packet_ready    (packet_ready),
-        .z_range         (z_range),
+        .z_range_next    (z_range_next),
         .z_pending       (z_pending),
         .z_apply         (z_apply),
         .tile_start      (tile_start),
-        .tile_slot       (tile_slot),
+        .slot_busy       (slot_busy),
         .oversize        (oversize),
-        .enable_now      (enable_now),
-        .field_min_now   (field_min_now),
-        .field_max_now   (field_max_now),
+        .tile_hold       (tile_hold),
+        .tile_enable     (tile_enable),
+        .tile_min        (tile_min),
+        .tile_max        (tile_max),
+        .tile_below      (tile_below),
+        .tile_above      (tile_above),
         .offset_enable   (offset_enable),
         .field_min       (field_min),
         .field_max       (field_max),
@@ -153,37 +160,36 @@ module ocg #(
     );
 
     ocg_loader u_loader (
-        .clock         (loader_clock),
-        .reset         (reset),
-        .beat_valid    (beat_valid && !beat_type),
-        .beat_last     (beat_last),
-        .beat_keep     (beat_keep),
-        .beat_data     (beat_data),
-        .beat_ready    (key_ready),
-        .z_range       (z_range),
-        .z_pending     (z_pending),
-        .z_apply       (z_apply),
-        .enable_now    (enable_now),
-        .field_min_now (field_min_now),
-        .field_max_now (field_max_now),
-        .offset_enable (offset_enable),
-        .field_min     (field_min),
-        .field_max     (field_max),
-        .tile_start    (tile_start),
-        .tile_slot     (tile_slot),
-        .oversize      (oversize),
-        .release_valid (release_valid),
-        .release_slot  (release_slot),
-        .starve        (starve),
-        .write_enable  (write_enable),
-        .write_address (write_address),
-        .write_data    (write_data),
-        .slot_ready    (slot_ready),
-        .key_count     (key_count),
-        .first_word    (first_word),
-        .last_word     (last_word),
-        .useful        (useful),
-        .clock_enable  (loader_enable)
+        .clock          (loader_clock),
+        .reset          (reset),
+        .beat_valid     (beat_valid && !beat_type),
+        .beat_last      (beat_last),
+        .beat_lane_kept (beat_lane_kept),
+        .beat_data      (beat_data),
+        .beat_ready     (key_ready),
+        .z_pending      (z_pending),
+        .z_apply        (z_apply),
+        .tile_enable    (tile_enable),
+        .tile_min       (tile_min),
+        .tile_max       (tile_max),
+        .tile_below     (tile_below),
+        .tile_above     (tile_above),
+        .tile_hold      (tile_hold),
+        .tile_start     (tile_start),
+        .slot_busy      (slot_busy),
+        .oversize       (oversize),
+        .release_valid  (release_valid),
+        .release_slot   (release_slot),
+        .starve         (starve),
+        .write_enable   (write_enable),
+        .write_address  (write_address),
+        .write_data     (write_data),
+        .slot_ready     (slot_ready),
+        .key_count      (key_count),
+        .first_word     (first_word),
+        .last_word      (last_word),
+        .useful         (useful),
+        .clock_enable   (loader_enable)
     );
 
     // Read each copy

@@ -9,20 +9,23 @@ module ocg_config (
     input  logic [63:0]      packet_data,
     output logic             packet_ready,
 
-    // z range held for the loader
-    output logic [15:0]      z_range,
+    // z range in force after this edge
+    output logic [15:0]      z_range_next,
     output logic             z_pending,
     input  logic             z_apply,
 
-    // tile start and status from the loader
+    // tile start, slot ownership and status from the loader
     input  logic             tile_start,
-    input  logic             tile_slot,
+    input  logic [1:0]       slot_busy,
     input  logic             oversize,
 
-    // live settings for the first key beat of a tile
-    output logic [26:0]      enable_now,
-    output logic [29:0]      field_min_now,
-    output logic [29:0]      field_max_now,
+    // settings of the tile in the loader
+    input  logic             tile_hold,
+    output logic [26:0]      tile_enable,
+    output logic [29:0]      tile_min,
+    output logic [29:0]      tile_max,
+    output logic [2:0][11:0] tile_below,
+    output logic [2:0][11:0] tile_above,
 
     // settings copied for each slot
     output logic [1:0][26:0] offset_enable,
@@ -103,11 +106,52 @@ module ocg_config (
     end
 
     // Write the registers
+    logic [26:0] enable_next;
+    logic [29:0] field_min_next;
+    logic [29:0] field_max_next;
+
+    always_comb begin
+        enable_next = enable_register;
+        field_min_next = field_min_register;
+        field_max_next = field_max_register;
+        if (reset) begin
+            enable_next = 27'h7FF_FFFF;
+            field_min_next = 30'd0;
+            field_max_next = 30'h3FFF_FFFF;
+        end else if (write && address == ADDRESS_OFFSET_ENABLE) begin
+            enable_next = value[26:0];
+        end else if (write && address == ADDRESS_FIELD_MIN) begin
+            field_min_next = value[29:0];
+        end else if (write && address == ADDRESS_FIELD_MAX) begin
+            field_max_next = value[29:0];
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        enable_register <= enable_next;
+        field_min_register <= field_min_next;
+        field_max_register <= field_max_next;
+    end
+
+    // Follow the next values outside a tile, so the loader sees the live settings from a flop
+    // Each field's bounds are also kept one step outside, so that the loader's offset checks need
+    // no adder. The fields are x, y and z from index 0.
+    always_ff @(posedge clock) begin
+        if (!tile_hold) begin
+            tile_enable <= enable_next;
+            tile_min <= field_min_next;
+            tile_max <= field_max_next;
+            tile_below[0] <= {1'b0, field_min_next[10:0]} - 12'd1;
+            tile_below[1] <= {1'b0, field_min_next[21:11]} - 12'd1;
+            tile_below[2] <= {4'd0, field_min_next[29:22]} - 12'd1;
+            tile_above[0] <= {1'b0, field_max_next[10:0]} + 12'd1;
+            tile_above[1] <= {1'b0, field_max_next[21:11]} + 12'd1;
+            tile_above[2] <= {4'd0, field_max_next[29:22]} + 12'd1;
+        end
+    end
+
     always_ff @(posedge clock) begin
         if (reset) begin
-            enable_register <= 27'h7FF_FFFF;
-            field_min_register <= 30'd0;
-            field_max_register <= 30'h3FFF_FFFF;
             core_min_register <= 30'd0;
             core_max_register <= 30'h3FFF_FFFF;
             z_written <= 16'hFF00;
@@ -134,9 +178,6 @@ module ocg_config (
             end
             if (write) begin
                 case (address)
-                    ADDRESS_OFFSET_ENABLE: enable_register <= value[26:0];
-                    ADDRESS_FIELD_MIN: field_min_register <= value[29:0];
-                    ADDRESS_FIELD_MAX: field_max_register <= value[29:0];
                     ADDRESS_CORE_MIN: core_min_register <= value[29:0];
                     ADDRESS_CORE_MAX: core_max_register <= value[29:0];
                     ADDRESS_Z_RANGE: begin
@@ -153,22 +194,23 @@ module ocg_config (
         end
     end
 
-    assign z_range = z_active;
-    assign enable_now = enable_register;
-    assign field_min_now = field_min_register;
-    assign field_max_now = field_max_register;
+    assign z_range_next = z_apply ? z_written : z_active;
     assign z_pending = z_waiting;
 
-    // Copy the settings into the slot shadow at the first key beat
-    always_ff @(posedge clock) begin
-        if (tile_start) begin
-            offset_enable[tile_slot] <= enable_register;
-            field_min[tile_slot] <= field_min_register;
-            field_max[tile_slot] <= field_max_register;
-            core_min[tile_slot] <= core_min_register;
-            core_max[tile_slot] <= core_max_register;
-            base_load[tile_slot] <= base_waiting;
-            slot_base[tile_slot] <= base_register;
+    // Copy the settings into the slot shadows
+    // A free slot follows the live registers, and the loader marks it busy at the tile's first key
+    // beat, so the shadow holds the settings of that edge. No unit reads the shadow of a free slot.
+    for (genvar slot = 0; slot < 2; slot++) begin : gen_shadow
+        always_ff @(posedge clock) begin
+            if (!slot_busy[slot]) begin
+                offset_enable[slot] <= enable_register;
+                field_min[slot] <= field_min_register;
+                field_max[slot] <= field_max_register;
+                core_min[slot] <= core_min_register;
+                core_max[slot] <= core_max_register;
+                base_load[slot] <= base_waiting;
+                slot_base[slot] <= base_register;
+            end
         end
     end
 

@@ -7,22 +7,21 @@ module ocg_loader (
     // key beats from the west port
     input  logic                  beat_valid,
     input  logic                  beat_last,
-    input  logic [1:0]            beat_keep,
+    input  logic [1:0]            beat_lane_kept,
     input  logic [63:0]           beat_data,
     output logic                  beat_ready,
 
     // z range and tile settings
-    input  logic [15:0]           z_range,
     input  logic                  z_pending,
     output logic                  z_apply,
-    input  logic [26:0]           enable_now,
-    input  logic [29:0]           field_min_now,
-    input  logic [29:0]           field_max_now,
-    input  logic [1:0][26:0]      offset_enable,
-    input  logic [1:0][29:0]      field_min,
-    input  logic [1:0][29:0]      field_max,
+    input  logic [26:0]           tile_enable,
+    input  logic [29:0]           tile_min,
+    input  logic [29:0]           tile_max,
+    input  logic [2:0][11:0]      tile_below,
+    input  logic [2:0][11:0]      tile_above,
+    output logic                  tile_hold,
     output logic                  tile_start,
-    output logic                  tile_slot,
+    output logic [1:0]            slot_busy,
     output logic                  oversize,
 
     // slot release after the end record
@@ -62,19 +61,22 @@ module ocg_loader (
     logic [63:0] wr_data;
     logic [8:0]  wr_useful;
 
+    // Grant the write port
+    // The starve flag is registered here before it gates the write, so the grant starts at two
+    // local flops. A stall, and the end of one, come one cycle later than the readers' state.
+    logic starve_seen;
     logic write_grant;
 
-    assign write_grant = wr_valid && !starve;
+    assign write_grant = wr_valid && !starve_seen;
 
-    // Filter on the z range
+    // Take the keys that the input register found in the z range
     logic [1:0]  lane_ok;
     logic [31:0] lane0;
     logic [31:0] lane1;
 
     assign lane0 = beat_data[31:0];
     assign lane1 = beat_data[63:32];
-    assign lane_ok[0] = beat_keep[0] && (lane0[29:22] >= z_range[7:0]) && (lane0[29:22] <= z_range[15:8]);
-    assign lane_ok[1] = beat_keep[1] && (lane1[29:22] >= z_range[7:0]) && (lane1[29:22] <= z_range[15:8]);
+    assign lane_ok = beat_lane_kept;
 
     // Cap the tile at 256 keys
     logic [8:0] kept_before;
@@ -82,17 +84,24 @@ module ocg_loader (
     logic       keep1;
     logic [8:0] kept_after;
 
+    logic       room_none;
+    logic       room_one;
+
     assign kept_before = in_tile ? kept_count : 9'd0;
-    assign keep0 = lane_ok[0] && !kept_before[8];
-    assign keep1 = lane_ok[1] && (kept_before + {8'd0, keep0} < 9'd256);
+    assign room_none = in_tile && kept_count[8];
+    assign room_one = in_tile && (kept_count == 9'd255);
+    assign keep0 = lane_ok[0] && !room_none;
+    assign keep1 = lane_ok[1] && !room_none && !(room_one && keep0);
     assign kept_after = kept_before + {8'd0, keep0} + {8'd0, keep1};
 
     // Find the readers each key is useful to
     // A key is useful to reader (dz, dy) when z + dz and y + dy are inside the field and some
-    // enabled dx keeps x + dx inside it. The first beat of a tile uses the live settings, which
-    // are copied into the slot shadow at the same edge.
+    // enabled dx keeps x + dx inside it. The tile settings equal the live registers outside a tile
+    // and hold from its first key beat to its last. The bounds one step outside the field come
+    // from registers.
     function automatic logic shifted_in(input logic [10:0] value, input int offset,
-                                        input logic [10:0] low, input logic [10:0] high);
+                                        input logic [10:0] low, input logic [10:0] high,
+                                        input logic [11:0] below, input logic [11:0] above);
         logic [11:0] value_wide;
         logic [11:0] low_wide;
         logic [11:0] high_wide;
@@ -100,24 +109,26 @@ module ocg_loader (
         low_wide = {1'b0, low};
         high_wide = {1'b0, high};
         if (offset < 0) begin
-            return (value_wide > low_wide) && ((value_wide <= high_wide) || (value_wide == high_wide + 12'd1));
+            return (value_wide > low_wide) && ((value_wide <= high_wide) || (value_wide == above));
         end else if (offset > 0) begin
-            return ((value_wide >= low_wide) || (value_wide == low_wide - 12'd1)) && (value_wide < high_wide);
+            return ((value_wide >= low_wide) || (value_wide == below)) && (value_wide < high_wide);
         end else begin
             return (value_wide >= low_wide) && (value_wide <= high_wide);
         end
     endfunction
 
     function automatic logic [8:0] useful_to(input logic [29:0] key, input logic [26:0] enable,
-                                             input logic [29:0] low, input logic [29:0] high);
+                                             input logic [29:0] low, input logic [29:0] high,
+                                             input logic [2:0][11:0] below, input logic [2:0][11:0] above);
         logic [2:0] z_ok;
         logic [2:0] y_ok;
         logic [2:0] x_ok;
         logic [8:0] result;
         for (int offset = 0; offset < 3; offset++) begin
-            z_ok[offset] = shifted_in({3'd0, key[29:22]}, offset - 1, {3'd0, low[29:22]}, {3'd0, high[29:22]});
-            y_ok[offset] = shifted_in(key[21:11], offset - 1, low[21:11], high[21:11]);
-            x_ok[offset] = shifted_in(key[10:0], offset - 1, low[10:0], high[10:0]);
+            z_ok[offset] = shifted_in({3'd0, key[29:22]}, offset - 1, {3'd0, low[29:22]}, {3'd0, high[29:22]},
+                                      below[2], above[2]);
+            y_ok[offset] = shifted_in(key[21:11], offset - 1, low[21:11], high[21:11], below[1], above[1]);
+            x_ok[offset] = shifted_in(key[10:0], offset - 1, low[10:0], high[10:0], below[0], above[0]);
         end
         for (int pair = 0; pair < 9; pair++) begin
             result[pair] = z_ok[pair / 3] && y_ok[pair % 3] && ((x_ok & enable[3 * pair +: 3]) != 3'd0);
@@ -125,17 +136,11 @@ module ocg_loader (
         return result;
     endfunction
 
-    logic [26:0] tile_enable;
-    logic [29:0] tile_min;
-    logic [29:0] tile_max;
     logic [8:0]  lane0_useful;
     logic [8:0]  lane1_useful;
 
-    assign tile_enable = in_tile ? offset_enable[load_slot] : enable_now;
-    assign tile_min = in_tile ? field_min[load_slot] : field_min_now;
-    assign tile_max = in_tile ? field_max[load_slot] : field_max_now;
-    assign lane0_useful = useful_to(lane0[29:0], tile_enable, tile_min, tile_max);
-    assign lane1_useful = useful_to(lane1[29:0], tile_enable, tile_min, tile_max);
+    assign lane0_useful = useful_to(lane0[29:0], tile_enable, tile_min, tile_max, tile_below, tile_above);
+    assign lane1_useful = useful_to(lane1[29:0], tile_enable, tile_min, tile_max, tile_below, tile_above);
 
     // Pair keys into words
     logic [31:0] first_lane;
@@ -192,7 +197,8 @@ module ocg_loader (
     assign beat_ready = (in_tile || start_ok) && (!wr_valid || write_grant) && !flush_pending;
     assign take = beat_valid && beat_ready;
     assign tile_start = take && !in_tile;
-    assign tile_slot = load_slot;
+    assign tile_hold = in_tile && !(take && beat_last);
+    assign slot_busy = busy;
     assign oversize = take && ((lane_ok[0] && !keep0) || (lane_ok[1] && !keep1));
 
     // Hand the slot over at the last write, or at once when the tile ends without one
@@ -212,7 +218,9 @@ module ocg_loader (
             held_valid <= 1'b0;
             flush_pending <= 1'b0;
             wr_valid <= 1'b0;
+            starve_seen <= 1'b0;
         end else begin
+            starve_seen <= starve;
             if (write_grant) begin
                 wr_valid <= 1'b0;
             end
@@ -264,21 +272,31 @@ module ocg_loader (
             end
         end
         if (take && word_ready) begin
-            wr_data <= word_value;
-            wr_useful <= word_useful;
-            wr_last <= beat_last && !held_next_valid;
-            wr_word <= tile_start ? 7'd0 : word_index;
             word_index <= (tile_start ? 7'd0 : word_index) + 7'd1;
-        end else if (take && beat_last && held_next_valid) begin
-            wr_data <= {32'd0, held_next_key};
-            wr_useful <= held_next_useful;
-            wr_last <= 1'b1;
-            wr_word <= tile_start ? 7'd0 : word_index;
-        end else if (flush_pending && (!wr_valid || write_grant)) begin
-            wr_data <= {32'd0, held_key};
-            wr_useful <= held_useful;
-            wr_last <= 1'b1;
-            wr_word <= word_index;
+        end
+    end
+
+    // Load the write register whenever it is free
+    // The contents only count once wr_valid is set, so the load does not wait for the beat to be
+    // taken, and the late accept signal stays off the 64 data enables.
+    always_ff @(posedge clock) begin
+        if (!wr_valid || write_grant) begin
+            if (flush_pending) begin
+                wr_data <= {32'd0, held_key};
+                wr_useful <= held_useful;
+                wr_last <= 1'b1;
+                wr_word <= word_index;
+            end else if (word_ready) begin
+                wr_data <= word_value;
+                wr_useful <= word_useful;
+                wr_last <= beat_last && !held_next_valid;
+                wr_word <= in_tile ? word_index : 7'd0;
+            end else begin
+                wr_data <= {32'd0, held_next_key};
+                wr_useful <= held_next_useful;
+                wr_last <= 1'b1;
+                wr_word <= in_tile ? word_index : 7'd0;
+            end
         end
     end
 

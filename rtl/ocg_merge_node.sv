@@ -57,14 +57,17 @@ module ocg_merge_node #(
             end
         end
 
-        // Shift towards the head. A push and a pop together only happen with one entry held.
+        // Shift towards the head
+        // Both candidate values depend on the free count alone and the pop only picks one, so the
+        // compare reaches the 60 data flops through a single mux. An entry that is empty after the
+        // edge may take any value.
         always_ff @(posedge clock) begin
-            if (pop && free_count == 2'd0) begin
-                entry0 <= entry1;
-            end else if (push && (free_count == 2'd2 || pop)) begin
+            if (pop) begin
+                entry0 <= (free_count == 2'd0) ? entry1 : a_entry;
+            end else if (free_count == 2'd2) begin
                 entry0 <= a_entry;
             end
-            if (push && !pop && free_count == 2'd1) begin
+            if (free_count == 2'd1) begin
                 entry1 <= a_entry;
             end
         end
@@ -104,12 +107,12 @@ module ocg_merge_node #(
         end
 
         always_ff @(posedge clock) begin
-            if (pop && free_count == 2'd0) begin
-                entry0 <= entry1;
-            end else if (push && (free_count == 2'd2 || pop)) begin
+            if (pop) begin
+                entry0 <= (free_count == 2'd0) ? entry1 : b_entry;
+            end else if (free_count == 2'd2) begin
                 entry0 <= b_entry;
             end
-            if (push && !pop && free_count == 2'd1) begin
+            if (free_count == 2'd1) begin
                 entry1 <= b_entry;
             end
         end
@@ -154,8 +157,31 @@ module ocg_merge_node #(
     logic select_b;
     logic fire;
 
-    assign less = (a_key < b_key);
-    assign equal = (a_key == b_key);
+    // Compare nibbles, then merge the results in a balanced tree
+    logic [7:0] nibble_less;
+    logic [7:0] nibble_equal;
+    logic [3:0] byte_less;
+    logic [3:0] byte_equal;
+    logic [1:0] half_less;
+    logic [1:0] half_equal;
+
+    for (genvar nibble = 0; nibble < 8; nibble++) begin : gen_nibble
+        assign nibble_less[nibble] = (a_key[4*nibble +: 4] < b_key[4*nibble +: 4]);
+        assign nibble_equal[nibble] = (a_key[4*nibble +: 4] == b_key[4*nibble +: 4]);
+    end
+
+    for (genvar part = 0; part < 4; part++) begin : gen_byte
+        assign byte_less[part] = nibble_less[2*part+1] || (nibble_equal[2*part+1] && nibble_less[2*part]);
+        assign byte_equal[part] = nibble_equal[2*part+1] && nibble_equal[2*part];
+    end
+
+    for (genvar part = 0; part < 2; part++) begin : gen_half
+        assign half_less[part] = byte_less[2*part+1] || (byte_equal[2*part+1] && byte_less[2*part]);
+        assign half_equal[part] = byte_equal[2*part+1] && byte_equal[2*part];
+    end
+
+    assign less = half_less[1] || (half_equal[1] && half_less[0]);
+    assign equal = half_equal[1] && half_equal[0];
 
     always_comb begin
         if (a_end || b_end) begin
@@ -189,6 +215,18 @@ module ocg_merge_node #(
     logic [31:0] a_bound_key;
     logic        b_bound_held;
     logic [31:0] b_bound_key;
+    logic        checked;
+
+    // Arm the checks at the first reset, since the tracking flops start random
+    initial begin
+        checked = 1'b0;
+    end
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            checked <= 1'b1;
+        end
+    end
 
     always_ff @(posedge clock) begin
         if (reset) begin
@@ -198,21 +236,21 @@ module ocg_merge_node #(
         end else begin
             if (fire) begin
                 if (!out_entry[59]) begin
-                    assert (!last_valid || out_entry[31:0] >= last_key);
+                    assert (!checked || !last_valid || out_entry[31:0] >= last_key);
                 end
                 last_valid <= !out_entry[59];
                 last_key <= out_entry[31:0];
             end
             if (a_take) begin
                 if (!a_end && !a_bound) begin
-                    assert (!a_bound_held || a_key >= a_bound_key);
+                    assert (!checked || !a_bound_held || a_key >= a_bound_key);
                 end
                 a_bound_held <= a_bound;
                 a_bound_key <= a_key;
             end
             if (b_take) begin
                 if (!b_end && !b_bound) begin
-                    assert (!b_bound_held || b_key >= b_bound_key);
+                    assert (!checked || !b_bound_held || b_key >= b_bound_key);
                 end
                 b_bound_held <= b_bound;
                 b_bound_key <= b_key;

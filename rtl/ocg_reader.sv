@@ -59,6 +59,12 @@ module ocg_reader #(
     logic [10:0] y_max;
     logic [10:0] x_min;
     logic [10:0] x_max;
+    logic [11:0] z_below;
+    logic [11:0] z_above;
+    logic [11:0] y_below;
+    logic [11:0] y_above;
+    logic [11:0] x_below;
+    logic [11:0] x_above;
     logic [6:0]  next_word;
     logic [6:0]  stop_word;
     logic [8:0]  tile_keys;
@@ -67,6 +73,7 @@ module ocg_reader #(
     logic [2:0][63:0] word_data;
     logic [2:0]       word_last;
     logic [2:0]       word_pair;
+    logic [2:0][3:0]  word_gaps;
     logic             inflight_last;
     logic             inflight_pair;
 
@@ -84,9 +91,8 @@ module ocg_reader #(
     logic        gap1_held;
     logic        gap2_held;
 
-    // Queue leaf entries, head in entry 0
-    logic [FIFO_DEPTH-1:0][35:0] leaf_data;
-    logic [COUNT_WIDTH-1:0]      leaf_count;
+    // Queue leaf entries
+    logic [COUNT_WIDTH-1:0] leaf_count;
 
     // Start a tile
     logic start;
@@ -138,9 +144,11 @@ module ocg_reader #(
     assign end_ready = active && !end_loaded && !reads_left && !inflight && (word_count == 2'd0);
 
     // Check a field plus offset against its bounds
-    // Compare the field itself against the bounds, so no adder sits in front of a comparator.
+    // Compare the field itself against the bounds, so no adder sits in front of a comparator. The
+    // bounds one step outside the field are registered at the tile start.
     function automatic logic shifted_in(input logic [10:0] value, input int offset,
-                                        input logic [10:0] low, input logic [10:0] high);
+                                        input logic [10:0] low, input logic [10:0] high,
+                                        input logic [11:0] below, input logic [11:0] above);
         logic [11:0] value_wide;
         logic [11:0] low_wide;
         logic [11:0] high_wide;
@@ -148,12 +156,28 @@ module ocg_reader #(
         low_wide = {1'b0, low};
         high_wide = {1'b0, high};
         if (offset < 0) begin
-            return (value_wide > low_wide) && ((value_wide <= high_wide) || (value_wide == high_wide + 12'd1));
+            return (value_wide > low_wide) && ((value_wide <= high_wide) || (value_wide == above));
         end else if (offset > 0) begin
-            return ((value_wide >= low_wide) || (value_wide == low_wide - 12'd1)) && (value_wide < high_wide);
+            return ((value_wide >= low_wide) || (value_wide == below)) && (value_wide < high_wide);
         end else begin
             return (value_wide >= low_wide) && (value_wide <= high_wide);
         end
+    endfunction
+
+    // Check that addend + step equals total
+    // Each bit only needs the carry that its own sum implies, so the check has no carry chain.
+    function automatic logic sum_matches(input logic [11:0] addend, input logic [11:0] step,
+                                         input logic [11:0] total);
+        logic [11:0] carry;
+        logic        match;
+        carry = addend ^ step ^ total;
+        match = !carry[0];
+        for (int position = 0; position < 11; position++) begin
+            match = match && (carry[position+1] == ((addend[position] && step[position]) ||
+                                                    (addend[position] && carry[position]) ||
+                                                    (step[position] && carry[position])));
+        end
+        return match;
     endfunction
 
     // Apply the offsets and check the field bounds
@@ -167,26 +191,23 @@ module ocg_reader #(
     logic [1:0] position_gap2;
 
     for (genvar position = 0; position < 2; position++) begin : gen_position
-        logic [31:0] key;
-        logic [31:0] near;
-        logic        same_row;
+        logic [29:0] key;
 
-        assign key = word_data[0][32*position +: 32];
+        assign key = word_data[0][32*position +: 30];
         if (position == 0) begin : gen_first
-            assign near = word_data[0][63:32];
+            assign position_gap1[position] = word_gaps[0][0];
+            assign position_gap2[position] = word_gaps[0][1];
         end else begin : gen_second
-            assign near = word_data[1][31:0];
+            assign position_gap1[position] = word_gaps[1][2];
+            assign position_gap2[position] = word_gaps[1][3];
         end
 
-        assign position_row_in[position] = shifted_in({3'd0, key[29:22]}, DZ, {3'd0, z_min}, {3'd0, z_max}) &&
-                                           shifted_in(key[21:11], DY, y_min, y_max);
-        assign position_low_in[position] = shifted_in(key[10:0], -1, x_min, x_max);
-        assign position_mid_in[position] = shifted_in(key[10:0], 0, x_min, x_max);
-        assign position_high_in[position] = shifted_in(key[10:0], 1, x_min, x_max);
-
-        assign same_row = (near[31:11] == key[31:11]);
-        assign position_gap1[position] = same_row && ({1'b0, near[10:0]} == {1'b0, key[10:0]} + 12'd1);
-        assign position_gap2[position] = same_row && ({1'b0, near[10:0]} == {1'b0, key[10:0]} + 12'd2);
+        assign position_row_in[position] = shifted_in({3'd0, key[29:22]}, DZ, {3'd0, z_min}, {3'd0, z_max},
+                                                      z_below, z_above) &&
+                                           shifted_in(key[21:11], DY, y_min, y_max, y_below, y_above);
+        assign position_low_in[position] = shifted_in(key[10:0], -1, x_min, x_max, x_below, x_above);
+        assign position_mid_in[position] = shifted_in(key[10:0], 0, x_min, x_max, x_below, x_above);
+        assign position_high_in[position] = shifted_in(key[10:0], 1, x_min, x_max, x_below, x_above);
     end
 
     logic [7:0]  z_shift;
@@ -262,9 +283,15 @@ module ocg_reader #(
     end
 
     // Emit one entry a cycle into the leaf FIFO
+    // The entry is chosen from the candidate flops alone, so the free space only gates the write.
     logic        space;
     logic        emit;
     logic [35:0] emit_entry;
+    logic        pick_low;
+    logic        pick_mid;
+    logic        pick_high;
+    logic        pick_bound;
+    logic        pick_end;
     logic        emit_low;
     logic        emit_mid;
     logic        emit_high;
@@ -272,21 +299,26 @@ module ocg_reader #(
     logic        emit_end;
 
     assign space = (leaf_count != COUNT_WIDTH'(FIFO_DEPTH));
-    assign emit_low = space && (c_low != 3'd0);
-    assign emit_mid = space && (c_low == 3'd0) && (c_mid != 3'd0);
-    assign emit_high = space && (c_low == 3'd0) && (c_mid == 3'd0) && (c_high != 3'd0);
-    assign emit_bound = space && (c_low == 3'd0) && (c_mid == 3'd0) && (c_high == 3'd0) && c_bound;
-    assign emit_end = space && (c_low == 3'd0) && (c_mid == 3'd0) && (c_high == 3'd0) && !c_bound && c_end;
-    assign emit = emit_low || emit_mid || emit_high || emit_bound || emit_end;
+    assign pick_low = (c_low != 3'd0);
+    assign pick_mid = (c_low == 3'd0) && (c_mid != 3'd0);
+    assign pick_high = (c_low == 3'd0) && (c_mid == 3'd0) && (c_high != 3'd0);
+    assign pick_bound = (c_low == 3'd0) && (c_mid == 3'd0) && (c_high == 3'd0) && c_bound;
+    assign pick_end = (c_low == 3'd0) && (c_mid == 3'd0) && (c_high == 3'd0) && !c_bound && c_end;
+    assign emit_low = space && pick_low;
+    assign emit_mid = space && pick_mid;
+    assign emit_high = space && pick_high;
+    assign emit_bound = space && pick_bound;
+    assign emit_end = space && pick_end;
+    assign emit = space && ((c_low != 3'd0) || (c_mid != 3'd0) || (c_high != 3'd0) || c_bound || c_end);
 
     always_comb begin
-        if (emit_low) begin
+        if (pick_low) begin
             emit_entry = {1'b0, c_low, c_key[31:11], c_key[10:0] - 11'd1};
-        end else if (emit_mid) begin
+        end else if (pick_mid) begin
             emit_entry = {1'b0, c_mid, c_key};
-        end else if (emit_high) begin
+        end else if (pick_high) begin
             emit_entry = {1'b0, c_high, c_key[31:11], c_key[10:0] + 11'd1};
-        end else if (emit_bound) begin
+        end else if (pick_bound) begin
             emit_entry = {4'b0000, bound_key};
         end else begin
             emit_entry = {1'b1, 35'd0};
@@ -294,13 +326,16 @@ module ocg_reader #(
     end
 
     // Free the candidate register when its last item leaves this cycle
-    logic c_free;
+    // Only the first pending item can leave, so the register is free when nothing is pending or
+    // exactly one item is and the leaf FIFO has space. This keeps the space check last.
+    logic [4:0] c_pending;
+    logic       c_single;
+    logic       c_free;
 
-    assign c_free = !(((c_low != 3'd0) && !emit_low) ||
-                      ((c_mid != 3'd0) && !emit_mid) ||
-                      ((c_high != 3'd0) && !emit_high) ||
-                      (c_bound && !emit_bound) ||
-                      (c_end && !emit_end));
+    assign c_pending = {c_low != 3'd0, c_mid != 3'd0, c_high != 3'd0, c_bound, c_end};
+    assign c_single = (c_pending == 5'b00001) || (c_pending == 5'b00010) || (c_pending == 5'b00100) ||
+                      (c_pending == 5'b01000) || (c_pending == 5'b10000);
+    assign c_free = (c_pending == 5'd0) || (c_single && space);
 
     logic load_word;
     logic load_end;
@@ -373,6 +408,12 @@ module ocg_reader #(
             y_max <= slot_max[21:11];
             x_min <= slot_min[10:0];
             x_max <= slot_max[10:0];
+            z_below <= {4'd0, slot_min[29:22]} - 12'd1;
+            z_above <= {4'd0, slot_max[29:22]} + 12'd1;
+            y_below <= {1'b0, slot_min[21:11]} - 12'd1;
+            y_above <= {1'b0, slot_max[21:11]} + 12'd1;
+            x_below <= {1'b0, slot_min[10:0]} - 12'd1;
+            x_above <= {1'b0, slot_max[10:0]} + 12'd1;
             stop_word <= last_word[current_slot];
             tile_keys <= key_count[current_slot];
             next_word <= first_word[current_slot];
@@ -388,20 +429,47 @@ module ocg_reader #(
         end
     end
 
+    // Find the row neighbours of an arriving word
+    // Its second key is checked against its first, and its first against the last key of the word
+    // ahead of it, so the head stage reads every gap from a flop. A word that arrives into an empty
+    // buffer never reaches entry 1, where the second pair of flags is used.
+    function automatic logic [1:0] gaps_between(input logic [31:0] key, input logic [31:0] near);
+        logic same_row;
+        same_row = (near[31:11] == key[31:11]);
+        return {same_row && sum_matches({1'b0, key[10:0]}, 12'd2, {1'b0, near[10:0]}),
+                same_row && sum_matches({1'b0, key[10:0]}, 12'd1, {1'b0, near[10:0]})};
+    endfunction
+
+    logic [31:0] previous_key;
+    logic [3:0]  arriving_gaps;
+
+    always_comb begin
+        case (word_count)
+            2'd2: previous_key = word_data[1][63:32];
+            2'd3: previous_key = word_data[2][63:32];
+            default: previous_key = word_data[0][63:32];
+        endcase
+    end
+
+    assign arriving_gaps = {gaps_between(previous_key, read_data[31:0]), gaps_between(read_data[31:0], read_data[63:32])};
+
     // Shift the word buffer
     for (genvar i = 0; i < 3; i++) begin : gen_word
         logic [63:0] shift_data;
         logic        shift_last;
         logic        shift_pair;
+        logic [3:0]  shift_gaps;
 
         if (i < 2) begin : gen_shift
             assign shift_data = word_data[i+1];
             assign shift_last = word_last[i+1];
             assign shift_pair = word_pair[i+1];
+            assign shift_gaps = word_gaps[i+1];
         end else begin : gen_top
             assign shift_data = word_data[i];
             assign shift_last = word_last[i];
             assign shift_pair = word_pair[i];
+            assign shift_gaps = word_gaps[i];
         end
 
         always_ff @(posedge clock) begin
@@ -410,15 +478,18 @@ module ocg_reader #(
                     word_data[i] <= read_data;
                     word_last[i] <= inflight_last;
                     word_pair[i] <= inflight_pair;
+                    word_gaps[i] <= arriving_gaps;
                 end else begin
                     word_data[i] <= shift_data;
                     word_last[i] <= shift_last;
                     word_pair[i] <= shift_pair;
+                    word_gaps[i] <= shift_gaps;
                 end
             end else if (inflight && 32'(i) == 32'(word_count)) begin
                 word_data[i] <= read_data;
                 word_last[i] <= inflight_last;
                 word_pair[i] <= inflight_pair;
+                word_gaps[i] <= arriving_gaps;
             end
         end
     end
@@ -499,30 +570,65 @@ module ocg_reader #(
         end
     end
 
-    for (genvar i = 0; i < FIFO_DEPTH; i++) begin : gen_leaf
-        logic [35:0] shift_data;
+    // Hold the head in its own register and the other entries in a ring
+    // A pop reloads only the head and moves a pointer, so the tree's pop drives 36 flops and not the
+    // whole queue. An emitted entry goes to the head when the head is empty or leaves with nothing
+    // behind it, and to the free ring slot otherwise.
+    localparam int RING_DEPTH = FIFO_DEPTH - 1;
+    localparam int POINTER_WIDTH = (RING_DEPTH > 1) ? $clog2(RING_DEPTH) : 1;
 
-        if (i < FIFO_DEPTH - 1) begin : gen_shift
-            assign shift_data = leaf_data[i+1];
-        end else begin : gen_top
-            assign shift_data = leaf_data[i];
+    logic [35:0]                 leaf_head;
+    logic [RING_DEPTH-1:0][35:0] ring;
+    logic [POINTER_WIDTH-1:0]    ring_read;
+    logic [POINTER_WIDTH-1:0]    ring_write;
+    logic                        head_empty;
+    logic                        ring_empty;
+    logic                        ring_push;
+    logic                        ring_pop;
+
+    function automatic logic [POINTER_WIDTH-1:0] pointer_after(input logic [POINTER_WIDTH-1:0] pointer);
+        if (32'(pointer) == RING_DEPTH - 1) begin
+            return '0;
+        end else begin
+            return pointer + 1'b1;
         end
+    endfunction
 
-        always_ff @(posedge clock) begin
-            if (leaf_pop) begin
-                if (emit && 32'(i) == 32'(leaf_count) - 1) begin
-                    leaf_data[i] <= emit_entry;
-                end else begin
-                    leaf_data[i] <= shift_data;
-                end
-            end else if (emit && 32'(i) == 32'(leaf_count)) begin
-                leaf_data[i] <= emit_entry;
+    assign head_empty = (leaf_count == '0);
+    assign ring_empty = (leaf_count <= COUNT_WIDTH'(1));
+    assign ring_push = emit && !head_empty && !(leaf_pop && ring_empty);
+    assign ring_pop = leaf_pop && !ring_empty;
+
+    always_ff @(posedge clock) begin
+        if (reset) begin
+            ring_read <= '0;
+            ring_write <= '0;
+        end else begin
+            if (ring_pop) begin
+                ring_read <= pointer_after(ring_read);
+            end
+            if (ring_push) begin
+                ring_write <= pointer_after(ring_write);
             end
         end
     end
 
+    for (genvar i = 0; i < RING_DEPTH; i++) begin : gen_ring
+        always_ff @(posedge clock) begin
+            if (emit && !head_empty && 32'(ring_write) == i) begin
+                ring[i] <= emit_entry;
+            end
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (leaf_pop || head_empty) begin
+            leaf_head <= ring_empty ? emit_entry : ring[ring_read];
+        end
+    end
+
     assign leaf_valid = (leaf_count != '0);
-    assign leaf_entry = leaf_data[0];
+    assign leaf_entry = leaf_head;
 
     assign starve = starve_held;
 

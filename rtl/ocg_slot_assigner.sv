@@ -92,12 +92,16 @@ module ocg_slot_assigner (
     logic [19:0] k_base;
     logic [19:0] k_base_plus;
     logic [19:0] k_base_plus2;
+    logic        k_base_plus_ones;
+    logic        k_base_plus2_ones;
     logic        k_free;
     logic        load_keep;
 
+    // Move the head into the keep stage whenever it is free, and mark it valid only if it passes.
+    // The core compare then drives a few flops and never the FIFO's enables.
     assign k_free = !k_valid || record_ready;
     assign load_keep = head_valid && pass && k_free;
-    assign pop = head_valid && (!pass || k_free);
+    assign pop = head_valid && k_free;
 
     assign release_valid = head_valid && head_end && k_free;
     assign release_slot = out_slot;
@@ -121,15 +125,21 @@ module ocg_slot_assigner (
     end
 
     // Take the slot-base load with the first entry of the tile
+    logic [19:0] base;
+
+    assign base = slot_base[out_slot];
+
     always_ff @(posedge clock) begin
-        if (load_keep) begin
+        if (pop) begin
             k_end <= head_end;
             k_mask <= head_mask;
             k_key <= head_key;
             k_load <= tile_first && base_load[out_slot];
-            k_base <= slot_base[out_slot];
-            k_base_plus <= slot_base[out_slot] + 20'd1;
-            k_base_plus2 <= slot_base[out_slot] + 20'd2;
+            k_base <= base;
+            k_base_plus <= base + 20'd1;
+            k_base_plus2 <= base + 20'd2;
+            k_base_plus_ones <= (base[9:0] == 10'h3FE);
+            k_base_plus2_ones <= (base[9:0] == 10'h3FD);
         end
     end
 
@@ -138,25 +148,39 @@ module ocg_slot_assigner (
     // incrementer starts at a flop.
     logic [19:0] counter;
     logic [19:0] counter_plus;
+    logic        counter_plus_ones;
     logic [19:0] slot;
     logic [19:0] slot_plus;
+    logic        slot_plus_ones;
     logic        fire;
 
     assign slot = k_load ? k_base : counter;
     assign slot_plus = k_load ? k_base_plus : counter_plus;
+    assign slot_plus_ones = k_load ? k_base_plus_ones : counter_plus_ones;
     assign fire = k_valid && record_ready;
+
+    // Increment the two halves apart
+    // A flag beside each successor value tells whether its low ten bits are all ones, so the upper
+    // half adds that flag and no carry runs from one half into the other.
+    logic [19:0] counter_plus_next;
+
+    assign counter_plus_next[9:0] = counter_plus[9:0] + 10'd1;
+    assign counter_plus_next[19:10] = counter_plus[19:10] + {9'd0, counter_plus_ones};
 
     always_ff @(posedge clock) begin
         if (reset) begin
             counter <= 20'd0;
             counter_plus <= 20'd1;
+            counter_plus_ones <= 1'b0;
         end else if (fire) begin
             if (k_end) begin
                 counter <= slot;
                 counter_plus <= slot_plus;
+                counter_plus_ones <= slot_plus_ones;
             end else begin
                 counter <= slot_plus;
-                counter_plus <= k_load ? k_base_plus2 : counter_plus + 20'd1;
+                counter_plus <= k_load ? k_base_plus2 : counter_plus_next;
+                counter_plus_ones <= k_load ? k_base_plus2_ones : (counter_plus[9:0] == 10'h3FE);
             end
         end
     end

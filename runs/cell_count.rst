@@ -62,3 +62,36 @@ are 8.5 to 9.0% of all cells.
 The RTL was still changing while these runs were made, and the count at
 depth 4 moved between 37,213 and 40,807 cells from one edit to the next. Run
 the command again at RTL freeze, before the outline is fixed.
+
+After the timing changes
+------------------------
+
+The loader, reader, tree and slot-assigner changes that closed timing at
+synthesis (runs/synthesis_timing.rst) added registers and duplicated some
+high-fanout ones. The two depths nearest the estimate were synthesized again
+with the same command on that RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``FIFO_DEPTH``
+     - All cells
+     - Logic cells
+     - Flops
+     - Cell area (um2)
+   * - 6
+     - 46,407
+     - 42,686
+     - 8,026
+     - 6,082.0
+   * - 8
+     - 49,361
+     - 45,344
+     - 8,683
+     - 6,480.8
+
+Depth 8 is 1,361 cells above 48,000 and depth 6 is 1,593 below, so the depth
+stays at 8. The throughput figure hardly moves with the depth: the workload
+run gives 930 at depth 8, 927 at depth 4 and 924 at depth 2 (depths 4 and 2
+were run on a copy of the RTL with the default changed, since the bench does
+not override parameters).
