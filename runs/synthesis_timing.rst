@@ -153,6 +153,58 @@ fan-out 10 buffers. The RTL was changed between these runs.
 A trial without ABC buffering (depth 8, first RTL) left the logic cells
 unchanged and made WNS -1,528 ps, so the netlists keep ABC's buffers.
 
+After the RTL changes
+---------------------
+
+The paths above were then fixed in the RTL, each at its cause, with no timing
+exception. The same commands at ``FIFO_DEPTH`` = 8 give these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Before (ps)
+     - After (ps)
+     - Change
+   * - west register to loader write data
+     - -120.0
+     - +140.8
+     - z-range filter moved into the west input register
+   * - loader settings to useful flags
+     - -58.6
+     - +138.9
+     - tile settings copy with the outer bounds already formed
+   * - reader word to bound flag
+     - +7.1
+     - +62.9
+     - leaf FIFO as head register and ring, gap flags formed at SRAM read
+   * - level-2 compare and pop
+     - +39.5
+     - +108.9
+     - compare built in nibbles, pop selected last
+   * - link level 2 to level 3
+     - +158.5
+     - +141.7
+     -
+   * - link level 3 to root
+     - +166.6
+     - +198.6
+     -
+   * - slot assigner keep and increment
+     - +17.1
+     - +276.9
+     - increment split at bit 10 with a registered carry flag
+   * - starve flag to SRAM grant
+     - +212.6
+     - +773.4
+     - starve registered before the grant
+
+The worst path is now ``west_data`` to the west input register's in-range
+flag at +62.0 ps, a port path. TNS is 0 and the worst hold is +17.6 ps with
+ideal clocks. The cell count rose from 47,037 to 49,361
+(runs/cell_count.rst). Placement of this netlist is recorded in
+runs/place_first.rst.
+
 Not checked
 -----------
 
