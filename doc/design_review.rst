@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work, independently of its writing and
 against the requirements alone. Concrete cases were worked through it and its
 budgets were recomputed, and only faults that could be shown with a failing
-case were kept. Findings R1 to R11 come from that review. R12 to R14
+case were kept. Findings R1 to R11 come from that review. R12 to R15
 are cases found since, handled in the same way. Every fix is now part of
 *Output coordinate generator specification*, and no requirement was eased.
 The testbench runs named in the last column exist. Where a covering run or
@@ -82,8 +82,9 @@ check does not exist yet, the column says so.
        compare one cycle ahead on the record leaving the root. A spare flop
        with an AO22 hold mux keeps the result, so the keep stage gains only
        one AND and reserves at least 60 ps for it.
-     - Trial ECO of change 1 at SS on revision A's placed database. Not run
-       yet.
+     - Trial ECO of change 1 at SS on revision A's placed database
+       (runs/eco_trial_change1.rst). It fits in 27 spare gates but does not
+       hold the reserve yet, see R15.
    * - R7
      - A group of about 1.4 um2 on a 28 um grid gives 32 groups, about 1% of
        the cell area against the 2 to 3% required.
@@ -158,3 +159,16 @@ check does not exist yet, the column says so.
      - high
      - Each reader starts at its first useful word.
      - ``test=latency`` (the field floor case).
+   * - R15
+     - The trial ECO of change 1 on the placed database. The z-range registers
+       (``u_config.z_active``) sit about 120 um west of the slot assigner,
+       beside the input filter that also reads them. Each of the 16 operand
+       wires to the majority chains then costs about 95 ps, and the keep
+       stage goes from +30.9 ps to -64.4 ps at SS.
+     - high
+     - Open. Either the z-range registers move to the east end with a
+       registered copy for the input filter, or revision B times the path
+       from them over two cycles, which the pending rule of R2 makes safe
+       because the range never changes while a tile is in flight. Either way
+       the decision is due before RTL freeze.
+     - Trial ECO of change 1 (runs/eco_trial_change1.rst).
