@@ -1,4 +1,4 @@
-include = "signoff/ocg.limits.toml"
+include = ["signoff/ocg.limits.toml", "signoff/ocg.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -17,6 +17,21 @@ sdc = ["constraints/func/ocg.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift/ocg.sdc"]
+
+# scan ports in functional mode: the chains are stitched but idle, held to the same share as in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_pct = [0, 30]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0 }

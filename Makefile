@@ -1,0 +1,205 @@
+# ocg implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+THREADS ?= 4
+FLOW := build/flow
+NETLIST ?= $(FLOW)/synth/ocg.v
+SDC ?= constraints/func/ocg.sdc
+SDC_FILES := $(wildcard $(dir $(SDC))*.sdc)
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENDB := openroad -no_init -no_splash -python -exit
+STAGE_ENV := THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC)
+
+.PHONY: floorplan place cts route final ci-flow plan-check early clean-flow FORCE
+
+# Synthesis
+ifneq ($(wildcard flow/synth.mk),)
+include flow/synth.mk
+else
+synth $(NETLIST):
+	@echo "synth: flow/synth.mk is missing"; exit 1
+endif
+
+# Stamp a stage's inputs by content
+# The stamp is rewritten only when the hash changes, so a stage reruns when a
+# script, a setting or its upstream database changes, never for a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sed 's| .*||' | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# Run one step of a stage into the stage log
+define step
+	@echo "$(1): $(notdir $(word 1,$(filter %.tcl %.py,$(2))))"; set +e; \
+	$(STAGE_ENV) $(2) 2>&1 | tee -a $(FLOW)/$(1)/ocg.log | \
+	    { grep -E --line-buffered '^($(1)|ir|macros|pins|scan|spares|timing|check|picture):|ERROR' || true; }; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -ne 0 ]; then echo "$(1): failed with status $$status, see $(FLOW)/$(1)/ocg.log"; exit 1; fi; \
+	if grep -E '^\[WARNING STA-[0-9]+\].* not found' $(FLOW)/$(1)/ocg.log; then \
+	    echo "$(1): a constraint matches nothing"; exit 1; fi
+endef
+
+# Time a stage
+define started
+	@rm -f $@ $(@D)/ocg.log
+	@date +%s > $(@D)/started
+endef
+
+define finished
+	@test -f $@
+	@echo "$(1): finished in $$(( $$(date +%s) - $$(cat $(@D)/started) )) s" | tee -a $(@D)/ocg.log
+endef
+
+# Floorplan
+FLOORPLAN_INPUTS := $(NETLIST) flow/settings/common.tcl flow/settings/floorplan.tcl \
+	$(wildcard flow/floorplan/*.tcl flow/floorplan/*.py)
+
+$(FLOW)/floorplan/inputs.sha: FORCE $(NETLIST)
+	$(call stamp,$(FLOORPLAN_INPUTS))
+
+$(FLOW)/floorplan/ocg.odb: $(FLOW)/floorplan/inputs.sha
+	$(call started)
+	$(call step,floorplan,$(OPENROAD) flow/floorplan/floorplan.tcl)
+	$(call step,floorplan,$(OPENDB) flow/floorplan/macros.py $(@D)/1_outline.odb $(@D)/2_macros.odb)
+	$(call step,floorplan,$(OPENDB) flow/floorplan/pins.py $(@D)/2_macros.odb $(@D)/3_pins.odb)
+	$(call step,floorplan,$(OPENROAD) flow/floorplan/finish.tcl)
+	$(call step,floorplan,$(OPENROAD) flow/floorplan/ir.tcl)
+	@cp $(@D)/4_grid.odb $@
+	$(call finished,floorplan)
+
+floorplan: $(FLOW)/floorplan/ocg.odb
+
+# Placement
+PLACE_INPUTS := $(FLOW)/floorplan/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/place.tcl \
+	$(wildcard flow/place/*.tcl flow/place/*.py)
+
+$(FLOW)/place/inputs.sha: FORCE $(FLOW)/floorplan/ocg.odb
+	$(call stamp,$(PLACE_INPUTS))
+
+$(FLOW)/place/ocg.odb: $(FLOW)/place/inputs.sha
+	$(call started)
+	$(call step,place,$(OPENDB) flow/place/scan_swap.py $(FLOW)/floorplan/ocg.odb $(@D)/1_scan.odb)
+	$(call step,place,$(OPENDB) flow/place/spares.py reserve $(@D)/1_scan.odb $(@D)/2_spares.odb)
+	$(call step,place,$(OPENROAD) flow/place/global.tcl)
+	$(call step,place,$(OPENDB) flow/place/spares.py majority $(@D)/3_global.odb $(@D)/4_majority.odb)
+	$(call step,place,$(OPENDB) flow/place/scan_chains.py $(@D)/4_majority.odb $(@D)/5_chains.odb)
+	$(call step,place,$(OPENROAD) flow/place/detail.tcl)
+	$(call step,place,klayout -zz -r flow/place/picture.py -rd source=$(@D)/ocg.boxes -rd target=$(@D)/ocg.png)
+	@cp $(@D)/6_detail.odb $@
+	$(call finished,place)
+
+place: $(FLOW)/place/ocg.odb
+
+# Clock tree
+CTS_INPUTS := $(FLOW)/place/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/floorplan.tcl \
+	flow/settings/place.tcl flow/settings/cts.tcl flow/place/checks.tcl flow/final/clock_report.tcl \
+	$(wildcard flow/cts/*.tcl)
+
+$(FLOW)/cts/inputs.sha: FORCE $(FLOW)/place/ocg.odb
+	$(call stamp,$(CTS_INPUTS))
+
+$(FLOW)/cts/ocg.odb: $(FLOW)/cts/inputs.sha
+	$(call started)
+	$(call step,cts,$(OPENROAD) flow/cts/cts.tcl)
+	@cp $(@D)/2_repaired.odb $@
+	$(call finished,cts)
+
+cts: $(FLOW)/cts/ocg.odb
+
+# Routing
+# Detailed routing runs on its own thread count.
+ROUTE_THREADS ?= 8
+OPENROAD_ROUTE := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+ROUTE_INPUTS := $(FLOW)/cts/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/floorplan.tcl \
+	flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/place/checks.tcl \
+	$(wildcard flow/cts/*.tcl flow/route/*.tcl)
+
+$(FLOW)/route/inputs.sha: FORCE $(FLOW)/cts/ocg.odb
+	$(call stamp,$(ROUTE_INPUTS))
+
+$(FLOW)/route/ocg.odb: $(FLOW)/route/inputs.sha
+	$(call started)
+	$(call step,route,$(OPENROAD) flow/route/global.tcl)
+	$(call step,route,$(OPENROAD_ROUTE) flow/route/detail.tcl)
+	@cp $(@D)/2_detail.odb $@
+	$(call finished,route)
+
+route: $(FLOW)/route/ocg.odb
+
+# Fill, views and stream
+FINAL_INPUTS := $(FLOW)/route/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/floorplan.tcl \
+	flow/settings/place.tcl flow/settings/cts.tcl flow/settings/final.tcl flow/place/checks.tcl \
+	$(wildcard flow/cts/*.tcl flow/final/*.tcl flow/final/*.py)
+
+$(FLOW)/final/inputs.sha: FORCE $(FLOW)/route/ocg.odb
+	$(call stamp,$(FINAL_INPUTS))
+
+$(FLOW)/final/ocg.gds: $(FLOW)/final/inputs.sha
+	$(call started)
+	$(call step,final,$(OPENROAD) flow/final/final.tcl)
+	$(call step,final,klayout -zz -r flow/final/stream.py -rd source=$(@D)/ocg.def -rd target=$(@D)/ocg.gds)
+	$(call step,final,klayout -zz -r flow/final/picture.py -rd source=$@ -rd target=$(@D)/ocg.png)
+	$(call finished,final)
+
+final: $(FLOW)/final/ocg.gds
+
+# Checks for continuous integration
+plan-check: $(FLOW)/place/ocg.odb
+	$(OPENDB) flow/check/plan_check.py $(FLOW)/place/ocg.odb
+	@tail -n +2 $(FLOW)/floorplan/ocg.bumps.toml | cmp -s - <(tail -n +2 signoff/ocg.bumps.toml) || \
+	    { echo "check: signoff/ocg.bumps.toml differs from the floorplan's bump sites"; exit 1; }
+	@echo "check: sign-off bump sites match the floorplan"
+
+early: $(FLOW)/place/ocg.odb
+	signoff run signoff/ocg.toml --early $(FLOW)/place/ocg.odb
+
+ci-flow: place plan-check early
+
+clean-flow:
+	rm -rf $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/route $(FLOW)/final
+
+# Trial ECO of revision B change 1
+# The trial works on a copy, because the placed database must stay as the flow
+# wrote it. It does not depend on the place target, so it never starts a new placement.
+ECO_DB ?= $(FLOW)/place/ocg.odb
+ECO_DIR ?= build/eco/trial
+ECO_ANCHOR ?= key
+
+.PHONY: eco-trial
+eco-trial:
+	@test -f $(ECO_DB) || { echo "eco-trial: $(ECO_DB) is missing, run make place first"; exit 1; }
+	@mkdir -p $(ECO_DIR)
+	cp $(ECO_DB) $(ECO_DIR)/place.odb
+	openroad -no_init -no_splash -threads $(THREADS) -python -exit eco/change1_trial.py \
+	    $(ECO_DIR)/place.odb $(ECO_DIR)/change1_trial.odb $(ECO_ANCHOR) 2>&1 | tee $(ECO_DIR)/change1_trial.log | \
+	    grep -E --line-buffered '^(eco|timing):|ERROR|Error'
+
+# Function checks for continuous integration
+# The sign-off command judges the bench and the mutants; the unit tests and the
+# four-state run are the project's own.
+CI := build/ci
+
+.PHONY: ci ci-function model-test fourstate signoff
+ci-function:
+	python3 -m unittest discover -s tests/unit
+	bash tests/fourstate/run.sh
+	signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(THREADS)
+
+model-test:
+	python3 -m unittest discover -s tests/unit
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+# The test command of the README
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+
+# Full sign-off from a clean checkout
+signoff: final
+	signoff run signoff/ocg.toml -j $(THREADS)

@@ -1,0 +1,145 @@
+# Scan chain stitching by location
+
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+tech = Tech()
+design = Design(tech)
+design.readDb(sys.argv[1])
+block = design.getBlock()
+design.evalTclString("source flow/settings/common.tcl; source flow/settings/place.tcl")
+
+
+def setting(name):
+    return design.evalTclString(f"set {name}")
+
+
+dbu = block.getDbUnitsPerMicron()
+chains = int(setting("scan_chains"))
+scan_master = setting("scan_flop").split("x")[0]
+
+
+def port_bits(prefix):
+    found = {}
+    for bterm in block.getBTerms():
+        match = re.fullmatch(re.escape(prefix) + r"\[(\d+)\]", bterm.getName())
+        if match:
+            found[int(match.group(1))] = bterm
+    if sorted(found) != list(range(chains)):
+        sys.exit(f"scan: expected {prefix}[0] to {prefix}[{chains - 1}]")
+    return [found[index] for index in range(chains)]
+
+
+def port_net(bterm):
+    net = bterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, bterm.getName())
+        bterm.connect(net)
+    return net
+
+
+def location(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+# Find the synchronizer's first stage
+# It is the flop whose D is fed from the reset port, directly or through buffers.
+first_stages = set()
+nets = [block.findBTerm(setting("sync_input_port")).getNet()]
+for _ in range(4):
+    following = []
+    for net in nets:
+        for iterm in net.getITerms():
+            if iterm.getIoType() != "INPUT":
+                continue
+            inst = iterm.getInst()
+            if inst.getMaster().isSequential() and iterm.getMTerm().getName() == "D":
+                first_stages.add(inst.getName())
+            elif inst.getMaster().getName().startswith(("BUF", "HB", "INV")):
+                following += [out.getNet() for out in inst.getITerms()
+                              if out.getIoType() == "OUTPUT" and out.getNet() is not None]
+    nets = following
+if not first_stages:
+    sys.exit("scan: cannot find the synchronizer's first stage")
+print(f"scan: synchronizer first stage {' '.join(sorted(first_stages))}")
+
+# Split the flops into strips from west to east
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().getName().startswith(scan_master) and inst.isPlaced()]
+flops.sort(key=lambda inst: location(inst)[0])
+strips = [flops[len(flops) * index // chains:len(flops) * (index + 1) // chains]
+          for index in range(chains)]
+
+# Order each strip north to south in bands, alternating direction
+band = 4 * block.getRows()[0].getSite().getHeight() / dbu
+orders = []
+for strip in strips:
+    def key(inst):
+        x, y = location(inst)
+        level = int((block.getCoreArea().yMax() / dbu - y) // band)
+        return level, x if level % 2 == 0 else -x
+    order = sorted(strip, key=key)
+
+    # End on a flop that is not the first stage and drives no port
+    def unfit(inst):
+        net = inst.findITerm("QN").getNet()
+        return inst.getName() in first_stages or (net is not None and len(net.getBTerms()) > 0)
+    last = len(order) - 1
+    while unfit(order[last]):
+        last -= 1
+    order.append(order.pop(last))
+    orders.append(order)
+
+# Detach the scan outputs from their tie cells
+scan_in = port_bits(setting("scan_in_port"))
+scan_out = port_bits(setting("scan_out_port"))
+removed = 0
+for bterm in scan_out:
+    net = bterm.getNet()
+    if net is None:
+        continue
+    bterm.disconnect()
+    drivers = [iterm for iterm in net.getITerms() if iterm.getIoType() == "OUTPUT"]
+    loads = [iterm for iterm in net.getITerms() if iterm.getIoType() != "OUTPUT"]
+    if not loads and not net.getBTerms():
+        for iterm in drivers:
+            odb.dbInst_destroy(iterm.getInst())
+            removed += 1
+        odb.dbNet_destroy(net)
+print(f"scan: scan outputs detached, {removed} tie cells removed")
+
+# Stitch each chain
+for index, order in enumerate(orders):
+    previous = port_net(scan_in[index])
+    for inst in order:
+        scan_input = inst.findITerm("SI")
+        scan_input.disconnect()
+        scan_input.connect(previous)
+        previous = inst.findITerm("QN").getNet()
+        if previous is None:
+            previous = odb.dbNet_create(block, f"{inst.getName()}_scan")
+            inst.findITerm("QN").connect(previous)
+    last = order[-1].findITerm("QN")
+    if last.getNet() is None:
+        last.connect(odb.dbNet_create(block, scan_out[index].getName()))
+    scan_out[index].connect(last.getNet())
+
+# Report the chains
+lengths = [len(order) for order in orders]
+spares = [sum(inst.getName().startswith("spare_") for inst in order) for order in orders]
+for index, order in enumerate(orders):
+    x, y = location(order[-1])
+    print(f"scan: chain {index} has {lengths[index]} flops ({spares[index]} spare), "
+          f"ends on {order[-1].getName()}")
+if max(lengths) - min(lengths) > 1:
+    sys.exit("scan: chains are not balanced within one flop")
+with open("build/flow/place/ocg.chains", "w") as handle:
+    for index, order in enumerate(orders):
+        handle.write(f"chain {index} {scan_in[index].getName()} {scan_out[index].getName()} "
+                     f"{' '.join(inst.getName() for inst in order)}\n")
+
+design.writeDb(sys.argv[2])

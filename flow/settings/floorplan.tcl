@@ -1,0 +1,70 @@
+# Floorplan, pin and power grid settings
+
+# Outline
+set core_utilization 0.52
+set core_aspect 0.5
+set core_margin 2.16
+# Rows (0.27 um) and M4 tracks (0.048 um) coincide every 2.16 um, so the core edges
+# and the macros flush with them sit on both.
+set core_grid_y 2.16
+set core_grid_x 0.432
+
+# Macro slots: name, orientation, copy index of the SRAM
+# Each level-1 node merges two readers, which share a channel: channel A takes
+# copies 0 and 1, B 2 and 3, C 5 and 6, D 7 and 8. Copy 4, the (0, 0) offset pair,
+# feeds the root.
+set macro_master fakeram_256x64
+set macro_copy_pattern {u_sram}
+set macro_slots {
+    N1 MY 0   N2 R0 1   N3 MY 2   N4 R0 3   R9 MY 4
+    S1 MY 5   S2 R0 6   S3 MY 7   S4 R0 8
+}
+
+# Channel sizing
+set reader_pattern {u_reader}
+set reader_count 9
+set node_pattern {gen_level1}
+set node_count 4
+set channel_growth 0.15
+set channel_min_width 20.0
+set channel_max_width 40.0
+set column_width_range {15.0 25.0}
+
+# Keep-outs
+# Rows stop this far from every macro edge. The pin edge keeps it small to leave
+# room for the hold buffers on the SRAM inputs.
+set macro_halo 1.08
+
+# Pins
+set side_pin_layer M4
+set side_pin_pitch_tracks 4
+set top_pin_layer M5
+set top_pin_pitch_tracks 8
+set north_pins {core_clk scan_clk rst_n scan_mode scan_en scan_in}
+set south_pins {scan_out}
+
+# Taps
+set tap_distance 25
+
+# Power grid straps: layer, width, spacing, pitch, offset
+set grid_followpin_width 0.018
+set grid_m5 {0.12 0.072 5.4 0.3}
+set grid_m6 {0.288 0.096 5.4 0.513}
+set grid_m7 {0.544 0.192 10.8 1.0}
+set grid_m8 {1.6 0.4 16.2 2.0}
+set grid_m9 {1.6 0.4 12.0 2.0}
+# M5 over each SRAM, onto its M4 rails. The pitch is set from the floorplan IR run.
+set grid_macro_m5 {0.12 0.072 5.4 0.6}
+
+# Via spacing fixes for the kit's rule deck
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Resistance for the layers the platform leaves without any (ohm per square)
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# Static IR at floorplan
+set ir_supply_volts 0.7
+set ir_macro_mw 4.0
+set ir_logic_mw 25.0
+set ir_limit_pct 3.0

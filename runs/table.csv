@@ -1,0 +1,5 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+place_first_1,place,-133.5,-32909.3,-5.4,,,12228
+place_first_2,place,-32.8,-1704.9,-4.6,,,13590
+place_first_3,place,-0.9,-1.7,-3.9,0,,13477
+place_final,place,1.4,0.0,-2.6,,,13708
