@@ -1,0 +1,88 @@
+# Mawenzi output coordinate generator
+
+`ocg` is the sparse-convolution output coordinate generator of the Mawenzi
+lidar perception accelerator. It takes sorted tiles of voxel keys on its west
+port, writes each tile into nine SRAM copies, reads them back through nine
+stream readers (one per (dz, dy) kernel offset pair), merges the candidates in
+a tree of eight compare-select nodes so that every output coordinate appears
+once with its 27-bit kernel-offset mask, drops those outside the tile's core
+region and numbers the rest with dense 20-bit output slots on the east port.
+The chip carries four instances. It is one flat block in ASAP7 at 1.06 GHz
+(943 ps), about 49,000 standard cells and nine `fakeram_256x64` macros, with a
+metal-only revision B to follow.
+
+![Placed ocg](doc/images/ocg_placed.png)
+
+The placed design (SRAMs blue, cells green, spare groups red, pins yellow),
+drawn by `flow/place/picture.py` from `make place` at commit f468345.
+
+## Status
+
+The design is not signed off. The RTL, the testbench and the flow through
+placement are complete and at full size; clock tree, routing, the full
+sign-off run and revision B are still open.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, sustained workload | at least 850 records per 1000 cycles | 930 at `FIFO_DEPTH` 8, 927 at 4 | bench `test=workload`, RTL 5c00f18 |
+| Tile latency | at most 14 cycles | 13 | bench `test=latency`, RTL 5c00f18 |
+| Setup at SS, 943 ps, 5% OCV | WNS at least -47 ps placed, 0 routed | +1.4 ps placed, ideal clocks; routed not yet | `make place`, f468345 |
+| Hold at FF | 0 | not yet run (after the clock tree) | |
+| Standard cells | about 48,000 | 49,361 synthesized at `FIFO_DEPTH` 8 | runs/cell_count.rst |
+| Utilization at the outline | 52% | 52.0% at floorplan, 56% placed | `make place`, f468345 |
+| SLVT share | at most 32% | 0% (repair uses RVT and LVT only so far) | `make place`, f468345 |
+| Static IR drop | at most 3% per rail | VDD 2.68%, VSS 1.42% at floorplan, estimated logic power | floorplan IR run, f468345 |
+| Spare cells | 2 to 3% of cell area, every cell within 20 um | 2.61% in 115 groups, farthest cell 13.2 um | `make place`, f468345 |
+| Scan | eight chains balanced within one flop | 1,099 to 1,100 flops per chain | `make plan-check`, f468345 |
+| Coverage | 90% of lines and branches | passes | `signoff --only coverage` |
+| Mutants | 26 of 30 general, 14 of 20 control | passes, one survivor | `signoff --only mutants` |
+| Revision B keep-stage reserve | at least 60 ps at SS | +30.9 ps before the change, -64.4 ps with it | runs/eco_trial_change1.rst |
+| DRC, LVS, routed timing, power | clean | not yet run | |
+
+Figures that rest on the SRAM's typical-only Liberty view, or on estimated
+wires or power, are estimates. Open items stand in `signoff/pending` as the
+runs that find them are made.
+
+## Using the repository
+
+You need the installed `signoff` command (the project's sign-off), OpenROAD,
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, GNU make and
+Python 3, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+
+The test command, which `.ci/run` calls:
+
+```sh
+make ci
+```
+
+It runs the model's unit tests, the four-state reset simulation and
+`signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants`, and in
+parallel the flow through placement with its gates, the plan check and
+`signoff run --early` on the placed database.
+
+| Command | Result |
+|---|---|
+| `make synth` | `build/flow/synth/ocg.v`, cell counts in `ocg.count.txt` |
+| `make synth-timing` | timing of the synthesized netlist at SS |
+| `make floorplan`, `make place` | databases in `build/flow/<stage>/ocg.odb` |
+| `make plan-check` | the placed design against the floorplan and scan plan |
+| `make eco-trial` | the revision B change 1 trial on a copy of the placed database |
+| `make signoff` | every stage to GDS, then the full sign-off run |
+
+Each stage restarts only when the content of its inputs changes. `THREADS`
+(default 4) fixes the thread count so that runs repeat exactly.
+`FIFO_DEPTH` (default 8) is the only sizing parameter.
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `rtl/models/` has the simulation models of the SRAM and the kit cells instantiated in the RTL |
+| `tb/`, `tests/` | the top-level testbench, the case files written by `model/gen_cases.py`, the model's unit tests and the four-state check |
+| `model/` | the Python reference model |
+| `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
+| `flow/` | synthesis, floorplan, power grid, placement, scan and spare scripts, settings by stage, the plan check |
+| `eco/` | revision B change 1: RTL patch, gate list and trial script |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | specification, interface, verification plan and design review |
+| `runs/` | the run table and records |
