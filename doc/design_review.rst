@@ -27,7 +27,8 @@ check does not exist yet, the column says so.
        records are dropped or take slots that N+2 also gives out.
      - high
      - A slot and its shadow return to the loader only when the tile's end
-       entry has left the slot assigner.
+       entry has entered the slot assigner's keep register, which also carries
+       the tile's slot-base value from then on.
      - ``test=config`` (three back-to-back tiles with different core regions,
        and core changes with ``east_ready`` held low across two small tiles).
    * - R2
@@ -78,8 +79,8 @@ check does not exist yet, the column says so.
        spare groups. At SS it takes 403 ps abutted and 580 to 910 ps at the
        planned spacing, against a reserve of 350 ps.
      - high
-     - Two MAJx2 chains, each within one group near the slot assigner,
-       compare one cycle ahead on the record leaving the root. A spare flop
+     - Two MAJx2 chains, built from the two MAJx2 of each of the groups
+       near the slot assigner (about 13 um apart), compare one cycle ahead on the record leaving the root. A spare flop
        with an AO22 hold mux keeps the result, so the keep stage gains only
        one AND and reserves at least 60 ps for it.
      - Trial ECO of change 1 at SS on revision A's placed database
@@ -91,8 +92,9 @@ check does not exist yet, the column says so.
      - high
      - The group count follows from the cell area, on a staggered grid 20 um
        apart along the rows, with sites reserved before placement.
-     - Spare-cell check (area share, reach and contents). Does not exist
-       yet.
+     - Spare-cell check (area share, reach and contents); ``make place``
+       gives 115 groups at 2.61% of cell area, farthest cell 13.2 um
+       (runs/place_first.rst).
    * - R8
      - The size setting of 96,000 cells lets up to 144,000 synthesized cells
        pass, because sign-off allows 1.5 times the planned size.
@@ -102,8 +104,8 @@ check does not exist yet, the column says so.
        a locked bar that a legitimate mapping crosses cannot be mended. The
        size is held by ``FIFO_DEPTH``, chosen at the first synthesis to come
        nearest 48,000.
-     - No test. The cell count of every synthesis is recorded in the run
-       table in runs/. No synthesis has been recorded yet.
+     - No test. The cell count is recorded in runs/cell_count.rst
+       (49,361 cells at ``FIFO_DEPTH`` 8).
    * - R9
      - A 20 um channel holds two readers and a level-1 node, about 730 flops.
        It runs at 55% at synthesis and 60 to 84% after routing growth, while
@@ -112,7 +114,8 @@ check does not exist yet, the column says so.
      - Channels A to D start at 30 um and channel E at 20 um. The widths are
        set from the synthesized reader area so that no channel is denser than
        the block's average.
-     - Placement density by channel. Not run yet.
+     - Placement density by channel in the plan check: channels at 38 to
+       41% against a block average of 40% (runs/place_first.rst).
    * - R10
      - Each macro draws 4 mW over 702 um2 (5.7 W/mm2), and the north row runs
        near 4.4 W/mm2. Scaling by power density from a drop of 1.3% at
@@ -121,7 +124,8 @@ check does not exist yet, the column says so.
      - medium
      - The static drop is run at floorplan with the nine macros at 4 mW, and
        the strap pitch over the macro rows is set from that run.
-     - Floorplan IR run and the sign-off ir check. Neither run yet.
+     - Floorplan IR run: VDD 2.68%, VSS 1.42% with estimated logic power
+       (runs/place_first.rst). The sign-off ir check has not run yet.
    * - R11
      - With each node reading and popping its child's output FIFO in the same
        cycle, the 65 to 90 um links to level 3 and the root lie twice in one
@@ -129,7 +133,9 @@ check does not exist yet, the column says so.
      - medium
      - The two-entry FIFO sits at the consuming node. The link carries data
        one way and returns a registered free count.
-     - Placed timing at SS (runs/) of the node-to-node paths. Not run yet.
+     - Placed timing at SS of the node-to-node paths: the level-3 link met
+       by 3.2 ps and the root link by 5.4 ps with ideal clocks
+       (runs/place_first.rst). Routed timing has not run yet.
    * - R12
      - Keys sort by batch first. A tile holds (batch 0, z 40) and then
        (batch 1, z 3) with the field's z maximum at 40. The dz = +1 readers

@@ -316,8 +316,8 @@ and then applies the new range. Only the z range costs this drain. A second
 write before the next tile replaces the pending value.
 
 Whenever the block holds a beat back (a z-range drain, a tile waiting for a
-free slot, a full read-back queue, a loader stall), the input register and its
-two-entry skid buffer can still take up to two more beats before
+free slot, a full read-back queue, a loader stall), the two-entry input
+buffer, whose ready is registered, can still take up to two more beats before
 ``west_ready`` falls. Those beats are processed in port order, so the rules in
 this document are unaffected.
 

@@ -10,11 +10,15 @@ it as one record with their kernel-offset masks ORed. The slot assigner then
 drops records outside the tile's core region and gives every survivor the next
 dense slot number.
 
-The block is built in ASAP7 at 1.06 GHz (943 ps) with about 48,000 cells and
+The block is built in ASAP7 at 1.06 GHz (943 ps) with about 49,000 cells and
 nine ``fakeram_256x64`` macros, as one flat level. Revision B is a metal-only
 change of it. The ports, the key and record formats, the registers and the
 behaviour that you can see from outside are given in *Output coordinate
 generator interface* and are not repeated here.
+
+Each measured figure below names the run that made it. ``make place`` at
+commit f468345 runs the floorplan and placement flow on the RTL of commit
+5c00f18, which is unchanged at f468345.
 
 Data flow
 ---------
@@ -25,31 +29,36 @@ as records on the east edge.
 =====================  =========  ==============================================
 Unit                   Instances  Function
 =====================  =========  ==============================================
-``ocg_west_if``        1          Input register with a two-entry skid buffer.
-                                  Separates key beats from configuration
-                                  packets.
-``ocg_config``         1          Registers, per-slot shadow copies and the
-                                  read-back queue.
-``ocg_loader``         1          Z-range filter, two-key compaction, the write
-                                  port of all nine copies, slot ownership and
-                                  the useful-word records.
+``ocg_west_if``        1          Two-entry input buffer with a registered
+                                  ready. Marks which keys of the head beat lie
+                                  in the z range (the z-range filter).
+``ocg_config``         1          Registers, the loader's copy of the tile
+                                  settings, per-slot shadows and the read-back
+                                  queue of four entries.
+``ocg_loader``         1          Two-key compaction, the write port of all
+                                  nine copies, slot ownership and the
+                                  useful-word records.
 ``ocg_sram``           9          Wrapper of ``fakeram_256x64``. Address is
                                   {slot, word[6:0]}, two keys a word.
-``ocg_reader``         9          Reads its copy, adds dx = -1, 0, +1 with
-                                  bounds checks, merges the three streams into
-                                  its leaf FIFO.
+``ocg_reader``         9          Reads its copy, forms the dx = -1, 0, +1
+                                  entries with bounds checks, and writes them
+                                  into its leaf FIFO.
 ``ocg_merge_node``     8          Compare and select of two sorted streams.
-``ocg_slot_assigner``  1          Core-region drop (keep stage), then the slot
-                                  number.
+``ocg_slot_assigner``  1          Input FIFO from the root, core-region drop
+                                  into the keep register, then the slot number.
 ``ocg_east_if``        1          Places read-back packets between tiles.
-                                  Output register with a two-entry skid buffer.
+                                  Output register with one skid register.
 =====================  =========  ==============================================
 
 The clock mux, the clock gates and the reset synchronizer are wrappers
-(``ocg_clock_mux``, ``ocg_clock_gate``, ``ocg_sync``) around kit cells. The
-leaf FIFO depth is the parameter ``FIFO_DEPTH`` (2 to 8, planned 4). It is
-chosen at the first synthesis as the depth that brings the cell count nearest
-48,000 while the throughput target holds.
+(``ocg_clock_mux``, ``ocg_clock_gate``, ``ocg_sync``) around kit cells.
+
+The leaf FIFO depth is the parameter ``FIFO_DEPTH`` (2 to 8), and it is set to
+8. It was chosen as the depth that brings the cell count nearest the
+48,000-cell estimate. On the RTL with the timing changes, depth 8 synthesizes
+to 49,361 cells and depth 6 to 46,407 (*Cell count by leaf FIFO depth*,
+section After the timing changes). The depth hardly moves the throughput, as
+section Throughput shows.
 
 Entries inside the block carry a kind as well as a key. A real entry stands for
 an output key. A bound entry has a zero mask and only tells the next node how
@@ -69,15 +78,17 @@ needs no bit of its own.
 Merge tree
 ----------
 
-Nine leaves need eight two-input nodes. Level 1 has four nodes, and each merges
-the two readers that share a macro channel. Level 2 has two nodes and level 3
-has one. The root (level 4) merges level 3 with reader 9, the (dz, dy) = (0, 0)
-copy, whose macro faces the root.
+Readers are numbered 0 to 8 as 3(dz + 1) + (dy + 1), so reader 4 is the
+(0, 0) pair. Nine leaves need eight two-input nodes. Level 1 has four nodes,
+and each merges the two readers that share a macro channel (readers 0 and 1,
+2 and 3, 5 and 6, 7 and 8). Level 2 has two nodes, which merge channel A with
+C and B with D, and level 3 has one. The root (level 4) merges level 3 with
+reader 4, whose macro faces the root.
 
 Each node decides compare, select and pop in one cycle from the two heads of
-its input FIFOs. A node waits while either input FIFO is empty, because it
-cannot order its output without both heads. The rules for equal keys are in the
-next section.
+its inputs. The key compare is built from 4-bit compares merged in a balanced
+tree. A node waits while either input is empty, because it cannot order its
+output without both heads. The rules for equal keys are in the next section.
 
 Between levels, the link protocol is as follows:
 
@@ -91,19 +102,34 @@ Between levels, the link protocol is as follows:
 No combinational path therefore crosses a level in both directions, and each
 long link (65 to 90 um to level 3 and the root) lies only in the producer's
 compare-to-FIFO path. In steady flow the FIFO holds one entry, is written and
-read in the same cycle, and so carries one entry a cycle. A level-1 node and
-the root read the readers' leaf FIFOs directly.
+read in the same cycle, and so carries one entry a cycle.
+
+A level-1 node has no FIFO of its own. It reads the heads of its two readers'
+leaf FIFOs and pops them directly, so it holds no flops. The root reads
+reader 4's leaf FIFO the same way and holds a FIFO only for level 3. The
+root's consumer FIFO is the input FIFO of the slot assigner.
 
 Stream readers
 --------------
 
-Each reader owns one (dz, dy) pair. It reads its copy of the slot in word order,
-unpacks the two keys, forms the three candidates key + (dz, dy, dx) field by
-field, and drops each candidate whose offset is disabled or whose z, y or x
-lies outside the field bounds. It merges the three sorted candidate streams,
-combines equal keys, and writes leaf entries into its FIFO. Because offsets are
-added per field and out-of-bound sums are dropped, no carry crosses a field and
-each candidate stream stays sorted.
+Each reader owns one (dz, dy) pair. It reads its copy of the slot in word order
+into a buffer of three words and checks each key's z + dz, y + dy and x - 1, x,
+x + 1 against the field bounds of the tile. The bounds one step outside the
+field are formed when the reader starts the tile, so the checks compare the
+key's own fields and no adder sits in front of a comparator.
+
+Each output key leaves the reader once. The output at x = v is written with the
+tile's key at x = v if there is one, else with the key at v - 1, else with the
+key at v + 1, so its three mask bits need only the previous and the next key of
+the same row. Whether the next key lies one or two x steps ahead in the same
+row is found as the word arrives from the SRAM and held beside it. The entries
+of one key leave in x order, one a cycle, so the leaf stream stays sorted.
+Because offsets are added per field and out-of-bound sums are dropped, no carry
+crosses a field.
+
+The leaf FIFO is a head register followed by a ring of ``FIFO_DEPTH`` - 1
+entries. A pop reloads only the head and moves a pointer, so the tree's pop
+drives 36 flops and not the whole queue.
 
 Useful words
 ~~~~~~~~~~~~
@@ -116,8 +142,10 @@ readers, three items:
 - the last such word,
 - whether any such word exists.
 
-The checks use the tile's own offset enables and field bounds from its shadow.
-This takes 9 x (7 + 7 + 1) = 135 bits per slot.
+The checks use the loader's copy of the tile settings in ``ocg_config``. That
+copy follows the live registers outside a tile, holds from the tile's first
+key beat to its last, and keeps each field's bounds one step outside already
+formed. The records take 9 x (7 + 7 + 1) = 135 bits per slot.
 
 A reader reads from its first useful word to its last useful word and then
 writes its end entry. A reader with no useful word writes only its end entry.
@@ -133,6 +161,12 @@ in-bound candidate. For such a word the reader writes one bound entry. Its key
 must be at or below the next candidate that the reader can write for this tile,
 so that no later entry of the stream sorts below it. Bound entries let the
 nodes above advance while a reader reads words that give it nothing.
+
+The bound is built from the word's last key. Its z is shifted by dz and its y
+by dy, and its x and batch are kept. When the shift would take z below 0, the
+bound is the lowest key of the batch, and above 255 its highest key. When it
+would take y below 0 or above 2047, y and x become all zeros or all ones and
+the shifted z is kept.
 
 Node decisions
 ~~~~~~~~~~~~~~
@@ -162,16 +196,21 @@ the end entry into the tile's end record.
 Loader and slot ownership
 -------------------------
 
-The loader drops keys outside the z range, packs the remaining keys two to a
-word, and writes each word into all nine copies in the same cycle. A held odd
-key is flushed as a word of its own at the end of the tile. The write bus (64
-data, 8 address, write and chip enable, 74 nets) runs along the center band to
-all nine macros.
+The z-range filter sits in the west input register. At every edge it checks
+the keys of the head beat against the z range in force after that edge, so a
+range applied while a beat waits there is still seen. The loader takes only the
+marked keys, packs them two to a word, and writes each word into all nine
+copies in the same cycle. A held odd key is flushed as a word of its own at the
+end of the tile. The write bus (64 data, 8 address, write and chip enable, 74
+nets) runs along the center band to all nine macros.
 
-Each copy has one port. A write wins it, except in a cycle when some reader's
-leaf FIFO is empty while its stream has not ended. That cycle goes to the reads
-and the loader stalls, which can lower ``west_ready``. This bounds both the
-tile latency and the throughput.
+Each copy has one port. A write wins it, except after a cycle in which some
+reader's leaf FIFO was empty while its stream had not ended. Each reader
+registers that starve state from its own next state, and the loader registers
+the OR of the nine again before it gates the write grant, so the grant starts
+at local flops. A stall therefore starts and ends one cycle after the readers'
+state. The stall can lower ``west_ready``, and it bounds both the tile latency
+and the throughput.
 
 Each copy holds two tile slots, used in turn. The ownership rules are:
 
@@ -181,19 +220,21 @@ Rule          Content
 R5, handover  A slot passes from the loader to the readers when its tile's last
               beat is accepted and any held key is flushed. Its word count may
               be zero.
-R1, return    A slot and its shadow return to the loader only when the tile's
-              end entry has left the slot assigner. Records of the tile are
-              judged by the shadow until then.
+R1, return    A slot and its shadow return to the loader when the tile's end
+              entry enters the slot assigner's keep register. The core compare
+              has then judged every record of the tile, and the keep register
+              holds the slot-base load that the end record needs.
 R2, z range   A ``Z_RANGE`` write is held pending. Before the next tile's first
-              key beat, the loader waits until every earlier tile has left the
-              slot assigner, then applies it.
+              key beat, the loader waits until both slots have returned and no
+              write is left, then applies it.
 ============  ================================================================
 
 The shadow of a slot holds the offset enables, field bounds, core region and
-any pending slot-base load. They are copied when the tile's first key beat is
-accepted. The z range is not shadowed. Rule R2 keeps it constant over every
-tile in flight, which both the input filter and the output clip of revision B
-need.
+any pending slot-base load. It follows the live registers while the slot is
+free and holds from the tile's first key beat, when the loader marks the slot
+busy, until the slot returns. The z range is not shadowed. Rule R2 keeps it
+constant over every tile in flight, which both the input filter and the output
+clip of revision B need.
 
 Pipeline and latency
 --------------------
@@ -204,20 +245,22 @@ Latency and throughput. The path of the first record is:
 ======  ======================================================================
 Edge    Stage
 ======  ======================================================================
-1       Loader compaction register holds the last word
+1       Loader write register holds the last word
 2       SRAM write, and the flush word when the filter left a key held
 3       SRAM write of the flush word, slot passes to the readers
 4       First useful word's address sampled by the SRAM
-5       Reader word register
-6, 7    Offsets and bounds, then local merge into the leaf FIFO (write-through
-        when empty)
-8 - 11  Tree levels 1 to 4
-12      Slot assigner keep stage
+5       Reader word buffer
+6       Offsets, bounds and row neighbours into the candidate register
+7       Leaf FIFO head register
+8 - 11  Tree levels 1 to 4, each into the FIFO of the next, the root into the
+        slot assigner's input FIFO
+12      Slot assigner keep register
 13      Slot number and east output register
 ======  ======================================================================
 
 That is 13 edges in the worst case and 12 without a flush, against the
-specification's limit of 14 in both revisions. If you add a register stage
+specification's limit of 14 in both revisions. The testbench run
+``test=latency`` at commit 5c00f18 measures 13. If you add a register stage
 anywhere on this path, enter it in this table first. Because every reader
 starts at its first useful word, edge 4 holds for tiles at the field edges too.
 No record is held back to mark the end of a tile, so dropped records behind the
@@ -233,14 +276,25 @@ Cycles are lost in three places:
 
 - at tile boundaries, where the end entries drain level by level,
 - at write cycles, which take the SRAM port from the readers,
-- at leaf FIFOs that run dry while an SRAM read is on its way (four edges from
-  address to the leaf FIFO).
+- at leaf FIFOs that run dry while an SRAM read is on its way.
 
 Inside its useful range a word gives a reader between one entry (a bound) and
 six, while the root takes one entry a cycle from all nine readers together. Most
 cycles therefore leave the port free, and the writes mostly fall into them.
-The hand estimate is about 0.9 records a cycle. The testbench's sustained
-workload (``test=workload``) measures it.
+
+=============  =======================  ==========================================
+Depth          Records per 1000 cycles  Run
+=============  =======================  ==========================================
+8              930                      ``test=workload``, commit 5c00f18
+4              927                      The same run on a copy of the RTL with
+                                        the default depth changed
+2              924                      As for depth 4
+=============  =======================  ==========================================
+
+The depth copies are recorded in *Cell count by leaf FIFO depth*. The
+registered starve flag costs a little, because a stall takes effect one cycle
+late. Before the timing changes of commit 5c00f18, which added it, the workload
+figure was 942.
 
 Floorplan
 ---------
@@ -249,25 +303,30 @@ Outline
 ~~~~~~~
 
 The outline is about 2:1, long axis west to east, sized at 52% utilization
-(cells and macros over the core area) from the first synthesis:
+(cells and macros over the core area) from the synthesized netlist:
 
 .. math::
 
    A_\mathrm{core} = \frac{A_\mathrm{cells} + 9 \times 702.24\ \mu\mathrm{m}^2}{0.52},
-   \qquad H = \sqrt{A_\mathrm{core} / 2}, \qquad W = 2H
+   \qquad H = \sqrt{A_\mathrm{core} / 2}, \qquad W = A_\mathrm{core} / H
 
-Each macro is 16.72 by 42 um (702.24 um2), so the nine take 6,320 um2. The
-height is rounded up to whole rows (0.27 um) and the width to whole sites
-(0.054 um).
+Each macro is 16.72 by 42 um (702.24 um2), so the nine take 6,320.2 um2. The
+height is rounded to 2.16 um, where rows (0.27 um) and M4 tracks (0.048 um)
+coincide, and the width to 0.432 um. The die adds a margin of 2.16 um on each
+side. The figures of ``make place`` at commit f468345 are:
 
-=====================  ==========  ==========  ==========
-Cells (um2)            4,500       5,150       5,500
-=====================  ==========  ==========  ==========
-Core area (um2)        20,808      22,058      22,731
-Core (um)              204 x 102   210 x 105   213 x 107
-=====================  ==========  ==========  ==========
+==============================  ==========================
+Item                            Value
+==============================  ==========================
+Netlist                         49,411 cells, 6,488.6 um2
+Core                            223.776 x 110.160 um
+Die                             228.096 x 114.480 um
+Utilization at the outline      52.0%
+Utilization after placement     56% (13,708 um2)
+==============================  ==========================
 
-The planning core is 210 by 105 um. The outline is fixed at RTL freeze.
+Placement adds the scan flops, the spare groups and the repair buffers, which
+is why the placed figure is higher. The outline is fixed at RTL freeze.
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -286,48 +345,63 @@ Macros and channels
    +--------+----+------+----+----+------+----+-----------+----------+
    south: scan_out[7:0]
 
-The macros sit flush with the north and south core edges, 42 um each, so no
-short rows lose their taps. That leaves a center band of 105 - 2 x 42 = 21 um.
-The macro pins are on M4 on one vertical edge, on the west side in R0. MY turns
-them east. The pairs face each other across channels A to D, so each pair's two
-readers and their level-1 node share one channel. N2 and N3, and N4 and R9,
-stand back to back. R9 faces east into channel E toward the root. Only R0 and
-MY (or their vertical flips) are allowed, so that the pins stay on vertical
-edges.
+Slots N1 to N4 hold copies 0 to 3, R9 holds copy 4, and S1 to S4 hold copies
+5 to 8. The macros sit flush with the north and south core edges, 42 um each,
+so no short rows lose their taps. That leaves a center band of
+110.16 - 2 x 42 = 26.16 um. The macro pins are on M4 on one vertical edge, on
+the west side in R0. MY turns them east. The pairs face each other across
+channels A to D, so each pair's two readers share one channel. N2 and N3, and
+N4 and R9, stand back to back. R9 faces east into channel E toward the root.
+Only R0 and MY (or their vertical flips) are allowed, so that the pins stay on
+vertical edges.
 
-Channels A to D are sized from the reader area so that no channel is denser
-than the block's average. Two readers and one level-1 node hold about 730
-flops, or about 460 um2 of cells at synthesis. The average cell density outside
-the macros is 5,150 / (22,050 - 6,320) = 33%, so a channel of height 42 um
-can take 42 x 0.327 = 13.7 um2 of cells per um of width. With the level-1 node
-(about 80 um2) moved into the band at the channel mouth, the readers need
-(460 - 80) / 13.7 = 28 um. Channels A to D therefore start at 30 um. Channel E
-holds one reader and starts at 20 um. Routing growth raises the channels and
-the average alike, so it does not change the width. Recompute the widths from
-the synthesized reader area.
+Channels are sized from the reader area so that no channel is denser than the
+block's average after routing growth:
+
+.. math::
+
+   w = \frac{(1 + g)\, A_\mathrm{channel}}{h\, d}, \qquad
+   d = \frac{A_\mathrm{cells}}{A_\mathrm{core} - 9 \times 702.24\ \mu\mathrm{m}^2}
+
+Here g = 0.15 is the growth, h = 42 um is the macro height and d is the
+standard-cell density outside the macros. A_channel is two readers and one
+level-1 node for channels A to D, and one reader for channel E. Each width is
+held between 20 and 40 um and snapped to 0.432 um. The columns take what is
+left of the core width. When a column would come out below 15 um, the channel
+widths are scaled by one common factor so that the columns come to 15.432 um,
+one grid step inside their range.
+
+The reader area is measured on the netlist, from each unit's share of the
+cells with hierarchical names. In ``make place`` at commit f468345 a reader
+takes 513.6 um2, a level-1 node none (it holds no flops, so its gates count
+with the unnamed cells), and d is 35.4%. The formula asks for about 80 um for
+channels A to D and 40 um for E. Channels A to D are held at the 40 um
+ceiling, and all five widths are then scaled by 0.910 to keep the columns in
+range.
 
 ======================  =============  ===========================
 Region                  Width (um)     Contents
 ======================  =============  ===========================
-West column             about 23       West interface, config,
+West column             15.120         West interface, config,
                                        loader
 Macros, north row       5 x 16.72      N1 to N4, R9
-Channels A, B (C, D)    30 each        Readers, level-1 nodes
-Channel E               20             Reader 9
-East column             about 23       Root, slot assigner, east
+Channels A, B (C, D)    36.720 each    Readers, level-1 nodes
+Channel E               36.288         Reader 4
+East column             15.328         Root, slot assigner, east
                                        interface
 ======================  =============  ===========================
 
-The north row spans 83.6 + 2 x 30 + 20 = 163.6 um, which leaves 46.4 um for
-the west and east columns. Each column may range from 15 to 25 um, so channels
-A and B can grow to about 38 um before the outline must change. The south row
-ends at S4. The area below R9 and channel E joins the band and holds level 3.
-Above the macros only M5 to M7 are free for signals, so routing from west to
-east over them uses M6 alone. The write bus therefore stays in the band.
+The columns are at the bottom of their range, so any wider channel now needs a
+larger outline. Placement spreads reader cells into the band, and the plan
+check finds every channel within the block average plus growth (*First
+placement*, section Run 3). The south row ends at S4. The area below R9 and
+channel E joins the band and holds level 3. Above the macros only M5 to M7 are
+free for signals, so routing from west to east over them uses M6 alone. The
+write bus therefore stays in the band.
 
-Placement is steered by the macro placement, the pin placement and soft
-blockages at the channel mouths. Add fences only where a placement shows a
-need.
+Placement is steered by the macro placement, the pin placement and a placement
+density of 0.45, which makes the placer spread logic into the columns before
+it fills a channel. Add fences only where a placement shows a need.
 
 Pins
 ~~~~
@@ -337,83 +411,108 @@ Edge   Pins    Layer       Placement
 =====  ======  ==========  ====================================================
 West   70      M4          ``west_data`` (64), ``west_keep`` (2), ``west_last``,
                            ``west_type``, ``west_valid``, ``west_ready``.
-                           Pitch 0.240 um, centered on the band (16.6 um span).
+                           Pitch 0.192 um, centered on the band (13.2 um span).
 East   83      M4          ``east_data`` (80), ``east_type``, ``east_valid``,
-                           ``east_ready``. Pitch 0.240 um, centered on the band
-                           (19.7 um span).
-North  13      M5          Clocks, reset and test controls at the middle of the
-                           edge, over channel B. Each ``scan_in`` bit over the
-                           slice of its chain.
-South  8       M5          Each ``scan_out`` bit under the slice of its chain.
+                           ``east_ready``. Pitch 0.192 um, centered on the band
+                           (15.7 um span).
+North  13      M5          Clocks, reset, test controls and ``scan_in`` at the
+                           middle of the edge, over channel B, 8 M5 tracks
+                           apart.
+South  8       M5          One ``scan_out`` bit at the middle of each eighth of
+                           the core width (28.0 um).
 =====  ======  ==========  ====================================================
 
-The pitch of 0.240 um is five M4 tracks, so both pin rows fit within the
-21 um band. Data pins are in bit order from south
-to north, with the control and handshake pins north of the data. North and
-south pins must lie over a channel or a column, never over a macro.
+The side pitch of 0.192 um is four M4 tracks. Five tracks would span 19.7 um
+for the east bus, which left ``east_valid`` on the macro row of an earlier
+outline (*First placement*, section Run 1). Data pins are in bit order from
+south to north, with the control and handshake pins north of the data. North
+and south pins must lie over a channel or a column, never over a macro. The
+equal strips of the south edge put ``scan_out[2]``, ``[3]`` and ``[5]`` under
+macros S2, S3 and S4 on this outline, and the plan check does not test this
+rule yet.
 
 Spare cells
 ~~~~~~~~~~~
 
-Spare groups total 2 to 3% of the cell area (plan 2.5%), and every standard
+Spare groups total 2 to 3% of the cell area (target 2.5%), and every standard
 cell must lie within 20 um of a group. The count follows from the area:
 
 .. math::
 
    N_\mathrm{groups} = \frac{0.025 \times A_\mathrm{cells}}{A_\mathrm{group}}
 
+A_cells is the standard-cell area after the scan swap, without the tap cells.
 A group contains:
 
-=============  =====  ===========  ============================================
-Cell           Count  Area (um2)   Use
-=============  =====  ===========  ============================================
-NAND2xp5       2      0.117
-NOR2xp33       2      0.117
-AOI21xp5       2      0.146
-AOI22xp5       1      0.087
-AOI222xp33     1      0.146
-INVx1          3      0.131        One of them with the AO22 forms a 2:1 mux
-BUFx2          1      0.073
-AO22x1         1      0.131        Mux, or a hold mux for a spare flop
-SDFHx1         1      0.365        On a scan chain and a clock leaf
-TIELOx1        1      0.044        Ties the inputs
-Group                 1.36
-=============  =====  ===========  ============================================
+==============  =====  ===========  ============================================
+Cell            Count  Area (um2)   Use
+==============  =====  ===========  ============================================
+NAND2x1         2      0.175
+NOR2x1          2      0.175
+AOI21x1         2      0.233
+AOI22x1         1      0.146
+AOI222xp33      1      0.146
+INVx1           3      0.131        One of them with the AO22 forms a 2:1 mux
+BUFx2           1      0.073
+AO22x1          1      0.131        Mux, or a hold mux for a spare flop
+SDFHx1 (LVT)    1      0.365        On a scan chain and a clock leaf
+TIELOx1         1      0.044        Ties the inputs
+Group                  1.618
+==============  =====  ===========  ============================================
 
-The groups stand on a staggered grid, 20 um apart along the rows and about
-9 um between group rows (33 placement rows), with alternate group rows offset
-by 10 um. Over the 15,730 um2 outside the macros that gives about 85 groups,
-or 116 um2. A cell is then at most about 10 um from a group, so a group that
-must move away from a macro or a blockage still leaves every cell within
-reach. The 85 groups come to 2.6% of 4,500 um2 of cells and 2.1% of 5,500 um2.
-The plan of 2.5% at 5,150 um2 needs 95 groups, so set the count from the
-synthesized cell area with the formula above and close the group rows up to
-about 8 um where more are needed. Spare sites are reserved in the channels
-and the band before placement, because the tree region is the most crowded.
+The flow keeps the xp sizes out of use, so the gates are x1. AOI222 exists only
+as xp33 in the kit. The groups stand on a square grid whose pitch is adjusted
+until the grid points clear of the macro keep-outs number nearest the formula.
+The groups are placed before global placement, and their combinational cells
+are marked do not touch. The spare flops stay free, because a do-not-touch flop
+stops the clock tree builder.
 
-The groups within 20 um of the slot assigner also carry MAJx2 cells for
-revision B. Two of them hold eight MAJx2 each (2.1 um2 in all), so that each
-8-bit comparator chain lies within one group. Spare inputs are tied through
-routed M2 wires to the tie cells, never on M1, so that rewiring leaves the
-base layers untouched.
+===================================  ============================================
+Figure                               ``make place`` at commit f468345
+===================================  ============================================
+Cell area after the scan swap        7,121.6 um2
+Groups from the formula              110
+Groups placed                        115 on a 12.0 um grid
+Spare area                           186.1 um2, 2.61% of the cell area
+Farthest row site from a group       13.2 um
+Groups with MAJx2                    29, two MAJx2 each
+===================================  ============================================
+
+After global placement, every group within 20 um of a slot-assigner cell also
+receives two MAJx2 for revision B. Each 8-bit comparator chain of change 1
+then crosses eight groups (*Revision B change 1 gate list*, section Spare
+groups). Spare inputs are tied through routed M2 wires to the tie cells, never
+on M1, so that rewiring leaves the base layers untouched.
 
 Clocks and reset
 ----------------
 
 ``ocg_clock_mux`` selects ``scan_clk`` when ``scan_mode`` is high. Every flop
 and every SRAM is on the one tree behind the mux, so there is no clock domain
-crossing. Clock gates (the ICG family, with the test enable on ``scan_en``)
-sit on each of the nine readers, each of the four tree levels and the loader,
-14 in all. Their enables are forced high while the synchronized reset is
-active, because the control flops behind them clear synchronously.
+crossing. There are 13 clock gates (``ICGx1``, LVT, with the test enable on
+``scan_en``):
+
+==========================  =====  ===========================================
+Gate                        Count  Clocks
+==========================  =====  ===========================================
+Reader                      9      One reader each
+Loader                      1      ``ocg_loader``
+Level 2                     1      Both level-2 nodes
+Level 3                     1      ``u_level3``
+Root                        1      ``u_root``
+==========================  =====  ===========================================
+
+Level-1 nodes hold no flops, so they have no gate. Every enable is forced high
+while the synchronized reset is active, because the control flops behind it
+clear synchronously.
 
 The port registers of ``ocg_west_if`` and ``ocg_east_if`` stay on ungated
 leaves, because the sign-off check holds registers on port paths to within
-5% of the period or 30 ps of the mean clock arrival. The plan holds them to
-30 ps, the tighter of the two. The SRAM clock pins are taken off the macro tree after clock
-tree synthesis and moved onto the register tree, balanced to their readers'
-word registers. The clock pin slew must stay within 60 ps at the typical
-corner.
+5% of the period or 30 ps of the mean clock arrival. This document holds them
+to 30 ps, the tighter of the two. The SRAM clock pins are taken off the macro
+tree after clock tree synthesis and moved onto the register tree, balanced to
+their readers' word buffers. The clock pin slew must stay within 60 ps at the
+typical corner.
 
 ``rst_n`` passes through the two-flop synchronizer ``ocg_sync`` and then clears
 the control flops synchronously. ASAP7 has no scan flop with an asynchronous
@@ -444,50 +543,66 @@ Power grid and IR drop
 Signals route on M2 to M7. M1 carries only cell wiring and the followpin rails,
 so that the base layers of revision A hold for revision B.
 
-=========  ==========  ===================================================
-Layer      Direction   Use
-=========  ==========  ===================================================
-M1, M2     horizontal  Followpin rails on every row
-M5         vertical    Straps over the logic, and straps over each macro
-                       that join its M4 rails
-M6         horizontal  Straps
-M7         vertical    Via stacks from M6 to M8 only
-M8         horizontal  Straps that carry the bump current
-M9         vertical    Straps under the bumps, fed at each pad
-=========  ==========  ===================================================
+=========  ==========  ==========  =========================================
+Layer      Direction   Pitch (um)  Use
+=========  ==========  ==========  =========================================
+M1, M2     horizontal  row         Followpin rails on every row
+M5         vertical    5.4         Straps over the logic, and straps over
+                                   each macro that join its M4 rails
+M6         horizontal  5.4         Straps
+M7         vertical    10.8        Straps
+M8         horizontal  16.2        Straps that carry the bump current
+M9         vertical    12.0        Straps under the bumps
+=========  ==========  ==========  =========================================
 
 The specification allows a static drop of 3% per rail, with 4 mW for each
 macro. The logic is expected at 15 to 25 mW and the macros at 36 mW, so the
-block draws 51 to 61 mW over 0.022 mm2, about 2.5 W/mm2. Each macro draws
-4 mW over 702 um2 (5.7 W/mm2). The north row holds five macros (20 mW) and
-about 10 mW of reader logic over 164 by 42 um, about 4.4 W/mm2, well above the
-block's average.
+block draws 51 to 61 mW over 0.025 mm2, 2.1 to 2.5 W/mm2. Each macro draws
+4 mW over 702 um2 (5.7 W/mm2), so the macro rows are the densest.
 
-The drop is analysed from flip-chip bumps on a 50 um pitch for each rail, with
-VSS staggered from VDD by 25 um in both directions. Each bump is modelled as
-feed points on the M9 straps under its pad, not by feeding every strap. Run the
-static drop at floorplan with the nine macros placed at 4 mW each, and set the
-strap pitch over the macro rows from that run before placement.
+The drop is analysed at floorplan from flip-chip bumps on a 50 um pitch for
+each rail. VSS bumps sit on the die center and VDD bumps 25 um from them in
+both directions, and each bump feeds the M9 straps of its net under its 16 um
+pad. The nine macros draw 4 mW each and 25 mW of logic is spread evenly over
+the tap cells, at 0.7 V. The pitch of M5 over the macros moved the drop by a
+tenth of a point in earlier runs, so it was set to 5.4 um, the core pitch
+(*First placement*, section IR drop at floorplan).
+
+========  =========  =========  ===============================================
+Rail      Bumps      Drop       Run
+========  =========  =========  ===============================================
+VDD       8          2.68%      ``make place`` at commit f468345, floorplan IR
+VSS       15         1.42%      The same run
+========  =========  =========  ===============================================
+
+On this 114.5 um high die the pattern gives VDD two rows of four bumps and VSS
+three rows of five, which is the likely cause of the difference between the
+rails. This has not been proven. An earlier outline with the same 8 VDD bumps
+gave 1.90%, and the rise to 2.68% was not examined. Both rails are within the
+limit, but VDD leaves little margin for the chip level and the real logic
+power.
 
 Threshold voltage
 -----------------
 
-Flops and clock cells are LVT. Logic starts on RVT. SLVT is used only by
-timing repair, up to the specification's limit of 32% of cells, and the plan
-allows for 25%.
+Flops, spare flops and clock gates are LVT. Logic starts on RVT. Repair during
+placement sizes and buffers on RVT and LVT only, so ``make place`` at commit
+f468345 has no SLVT cell. SLVT is left to timing repair after the clock tree,
+up to the specification's limit of 32% of cells, and this document allows for
+25%.
 
 Scan
 ----
 
 The block has full scan with ``SDFHx1``. The cell has only a QN output, so
-each chain inverts at every flop. Eight chains are stitched by location after
-global placement. The block is cut into eight slices side by side from west
-to east, each running from the north edge to the south edge, and each slice
-holds one chain. The cuts are set so that the chains are balanced to within
-one flop.
-``scan_in`` enters on the north edge and ``scan_out`` leaves on the south edge.
-The first stage of the reset synchronizer must never end a chain. The macros
-are not scanned. Every spare flop is on a chain and on a clock leaf.
+each chain inverts at every flop. After global placement every flop, the spare
+flops included, is sorted from west to east and cut into eight strips of equal
+count. Each strip becomes one chain, ordered from north to south in bands of
+four rows with the direction alternating from band to band. In ``make place``
+at commit f468345 the chains hold 1,099 to 1,100 flops (8,683 design flops and
+115 spare flops). ``scan_in`` enters at the middle of the north edge and
+``scan_out`` leaves on the south edge. The first stage of the reset
+synchronizer must never end a chain. The macros are not scanned.
 
 Timing budgets
 --------------
@@ -508,54 +623,77 @@ East outputs            470 ps      445 ps       943 - 470 - 28
 
 The SRAM view has only a typical corner, so sign-off derates it by 10%. Its
 read (clock to ``rd_out``) is 218 ps in the view and about 240 ps derated. The
-reader word register sits beside its macro in the channel, so that path keeps
+reader word buffer sits beside its macro in the channel, so that path keeps
 most of the period. Figures that rest on this model are estimates.
 
 The node loop (compare, select, pop and FIFO write across the link) and the
-slot assigner's keep stage are the tight paths. Both are checked by placed
-timing at SS. The keep stage and the slot-counter increment must keep at least
-60 ps of setup slack at SS in revision A, because revision B adds one AND to
-each.
+slot assigner's keep stage are the tight paths. The keep stage and the
+slot-counter increment must keep at least 60 ps of setup slack at SS in
+revision A, because revision B adds logic to each.
 
-The block is one flat level, so its timing is already flat and no
+=====================================  ==========  ================================
+Placed timing at SS, ideal clocks      Slack (ps)  Run
+=====================================  ==========  ================================
+Setup, whole design                    +1.4        ``make place`` at commit f468345
+Hold, whole design                     -2.6        The same run
+Keep stage                             +30.9       *Trial ECO of revision B change
+                                                   1*, before the change
+Slot counter                           +88.3       The same run
+=====================================  ==========  ================================
+
+The keep stage is short of its 60 ps reserve. Hold is repaired after the clock
+tree. The block is one flat level, so its timing is already flat and no
 cross-hierarchy timing check is needed.
 
 Revision B
 ----------
 
-Revision B changes only metal. It is built by ``make`` from revision A's routed
-database. Its RTL change is a patch in ``eco/`` that the build applies to a
-copy, so revision A still rebuilds unchanged. No cell is added or moved, each
-change uses at most 30 spare gates, and a layout XOR of every layer through M1
-against revision A must show zero differences.
+Revision B changes only metal. It is to be built by ``make`` from revision A's
+routed database, which does not exist yet. Its RTL change is a patch in
+``eco/`` that the build applies to a copy, so revision A still rebuilds
+unchanged. No cell is added or moved, each change uses at most 30 spare gates,
+and a layout XOR of every layer through M1 against revision A must show zero
+differences.
 
 Change 1, z-range clip
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The slot assigner also drops records whose z lies outside ``Z_RANGE``, so
 that clipped records take no slot. The comparison runs one cycle ahead of the
-keep stage, on the record as it leaves the root, as two 8-bit majority (carry)
-chains of MAJx2. The in-range bit is held in a spare flop with an AO22 hold
-mux, because the keep register holds under back-pressure, and is ANDed into
-keep and into the slot increment.
+keep stage, on the record at the head of the slot assigner's input FIFO, as
+two 8-bit majority (carry) chains of MAJx2 against the applied range
+(``u_config.z_active``). The in-range bit is held in a spare flop with an AO22
+hold mux, because the keep register holds under back-pressure, and gates the
+keep-valid bit and so the slot increment. The gate list is *Revision B change
+1 gate list*.
 
 =====================================  =====  =================================
 Function                               Gates  Cells
 =====================================  =====  =================================
-z >= minimum, z <= maximum             16     MAJx2
-Both carries                           2      NAND2, INV
-In-range register and hold mux         3      SDFHx1, AO22, INV
-AND into keep and into increment       4      NAND2 and INV, twice
-Total                                  25
+Carry in of one                        1      INV
+z >= minimum, z > maximum              16     MAJx2
+In range, end entries passed           3      INV, NAND2, NAND2
+In-range register and hold mux         3      NOR2, AO22, SDFHx1
+Keep and its inverse                   2      NOR2, INV
+Tile's first-record flag               2      NOR2, AO22
+Total                                  27
 =====================================  =====  =================================
 
-The inverted operands are taken from the QN nets of the z-range and root
-output registers. An eight-stage AOI222 chain spread over groups takes 580 to
-910 ps at SS, which is why the chains use MAJx2 in single groups. The
-z-range registers are placed near the read-back mux at the east end, so their
-nets already pass the slot assigner. The change is timed as a trial ECO on
-revision A's placed database before RTL freeze, and the keep-stage reserve is
-set from that run.
+The first-record flag must not be used up by a clipped record, or a pending
+slot-base load would be lost. The inverted range bits are taken from the QN
+nets of the z-range registers.
+
+The change was timed at SS as a trial ECO on a placed database of the same RTL,
+from a run before ``make place`` at commit f468345 (*Trial ECO of revision B
+change 1*). It takes 27 spare gates from 8 groups and moves no cell. With the
+chains beside the queue head, the keep stage goes from +30.9 ps to -64.4 ps.
+``u_config.z_active`` is placed about 120 um west of the slot assigner, and
+each of the 16 operand wires costs about 95 ps. With those paths timed over two
+cycles, which rule R2 makes safe, the keep stage keeps 29.7 ps, still short of
+the reserve. This is open as finding R15 of *Design review*. Either the z-range
+registers move to the east end, or revision B times the paths from them over
+two cycles, and the decision is due before RTL freeze. The reserve stays at 60
+ps at SS.
 
 Change 2, wrap flag
 ~~~~~~~~~~~~~~~~~~~
@@ -571,9 +709,11 @@ Sign-off
 --------
 
 There is one level, ``ocg``. ``signoff/ocg.toml`` configures revision A and
-``signoff/ocg_revb.toml`` revision B. Both include the locked
-``signoff/ocg.limits.toml`` and so share its limits. The revision B file adds
-a ``[frozen]`` table that holds placement, base layers, pins, pin order,
+includes the locked ``signoff/ocg.limits.toml`` and the bump layout
+``signoff/ocg.bumps.toml``. Revision B is to be configured
+by ``signoff/ocg_revb.toml``, which is not written yet. It must include the
+same limits file, so both revisions share its limits. The revision B file
+adds a ``[frozen]`` table that holds placement, base layers, pins, pin order,
 outline and clock tree to revision A's routed database, and its equivalence
 check runs against the patched RTL. Scan ports are declared as inserted after
 global placement.
