@@ -159,6 +159,7 @@ early: $(FLOW)/place/ocg.odb
 	signoff run signoff/ocg.toml --early $(FLOW)/place/ocg.odb
 
 ci-flow: place plan-check early
+	$(MAKE) --no-print-directory spare-check vt-check
 
 clean-flow:
 	rm -rf $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/route $(FLOW)/final
@@ -201,5 +202,30 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
 
 # Full sign-off from a clean checkout
+# The project's own checks run first and do not stop the sign-off run; the
+# target fails if either part fails.
 signoff: final
-	signoff run signoff/ocg.toml -j $(THREADS)
+	status=0; \
+	$(MAKE) --no-print-directory -k fourstate spare-check vt-check scan-shift DB=$(FLOW)/final/ocg.odb || status=1; \
+	signoff run signoff/ocg.toml -j $(THREADS) || status=1; \
+	exit $$status
+
+# Spare cells, Vt mix and scan shift
+# DB points the checks at a later stage, for example DB=$(FLOW)/route/ocg.odb.
+# The checks read the database as it stands and never start a stage, so a
+# missing database fails the check. The scan shift takes its chain lengths from
+# the placement, because no later stage reorders the chains.
+DB ?= $(FLOW)/place/ocg.odb
+SCAN_CHAINS ?= $(FLOW)/place/ocg.chains
+
+.PHONY: spare-check vt-check scan-shift
+spare-check:
+	@test -f $(DB) || { echo "check: FAIL, $(DB) is missing"; exit 1; }
+	$(OPENDB) flow/check/spare_check.py $(DB)
+
+vt-check:
+	@test -f $(DB) || { echo "check: FAIL, $(DB) is missing"; exit 1; }
+	$(OPENDB) flow/check/vt_share.py $(DB)
+
+scan-shift:
+	bash tests/scan/shift.sh $(DB) $(SCAN_CHAINS)
