@@ -1,0 +1,111 @@
+# Clock tree and post-tree repair
+
+set stage_input build/flow/place/ocg.odb
+set clock_tree_built 0
+source flow/cts/load.tcl
+source flow/cts/report.tcl
+source flow/final/clock_report.tcl
+source flow/place/checks.tcl
+read_sdc $::env(SDC)
+set reports build/flow/cts
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the tree
+# The tree builder would put the macros on a tree of their own, clocked well ahead
+# of their readers, so they are hung on the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} { continue }
+    set iterm [$inst findITerm $macro_clock_pin]
+    if {[[$iterm getNet] getName] ne $macro_clock_net} {
+        error "cts: [$inst getName] is clocked by [[$iterm getNet] getName], not $macro_clock_net"
+    }
+    $iterm disconnect
+    lappend srams $inst
+}
+puts "cts: [llength $srams] SRAM clock pins taken off $macro_clock_net"
+
+# Build the tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+write_db $reports/1_tree.odb
+
+# Find the leaf nets of the ungated tree that clock registers
+proc tree_leaves {net} {
+    set leaves {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            continue
+        } elseif {[$master isSequential]} {
+            incr registers
+        } elseif {[string match BUF* [$master getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend leaves {*}[tree_leaves [$output getNet]]
+                }
+            }
+        }
+    }
+    if {$registers} { lappend leaves $net }
+    return $leaves
+}
+
+# Hang each SRAM on the nearest leaf of the ungated tree
+set leaves [tree_leaves [$block findNet $macro_clock_net]]
+foreach inst $srams {
+    set iterm [$inst findITerm $macro_clock_pin]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach net $leaves {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { continue }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "cts: %s on %s, %.1f um from its driver" [$inst getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Legalize the tree buffers
+estimate_parasitics -placement
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again on the built tree
+# Port delays now follow the register nearest the mean arrival at each corner.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+report_stage_timing tree $reports
+report_clock_arrivals core_clk $reports/clock_tree.rpt
+
+# Repair slew and capacitance, then setup at SS and hold at FF
+# Case analysis holds the scan enable, and repair leaves a constant net alone, so the
+# hold is lifted while its fanout of every scan flop is buffered.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+estimate_parasitics -placement
+
+# Report the repaired tree
+report_stage_timing cts $reports
+set failures [report_clock_arrivals core_clk $reports/clock.rpt]
+if {$failures} {
+    puts "cts: port registers are off the mean arrival at $failures corners, see $reports/clock.rpt"
+}
+check_constraints $reports/check_setup.rpt
+write_db $reports/2_repaired.odb

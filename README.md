@@ -11,10 +11,11 @@ The chip carries four instances. It is one flat block in ASAP7 at 1.06 GHz
 (943 ps), about 49,000 standard cells and nine `fakeram_256x64` macros, with a
 metal-only revision B to follow.
 
-![Placed ocg](doc/images/ocg_placed.png)
+![Routed ocg](doc/images/ocg_routed.png)
 
-The placed design (SRAMs blue, cells green, spare groups red, pins yellow),
-drawn by `flow/place/picture.py` from `make place` at commit f468345.
+The routed design, drawn by `flow/final/picture.py` from the GDS of
+`make final` on the RTL of commit 5c00f18 and the flow of the commit that adds
+the routing stages.
 
 ## Status
 
