@@ -19,30 +19,37 @@ the routing stages.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through
-placement are complete and at full size; clock tree, routing, the full
-sign-off run and revision B are still open.
+The design is not signed off. The RTL, the testbench and the flow are complete
+and at full size, and the first pass reached a routed GDS. Its full sign-off
+run (runs/signoff_first.rst) passed 24 checks, among them bench, gatesim,
+coverage, mutants, equiv, rtl, crossings, routing, clocks and lvs, and
+failed on small setup and hold misses, port buffers, the static drop and one
+DRC rule. Each miss stands in `signoff/pending` with its planned fix.
+Revision B has a trial of change 1 only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, sustained workload | at least 850 records per 1000 cycles | 930 at `FIFO_DEPTH` 8, 927 at 4 | bench `test=workload`, RTL 5c00f18 |
+| Throughput, sustained workload | at least 850 records per 1000 cycles | 930 at `FIFO_DEPTH` 8 (927 at 4) | bench `test=workload`, RTL 5c00f18 |
 | Tile latency | at most 14 cycles | 13 | bench `test=latency`, RTL 5c00f18 |
-| Setup at SS, 943 ps, 5% OCV | WNS at least -47 ps placed, 0 routed | +1.4 ps placed, ideal clocks; routed not yet | `make place`, f468345 |
-| Hold at FF | 0 | not yet run (after the clock tree) | |
+| Setup at SS, 943 ps, 5% OCV | 0 | -2.0 ps routed (+1.4 ps placed) | sign-off run, flow 8c5fac2 |
+| Hold at FF, both modes | 0 | -2.4 ps in func; -114 ps at SS on `rst_n` in shift | sign-off run, flow 8c5fac2 |
+| Port registers against the mean arrival | 5% of the period or 30 ps | 41 ps (limit 47 ps), passes | sign-off `clocks` |
 | Standard cells | about 48,000 | 49,361 synthesized at `FIFO_DEPTH` 8 | runs/cell_count.rst |
-| Utilization at the outline | 52% | 52.0% at floorplan, 56% placed | `make place`, f468345 |
-| SLVT share | at most 32% | 0% (repair uses RVT and LVT only so far) | `make place`, f468345 |
-| Static IR drop | at most 3% per rail | VDD 2.68%, VSS 1.42% at floorplan, estimated logic power | floorplan IR run, f468345 |
-| Spare cells | 2 to 3% of cell area, every cell within 20 um | 2.61% in 115 groups, farthest cell 13.2 um | `make place`, f468345 |
-| Scan | eight chains balanced within one flop | 1,099 to 1,100 flops per chain | `make plan-check`, f468345 |
-| Coverage | 90% of lines and branches | passes | `signoff --only coverage` |
-| Mutants | 26 of 30 general, 14 of 20 control | passes, one survivor | `signoff --only mutants` |
+| Utilization at the outline | 52% | 52.0% at floorplan, 58% routed | `make final`, flow 8c5fac2 |
+| Outline | 2:1 | die 228.1 x 114.5 um, core 223.8 x 110.2 um | `make floorplan` |
+| SLVT share | at most 32% | 0% placed, 0.3% after the tree | `make vt-check` (runs/own_checks.rst) |
+| Static IR drop | at most 3% per rail | VDD 3.64%, VSS 3.10% at 89 mW | sign-off `ir`, flow 8c5fac2 |
+| Spare cells | 2 to 3% of cell area, every cell within 20 um | 2.73% in 115 groups, farthest 16.0 um | `make spare-check` (runs/own_checks.rst) |
+| Scan | eight chains balanced within one flop | 1,099 to 1,100 flops, shift simulation passes | `make scan-shift` |
+| Coverage | 90% of lines and branches | passes | sign-off `coverage` |
+| Mutants | 26 of 30 general, 14 of 20 control | passes, one survivor | sign-off `mutants` |
+| DRC, LVS | no class beyond a stock block's | LVS passes; 40 markers of M4.S.2 | sign-off run, flow 8c5fac2 |
 | Revision B keep-stage reserve | at least 60 ps at SS | +30.9 ps before the change, -64.4 ps with it | runs/eco_trial_change1.rst |
-| DRC, LVS, routed timing, power | clean | not yet run | |
 
-Figures that rest on the SRAM's typical-only Liberty view, or on estimated
-wires or power, are estimates. Open items stand in `signoff/pending` as the
-runs that find them are made.
+The SRAM has only a typical Liberty view, so paths through it are estimates.
+The floorplan and IR figures before routing rest on an assumed logic power.
+`make ci` from a clean clone at commit f468345 passed in 20 minutes with an
+empty home folder.
 
 ## Using the repository
 
@@ -67,6 +74,8 @@ parallel the flow through placement with its gates, the plan check and
 | `make synth-timing` | timing of the synthesized netlist at SS |
 | `make floorplan`, `make place` | databases in `build/flow/<stage>/ocg.odb` |
 | `make plan-check` | the placed design against the floorplan and scan plan |
+| `make spare-check`, `make vt-check`, `make scan-shift` | the project's own spare, Vt and scan checks (`DB=` selects the stage) |
+| `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
 | `make eco-trial` | the revision B change 1 trial on a copy of the placed database |
 | `make signoff` | every stage to GDS, then the full sign-off run |
 
