@@ -51,7 +51,9 @@ Misses
    * - ``drc:rule/M4.S.2``
      - 40 markers
      - ``Min. horizontal spacing between M4 : 40nm at (33.95, 86.51) ... stock blocks have none``
-     - pin access at the SRAM's M4 pin edge, then reroute
+     - all inside the SRAMs, which the GDS carries as their LEF abstract
+       (a signal pin and a supply rail 24 nm apart); stream the pins without
+       the rails, then rerun drc and lvs
    * - ``record``
      - no file
      - runs/signoff.csv does not exist

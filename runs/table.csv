@@ -3,3 +3,6 @@ place_first_1,place,-133.5,-32909.3,-5.4,,,12228
 place_first_2,place,-32.8,-1704.9,-4.6,,,13590
 place_first_3,place,-0.9,-1.7,-3.9,0,,13477
 place_final,place,1.4,0.0,-2.6,,,13708
+route_first,cts,1.9,0.0,1.2,,,14413
+route_first,global,-14.1,-47.4,5.3,0,,14415
+route_first,final,-2.0,-2.4,-2.4,0,0,14415

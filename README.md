@@ -24,7 +24,7 @@ and at full size, and the first pass reached a routed GDS. Its full sign-off
 run (runs/signoff_first.rst) passed 24 checks, among them bench, gatesim,
 coverage, mutants, equiv, rtl, crossings, routing, clocks and lvs, and
 failed on small setup and hold misses, port buffers, the static drop and one
-DRC rule. Each miss stands in `signoff/pending` with its planned fix.
+DRC rule inside the SRAM abstracts. Each miss stands in `signoff/pending` with its planned fix.
 Revision B has a trial of change 1 only.
 
 | Target | Limit | Measured | Run |
