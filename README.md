@@ -51,6 +51,26 @@ The floorplan and IR figures before routing rest on an assumed logic power.
 `make ci` from a clean clone at commit f468345 passed in 20 minutes with an
 empty home folder.
 
+### Known weaknesses
+
+These were found by the project's own checks or by reading the results, and
+are not yet fixed.
+
+- One mutant survives, `u_loader.load_slot` stuck at 0 in the first-word
+  logic. It is reasoned to change no output (doc/verification.rst), but the
+  tool's proof stays undecided.
+- In 16 spare groups, up to nine cells lie 24 to 41 um along the row from
+  their tie cell (runs/own_checks.rst).
+- The MAJx2 cells for change 1 are stocked two to a group in the 29 groups
+  near the slot assigner, not eight in two groups as first planned.
+- `scan_out[2]`, `scan_out[3]` and `scan_out[5]` sit under the south SRAMs.
+- The two input FIFOs of `ocg_merge_node` and the bound function of the
+  loader and the reader repeat the same code, and so do the stimulus readers
+  of the two testbenches.
+- The bench measures throughput at the default `FIFO_DEPTH` of 8, since a
+  bench may not override parameters. The figure of 927 at depth 4 comes from
+  a copy of the RTL with the default changed.
+
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off), OpenROAD,
