@@ -48,8 +48,8 @@ Revision B has a trial of change 1 only.
 
 The SRAM has only a typical Liberty view, so paths through it are estimates.
 The floorplan and IR figures before routing rest on an assumed logic power.
-`make ci` from a clean clone at commit f468345 passed in 20 minutes with an
-empty home folder.
+`.ci/run` from a clean clone at commit 5380be5 passed in about 17 minutes
+with an empty home folder.
 
 ### Known weaknesses
 
