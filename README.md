@@ -48,8 +48,8 @@ Revision B has a trial of change 1 only.
 
 The SRAM has only a typical Liberty view, so paths through it are estimates.
 The floorplan and IR figures before routing rest on an assumed logic power.
-`.ci/run` from a clean clone at commit 5380be5 passed in about 22 minutes, a little over the 20-minute aim,
-with an empty home folder.
+`.ci/run` from a clean clone at commit 5380be5 passed with an empty home
+folder in about 22 minutes, a little over the 20-minute aim.
 
 ### Known weaknesses
 
