@@ -75,7 +75,7 @@ $(FLOW)/floorplan/ocg.odb: $(FLOW)/floorplan/inputs.sha
 floorplan: $(FLOW)/floorplan/ocg.odb
 
 # Placement
-PLACE_INPUTS := $(FLOW)/floorplan/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/place.tcl \
+PLACE_INPUTS := $(FLOW)/floorplan/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/place.tcl flow/settings/reserve.tcl \
 	$(wildcard flow/place/*.tcl flow/place/*.py)
 
 $(FLOW)/place/inputs.sha: FORCE $(FLOW)/floorplan/ocg.odb
@@ -96,7 +96,7 @@ $(FLOW)/place/ocg.odb: $(FLOW)/place/inputs.sha
 place: $(FLOW)/place/ocg.odb
 
 # Clock tree
-CTS_INPUTS := $(FLOW)/place/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/floorplan.tcl \
+CTS_INPUTS := $(FLOW)/place/ocg.odb $(SDC_FILES) $(wildcard constraints/shift/*.sdc) flow/settings/common.tcl flow/settings/floorplan.tcl \
 	flow/settings/place.tcl flow/settings/cts.tcl flow/place/checks.tcl flow/final/clock_report.tcl \
 	$(wildcard flow/cts/*.tcl)
 
@@ -106,7 +106,8 @@ $(FLOW)/cts/inputs.sha: FORCE $(FLOW)/place/ocg.odb
 $(FLOW)/cts/ocg.odb: $(FLOW)/cts/inputs.sha
 	$(call started)
 	$(call step,cts,$(OPENROAD) flow/cts/cts.tcl)
-	@cp $(@D)/2_repaired.odb $@
+	$(call step,cts,$(OPENROAD) flow/cts/shift_hold.tcl)
+	@cp $(@D)/3_shift.odb $@
 	$(call finished,cts)
 
 cts: $(FLOW)/cts/ocg.odb

@@ -551,36 +551,46 @@ M5         vertical    5.4         Straps over the logic, and straps over
                                    each macro that join its M4 rails
 M6         horizontal  5.4         Straps
 M7         vertical    10.8        Straps
-M8         horizontal  16.2        Straps that carry the bump current
-M9         vertical    12.0        Straps under the bumps
+M8         horizontal  4.0         Straps 1.6 um wide that spread the bump
+                                   current
+M9         vertical    4.0         Straps 1.6 um wide under the bumps
 =========  ==========  ==========  =========================================
 
 The specification allows a static drop of 3% per rail, with 4 mW for each
-macro. The logic is expected at 15 to 25 mW and the macros at 36 mW, so the
-block draws 51 to 61 mW over 0.025 mm2, 2.1 to 2.5 W/mm2. Each macro draws
-4 mW over 702 um2 (5.7 W/mm2), so the macro rows are the densest.
+macro. The sign-off drop check adds that 4 mW to each macro's own power on
+the workload, which its Liberty view puts at about 3.0 mW, so every figure
+here takes 7 mW a macro. That is more than the specification asks, and the
+grid is sized for it. The first full sign-off run measured 26.3 mW of logic
+and 63.0 mW in the macros, 89.3 mW over 0.026 mm2 (3.4 W/mm2). Each macro
+draws 7 mW over 702 um2 (10 W/mm2), so the macro rows are the densest.
 
-The drop is analysed at floorplan from flip-chip bumps on a 50 um pitch for
-each rail. VSS bumps sit on the die center and VDD bumps 25 um from them in
-both directions, and each bump feeds the M9 straps of its net under its 16 um
-pad. The nine macros draw 4 mW each and 25 mW of logic is spread evenly over
-the tap cells, at 0.7 V. The pitch of M5 over the macros moved the drop by a
-tenth of a point in earlier runs, so it was set to 5.4 um, the core pitch
-(*First placement*, section IR drop at floorplan).
+The drop is analysed from flip-chip bumps on a 50 um pitch for each rail. The
+two rails are staggered by 25 um in both directions, in the phase that gives
+VDD ten bumps and VSS twelve on this outline. Each bump is modelled by feed
+points on every M9 strap of its rail under its 16 um pad, five points of
+1.6 um a strap, spread over the pad's height. ``flow/floorplan/ir.tcl`` runs
+the drop at floorplan with the sheet and cut resistances that the sign-off
+check reads, which give M8 and M9 M7's 0.401 ohm per square. It writes the
+same feed points to ``signoff/ocg.bumps.toml`` for the sign-off run.
+
+M8 and M9 carry no signal, so they are drawn dense. At the earlier pitch of
+16.2 and 12.0 um, a pad covered one strap of its rail, and most of the drop
+was the spreading of each bump's current along that strap. With the same
+bumps, the floorplan estimate fell from 3.25% to 1.23% on VDD when both
+layers went to a 4.0 um pitch. A tighter M7 pitch and M5 at 2.7 um over the
+macros took it to 0.85%, which the limit does not need, so those layers keep
+the pitch that leaves the most signal tracks.
 
 ========  =========  =========  ===============================================
 Rail      Bumps      Drop       Run
 ========  =========  =========  ===============================================
-VDD       8          2.68%      ``make place`` at commit f468345, floorplan IR
-VSS       15         1.42%      The same run
+VDD       10         1.23%      ``make floorplan``, floorplan IR estimate
+VSS       12         1.11%      The same run
 ========  =========  =========  ===============================================
 
-On this 114.5 um high die the pattern gives VDD two rows of four bumps and VSS
-three rows of five, which is the likely cause of the difference between the
-rails. This has not been proven. An earlier outline with the same 8 VDD bumps
-gave 1.90%, and the rise to 2.68% was not examined. Both rails are within the
-limit, but VDD leaves little margin for the chip level and the real logic
-power.
+The estimate spreads the logic power evenly over the tap cells. The sign-off
+check uses each instance's power from the workload, so its figure is higher
+where the clock tree and the channels are dense.
 
 Threshold voltage
 -----------------

@@ -7,6 +7,7 @@ source flow/cts/report.tcl
 source flow/final/clock_report.tcl
 source flow/place/checks.tcl
 read_sdc $::env(SDC)
+source flow/settings/reserve.tcl
 set reports build/flow/cts
 set block [ord::get_db_block]
 
@@ -84,6 +85,7 @@ estimate_parasitics -placement
 # Port delays now follow the register nearest the mean arrival at each corner.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+source flow/settings/reserve.tcl
 report_stage_timing tree $reports
 report_clock_arrivals core_clk $reports/clock_tree.rpt
 

@@ -33,4 +33,5 @@ set_dont_use $repair_dont_use
 if {$clock_tree_built} {
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
+    source flow/settings/reserve.tcl
 }

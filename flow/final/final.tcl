@@ -2,6 +2,7 @@
 
 set stage_input build/flow/route/ocg.odb
 set clock_tree_built 1
+set skip_reserve 1
 source flow/cts/load.tcl
 source flow/settings/final.tcl
 source flow/cts/report.tcl

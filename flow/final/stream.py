@@ -26,8 +26,19 @@ layout.read(source, options)
 top = layout.cell("ocg")
 print(f"final: read {source}")
 
+# Stream the SRAM as a black box
+# The kit has no layout for the SRAM, and its LEF abstract puts signal pins 24 nm from the M4
+# supply rails, which breaks M4.S.2 once the pins are streamed as metal. The cell keeps only
+# its outline, so sign-off draws it from the LEF pins, where the grid's V4 vias meet the rails.
+black_boxes = ("fakeram_256x64",)
+outline = layout.find_layer(pya.LayerInfo(235, 0))
+for name in black_boxes:
+    cell = layout.cell(name)
+    for index in layout.layer_indexes() if cell else []:
+        if index != outline:
+            cell.shapes(index).clear()
+
 # Swap the standard cells' LEF views for their GDS layouts
-# The SRAM has no layout in the kit and keeps its LEF abstract.
 cell_suffixes = ("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL")
 for cell in layout.each_cell():
     if cell.name.endswith(cell_suffixes):
@@ -41,11 +52,18 @@ streamed.dbu = layout.dbu
 streamed_top = streamed.create_cell("ocg")
 streamed_top.copy_tree(top)
 
-# Fail on an empty cell or a layout without vias
+# Fail on an empty cell, a missing SRAM or a layout without vias
 errors = 0
 for cell in streamed.each_cell():
     if cell.is_empty():
         print(f"final: ERROR cell {cell.name} has no layout")
+        errors += 1
+for name in black_boxes:
+    cell = streamed.cell(name)
+    copies = sum(1 for _ in cell.each_parent_inst()) if cell else 0
+    print(f"final: {copies} {name} streamed as outline only")
+    if copies == 0:
+        print(f"final: ERROR no {name} in the stream")
         errors += 1
 vias = sum(1 for cell in streamed.each_cell() if cell.name.startswith("VIA"))
 instances = sum(1 for _ in streamed_top.each_inst())

@@ -7,6 +7,16 @@ source flow/place/checks.tcl
 check_macros
 check_constraints build/flow/place/check_setup.rpt
 
+# Buffer every switching port
+# buffer_ports leaves out the clock inputs and the inputs under case analysis, so the
+# test inputs get their buffers by insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+foreach port $case_ports {
+    set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+    insert_buffer -net [get_nets [$port_net getName]] -buffer_cell $port_buffer_cell \
+        -buffer_name ${port}_buffer
+}
+
 # Repair slew, capacitance and fanout on placed wires
 estimate_parasitics -placement
 repair_design

@@ -10,6 +10,7 @@ source $platform_dir/liberty_suppressions.tcl
 foreach lib $slow_libs { read_liberty $lib }
 read_db $place_input
 read_sdc $::env(SDC)
+source flow/settings/reserve.tcl
 
 # Add on-chip variation
 # The flow SDC may already carry these derates, and setting them again is harmless.

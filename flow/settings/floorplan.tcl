@@ -51,8 +51,10 @@ set grid_followpin_width 0.018
 set grid_m5 {0.12 0.072 5.4 0.3}
 set grid_m6 {0.288 0.096 5.4 0.513}
 set grid_m7 {0.544 0.192 10.8 1.0}
-set grid_m8 {1.6 0.4 16.2 2.0}
-set grid_m9 {1.6 0.4 12.0 2.0}
+# M8 and M9 carry nothing else, so they run dense: each 16 um bump pad then covers
+# four straps of its rail, and the drop estimate fell from 3.25% to 1.23% on VDD.
+set grid_m8 {1.6 0.4 4.0 1.0}
+set grid_m9 {1.6 0.4 4.0 1.0}
 # M5 over each SRAM, onto its M4 rails. The pitch is set from the floorplan IR run.
 set grid_macro_m5 {0.12 0.072 5.4 0.6}
 
@@ -63,8 +65,17 @@ set cut_pitch_m8_m9 0.114
 # Resistance for the layers the platform leaves without any (ohm per square)
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
+# Sheet and cut resistance in ohms for the drop estimate
+set grid_resistance {
+    M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401
+    V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
+}
+
 # Static IR at floorplan
+# The sign-off check adds the specification's 4 mW to each SRAM's own power on the
+# workload, about 3.0 mW by its Liberty view, so the estimate takes 7 mW a macro.
+# The logic figure is the first full sign-off run's 89.3 mW less its 63.0 mW of SRAMs.
 set ir_supply_volts 0.7
-set ir_macro_mw 4.0
-set ir_logic_mw 25.0
+set ir_macro_mw 7.0
+set ir_logic_mw 26.3
 set ir_limit_pct 3.0

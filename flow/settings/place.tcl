@@ -26,8 +26,16 @@ set spare_majority_cell MAJx2_ASAP7_75t_R
 set spare_majority_count 2
 set spare_majority_near {u_slot_assigner}
 
+# Port buffers
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set case_ports {scan_mode scan_en}
+
 # Global placement
 set place_density 0.45
+
+# Z-range registers and the unit they are moved beside
+set z_range_pattern {u_config.z_active*}
+set z_range_near {u_slot_assigner.*}
 
 # Timing report
 set report_path_count 20
