@@ -84,8 +84,8 @@ check does not exist yet, the column says so.
        with an AO22 hold mux keeps the result, so the keep stage gains only
        one AND and reserves at least 60 ps for it.
      - Trial ECO of change 1 at SS on revision A's placed database
-       (runs/eco_trial_change1.rst). It fits in 27 spare gates but does not
-       hold the reserve yet, see R15.
+       (runs/eco_trial_change1.rst). It fits in 27 spare gates and, since
+       the fix of R15, holds the reserve with 71.3 ps.
    * - R7
      - A group of about 1.4 um2 on a 28 um grid gives 32 groups, about 1% of
        the cell area against the 2 to 3% required.
@@ -172,9 +172,10 @@ check does not exist yet, the column says so.
        wires to the majority chains then costs about 95 ps, and the keep
        stage goes from +30.9 ps to -64.4 ps at SS.
      - high
-     - Open. Either the z-range registers move to the east end with a
-       registered copy for the input filter, or revision B times the path
-       from them over two cycles, which the pending rule of R2 makes safe
-       because the range never changes while a tile is in flight. Either way
-       the decision is due before RTL freeze.
+     - Fixed in placement, with no RTL change. The z-range registers are
+       moved beside the slot assigner after global placement, and the flow
+       holds the keep stage 60 ps inside the period. The input filter now
+       takes the long wire, and the placed design still meets timing. The
+       keep stage has +115.2 ps before change 1 and +71.3 ps with it, with
+       no timing exception.
      - Trial ECO of change 1 (runs/eco_trial_change1.rst).

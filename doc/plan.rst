@@ -326,7 +326,22 @@ Utilization after placement     56% (13,708 um2)
 ==============================  ==========================
 
 Placement adds the scan flops, the spare groups and the repair buffers, which
-is why the placed figure is higher. The outline is fixed at RTL freeze.
+is why the placed figure is higher.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5c00f18, and the outline with it. From then on an
+RTL change needs a reason from a report, a review finding or a failing test,
+and revision B changes only metal. The frozen outline is:
+
+==============================  ==========================
+Item                            Value
+==============================  ==========================
+Die                             228.096 x 114.480 um, 26,112.4 um2
+Core                            223.776 x 110.160 um, 24,651.2 um2
+Core margin                     2.16 um on each side
+==============================  ==========================
 
 Macros and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -644,15 +659,17 @@ revision A, because revision B adds logic to each.
 =====================================  ==========  ================================
 Placed timing at SS, ideal clocks      Slack (ps)  Run
 =====================================  ==========  ================================
-Setup, whole design                    +1.4        ``make place`` at commit f468345
-Hold, whole design                     -2.6        The same run
-Keep stage                             +30.9       *Trial ECO of revision B change
+Setup, whole design                    +0.2        ``make place`` at commit bb3533b
+Hold, whole design                     +21.2       The same run
+Keep stage                             +115.2      *Trial ECO of revision B change
                                                    1*, before the change
-Slot counter                           +88.3       The same run
+Slot counter                           +132.4      The same run
 =====================================  ==========  ================================
 
-The keep stage is short of its 60 ps reserve. Hold is repaired after the clock
-tree. The block is one flat level, so its timing is already flat and no
+The flow holds the keep stage 60 ps inside the period (``flow/settings/reserve.tcl``),
+which the sign-off constraints do not carry. The whole-design figure above
+includes that bound. Hold is repaired after the clock tree, in both modes.
+The block is one flat level, so its timing is already flat and no
 cross-hierarchy timing check is needed.
 
 Revision B
@@ -693,17 +710,15 @@ The first-record flag must not be used up by a clipped record, or a pending
 slot-base load would be lost. The inverted range bits are taken from the QN
 nets of the z-range registers.
 
-The change was timed at SS as a trial ECO on a placed database of the same RTL,
-from a run before ``make place`` at commit f468345 (*Trial ECO of revision B
-change 1*). It takes 27 spare gates from 8 groups and moves no cell. With the
-chains beside the queue head, the keep stage goes from +30.9 ps to -64.4 ps.
-``u_config.z_active`` is placed about 120 um west of the slot assigner, and
-each of the 16 operand wires costs about 95 ps. With those paths timed over two
-cycles, which rule R2 makes safe, the keep stage keeps 29.7 ps, still short of
-the reserve. This is open as finding R15 of *Design review*. Either the z-range
-registers move to the east end, or revision B times the paths from them over
-two cycles, and the decision is due before RTL freeze. The reserve stays at 60
-ps at SS.
+The change was timed at SS as a trial ECO on the placed database of commit
+bb3533b (*Trial ECO of revision B change 1*). It takes 27 spare gates from 9
+groups and moves no cell. The z-range registers are moved beside the slot
+assigner after global placement, and the flow holds the keep stage 60 ps
+inside the period, so the keep stage has 115.2 ps before the change and 71.3
+ps with it, with no timing exception. The input filter in the loader reads
+the same registers over a wire of about 130 um, and the placed design still
+meets timing. An earlier placement left the registers beside the input filter,
+and the keep stage then missed by 64.4 ps (finding R15 of *Design review*).
 
 Change 2, wrap flag
 ~~~~~~~~~~~~~~~~~~~

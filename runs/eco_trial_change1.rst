@@ -1,22 +1,49 @@
 Trial ECO of revision B change 1
 ================================
 
-Change 1 (z-range clip) was wired from spare cells into a copy of the newest
-placed database, built from the current RTL with the split slot increment and
-the keep stage that loads on every free cycle. It was timed at SS (0.63 V,
-100 C) with the functional SDC and its 5% derates, ideal clocks and wires
-estimated from placement. The gates are listed in *Revision B change 1 gate
-list*, and the RTL form is ``eco/revb_change1.patch``.
+Change 1 (z-range clip) was wired from spare cells into a copy of the placed
+database of ``make place`` at commit bb3533b (SHA-256 of the database starts
+with ``e5b7a4f9164e6706``). It was timed at SS (0.63 V, 100 C) with the
+functional SDC and its 5% derates, ideal clocks and wires estimated from
+placement. The flow's own keep-stage bound is not read by the trial, so the
+slacks are against the full period. The gates are listed in *Revision B
+change 1 gate list*, and the RTL form is ``eco/revb_change1.patch``.
 
-The change takes 27 spare gates from 8 groups, within the limit of 30, and
-leaves every cell where it was. With the comparator chains beside the queue
+The change takes 27 spare gates from 9 groups, within the limit of 30, and
+leaves every cell where it was. In this placement ``u_config.z_active`` is
+moved beside the slot assigner after global placement, so the 16 operand
+wires are short and no timing exception is needed:
+
+.. code-block:: text
+
+   timing: before the change, keep stage 115.2 ps, slot counter 132.4 ps, z range registers onward 159.4 ps, design 0.2 ps
+   eco: 27 spare gates from 9 groups: spare_035 spare_048 spare_049 spare_050 spare_067 spare_068 spare_069 spare_078 spare_079
+   timing: keep stage                              115.2     71.3 ps
+   timing: slot counter                            132.4    132.4 ps
+   timing: z range registers onward                159.4     94.7 ps
+   timing: keep stage loses 43.9 ps to the change
+
+The keep stage keeps 71.3 ps with the change, so the 60 ps reserve holds on
+estimated wires, with 11.3 ps left for the detour of routed ECO wires. The
+design's worst path (+0.2 ps, including the flow's keep-stage bound) now ends
+in the loader's input filter at ``u_west_if.entry0_in_range``, which reads the
+moved registers over about 130 um. The slot counter is not touched.
+
+The rest of this record is the run on the earlier placement, which found
+finding R15 of *Design review*. There ``u_config.z_active`` sat beside the
+input filter.
+
+Earlier placement
+-----------------
+
+With the comparator chains beside the queue
 head, the paths that start at the queue head cost the keep stage 1.2 ps and
-the slot counter loses 0.4 ps. The 16 z-range operand wires are the open
-problem. ``u_config.z_active`` is placed at x = 66 to 76 um, about 120 um west
+the slot counter loses 0.4 ps. The 16 z-range operand wires were the open
+problem. ``u_config.z_active`` was placed at x = 66 to 76 um, about 120 um west
 of the slot assigner (most of its cells lie at x = 183 to 220 um), and each
-operand branch costs about 95 ps. The specification places the z-range registers near the read-back mux
-at the east end, so that their nets already pass the slot assigner. The
-current placement does not, and this is not fixed yet.
+operand branch cost about 95 ps. The specification places the z-range
+registers near the read-back mux at the east end, so that their nets already
+pass the slot assigner, and that placement did not.
 
 How it was run
 --------------
@@ -130,16 +157,16 @@ exception helps.
 Reserve
 -------
 
-Set the keep-stage reserve to 60 ps at SS, with the chains beside the queue
-head and the two-cycle exception from ``u_config.z_active`` in revision B's
-SDC. The trial costs 1.2 ps on estimated wires, and the rest covers the detour
+On that placement the reserve was planned as 60 ps at SS, with the chains
+beside the queue head and a two-cycle exception from ``u_config.z_active`` in
+revision B's SDC. The trial cost 1.2 ps on estimated wires, and the rest covers the detour
 of routed ECO wires on M2 and up. The slot counter keeps its 60 ps as well,
-because the change costs it 0.4 ps. The current placement does not hold the
-keep-stage reserve yet, because the keep stage has 30.9 ps.
+because the change costs it 0.4 ps. That placement did not hold the
+keep-stage reserve, because the keep stage had 30.9 ps.
 
 Without the exception the best trial loses 74.7 ps before any routing, so a
-60 ps reserve would not hold. The z-range operand wires stay the open cause
-until ``u_config.z_active`` is placed near the read-back mux at the east end.
+60 ps reserve would not hold there. Moving ``u_config.z_active`` beside the
+slot assigner removed the cause, and no exception is needed now.
 
 First trial
 -----------
