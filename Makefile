@@ -132,12 +132,40 @@ $(FLOW)/route/ocg.odb: $(FLOW)/route/inputs.sha
 
 route: $(FLOW)/route/ocg.odb
 
+# Timing ECO on the routed database
+# Each mode is repaired in a session of its own, the repaired nets are routed again,
+# and each mode is then timed at each corner alone, as sign-off does.
+ECO_INPUTS := $(FLOW)/route/ocg.odb $(SDC_FILES) $(wildcard constraints/shift/*.sdc) flow/settings/common.tcl \
+	flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/reserve.tcl \
+	flow/settings/route.tcl flow/settings/final.tcl flow/settings/eco.tcl $(wildcard flow/eco/*.tcl)
+ECO_ENV := FLOW=$(FLOW)
+
+$(FLOW)/eco/inputs.sha: FORCE $(FLOW)/route/ocg.odb
+	$(call stamp,$(ECO_INPUTS))
+
+$(FLOW)/eco/ocg.odb: $(FLOW)/eco/inputs.sha
+	$(call started)
+	$(call step,eco,$(ECO_ENV) MODE=func $(OPENROAD) flow/eco/extract.tcl)
+	$(call step,eco,$(ECO_ENV) MODE=func $(OPENROAD) flow/eco/repair.tcl)
+	$(call step,eco,$(ECO_ENV) MODE=shift $(OPENROAD) flow/eco/extract.tcl)
+	$(call step,eco,$(ECO_ENV) MODE=shift $(OPENROAD) flow/eco/repair.tcl)
+	$(call step,eco,$(ECO_ENV) $(OPENROAD_ROUTE) flow/eco/route.tcl)
+	$(call step,eco,$(ECO_ENV) MODE=func CORNER=slow $(OPENROAD) flow/eco/check.tcl)
+	$(call step,eco,$(ECO_ENV) MODE=func CORNER=fast $(OPENROAD) flow/eco/check.tcl)
+	$(call step,eco,$(ECO_ENV) MODE=shift CORNER=slow $(OPENROAD) flow/eco/check.tcl)
+	$(call step,eco,$(ECO_ENV) MODE=shift CORNER=fast $(OPENROAD) flow/eco/check.tcl)
+	@cp $(@D)/3_route.odb $@
+	$(call finished,eco)
+
+.PHONY: eco
+eco: $(FLOW)/eco/ocg.odb
+
 # Fill, views and stream
-FINAL_INPUTS := $(FLOW)/route/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/floorplan.tcl \
+FINAL_INPUTS := $(FLOW)/eco/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/floorplan.tcl \
 	flow/settings/place.tcl flow/settings/cts.tcl flow/settings/final.tcl flow/place/checks.tcl \
 	$(wildcard flow/cts/*.tcl flow/final/*.tcl flow/final/*.py)
 
-$(FLOW)/final/inputs.sha: FORCE $(FLOW)/route/ocg.odb
+$(FLOW)/final/inputs.sha: FORCE $(FLOW)/eco/ocg.odb
 	$(call stamp,$(FINAL_INPUTS))
 
 $(FLOW)/final/ocg.gds: $(FLOW)/final/inputs.sha
@@ -163,7 +191,7 @@ ci-flow: place plan-check early
 	$(MAKE) --no-print-directory spare-check vt-check
 
 clean-flow:
-	rm -rf $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/route $(FLOW)/final
+	rm -rf $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/route $(FLOW)/eco $(FLOW)/final
 
 # Trial ECO of revision B change 1
 # The trial works on a copy, because the placed database must stay as the flow
@@ -208,7 +236,7 @@ ci:
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory -k fourstate spare-check vt-check scan-shift DB=$(FLOW)/final/ocg.odb || status=1; \
-	signoff run signoff/ocg.toml -j $(THREADS) || status=1; \
+	signoff run signoff/ocg.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Spare cells, Vt mix and scan shift

@@ -527,7 +527,15 @@ leaves, because the sign-off check holds registers on port paths to within
 to 30 ps, the tighter of the two. The SRAM clock pins are taken off the macro
 tree after clock tree synthesis and moved onto the register tree, balanced to
 their readers' word buffers. The clock pin slew must stay within 60 ps at the
-typical corner.
+typical corner. The SRAM pin and its wire can take a leaf over that limit at
+its far sinks (61.1 ps at TT on one leaf of the routed design), so the timing
+ECO after routing sizes each leaf buffer that drives an SRAM clock pin up to
+``BUFx12``.
+
+Hold is repaired in both modes. ``rst_n`` has no hold check in mode func,
+because only the synchronizer samples it, but in mode shift it is a static
+test input timed to ``scan_clk``, so the clock tree stage repairs hold again
+with the shift constraints.
 
 ``rst_n`` passes through the two-flop synchronizer ``ocg_sync`` and then clears
 the control flops synchronously. ASAP7 has no scan flop with an asynchronous
@@ -671,6 +679,17 @@ which the sign-off constraints do not carry. The whole-design figure above
 includes that bound. Hold is repaired after the clock tree, in both modes.
 The block is one flat level, so its timing is already flat and no
 cross-hierarchy timing check is needed.
+
+Timing closure after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The last few picoseconds are closed by a scripted timing ECO on the routed
+database (``make eco``). It extracts the routed wires and repairs each mode in
+a session of its own: setup at SS and hold at both corners in mode func, then
+hold in mode shift. Only buffers and sizes change, and no spare cell or clock
+net is touched. Unchanged cells stay locked while the new ones are legalized,
+the changed nets are routed again, and each mode is then timed at each corner
+alone, as the sign-off check does. ``make final`` reads its database.
 
 Revision B
 ----------

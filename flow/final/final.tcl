@@ -1,6 +1,6 @@
 # Fill, checks and final views
 
-set stage_input build/flow/route/ocg.odb
+set stage_input build/flow/eco/ocg.odb
 set clock_tree_built 1
 set skip_reserve 1
 source flow/cts/load.tcl
