@@ -6,3 +6,8 @@ place_final,place,1.4,0.0,-2.6,,,13708
 route_first,cts,1.9,0.0,1.2,,,14413
 route_first,global,-14.1,-47.4,5.3,0,,14415
 route_first,final,-2.0,-2.4,-2.4,0,0,14415
+second_pass,place,0.2,0.0,21.2,,,13734
+second_pass,cts,4.6,0.0,4.0,,,14289
+second_pass,global,-0.1,-0.1,5.0,0,,14291
+second_pass,route,-3.7,-26.3,-2.8,0,0,14291
+second_pass,eco,7.0,0.0,5.0,0,0,
