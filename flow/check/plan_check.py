@@ -255,7 +255,23 @@ for index in range(chains):
 check(lengths and max(lengths) - min(lengths) <= 1,
       f"{chains} chains balanced within one flop ({min(lengths)} to {max(lengths)})")
 check(stitched == flops, f"every scan flop on a chain ({len(flops - stitched)} left off)")
-unenabled = [name for name in flops if block.findInst(name).findITerm("SE").getNet() != scan_enable]
+# Follow the port's buffer tree
+# Placement buffers the port and repair buffers its fanout, so a scan enable may
+# hang on any net that scan_en reaches through buffers alone.
+enable_nets = {scan_enable.getName()}
+frontier = [scan_enable]
+while frontier:
+    net = frontier.pop()
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        if iterm.isInputSignal() and inst.getMaster().getName().startswith("BUF"):
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None \
+                        and output.getNet().getName() not in enable_nets:
+                    enable_nets.add(output.getNet().getName())
+                    frontier.append(output.getNet())
+unenabled = [name for name in flops if block.findInst(name).findITerm("SE").getNet() is None
+             or block.findInst(name).findITerm("SE").getNet().getName() not in enable_nets]
 check(not unenabled, f"every scan enable on {setting('scan_enable_port')} ({len(unenabled)} not)")
 spare_flops = [block.findInst(name) for name in flops if name.startswith("spare_")]
 clock_nets = {inst.findITerm("CLK").getNet().getName() for inst in spare_flops
