@@ -84,7 +84,7 @@ check does not exist yet, the column says so.
        with an AO22 hold mux keeps the result, so the keep stage gains only
        one AND and reserves at least 60 ps for it.
      - Trial ECO of change 1 at SS on revision A's placed database
-       (runs/eco_trial_change1.rst). It fits in 27 spare gates and, since
+       (*Trial ECO of revision B change 1*). It fits in 27 spare gates and, since
        the fix of R15, holds the reserve with 71.3 ps.
    * - R7
      - A group of about 1.4 um2 on a 28 um grid gives 32 groups, about 1% of
@@ -94,7 +94,7 @@ check does not exist yet, the column says so.
        apart along the rows, with sites reserved before placement.
      - Spare-cell check (area share, reach and contents); ``make place``
        gives 115 groups at 2.61% of cell area, farthest cell 13.2 um
-       (runs/place_first.rst).
+       (*First placement*).
    * - R8
      - The size setting of 96,000 cells lets up to 144,000 synthesized cells
        pass, because sign-off allows 1.5 times the planned size.
@@ -104,7 +104,7 @@ check does not exist yet, the column says so.
        a locked bar that a legitimate mapping crosses cannot be mended. The
        size is held by ``FIFO_DEPTH``, chosen at the first synthesis to come
        nearest 48,000.
-     - No test. The cell count is recorded in runs/cell_count.rst
+     - No test. The cell count is recorded in *Cell count by leaf FIFO depth*
        (49,361 cells at ``FIFO_DEPTH`` 8).
    * - R9
      - A 20 um channel holds two readers and a level-1 node, about 730 flops.
@@ -115,17 +115,20 @@ check does not exist yet, the column says so.
        set from the synthesized reader area so that no channel is denser than
        the block's average.
      - Placement density by channel in the plan check: channels at 38 to
-       41% against a block average of 40% (runs/place_first.rst).
+       41% against a block average of 40% (*First placement*).
    * - R10
      - Each macro draws 4 mW over 702 um2 (5.7 W/mm2), and the north row runs
        near 4.4 W/mm2. Scaling by power density from a drop of 1.3% at
        1.6 W/mm2 on 50 um bumps gives an estimate of about 3.5% over the row,
        against 3%.
      - medium
-     - The static drop is run at floorplan with the nine macros at 4 mW, and
-       the strap pitch over the macro rows is set from that run.
-     - Floorplan IR run: VDD 2.68%, VSS 1.42% with estimated logic power
-       (runs/place_first.rst). The sign-off ir check has not run yet.
+     - The static drop is run at floorplan with the sign-off check's
+       resistances and 7 mW a macro (the check adds the specified 4 mW to
+       each macro's own power), and the strap pitch is set from that run.
+       M8 and M9 go to a 4.0 um pitch, so each pad covers four straps.
+     - Floorplan IR run: VDD 1.23%, VSS 1.11%. Sign-off ir at commit 1ba2835:
+       VDD 1.18%, VSS 1.10% (*Second full sign-off run*). The first sign-off run,
+       on the old grid, read 3.64% and 3.10%.
    * - R11
      - With each node reading and popping its child's output FIFO in the same
        cycle, the 65 to 90 um links to level 3 and the root lie twice in one
@@ -135,7 +138,8 @@ check does not exist yet, the column says so.
        one way and returns a registered free count.
      - Placed timing at SS of the node-to-node paths: the level-3 link met
        by 3.2 ps and the root link by 5.4 ps with ideal clocks
-       (runs/place_first.rst). Routed timing has not run yet.
+       (*First placement*). The routed design met setup at SS with 7.0 ps to
+       spare after the timing ECO (*Second full sign-off run*).
    * - R12
      - Keys sort by batch first. A tile holds (batch 0, z 40) and then
        (batch 1, z 3) with the field's z maximum at 40. The dz = +1 readers
@@ -178,4 +182,4 @@ check does not exist yet, the column says so.
        takes the long wire, and the placed design still meets timing. The
        keep stage has +115.2 ps before change 1 and +71.3 ps with it, with
        no timing exception.
-     - Trial ECO of change 1 (runs/eco_trial_change1.rst).
+     - *Trial ECO of revision B change 1*.

@@ -607,13 +607,14 @@ the pitch that leaves the most signal tracks.
 ========  =========  =========  ===============================================
 Rail      Bumps      Drop       Run
 ========  =========  =========  ===============================================
-VDD       10         1.23%      ``make floorplan``, floorplan IR estimate
+VDD       10         1.23%      ``make floorplan`` at commit bb3533b, floorplan IR
 VSS       12         1.11%      The same run
 ========  =========  =========  ===============================================
 
-The estimate spreads the logic power evenly over the tap cells. The sign-off
-check uses each instance's power from the workload, so its figure is higher
-where the clock tree and the channels are dense.
+The estimate spreads the logic power evenly over the tap cells, while the
+sign-off check uses each instance's power on the workload. The sign-off run
+at commit 1ba2835 read 1.18% on VDD and 1.10% on VSS (*Second full sign-off
+run*), close to the estimate.
 
 Threshold voltage
 -----------------

@@ -67,7 +67,7 @@ After the timing changes
 ------------------------
 
 The loader, reader, tree and slot-assigner changes that closed timing at
-synthesis (runs/synthesis_timing.rst) added registers and duplicated some
+synthesis (*Synthesis timing of the first full RTL*) added registers and duplicated some
 high-fanout ones. The two depths nearest the estimate were synthesized again
 with the same command on that RTL:
 

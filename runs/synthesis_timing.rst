@@ -202,8 +202,8 @@ exception. The same commands at ``FIFO_DEPTH`` = 8 give these figures:
 The worst path is now ``west_data`` to the west input register's in-range
 flag at +62.0 ps, a port path. TNS is 0 and the worst hold is +17.6 ps with
 ideal clocks. The cell count rose from 47,037 to 49,361
-(runs/cell_count.rst). Placement of this netlist is recorded in
-runs/place_first.rst.
+(*Cell count by leaf FIFO depth*). Placement of this netlist is recorded in
+*First placement*.
 
 Not checked
 -----------

@@ -21,7 +21,7 @@ The routed design, drawn by `flow/final/picture.py` from the GDS of
 The RTL is frozen at commit 5c00f18, with the outline: die 228.096 x 114.480
 um, core 223.776 x 110.160 um (see *Output coordinate generator
 specification*, section RTL freeze). The design is signed off: `make signoff` at commit 1ba2835 ended
-with `SIGNOFF PASS ocg: 28 passed` (runs/signoff_second.rst), with the own
+with `SIGNOFF PASS ocg: 28 passed` (*Second full sign-off run*), with the own
 checks passing on the final database and the figures recorded in
 `runs/signoff.csv`. Nothing stands in `signoff/pending`. Revision B has a trial of change 1
 on the placed database only, and its own sign-off configuration is not written
@@ -35,7 +35,7 @@ yet.
 | Hold, both modes, every corner | 0 | +5.0 ps at FF in both modes, +11.1 ps at SS in shift | sign-off run, commit 1ba2835 |
 | Port registers against the mean arrival | 5% of the period or 30 ps | 28.7 ps at SS (limit 47.2 ps) | sign-off `clocks`, `make final` |
 | Clock insertion and skew | reported | 354 to 430 ps at SS, 76 ps skew; 195 to 255 ps at FF | `make final` (`build/flow/final/clock.rpt`) |
-| Standard cells | about 48,000 | 49,361 synthesized at `FIFO_DEPTH` 8 | runs/cell_count.rst |
+| Standard cells | about 48,000 | 49,361 synthesized at `FIFO_DEPTH` 8 | *Cell count by leaf FIFO depth* |
 | Utilization at the outline | 52% | 52.0% at floorplan, 58% routed | `make final`, commit 1ba2835 |
 | Outline | 2:1 | die 228.1 x 114.5 um, core 223.8 x 110.2 um, frozen | `make floorplan` |
 | SLVT share | at most 32% | 0.3% of cells | `make vt-check DB=build/flow/final/ocg.odb` |
@@ -45,7 +45,7 @@ yet.
 | Coverage | 90% of lines and branches | 97.9% lines, 98.6% branches | sign-off `coverage` |
 | Mutants | 26 of 30 general, 14 of 20 control | 29 of 30, one survivor | sign-off `mutants` |
 | DRC, LVS | no class beyond a stock block's | LVS passes; no DRC marker beyond the stock classes | sign-off run, commit 1ba2835 |
-| Revision B keep-stage reserve | at least 60 ps at SS | +71.3 ps with change 1 (+115.2 ps before) | runs/eco_trial_change1.rst, placement of bb3533b |
+| Revision B keep-stage reserve | at least 60 ps at SS | +71.3 ps with change 1 (+115.2 ps before) | *Trial ECO of revision B change 1*, placement of bb3533b |
 
 The SRAM has only a typical Liberty view, so paths through it are estimates.
 The sign-off drop check adds the specification's 4 mW to each SRAM's own
@@ -60,10 +60,10 @@ These were found by the project's own checks or by reading the results, and
 are not yet fixed.
 
 - One mutant survives, `u_loader.load_slot` stuck at 0 in the first-word
-  logic. It is reasoned to change no output (doc/verification.rst), but the
+  logic. It is reasoned to change no output (*Output coordinate generator verification*), but the
   tool's proof stays undecided.
 - In 16 spare groups, up to nine cells lie 24 to 41 um along the row from
-  their tie cell (runs/own_checks.rst).
+  their tie cell (*Spare, Vt and scan shift checks*).
 - The MAJx2 cells for change 1 are stocked two to a group in the 31 groups
   near the slot assigner, not eight in two groups as first planned.
 - `scan_out[2]`, `scan_out[3]` and `scan_out[5]` sit under the south SRAMs.
