@@ -20,12 +20,12 @@ The routed design, drawn by `flow/final/picture.py` from the GDS of
 
 The RTL is frozen at commit 5c00f18, with the outline: die 228.096 x 114.480
 um, core 223.776 x 110.160 um (see *Output coordinate generator
-specification*, section RTL freeze). The design is signed off: `make signoff` at commit 1ba2835 ended
-with `SIGNOFF PASS ocg: 28 passed` (*Second full sign-off run*), with the own
-checks passing on the final database and the figures recorded in
-`runs/signoff.csv`. Nothing stands in `signoff/pending`. Revision B has a trial of change 1
-on the placed database only, and its own sign-off configuration is not written
-yet.
+specification*, section RTL freeze). The design is signed off: `make signoff`
+at commit 1ba2835 ended with `SIGNOFF PASS ocg: 28 passed` (*Second full
+sign-off run*), with the own checks passing on the final database and the
+figures recorded in `runs/signoff.csv`. Nothing stands in `signoff/pending`.
+Revision B has a trial of change 1 on the placed database only, and its own
+sign-off configuration is not written yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,7 +52,9 @@ The sign-off drop check adds the specification's 4 mW to each SRAM's own
 Liberty power (about 3.0 mW on the workload), so the drop is judged at 7 mW a
 macro, more than the 4 mW that the specification asks for. The flow's own
 timing reports hold the slot assigner's keep stage 60 ps inside the period,
-which the sign-off constraints do not.
+which the sign-off constraints do not. `.ci/run` from a clean clone at commit
+efd1b70 passed with an empty home folder in 30 minutes, over the 20-minute
+aim, and placement takes most of it.
 
 ### Known weaknesses
 
