@@ -73,3 +73,9 @@ min = 850
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max = 14
+
+# outline fixed at RTL freeze: die 228.096 x 114.480 um at the specification's 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26112
+max = 26113
