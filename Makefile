@@ -137,7 +137,7 @@ route: $(FLOW)/route/ocg.odb
 # and each mode is then timed at each corner alone, as sign-off does.
 ECO_INPUTS := $(FLOW)/route/ocg.odb $(SDC_FILES) $(wildcard constraints/shift/*.sdc) flow/settings/common.tcl \
 	flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/reserve.tcl \
-	flow/settings/route.tcl flow/settings/final.tcl flow/settings/eco.tcl $(wildcard flow/eco/*.tcl)
+	flow/settings/route.tcl flow/settings/final.tcl flow/settings/eco.tcl flow/cts/wires.tcl $(wildcard flow/eco/*.tcl)
 ECO_ENV := FLOW=$(FLOW)
 
 $(FLOW)/eco/inputs.sha: FORCE $(FLOW)/route/ocg.odb

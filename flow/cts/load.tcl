@@ -20,13 +20,7 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $stage_input
 
 # Set wire parasitics and routing layers
-source $platform_dir/setRC.tcl
-foreach {layer resistance} $layer_resistance {
-    set_layer_rc -layer $layer -resistance $resistance
-}
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $repair_dont_use
+source flow/cts/wires.tcl
 
 # Read the constraints once the tree is built
 # Port delays then count from the register nearest the mean arrival at each corner.

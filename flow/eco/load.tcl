@@ -41,13 +41,7 @@ read_db $stage_input
 set block [ord::get_db_block]
 
 # Set wire parasitics and routing layers
-source $platform_dir/setRC.tcl
-foreach {layer resistance} $layer_resistance {
-    set_layer_rc -layer $layer -resistance $resistance
-}
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $repair_dont_use
+source flow/cts/wires.tcl
 
 # Read the extracted parasitics
 # Every net is estimated first, so that a net that repair changes is estimated
