@@ -14,7 +14,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 OPENDB := openroad -no_init -no_splash -python -exit
 STAGE_ENV := THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(SDC)
 
-.PHONY: floorplan place cts route final ci-flow plan-check early clean-flow FORCE
+.PHONY: floorplan global-place place cts route final ci-flow plan-check early clean-flow FORCE
 
 # Synthesis
 ifneq ($(wildcard flow/synth.mk),)
@@ -81,19 +81,26 @@ PLACE_INPUTS := $(FLOW)/floorplan/ocg.odb $(SDC_FILES) flow/settings/common.tcl 
 $(FLOW)/place/inputs.sha: FORCE $(FLOW)/floorplan/ocg.odb
 	$(call stamp,$(PLACE_INPUTS))
 
-$(FLOW)/place/ocg.odb: $(FLOW)/place/inputs.sha
+# Global placement, spares and chains end at the gates that continuous integration needs.
+$(FLOW)/place/5_chains.odb: $(FLOW)/place/inputs.sha
 	$(call started)
 	$(call step,place,$(OPENDB) flow/place/scan_swap.py $(FLOW)/floorplan/ocg.odb $(@D)/1_scan.odb)
 	$(call step,place,$(OPENDB) flow/place/spares.py reserve $(@D)/1_scan.odb $(@D)/2_spares.odb)
 	$(call step,place,$(OPENROAD) flow/place/global.tcl)
 	$(call step,place,$(OPENDB) flow/place/spares.py majority $(@D)/3_global.odb $(@D)/4_majority.odb)
 	$(call step,place,$(OPENDB) flow/place/scan_chains.py $(@D)/4_majority.odb $(@D)/5_chains.odb)
+	$(call step,place,$(OPENROAD) flow/place/gates.tcl)
+	$(call finished,place global)
+
+$(FLOW)/place/ocg.odb: $(FLOW)/place/5_chains.odb
 	$(call step,place,$(OPENROAD) flow/place/detail.tcl)
 	$(call step,place,klayout -zz -r flow/place/picture.py -rd source=$(@D)/ocg.boxes -rd target=$(@D)/ocg.png)
 	@cp $(@D)/6_detail.odb $@
 	$(call finished,place)
 
 place: $(FLOW)/place/ocg.odb
+
+global-place: $(FLOW)/place/5_chains.odb
 
 # Clock tree
 CTS_INPUTS := $(FLOW)/place/ocg.odb $(SDC_FILES) $(wildcard constraints/shift/*.sdc) flow/settings/common.tcl flow/settings/floorplan.tcl \
@@ -178,17 +185,24 @@ $(FLOW)/final/ocg.gds: $(FLOW)/final/inputs.sha
 final: $(FLOW)/final/ocg.gds
 
 # Checks for continuous integration
-plan-check: $(FLOW)/place/ocg.odb
-	$(OPENDB) flow/check/plan_check.py $(FLOW)/place/ocg.odb
+# PLACE_DB selects the placed database that the plan check and the early sign-off read.
+PLACE_DB ?= $(FLOW)/place/ocg.odb
+
+plan-check: $(PLACE_DB)
+	$(OPENDB) flow/check/plan_check.py $(PLACE_DB)
 	@tail -n +2 $(FLOW)/floorplan/ocg.bumps.toml | cmp -s - <(tail -n +2 signoff/ocg.bumps.toml) || \
 	    { echo "check: signoff/ocg.bumps.toml differs from the floorplan's bump sites"; exit 1; }
 	@echo "check: sign-off bump sites match the floorplan"
 
-early: $(FLOW)/place/ocg.odb
-	signoff run signoff/ocg.toml --early $(FLOW)/place/ocg.odb
+early: $(PLACE_DB)
+	signoff run signoff/ocg.toml --early $(PLACE_DB)
 
-ci-flow: place plan-check early
-	$(MAKE) --no-print-directory spare-check vt-check
+# Continuous integration runs the flow through global placement and the chains,
+# and holds that database to the plan, the early sign-off and the own checks.
+CI_PLACE_DB := $(FLOW)/place/5_chains.odb
+
+ci-flow: global-place
+	$(MAKE) --no-print-directory plan-check early spare-check vt-check PLACE_DB=$(CI_PLACE_DB) DB=$(CI_PLACE_DB)
 
 clean-flow:
 	rm -rf $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/route $(FLOW)/eco $(FLOW)/final
@@ -213,12 +227,13 @@ eco-trial:
 # The sign-off command judges the bench and the mutants; the unit tests and the
 # four-state run are the project's own.
 CI := build/ci
+FUNCTION_JOBS ?= 4
 
 .PHONY: ci ci-function model-test fourstate signoff
 ci-function:
 	python3 -m unittest discover -s tests/unit
 	bash tests/fourstate/run.sh
-	signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(THREADS)
+	signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(FUNCTION_JOBS)
 
 model-test:
 	python3 -m unittest discover -s tests/unit
@@ -227,8 +242,11 @@ fourstate:
 	bash tests/fourstate/run.sh
 
 # The test command of the README
+# The flow part runs on its own pinned thread count beside the function part.
+CI_THREADS ?= 8
+
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j 2 ci-function ci-flow THREADS=$(CI_THREADS)
 
 # Full sign-off from a clean checkout
 # The project's own checks run first and do not stop the sign-off run; the

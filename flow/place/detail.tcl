@@ -4,9 +4,6 @@ set place_input build/flow/place/5_chains.odb
 source flow/place/load.tcl
 source flow/place/checks.tcl
 
-check_macros
-check_constraints build/flow/place/check_setup.rpt
-
 # Buffer every switching port
 # buffer_ports leaves out the clock inputs and the inputs under case analysis, so the
 # test inputs get their buffers by insert_buffer.
