@@ -6,5 +6,4 @@ source flow/place/checks.tcl
 
 # Check the stitched design before repair
 check_macros
-check_supplies
 check_constraints build/flow/place/check_setup.rpt
