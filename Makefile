@@ -57,7 +57,7 @@ endef
 
 # Floorplan
 FLOORPLAN_INPUTS := $(NETLIST) flow/settings/common.tcl flow/settings/floorplan.tcl \
-	$(wildcard flow/floorplan/*.tcl flow/floorplan/*.py)
+	$(wildcard flow/floorplan/*.tcl flow/floorplan/*.py flow/floorplan/*.csv)
 
 $(FLOW)/floorplan/inputs.sha: FORCE $(NETLIST)
 	$(call stamp,$(FLOORPLAN_INPUTS))

@@ -1,6 +1,6 @@
 # Pin placement
 
-import re
+import csv
 import sys
 
 from openroad import Design, Tech
@@ -18,93 +18,101 @@ def setting(name):
 
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
-die_x0, die_y0, die_x1, die_y1 = (v / dbu for v in (die.xMin(), die.yMin(), die.xMax(), die.yMax()))
-core = block.getCoreArea()
-core_y0, core_y1 = core.yMin() / dbu, core.yMax() / dbu
-macro_height = float(design.evalTclString(
-    f"expr {{[[[ord::get_db] findMaster {setting('macro_master')}] getHeight] / {dbu}.0}}"))
-band_center = (core_y0 + macro_height + core_y1 - macro_height) / 2
+edges = ("west", "east", "north", "south")
+edge_position = {"west": die.xMin(), "east": die.xMax(), "north": die.yMax(), "south": die.yMin()}
 
+# Read the pin order
+order_file = setting("pin_order_file")
+with open(order_file, newline="") as handle:
+    rows = list(csv.DictReader(handle))
+print(f"pins: {len(rows)} entries in {order_file}")
+problems = []
+for line, row in enumerate(rows, start=2):
+    if set(row) != {"edge", "order", "pin", "layer", "offset_um"} or None in row.values():
+        sys.exit(f"pins: {order_file} line {line} does not have the five columns")
+    if row["edge"] not in edges:
+        problems.append(f"line {line}: unknown edge {row['edge']}")
+    row["line"] = line
+    row["position"] = round(float(row["offset_um"]) * dbu)
 
-def bit_order(name):
-    match = re.match(r"(.*?)\[(\d+)\]$", name)
-    return (match.group(1), int(match.group(2))) if match else (name, -1)
+# Match the entries to the ports
+ports = {bterm.getName(): bterm for bterm in block.getBTerms()
+         if bterm.getSigType() not in ("POWER", "GROUND")}
+listed = [row["pin"] for row in rows]
+for name in sorted(set(listed)):
+    if listed.count(name) > 1:
+        problems.append(f"{name} is listed {listed.count(name)} times")
+    if name not in ports:
+        problems.append(f"{name} names no port")
+for name in sorted(set(ports) - set(listed)):
+    problems.append(f"port {name} is missing from the file")
 
-
-def ports(prefixes):
-    names = []
-    for bterm in block.getBTerms():
-        name = bterm.getName()
-        base = bit_order(name)[0]
-        if any(base == prefix or (prefix.endswith("_") and base.startswith(prefix))
-               for prefix in prefixes):
-            names.append(name)
-    return names
-
-
-def track(layer_name, horizontal):
-    grid = block.findTrackGrid(tech.getDB().getTech().findLayer(layer_name))
-    if horizontal:
-        origin, count, step = grid.getGridPatternY(0)
-    else:
-        origin, count, step = grid.getGridPatternX(0)
-    return origin / dbu, step / dbu
-
-
-def place(name, layer, x, y):
-    design.evalTclString(f"place_pin -pin_name {{{name}}} -layer {layer} "
-                         f"-location {{{x:.3f} {y:.3f}}} -force_to_die_boundary")
-
-
-def spread(names, layer, horizontal, center, pitch_tracks, edge):
-    origin, step = track(layer, horizontal)
-    pitch = step * pitch_tracks
-    start = center - pitch * (len(names) - 1) / 2
-    first = origin + step * round((start - origin) / step)
-    for index, name in enumerate(names):
-        position = first + index * pitch
-        if horizontal:
-            place(name, layer, edge, position)
+# Check tracks, order and extent along each edge
+# A vertical edge takes its pins on the horizontal tracks of the layer, so the
+# offset is a y for west and east and an x for north and south.
+for edge in edges:
+    on_edge = [row for row in rows if row["edge"] == edge]
+    if [int(row["order"]) for row in on_edge] != list(range(len(on_edge))):
+        problems.append(f"{edge} edge: orders are not 0 to {len(on_edge) - 1} in file order")
+    positions = [row["position"] for row in on_edge]
+    if positions != sorted(positions):
+        problems.append(f"{edge} edge: offsets do not rise with the order")
+    low, high = (die.yMin(), die.yMax()) if edge in ("west", "east") else (die.xMin(), die.xMax())
+    used = {}
+    for row in on_edge:
+        layer = tech.getDB().getTech().findLayer(row["layer"])
+        grid = block.findTrackGrid(layer) if layer is not None else None
+        if grid is None:
+            problems.append(f"{row['pin']}: layer {row['layer']} has no tracks")
+            continue
+        if edge in ("west", "east"):
+            origin, count, step = grid.getGridPatternY(0)
         else:
-            place(name, layer, position, edge)
-    return first, first + pitch * (len(names) - 1)
+            origin, count, step = grid.getGridPatternX(0)
+        position = row["position"]
+        if (position - origin) % step or not low < position < high:
+            problems.append(f"{row['pin']}: offset {row['offset_um']} um is not a {row['layer']} "
+                            f"track on the {edge} edge")
+        track = (row["layer"], position)
+        if track in used:
+            problems.append(f"{row['pin']} and {used[track]} share a {row['layer']} track at "
+                            f"{row['offset_um']} um")
+        used[track] = row["pin"]
+if problems:
+    for problem in problems:
+        print(f"pins: ERROR {problem}")
+    sys.exit(f"pins: {len(problems)} problems in {order_file}")
 
+# Place every pin at its offset
+for row in rows:
+    if row["edge"] in ("west", "east"):
+        x, y = edge_position[row["edge"]], row["position"]
+    else:
+        x, y = row["position"], edge_position[row["edge"]]
+    design.evalTclString(f"place_pin -pin_name {{{row['pin']}}} -layer {row['layer']} "
+                         f"-location {{{x / dbu:.3f} {y / dbu:.3f}}} -force_to_die_boundary")
 
-# Place west and east pins on the band in bit order
-# Bus bits run from south to north, and single pins follow their bus.
-side_layer = setting("side_pin_layer")
-side_tracks = int(setting("side_pin_pitch_tracks"))
-for side, edge in (("west_", die_x0), ("east_", die_x1)):
-    names = sorted(ports([side]), key=lambda n: (bit_order(n)[1] < 0, bit_order(n)))
-    low, high = spread(names, side_layer, True, band_center, side_tracks, edge)
-    print(f"pins: {len(names)} {side}* pins on {side_layer} from y {low:.3f} to {high:.3f} um")
-
-# Place clock, reset and scan inputs at the middle of the north edge
-top_layer = setting("top_pin_layer")
-top_tracks = int(setting("top_pin_pitch_tracks"))
-north = []
-for prefix in setting("north_pins").split():
-    north += sorted(ports([prefix]), key=bit_order)
-low, high = spread(north, top_layer, False, (die_x0 + die_x1) / 2, top_tracks, die_y1)
-print(f"pins: {len(north)} north pins on {top_layer} from x {low:.3f} to {high:.3f} um")
-
-# Place each scan output under its chain's strip of the south edge
-chains = int(setting("scan_chains"))
-south = []
-for prefix in setting("south_pins").split():
-    south += sorted(ports([prefix]), key=bit_order)
-if len(south) != chains:
-    sys.exit(f"pins: expected {chains} scan outputs, found {len(south)}")
-origin, step = track(top_layer, False)
-strip = (core.xMax() - core.xMin()) / dbu / chains
-for index, name in enumerate(south):
-    x = core.xMin() / dbu + strip * (index + 0.5)
-    place(name, top_layer, origin + step * round((x - origin) / step), die_y0)
-print(f"pins: {len(south)} south pins on {top_layer}, one a {strip:.1f} um strip")
-
-unplaced = [bterm.getName() for bterm in block.getBTerms()
-            if bterm.getSigType() not in ("POWER", "GROUND") and not bterm.getBPins()]
-if unplaced:
-    sys.exit(f"pins: left unplaced: {' '.join(unplaced)}")
+# Confirm each pin landed where the file puts it
+moved = []
+for row in rows:
+    pins = ports[row["pin"]].getBPins()
+    box = pins[0].getBBox() if pins else None
+    if box is None:
+        moved.append(f"{row['pin']} unplaced")
+        continue
+    if row["edge"] in ("west", "east"):
+        centre, outer = (box.yMin() + box.yMax()) // 2, box.xMin() if row["edge"] == "west" else box.xMax()
+    else:
+        centre, outer = (box.xMin() + box.xMax()) // 2, box.yMin() if row["edge"] == "south" else box.yMax()
+    if centre != row["position"] or outer != edge_position[row["edge"]]:
+        moved.append(f"{row['pin']} at {centre / dbu:.3f} um")
+if moved:
+    sys.exit(f"pins: not placed as listed: {' '.join(moved[:10])}")
+for edge in edges:
+    on_edge = [row for row in rows if row["edge"] == edge]
+    if not on_edge:
+        continue
+    print(f"pins: {len(on_edge)} {edge} pins on {' '.join(sorted({row['layer'] for row in on_edge}))} "
+          f"from {on_edge[0]['offset_um']} to {on_edge[-1]['offset_um']} um")
 
 design.writeDb(sys.argv[2])

@@ -36,10 +36,9 @@ set column_width_range {15.0 25.0}
 set macro_halo 1.08
 
 # Pins
-set side_pin_layer M4
-set side_pin_pitch_tracks 4
-set top_pin_layer M5
-set top_pin_pitch_tracks 8
+# The pin order file is kept by hand and frozen for revision B. Each scan pair
+# sits over the part of its chain's strip that is clear of macros.
+set pin_order_file flow/floorplan/pin_order.csv
 set north_pins {core_clk scan_clk rst_n scan_mode scan_en scan_in}
 set south_pins {scan_out}
 
