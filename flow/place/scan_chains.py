@@ -74,29 +74,54 @@ flops.sort(key=lambda inst: location(inst)[0])
 strips = [flops[len(flops) * index // chains:len(flops) * (index + 1) // chains]
           for index in range(chains)]
 
+# Find the scan pins
+scan_in = port_bits(setting("scan_in_port"))
+scan_out = port_bits(setting("scan_out_port"))
+
+
+def pin_location(bterm):
+    pins = bterm.getBPins()
+    if not pins:
+        sys.exit(f"scan: {bterm.getName()} is not placed")
+    box = pins[0].getBBox()
+    return (box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu
+
+
+def distance(inst, point):
+    x, y = location(inst)
+    return abs(x - point[0]) + abs(y - point[1])
+
+
+def unfit(inst):
+    net = inst.findITerm("QN").getNet()
+    return inst.getName() in first_stages or (net is not None and len(net.getBTerms()) > 0)
+
+
 # Order each strip north to south in bands, alternating direction
+# The chain then starts on the flop nearest its scan_in pin and ends on the
+# nearest flop to its scan_out pin that may drive the port.
 band = 4 * block.getRows()[0].getSite().getHeight() / dbu
+core_top = block.getCoreArea().yMax() / dbu
 orders = []
-for strip in strips:
+for index, strip in enumerate(strips):
     def key(inst):
         x, y = location(inst)
-        level = int((block.getCoreArea().yMax() / dbu - y) // band)
+        level = int((core_top - y) // band)
         return level, x if level % 2 == 0 else -x
     order = sorted(strip, key=key)
 
-    # End on a flop that is not the first stage and drives no port
-    def unfit(inst):
-        net = inst.findITerm("QN").getNet()
-        return inst.getName() in first_stages or (net is not None and len(net.getBTerms()) > 0)
-    last = len(order) - 1
-    while unfit(order[last]):
-        last -= 1
-    order.append(order.pop(last))
+    start = min(order, key=lambda inst: distance(inst, pin_location(scan_in[index])))
+    order.remove(start)
+    order.insert(0, start)
+    fit = [inst for inst in order[1:] if not unfit(inst)]
+    if not fit:
+        sys.exit(f"scan: strip {index} has no flop that can end a chain")
+    end = min(fit, key=lambda inst: distance(inst, pin_location(scan_out[index])))
+    order.remove(end)
+    order.append(end)
     orders.append(order)
 
 # Detach the scan outputs from their tie cells
-scan_in = port_bits(setting("scan_in_port"))
-scan_out = port_bits(setting("scan_out_port"))
 removed = 0
 for bterm in scan_out:
     net = bterm.getNet()
@@ -132,9 +157,12 @@ for index, order in enumerate(orders):
 lengths = [len(order) for order in orders]
 spares = [sum(inst.getName().startswith("spare_") for inst in order) for order in orders]
 for index, order in enumerate(orders):
-    x, y = location(order[-1])
-    print(f"scan: chain {index} has {lengths[index]} flops ({spares[index]} spare), "
-          f"ends on {order[-1].getName()}")
+    xs = [location(inst)[0] for inst in order]
+    print(f"scan: chain {index} has {lengths[index]} flops ({spares[index]} spare) "
+          f"from x {min(xs):.1f} to {max(xs):.1f} um, "
+          f"starts {distance(order[0], pin_location(scan_in[index])):.1f} um from "
+          f"{scan_in[index].getName()}, ends {distance(order[-1], pin_location(scan_out[index])):.1f} um "
+          f"from {scan_out[index].getName()} on {order[-1].getName()}")
 if max(lengths) - min(lengths) > 1:
     sys.exit("scan: chains are not balanced within one flop")
 with open("build/flow/place/ocg.chains", "w") as handle:
