@@ -183,6 +183,20 @@ for side, pins in sides.items():
     where = " within the band" if side in ("west", "east") else ""
     check(pins and not wrong, f"{len(pins)} pins on the {side} edge{where}"
           f"{' (wrong: ' + ' '.join(wrong[:5]) + ')' if wrong else ''}")
+
+# Keep north and south pins off the macro spans
+# A pin over a macro would route its net around or across the SRAM, so every
+# north and south pin must lie over a column or a channel.
+north_row = [inst.getBBox() for inst in macros if inst.getBBox().yMax() == core.yMax()]
+south_row = [inst.getBBox() for inst in macros if inst.getBBox().yMin() == core.yMin()]
+for side, row in (("north", north_row), ("south", south_row)):
+    covered = []
+    for name, _ in sides[side]:
+        box = pin_box(block.findBTerm(name))
+        covered += [name for keep in row if box.xMin() < keep.xMax() and box.xMax() > keep.xMin()]
+    check(row and sides[side] and not covered,
+          f"{len(sides[side])} {side} pins clear of the {len(row)} {side} macro spans"
+          f"{' (over a macro: ' + ' '.join(covered[:5]) + ')' if covered else ''}")
 for bus in ("west_data", "east_data"):
     bits = sorted((int(re.search(r"\[(\d+)\]", b.getName()).group(1)), pin_box(b).yMin())
                   for b in block.getBTerms() if b.getName().startswith(bus + "["))
@@ -232,6 +246,37 @@ def follow(net):
     return scan_inputs, ports
 
 
+# Each chain must start and end within this distance of its pins (Manhattan,
+# cell centre to pin centre), about the width of the west column.
+scan_pin_reach = 15.0
+
+
+def centre(box):
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def scan_pin_near(index, bterm, inst, strip):
+    """Check that a chain end lies over its own strip, near its pin and clear of macros."""
+    name = bterm.getName()
+    box = pin_box(bterm)
+    if box is None or inst is None:
+        check(False, f"chain {index} has a placed {name} and a flop next to it")
+        return
+    pin_x, pin_y = centre(box)
+    cell_x, cell_y = centre(inst.getBBox())
+    reach = micron(abs(pin_x - cell_x) + abs(pin_y - cell_y))
+    span = (min(strip), max(strip))
+    path = (min(pin_x, cell_x), min(pin_y, cell_y), max(pin_x, cell_x), max(pin_y, cell_y))
+    crossed = [macro.getName() for macro in macros
+               if path[0] < macro.getBBox().xMax() and path[2] > macro.getBBox().xMin()
+               and path[1] < macro.getBBox().yMax() and path[3] > macro.getBBox().yMin()]
+    check(span[0] <= pin_x <= span[1] and reach <= scan_pin_reach and not crossed,
+          f"chain {index} {inst.getName()} is {reach:.1f} um from {name} "
+          f"(at most {scan_pin_reach:.0f}), pin x {micron(pin_x):.1f}, strip x "
+          f"{micron(span[0]):.1f} to {micron(span[1]):.1f} um"
+          f"{', path crosses ' + ' '.join(crossed) if crossed else ', clear of macros'}")
+
+
 stitched = set()
 lengths = []
 for index in range(chains):
@@ -252,6 +297,11 @@ for index in range(chains):
     if order:
         check(order[-1].getName() not in first_stages,
               f"chain {index} does not end on the synchronizer's first stage")
+    strip = [centre(inst.getBBox())[0] for inst in order] or [0]
+    scan_pin_near(index, block.findBTerm(f"{setting('scan_in_port')}[{index}]"),
+                  order[0] if order else None, strip)
+    scan_pin_near(index, block.findBTerm(f"{setting('scan_out_port')}[{index}]"),
+                  order[-1] if order else None, strip)
 check(lengths and max(lengths) - min(lengths) <= 1,
       f"{chains} chains balanced within one flop ({min(lengths)} to {max(lengths)})")
 check(stitched == flops, f"every scan flop on a chain ({len(flops - stitched)} left off)")
