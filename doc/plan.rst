@@ -430,21 +430,83 @@ West   70      M4          ``west_data`` (64), ``west_keep`` (2), ``west_last``,
 East   83      M4          ``east_data`` (80), ``east_type``, ``east_valid``,
                            ``east_ready``. Pitch 0.192 um, centered on the band
                            (15.7 um span).
-North  13      M5          Clocks, reset, test controls and ``scan_in`` at the
-                           middle of the edge, over channel B, 8 M5 tracks
-                           apart.
-South  8       M5          One ``scan_out`` bit at the middle of each eighth of
-                           the core width (28.0 um).
+North  13      M5          Clocks, reset and test controls from x = 111.756 um,
+                           8 M5 tracks apart, over channel B. Each
+                           ``scan_in[k]`` over the start of chain k.
+South  8       M5          Each ``scan_out[k]`` over the end of chain k, at the
+                           offset of ``scan_in[k]``.
 =====  ======  ==========  ====================================================
+
+Every signal pin is placed from the pin order file
+``flow/floorplan/pin_order.csv``. It has one row per pin with these columns:
+
+=============  ==================================================================
+Column         Content
+=============  ==================================================================
+``edge``       ``west``, ``east``, ``north`` or ``south``
+``order``      Position along the edge from 0, south to north on the west and
+               east edges and west to east on the north and south edges
+``pin``        Port name, with the bit index for a bus
+``layer``      Routing layer of the pin
+``offset_um``  Pin centre in um from the die origin along the edge (y on the
+               west and east edges, x on the north and south edges)
+=============  ==================================================================
+
+The file is design data, and you edit it by hand. Revision B holds it frozen
+together with the pin script. The script places each pin exactly at its offset
+and stops before placing when a port is missing from the file, an entry names
+no port, an offset is not on a track of its layer, the orders do not follow the
+offsets, or two pins share a track.
 
 The side pitch of 0.192 um is four M4 tracks. Five tracks would span 19.7 um
 for the east bus, which left ``east_valid`` on the macro row of an earlier
 outline (*First placement*, section Run 1). Data pins are in bit order from
-south to north, with the control and handshake pins north of the data. North
-and south pins must lie over a channel or a column, never over a macro. The
-equal strips of the south edge put ``scan_out[2]``, ``[3]`` and ``[5]`` under
-macros S2, S3 and S4 on this outline, and the plan check does not test this
-rule yet.
+south to north, with the control and handshake pins north of the data.
+
+North and south pins must lie over a column or a channel, never over a macro.
+Chain k is stitched through strip k, the k-th of eight strips of equal flop
+count from west to east. Its ``scan_in[k]`` and ``scan_out[k]`` are placed at
+the middle of the widest part of strip k that is clear of macros on the north
+edge. The chain starts on the flop nearest ``scan_in[k]`` and ends on the flop
+nearest ``scan_out[k]`` that is neither the first stage of the reset
+synchronizer nor a flop that drives a port. No scan port net then has to cross
+a macro. The strips are cut by count after global placement, so their edges
+move with each placement. Every scan pin was placed at least 6 um inside its
+strip of ``make place`` at commit cda2a6b.
+
+The scan pins and chain ends of ``make place`` and ``make plan-check`` at
+commit a5362f1 are:
+
+=====  ===========  ===============  ===========================  =====  =====
+Chain  Offset (um)  Strip x (um)     Pins over                    Start  End
+=====  ===========  ===============  ===========================  =====  =====
+0      9.708        2.9 to 38.6      West column                  6.9    5.5
+1      48.204       38.5 to 57.9     Channels A and C             3.3    3.0
+2      64.284       57.8 to 108.2    Channels A and C             2.9    3.6
+3      117.996      108.2 to 127.7   Channels B and D             3.1    2.9
+4      134.316      127.6 to 167.0   Channels B and D             3.8    3.4
+5      182.220      167.0 to 190.2   Channel E, open south edge   3.3    4.4
+6      199.308      190.2 to 208.4   Channel E, open south edge   3.5    3.7
+7      216.780      208.5 to 225.2   East column                  5.9    7.1
+=====  ===========  ===============  ===========================  =====  =====
+
+Start and End give the distance in um from ``scan_in[k]`` to the first flop
+and from the last flop to ``scan_out[k]``.
+
+The plan check fails when a north or south pin overlaps the x span of a macro
+on its edge. For each chain it also fails when a scan pin lies outside the x
+range of the chain's own flops, when the first or last flop is more than
+15 um from its pin (Manhattan distance, centre to centre), or when the box
+between the pin and that flop overlaps a macro. On the placement of commit
+cda2a6b, with the earlier pins, the check fails on ``scan_out[2]``, ``[3]``
+and ``[5]`` under S2, S3 and S4 and on 12 of the 16 chain ends.
+
+Note that the rule covers the port nets only. Inside a chain the band order
+still steps across a macro wherever a strip reaches past one, because each
+band of four rows runs the full width of the strip. At commit a5362f1 chains
+0, 2 and 4 have 68, 74 and 41 flop-to-flop hops whose bounding box overlaps a
+macro, the longest 46.3 um, against 70, 78 and 39 before. The plan check does
+not test these hops.
 
 Spare cells
 ~~~~~~~~~~~
