@@ -694,11 +694,14 @@ The block has full scan with ``SDFHx1``. The cell has only a QN output, so
 each chain inverts at every flop. After global placement every flop, the spare
 flops included, is sorted from west to east and cut into eight strips of equal
 count. Each strip becomes one chain, ordered from north to south in bands of
-four rows with the direction alternating from band to band. In ``make place``
-at commit f468345 the chains hold 1,099 to 1,100 flops (8,683 design flops and
-115 spare flops). ``scan_in`` enters at the middle of the north edge and
-``scan_out`` leaves on the south edge. The first stage of the reset
-synchronizer must never end a chain. The macros are not scanned.
+four rows with the direction alternating from band to band. Each chain
+starts on the flop nearest its ``scan_in`` pin on the north edge and ends on
+the flop nearest its ``scan_out`` pin on the south edge, both pins at the same
+x offset over the strip (see Pins). The chains hold 1,099 to 1,100 flops
+(8,683 design flops and 115 spare flops). The first stage of the reset
+synchronizer must never end a chain. The macros are not scanned. Inside a
+strip that reaches past a macro, the band order still steps across it, so
+some scan nets between neighbouring flops cross a macro (up to 46 um).
 
 Timing budgets
 --------------
