@@ -23,7 +23,7 @@
   "bench": {
     "top": "ocg_tb",
     "files": ["tb/ocg_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -42,44 +42,7 @@ module ocg_tb;
     FINISH
   } west_state_t;
 
-  // Ports
-  logic core_clk;
-  logic scan_clk;
-  logic rst_n;
-  logic scan_mode;
-  logic scan_en;
-  logic [7:0] scan_in;
-  wire [7:0] scan_out;
-  logic west_valid;
-  wire west_ready;
-  logic west_type;
-  logic west_last;
-  logic [1:0] west_keep;
-  logic [63:0] west_data;
-  wire east_valid;
-  logic east_ready;
-  wire east_type;
-  wire [79:0] east_data;
-
-  ocg dut (
-    .west_valid(west_valid),
-    .west_ready(west_ready),
-    .west_type(west_type),
-    .west_last(west_last),
-    .west_keep(west_keep),
-    .west_data(west_data),
-    .east_valid(east_valid),
-    .east_ready(east_ready),
-    .east_type(east_type),
-    .east_data(east_data),
-    .core_clk(core_clk),
-    .scan_clk(scan_clk),
-    .rst_n(rst_n),
-    .scan_mode(scan_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "ocg_harness.svh"
 
   // Case files
   logic [95:0] stim [STIM_DEPTH];
@@ -105,7 +68,6 @@ module ocg_tb;
   int unsigned wait_left;
   logic offer_taken;
   logic [7:0] west_gap_chance;
-  logic [31:0] random_state;
   logic deadline_set;
   int unsigned deadline_cycle;
   int unsigned deadline_length;
@@ -145,14 +107,6 @@ module ocg_tb;
   int latency_worst;
   int latency_tiles;
   logic measure_latency;
-
-  // Draw the next random number
-  task automatic roll(output logic [31:0] value);
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    value = random_state;
-  endtask
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s at cycle %0d (%0d east words checked)", case_name, message, cycle, checked_words);
@@ -568,9 +522,12 @@ module ocg_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
     period_ps = int'(period_ns * 1000.0);
-    case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
+    if (test_name == "random")
+      case_name = $sformatf("random_%0d", seed);
+    else
+      case_name = test_name;
     measure_latency = test_name == "latency";
-    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0100_0193) ^ 32'(case_name.len());
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0100_0193) ^ case_name.len();
     if (random_state == 0)
       random_state = 32'h1;
 

@@ -15,43 +15,7 @@ module ocg_fourstate_tb;
   localparam logic [3:0] SLOT_BASE = 4'd6;
   localparam logic [3:0] STATUS = 4'd7;
 
-  logic core_clk;
-  logic scan_clk;
-  logic rst_n;
-  logic scan_mode;
-  logic scan_en;
-  logic [7:0] scan_in;
-  wire [7:0] scan_out;
-  logic west_valid;
-  wire west_ready;
-  logic west_type;
-  logic west_last;
-  logic [1:0] west_keep;
-  logic [63:0] west_data;
-  wire east_valid;
-  logic east_ready;
-  wire east_type;
-  wire [79:0] east_data;
-
-  ocg dut (
-    .west_valid(west_valid),
-    .west_ready(west_ready),
-    .west_type(west_type),
-    .west_last(west_last),
-    .west_keep(west_keep),
-    .west_data(west_data),
-    .east_valid(east_valid),
-    .east_ready(east_ready),
-    .east_type(east_type),
-    .east_data(east_data),
-    .core_clk(core_clk),
-    .scan_clk(scan_clk),
-    .rst_n(rst_n),
-    .scan_mode(scan_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
+  `include "ocg_harness.svh"
 
   int unsigned cycle = 0;
   int unsigned checked_from = 0;
@@ -63,18 +27,10 @@ module ocg_fourstate_tb;
   int unsigned tiles_sent = 0;
   int unsigned reads_sent = 0;
   int unsigned quiet = 0;
-  logic [31:0] random_state = 32'h2545_F491;
 
   function automatic logic [31:0] make_key(input int batch, input int z, input int y, input int x);
     return {batch[1:0], z[7:0], y[10:0], x[10:0]};
   endfunction
-
-  task automatic roll(output logic [31:0] value);
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    value = random_state;
-  endtask
 
   // Check the outputs once a cycle
   always @(negedge core_clk) begin
@@ -198,6 +154,7 @@ module ocg_fourstate_tb;
   end
 
   initial begin
+    random_state = 32'h2545_F491;
     core_clk = 1'b0;
     scan_clk = 1'b0;
     scan_mode = 1'b0;

@@ -24,7 +24,7 @@ done
 # Icarus reports every constant select inside an always_comb as unsupported,
 # which only widens the sensitivity list, so those lines are counted, not shown.
 echo "fourstate: compiling with $(iverilog -V 2>&1 | head -1)"
-iverilog -g2012 -o "$out/sim" -s ocg_fourstate_tb tests/fourstate/ocg_fourstate_tb.sv \
+iverilog -g2012 -I tb -o "$out/sim" -s ocg_fourstate_tb tests/fourstate/ocg_fourstate_tb.sv \
     $files "$rtl"/models/*.sv > "$out/compile.log" 2>&1
 status=$?
 grep -v "sorry: constant selects" "$out/compile.log" | grep -v "cannot be synthesized" || true
