@@ -29,7 +29,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=config", "+test=limits",
                  "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
-                 "+test=scan", "+test=slots"]
+                 "+test=scan", "+test=slots", "+test=overlap"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ocg_model.py",

@@ -874,10 +874,63 @@ def random_case(seed):
     return case
 
 
+def overlap_case():
+    case = Case("overlap", seed=41)
+    rng = case.rng
+    case.reset()
+    case.east_mode(READY_HIGH)
+    tiny = [make_key(0, 40, 40, 40)]
+
+    # Start a tile in the cycle the readers take the tile before it, big tiles in either slot
+    # Each big tile carries the field minimum of the next one, because a write between tiles
+    # would hold the following start back by a cycle.
+    for order in range(2):
+        if order:
+            case.tile(tiny)
+        for index in range(10):
+            z0 = 10 + 2 * index
+            beats = tile_beats(patch(0, z0, 30, 30, 4, 12, z_layers=3))
+            next_z = 12 + 2 * index + rng.randrange(3)
+            beats.insert(len(beats) // 2, write_beat(m.FIELD_MIN, make_box(next_z, 30 + rng.randrange(4), 0)))
+            case.tile(tiny)
+            case.beats(beats)
+        case.drain(0)
+        restore_defaults(case)
+
+    # Load one slot while the readers drain the other, at random east back-pressure
+    case.east_mode(READY_RUNS, high_chance=120, run_length=30)
+    for index in range(24):
+        z0 = 60 + index
+        rows = rng.choice([1, 2, 4, 6])
+        keys = patch(rng.randrange(2), z0, 50, 50, rows, rng.randrange(3, 16), z_layers=rng.choice([1, 2, 3]))
+        beats = tile_beats(keys)
+        field_min = make_box(z0 + rng.randrange(3), 50 + rng.randrange(rows + 1), 50 + rng.randrange(4))
+        beats.insert(rng.randrange(len(beats)), write_beat(m.FIELD_MIN, field_min))
+        case.beats(beats)
+        if rng.random() < 0.4:
+            case.tile(tiny)
+    case.drain(0)
+    restore_defaults(case)
+
+    # Last beat with two kept keys while a key is held, left by the z filter
+    case.east_mode(READY_HIGH)
+    for z0 in (100, 120):
+        case.write(m.Z_RANGE, (z0 + 2) << 8 | z0 + 1)
+        case.tile([make_key(0, z0, 5, 5)] + patch(0, z0 + 1, 5, 5, 3, 5) + [make_key(0, z0 + 2, 9, 9)])
+        case.tile(tiny)
+        case.east_hold(60)
+        case.tile([make_key(0, z0, 5, 5)] + patch(0, z0 + 1, 5, 5, 1, 1) + [make_key(0, z0 + 2, 9, 9)])
+        case.tile([make_key(0, z0, 5, 5)] + patch(0, z0 + 1, 5, 5, 4, 8) + [make_key(0, z0 + 2, 9, 9)])
+    case.write(m.Z_RANGE, 0xFF00)
+    case.tile(tiny)
+    return case
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     cases = [workload_case(), latency_case(), reset_case(), config_case(), limits_case(),
-             backpressure_case(), random_case(1), random_case(2), random_case(3), scan_case(), slots_case()]
+             backpressure_case(), random_case(1), random_case(2), random_case(3), scan_case(), slots_case(),
+             overlap_case()]
     for case in cases:
         case.write_files()
 
