@@ -218,6 +218,7 @@ CI := build/ci
 ci-function:
 	python3 -m unittest discover -s tests/unit
 	bash tests/fourstate/run.sh
+	bash tests/throughput/run.sh $(THROUGHPUT_DEPTH) $(THROUGHPUT_MIN)
 	signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(THREADS)
 
 model-test:
@@ -225,6 +226,17 @@ model-test:
 
 fourstate:
 	bash tests/fourstate/run.sh
+
+# Workload throughput at the specification's leaf FIFO depth
+# The bench is built in Icarus with a defparam on its top, because the sign-off
+# bench may not override parameters. rtl/ is read as it stands. The depth has a
+# name of its own, because FIFO_DEPTH sets the synthesized depth.
+THROUGHPUT_DEPTH ?= 4
+THROUGHPUT_MIN ?= 850
+
+.PHONY: throughput
+throughput:
+	bash tests/throughput/run.sh $(THROUGHPUT_DEPTH) $(THROUGHPUT_MIN)
 
 # The test command of the README
 ci:
@@ -235,7 +247,7 @@ ci:
 # target fails if either part fails.
 signoff: final
 	status=0; \
-	$(MAKE) --no-print-directory -k fourstate spare-check vt-check scan-shift DB=$(FLOW)/final/ocg.odb || status=1; \
+	$(MAKE) --no-print-directory -k fourstate throughput spare-check vt-check scan-shift DB=$(FLOW)/final/ocg.odb || status=1; \
 	signoff run signoff/ocg.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
