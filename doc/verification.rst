@@ -116,8 +116,12 @@ case files are read from ``tests/cases/``. A build and one run with Verilator
 look like this::
 
     verilator --binary --timing -Wno-fatal -j 4 --top-module ocg_tb -Mdir build/bench/obj \
-        tb/ocg_tb.sv rtl/*.sv rtl/models/*.sv -o ocg_tb
+        +incdir+tb tb/ocg_tb.sv rtl/*.sv rtl/models/*.sv -o ocg_tb
     build/bench/obj/ocg_tb +test=latency +period_ns=0.943
+
+The port nets, the ``dut`` instance and the random draw are kept in
+``tb/ocg_harness.svh``, which the four-state testbench includes as well, so
+``tb`` must be on the include path of every build.
 
 The sign-off command builds and runs every run listed in ``design.json``::
 
@@ -206,6 +210,15 @@ build.
        a tile, also with the tile's last key one step below the field
        minimum. Back-to-back tiles whose readers start at different words,
        and mixed traffic with ``east_ready`` in long random runs.
+   * - ``+test=overlap``
+     - Big tiles in either slot, each followed at once by a one-key tile, so
+       that the next tile starts in the cycle in which the readers take the
+       big one. A write inside each big tile moves the field minimum of the
+       next, so the first useful word of every reader changes from tile to
+       tile. Then tiles of random size loaded while the readers drain the
+       other slot under back-pressure, and tiles whose last beat keeps two
+       keys while the z filter has left a key held, which reach the loader's
+       flush path.
 
 Inside one tile the runs place at most four read-back requests, which is the
 depth of the block's read-back queue. A further request inside the same tile
@@ -244,6 +257,23 @@ model's merged record counts (33,771 for the 32 tiles, dropped records
 included) and C is the number of ``core_clk`` edges from the edge that accepts
 the first key beat to the edge that takes the last end record. The target is
 at least 850 at ``FIFO_DEPTH`` = 4.
+
+The sign-off bench builds the block with its default ``FIFO_DEPTH`` of 8,
+because a sign-off bench may not override parameters. The figure at four
+entries comes from its own target, which builds the same testbench and the
+unchanged ``rtl/`` in Icarus Verilog with a ``defparam`` on the top
+(``tests/throughput/ocg_tb_depth.sv``) and runs ``test=workload``::
+
+    make throughput                       # FIFO_DEPTH 4, at least 850
+    make throughput THROUGHPUT_DEPTH=2    # another depth
+
+The script checks that every reader was built with the requested depth,
+that the run ends with ``BENCH PASS`` and that the printed figure is at least
+``THROUGHPUT_MIN`` (850 unless set). It prints ``THROUGHPUT PASS`` or
+``THROUGHPUT FAIL`` and runs in about a minute, so it is part of both
+``make ci`` and ``make signoff``. A missing figure, a crash or a time-out of
+600 s fails the check. Note that ``FIFO_DEPTH`` on the make command line sets
+the synthesized depth, not this one.
 
 Latency measurement
 -------------------
@@ -303,8 +333,33 @@ counts a fault as caught when some run fails or hangs. Run it with::
     signoff run signoff/ocg.toml --only mutants --out build/verif/mut -j 4
 
 ``build/verif/mut/mutants/mutants.csv`` lists every drawn fault with its
-verdict and the run that caught it. These parts of the bench target faults
-that the other runs can't see:
+verdict and the run that caught it. The bench at commit 4ec2457 gave these
+figures with ``signoff run signoff/ocg.toml --only bench,coverage,mutants``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Measure
+     - Sign-off bar
+     - Result
+   * - Lines
+     - 90%
+     - 99.7% (605 of 607)
+   * - Branches
+     - 90%
+     - 99.7% (287 of 288)
+   * - Mutants, all
+     - 85%
+     - 29 of 30 caught
+   * - Mutants, control
+     - 70%
+     - 20 of 20 caught, one more proved equivalent
+
+The two lines and the branch left are the clear of ``c_bound`` on
+``emit_bound`` in the reader (``rtl/ocg_reader.sv``, lines 527 and 528).
+
+These parts of the bench target faults that the other runs can't see:
 
 - ``test=scan`` catches faults in the scan-mode reset path, because every
   other run holds ``scan_mode`` low.
@@ -314,6 +369,9 @@ that the other runs can't see:
   already set up.
 - The latency run fails any qualifying tile above the specification's limit
   of 14 cycles.
+- ``test=overlap`` starts a tile in one slot in the same cycle as the readers
+  take the tile in the other slot, with first useful words that change from
+  tile to tile.
 
 Some faults remain that no run can catch, and they are left as survivors
 rather than hidden by a change to the design or to the draw. Two kinds have
@@ -325,15 +383,12 @@ been seen.
 
    * - Fault
      - Why no run fails
-   * - ``load_slot == slot`` stuck in the slot 0 branch of the loader's
-       ``useful`` and ``first_word`` update, so that a tile start in slot 1
-       also clears ``useful`` of slot 0
-     - Equivalent. A slot 1 tile can only start once the slot 1 tile before
-       it has been released, and by then every reader has taken the slot 0
-       range at its own start, at the latest on the same edge. The cleared
-       bits are not read again before the next slot 0 tile clears them
-       anyway. The proof in the check gives up on the loader state within
-       its time limit.
+   * - ``u_loader.load_slot`` stuck at 0 in ``load_slot == slot`` of the
+       clear condition in the slot 0 copy of the ``useful`` and
+       ``first_word`` update (``rtl/ocg_loader.sv``, line 311), so that a
+       tile start in slot 1 also clears ``useful`` of slot 0
+     - Equivalent, as argued below. The proof in the check gives up on the
+       loader state within its time limit, so the fault stays a survivor.
    * - Lost or lowered bounds in a reader (``emit_bound``, ``load_bound``,
        ``c_free`` or the ``bound_key`` clamp bits)
      - Bounds only let the merge tree move on early, so records and their
@@ -344,6 +399,46 @@ been seen.
        not change. A stuck ``c_high == 0`` term in ``emit_bound`` is
        equivalent, because a candidate that holds a bound never holds a
        mask.
+
+Loader survivor
+~~~~~~~~~~~~~~~
+
+The fault changes only the ``useful`` bit of slot 0. The ``first_word`` and
+``last_word`` registers sit in the else branch of the same update, but a tile
+start and a write grant never fall in one cycle, because a tile can only
+start with ``wr_valid`` low. The bit therefore differs from the correct one
+from the edge after a slot 1 tile start until the next slot 0 tile start,
+which clears it in both designs. The fault changes no output, because no
+reader samples the bit in that window:
+
+1. A reader reads ``useful``, ``first_word`` and ``last_word`` of a slot only
+   in its start cycle, when ``active`` is low, ``slot_ready`` of its current
+   slot is high and ``done`` of that slot is low.
+2. Call the slot 1 tile that starts N + 1, the slot 0 tile before it N and
+   the slot 1 tile before that N - 1. Tile N + 1 can only start with ``busy``
+   of slot 1 low, that is after tile N - 1 has been released. A release is
+   made when the end entry passes the keep stage, and a merge node passes an
+   end entry only when both of its inputs hold one. Every reader has
+   therefore ended tile N - 1 and has slot 0 as its current slot. After a
+   reset there is no tile N - 1, and every reader starts on slot 0.
+3. Tile N + 1 also needs ``in_tile``, ``wr_valid`` and ``flush_pending`` low,
+   so tile N has been handed over, at its last write or at its last beat
+   when no write was left. ``slot_ready`` of slot 0 was therefore set on an
+   earlier edge.
+4. Every reader has therefore started tile N before the cycle in which tile
+   N + 1 starts, or starts it in that cycle. The clear takes effect at the end
+   of that cycle, and a reader that starts in it samples the bit on the same
+   edge, before the clear.
+5. From its start on, a reader is active on tile N and then holds ``done``
+   of slot 0 high until tile N is released, and the release also drops
+   ``slot_ready`` of slot 0. It rises again only at the hand-over of the next
+   slot 0 tile, whose start has cleared the bit in the correct design too.
+
+``test=overlap`` drives the tight case of step 4, a tile start on the edge at
+which the readers take the other slot, 180 times. A build of a copy of the
+RTL with the fault in all nine readers' bits, and a shadow of the correct bit,
+passed all twelve runs, and no reader start sampled a bit that differed from
+the shadow (*Throughput at four entries and the loader survivor*).
 
 Review findings
 ---------------
