@@ -1,4 +1,4 @@
-// Testbench ports and random draw
+// Shared testbench ports and drivers
 
   // Block ports and instance
   logic core_clk;
@@ -38,6 +38,15 @@
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // Leave the west port idle
+  task automatic drive_idle();
+    west_valid = 1'b0;
+    west_type = 1'b0;
+    west_last = 1'b0;
+    west_keep = 2'b00;
+    west_data = 64'd0;
+  endtask
 
   // Draw the next random number
   logic [31:0] random_state;

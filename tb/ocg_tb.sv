@@ -239,14 +239,6 @@ module ocg_tb;
     end
   endtask
 
-  task automatic drive_idle();
-    west_valid = 1'b0;
-    west_type = 1'b0;
-    west_last = 1'b0;
-    west_keep = 2'b00;
-    west_data = 64'd0;
-  endtask
-
   // One cycle of an idle run
   task automatic idle_cycle();
     drive_idle();

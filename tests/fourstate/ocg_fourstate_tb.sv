@@ -81,11 +81,7 @@ module ocg_fourstate_tb;
     while (west_ready !== 1'b1)
       @(negedge core_clk);
     @(negedge core_clk);
-    west_valid = 1'b0;
-    west_type = 1'b0;
-    west_last = 1'b0;
-    west_keep = 2'b00;
-    west_data = 64'd0;
+    drive_idle();
   endtask
 
   task automatic write_register(input logic [3:0] address, input logic [31:0] value);
@@ -162,11 +158,7 @@ module ocg_fourstate_tb;
     scan_in = 8'd0;
     rst_n = 1'b1;
     east_ready = 1'b0;
-    west_valid = 1'b0;
-    west_type = 1'b0;
-    west_last = 1'b0;
-    west_keep = 2'b00;
-    west_data = 64'd0;
+    drive_idle();
 
     // Run a few cycles from the unknown state, then reset
     repeat (3) @(negedge core_clk);
