@@ -119,8 +119,8 @@ look like this::
         +incdir+tb tb/ocg_tb.sv rtl/*.sv rtl/models/*.sv -o ocg_tb
     build/bench/obj/ocg_tb +test=latency +period_ns=0.943
 
-The port nets, the ``dut`` instance and the random draw are kept in
-``tb/ocg_harness.svh``, which the four-state testbench includes as well, so
+The port nets, the ``dut`` instance, the idle west drive and the random
+draw are kept in ``tb/ocg_harness.svh``, which the four-state testbench includes as well, so
 ``tb`` must be on the include path of every build.
 
 The sign-off command builds and runs every run listed in ``design.json``::
@@ -333,7 +333,7 @@ counts a fault as caught when some run fails or hangs. Run it with::
     signoff run signoff/ocg.toml --only mutants --out build/verif/mut -j 4
 
 ``build/verif/mut/mutants/mutants.csv`` lists every drawn fault with its
-verdict and the run that caught it. The bench at commit 4ec2457 gave these
+verdict and the run that caught it. The bench at commit 62ed9d5 gave these
 figures with ``signoff run signoff/ocg.toml --only bench,coverage,mutants``:
 
 .. list-table::
