@@ -23,13 +23,13 @@
   "bench": {
     "top": "ocg_tb",
     "files": ["tb/ocg_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=latency", "+test=reset", "+test=config", "+test=limits",
                  "+test=backpressure", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
-                 "+test=scan", "+test=slots"]
+                 "+test=scan", "+test=slots", "+test=overlap"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ocg_model.py",
