@@ -11,6 +11,8 @@ set sync_input_port rst_n
 # Spare groups: cell and count
 set spare_share 0.025
 set spare_reach 20.0
+set spare_rows 2
+set spare_bound 3.0
 set spare_group {
     NAND2x1_ASAP7_75t_R 2
     NOR2x1_ASAP7_75t_R 2
