@@ -450,7 +450,8 @@ Spare cells
 ~~~~~~~~~~~
 
 Spare groups total 2 to 3% of the cell area (target 2.5%), and every standard
-cell must lie within 20 um of a group. The count follows from the area:
+cell must lie within 20 um of a whole group, that is of every member of one
+group. The count follows from the area:
 
 .. math::
 
@@ -473,6 +474,7 @@ AO22x1          1      0.131        Mux, or a hold mux for a spare flop
 SDFHx1 (LVT)    1      0.365        On a scan chain and a clock leaf
 TIELOx1         1      0.044        Ties the inputs
 Group                  1.618
+MAJx2           2      0.262        Only in the groups near the slot assigner
 ==============  =====  ===========  ============================================
 
 The flow keeps the xp sizes out of use, so the gates are x1. AOI222 exists only
@@ -482,22 +484,36 @@ The groups are placed before global placement, and their combinational cells
 are marked do not touch. The spare flops stay free, because a do-not-touch flop
 stops the clock tree builder.
 
+Every group is one block of 65 sites (3.51 um) over two adjacent rows, which
+holds its 129 sites of cells with the MAJx2 pair. The tie cell sits in the
+middle of the lower row, so the farthest member centre is 32 sites across and
+one row up from the tie cell centre, 1.75 um away. The bound is 3 um: every member centre of a
+group must lie within 3 um of its tie cell centre. A block is placed whole on
+the free sites nearest its grid point. It never straddles a tap cell or the end
+of a row segment at an SRAM keep-out, because a group cut by a keep-out is
+spread over at least the keep-out width.
+
+Every group within 20 um of a slot-assigner cell holds two MAJx2 for revision
+B. Change 1 (section Change 1, z-range clip) builds two 8-bit carry chains
+beside the slot assigner and needs 16 MAJx2 there, which eight of these groups
+supply (*Revision B change 1 gate list*, section Spare groups). The slot
+assigner is placed by global placement, so the MAJx2 pair is placed in every
+block before it and removed after it from the groups farther than 20 um. Their
+18 sites are then free for detailed placement. Spare inputs are tied through
+routed M2 wires to the tie cells, never on M1, so that rewiring leaves the base
+layers untouched.
+
 ===================================  ============================================
-Figure                               ``make place`` at commit f468345
+Figure                               ``make place`` at commit COMMIT
 ===================================  ============================================
 Cell area after the scan swap        7,121.6 um2
 Groups from the formula              110
 Groups placed                        115 on a 12.0 um grid
-Spare area                           186.1 um2, 2.61% of the cell area
-Farthest row site from a group       13.2 um
-Groups with MAJx2                    29, two MAJx2 each
+Spare area before the MAJx2          186.1 um2, 2.61% of the cell area
+Farthest member from its tie cell    1.75 um
+Farthest row site from a group       14.1 um
+Groups with MAJx2                    MAJGROUPS, two MAJx2 each
 ===================================  ============================================
-
-After global placement, every group within 20 um of a slot-assigner cell also
-receives two MAJx2 for revision B. Each 8-bit comparator chain of change 1
-then crosses eight groups (*Revision B change 1 gate list*, section Spare
-groups). Spare inputs are tied through routed M2 wires to the tie cells, never
-on M1, so that rewiring leaves the base layers untouched.
 
 Clocks and reset
 ----------------

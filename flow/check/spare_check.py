@@ -15,6 +15,7 @@ design.evalTclString("source flow/settings/common.tcl; source flow/settings/plac
 # The specification's limits and group contents
 share_range = (0.02, 0.03)
 reach = 20.0
+bound = 3.0
 contents = {"NAND2": 2, "NOR2": 2, "AOI21": 2, "AOI22": 1, "AOI222": 1, "INV": 3,
             "BUF": 1, "AO22": 1, "SDFH": 1, "TIELO": 1}
 spare_flop = "SDFHx1"
@@ -183,16 +184,21 @@ for inst in logic:
         out_of_reach += 1
 check(out_of_reach == 0, f"{len(logic)} cells with a whole group within {reach:.0f} um, farthest "
       f"{worst:.1f} um ({worst_cell}), {out_of_reach} beyond")
-split = []
+
+# Size of every group
+split, widest = [], 0.0
 for number, members in sorted(groups.items()):
     tie = next((center(inst) for inst in members if inst.getName().endswith("_tie")), None)
     if tie is None:
+        split.append((math.inf, f"spare_{number} without a tie cell"))
         continue
     spread = max(math.hypot(x - tie[0], y - tie[1]) for x, y in members_at[number])
-    if spread > reach:
-        split.append(f"spare_{number} {spread:.1f} um")
-print(f"check: {len(split)} groups with a member more than {reach:.0f} um from their tie cell"
-      f"{' (' + ', '.join(split[:6]) + ')' if split else ''}")
+    widest = max(widest, spread)
+    if spread > bound:
+        split.append((spread, f"spare_{number} {spread:.1f} um"))
+largest = ", ".join(text for _, text in sorted(split, reverse=True)[:6])
+check(not split, f"every member within {bound:.0f} um of its tie cell, farthest {widest:.2f} um "
+      f"({len(split)} groups beyond{': ' + largest if split else ''})")
 
 # Tied inputs
 floating, untied = [], []

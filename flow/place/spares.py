@@ -288,6 +288,7 @@ elif mode == "majority":
             stocked += 1
             continue
         for inst in held:
+            inst.setDoNotTouch(False)
             odb.dbInst_destroy(inst)
     print(f"spares: {stocked} groups within {reach:.0f} um of {pattern} keep {count} "
           f"{setting('spare_majority_cell')} each, {len(groups) - stocked} groups release their room")
