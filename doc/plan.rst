@@ -487,24 +487,26 @@ stops the clock tree builder.
 Every group is one block of 65 sites (3.51 um) over two adjacent rows, which
 holds its 129 sites of cells with the MAJx2 pair. The tie cell sits in the
 middle of the lower row, so the farthest member centre is 32 sites across and
-one row up from the tie cell centre, 1.75 um away. The bound is 3 um: every member centre of a
-group must lie within 3 um of its tie cell centre. A block is placed whole on
-the free sites nearest its grid point. It never straddles a tap cell or the end
-of a row segment at an SRAM keep-out, because a group cut by a keep-out is
-spread over at least the keep-out width.
+one row up from the tie cell centre, 1.75 um away. Every member centre of a
+group must lie within 3 um of its tie cell centre, and the spare check fails a
+database that breaks this bound. A block is placed whole on the free sites
+nearest its grid point. It never straddles a tap cell or the end of a row
+segment at an SRAM keep-out, because a group cut by a keep-out would be spread
+over at least the keep-out width.
 
 Every group within 20 um of a slot-assigner cell holds two MAJx2 for revision
-B. Change 1 (section Change 1, z-range clip) builds two 8-bit carry chains
-beside the slot assigner and needs 16 MAJx2 there, which eight of these groups
-supply (*Revision B change 1 gate list*, section Spare groups). The slot
-assigner is placed by global placement, so the MAJx2 pair is placed in every
-block before it and removed after it from the groups farther than 20 um. Their
-18 sites are then free for detailed placement. Spare inputs are tied through
-routed M2 wires to the tie cells, never on M1, so that rewiring leaves the base
-layers untouched.
+B, and the other groups hold none. Change 1 (section Change 1, z-range clip)
+builds two 8-bit carry chains beside the slot assigner and needs 16 MAJx2
+there, which eight of these groups supply (*Revision B change 1 gate list*,
+section Spare groups). Stocking every nearby group lets the change take its
+MAJx2 from the groups nearest the gates they drive. The slot assigner is placed
+by global placement, so the MAJx2 pair is placed in every block before it and
+removed after it from the groups farther than 20 um. Their 18 sites are then
+free for detailed placement. Spare inputs are tied through routed M2 wires to
+the tie cells, never on M1, so that rewiring leaves the base layers untouched.
 
 ===================================  ============================================
-Figure                               ``make place`` at commit COMMIT
+Figure                               ``make place`` at commit 0823630
 ===================================  ============================================
 Cell area after the scan swap        7,121.6 um2
 Groups from the formula              110
@@ -512,7 +514,7 @@ Groups placed                        115 on a 12.0 um grid
 Spare area before the MAJx2          186.1 um2, 2.61% of the cell area
 Farthest member from its tie cell    1.75 um
 Farthest row site from a group       14.1 um
-Groups with MAJx2                    MAJGROUPS, two MAJx2 each
+Groups with MAJx2                    30, two MAJx2 each
 ===================================  ============================================
 
 Clocks and reset
