@@ -863,10 +863,13 @@ delay                       mean, SRAM clock pins balanced to     check
                             their readers, insertion reported
 Vt mix                      SLVT at most 32% of cells             Vt mix check
 Spare coverage              2 to 3% of cell area, every cell      Spare-cell
-                            within 20 um, contents as above       check
+                            within 20 um, every member within     check
+                            3 um of its tie cell, contents as
+                            above
 Latency                     At most 14 cycles                     ``test=latency``
 Throughput                  At least 850 merged records per       ``test=workload``
-                            1000 cycles
+                            1000 cycles at ``FIFO_DEPTH`` 4       and ``make
+                                                                  throughput``
 Base-layer XOR              Zero differences through M1           XOR run
 Scan shift                  A pattern passes through every chain  Scan shift
                                                                   simulation
