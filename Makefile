@@ -68,11 +68,17 @@ $(FLOW)/floorplan/ocg.odb: $(FLOW)/floorplan/inputs.sha
 	$(call step,floorplan,$(OPENDB) flow/floorplan/macros.py $(@D)/1_outline.odb $(@D)/2_macros.odb)
 	$(call step,floorplan,$(OPENDB) flow/floorplan/pins.py $(@D)/2_macros.odb $(@D)/3_pins.odb)
 	$(call step,floorplan,$(OPENROAD) flow/floorplan/finish.tcl)
-	$(call step,floorplan,$(OPENROAD) flow/floorplan/ir.tcl)
 	@cp $(@D)/4_grid.odb $@
 	$(call finished,floorplan)
 
-floorplan: $(FLOW)/floorplan/ocg.odb
+# Static IR estimate on the grid
+# It only reads the grid, so global placement can run beside it.
+$(FLOW)/floorplan/ir.rpt: $(FLOW)/floorplan/ocg.odb
+	@rm -f $@
+	$(call step,floorplan,$(OPENROAD) flow/floorplan/ir.tcl)
+	@test -f $@
+
+floorplan: $(FLOW)/floorplan/ocg.odb $(FLOW)/floorplan/ir.rpt
 
 # Placement
 PLACE_INPUTS := $(FLOW)/floorplan/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/place.tcl flow/settings/reserve.tcl \
@@ -92,7 +98,7 @@ $(FLOW)/place/5_chains.odb: $(FLOW)/place/inputs.sha
 	$(call step,place,$(OPENROAD) flow/place/gates.tcl)
 	$(call finished,place global)
 
-$(FLOW)/place/ocg.odb: $(FLOW)/place/5_chains.odb
+$(FLOW)/place/ocg.odb: $(FLOW)/place/5_chains.odb $(FLOW)/floorplan/ir.rpt
 	$(call step,place,$(OPENROAD) flow/place/detail.tcl)
 	$(call step,place,klayout -zz -r flow/place/picture.py -rd source=$(@D)/ocg.boxes -rd target=$(@D)/ocg.png)
 	@cp $(@D)/6_detail.odb $@
@@ -188,7 +194,7 @@ final: $(FLOW)/final/ocg.gds
 # PLACE_DB selects the placed database that the plan check and the early sign-off read.
 PLACE_DB ?= $(FLOW)/place/ocg.odb
 
-plan-check: $(PLACE_DB)
+plan-check: $(PLACE_DB) $(FLOW)/floorplan/ir.rpt
 	$(OPENDB) flow/check/plan_check.py $(PLACE_DB)
 	@tail -n +2 $(FLOW)/floorplan/ocg.bumps.toml | cmp -s - <(tail -n +2 signoff/ocg.bumps.toml) || \
 	    { echo "check: signoff/ocg.bumps.toml differs from the floorplan's bump sites"; exit 1; }
@@ -201,8 +207,11 @@ early: $(PLACE_DB)
 # and holds that database to the plan, the early sign-off and the own checks.
 CI_PLACE_DB := $(FLOW)/place/5_chains.odb
 
-ci-flow: global-place
-	$(MAKE) --no-print-directory plan-check early spare-check vt-check PLACE_DB=$(CI_PLACE_DB) DB=$(CI_PLACE_DB)
+# Each sub-make has its own job count, so the IR estimate runs beside placement
+# and the four checks run side by side.
+ci-flow:
+	$(MAKE) --no-print-directory -j 2 global-place $(FLOW)/floorplan/ir.rpt
+	$(MAKE) --no-print-directory -j 4 plan-check early spare-check vt-check PLACE_DB=$(CI_PLACE_DB) DB=$(CI_PLACE_DB)
 
 clean-flow:
 	rm -rf $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/route $(FLOW)/eco $(FLOW)/final
@@ -255,7 +264,7 @@ throughput:
 
 # The test command of the README
 # The flow part runs on its own pinned thread count beside the function part.
-CI_THREADS ?= 8
+CI_THREADS ?= 10
 
 ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow THREADS=$(CI_THREADS)
