@@ -9,7 +9,7 @@ register. The result is loaded into a spare flop together with the keep
 register and held with it under back-pressure. The flop gates the keep-valid
 bit, so a clipped record is never offered on the east port, never advances the
 slot counter, and is overwritten by the next record without a stall. The RTL
-form of the change is ``eco/revb_change1.patch``.
+form of the change is ``eco/change1.patch``.
 
 Logic
 -----
