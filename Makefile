@@ -258,3 +258,5 @@ vt-check:
 
 scan-shift:
 	bash tests/scan/shift.sh $(DB) $(SCAN_CHAINS)
+
+include eco/revb.mk
