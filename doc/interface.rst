@@ -185,8 +185,16 @@ region. It then sends one end record. Output keys outside the core region are
 dropped and take no slot. The core region is a box in z, y and x; batch is not
 checked.
 
+Revision B only: an output key whose z lies outside the tile's z range
+(``Z_RANGE``) is also dropped and takes no slot. This is the z-range clip. It
+removes the halo records one step below the minimum and one step above the
+maximum that the input filter alone would let through. The clip uses the same
+range as the tile's input filter and compares z only, so batch is not checked.
+End records are never clipped.
+
 Each sent record takes the next value of the 20-bit slot counter, which then
-increments and wraps from 1048575 to 0.
+increments and wraps from 1048575 to 0. In revision B the wrap sets
+``STATUS.wrap``.
 
 .. list-table:: East word, ``east_type`` = 0
    :header-rows: 1
@@ -211,8 +219,8 @@ Every tile sends its end record, also a tile with no keys or with every record
 dropped. No record is held back waiting for a later one.
 
 The merged record count of a tile is the number of distinct output keys with a
-nonzero mask, including those dropped by the core region. The throughput
-figure is based on this count.
+nonzero mask, including those dropped by the core region and, in revision B,
+by the z-range clip. The throughput figure is based on this count.
 
 Configuration packets
 ---------------------
@@ -289,7 +297,7 @@ and read as zero.
      - ``STATUS``
      - [31:0]
      - 0x0000_0000
-     - Read only. Bit 0 ``oversize``, set when a tile had more than 256 keys. Bits [31:1] are reserved and read as zero.
+     - Read only. Bit 0 ``oversize``, set when a tile had more than 256 keys. Bit 1 ``wrap`` (revision B only), set when the slot counter wraps. The remaining bits are reserved and read as zero. In revision A bits [31:1] are reserved.
    * - 8 to 15
      - reserved
      -
@@ -299,6 +307,14 @@ and read as zero.
 A minimum above its maximum is legal and leaves no key in bounds for that
 field. ``STATUS.oversize`` is sticky and is cleared by the read-back of
 ``STATUS`` that returns it set. A later oversized tile sets it again.
+
+``STATUS.wrap`` (revision B only) is sticky in the same way. It is set when a
+record takes slot 1048575 and the counter increments to 0, and it is cleared
+by reset and by the read-back of ``STATUS`` that returns it set. A
+``SLOT_BASE`` load never sets it, also when it lowers the counter, and an end
+record never sets it, because an end record does not increment the counter.
+A record that takes slot 1048575 as the first record after a ``SLOT_BASE``
+load of 1048575 increments the counter and does set it.
 
 When settings apply
 ~~~~~~~~~~~~~~~~~~~
@@ -315,6 +331,14 @@ passed the slot assigner, one or two cycles before it shows on the east port,
 and then applies the new range. Only the z range costs this drain. A second
 write before the next tile replaces the pending value.
 
+In revision B the z-range clip judges a record in the slot assigner, after
+the input filter has long finished with the tile. The rule above keeps the
+applied range constant until every record of every earlier tile has been
+judged, so each tile is clipped with exactly the range that filtered its keys,
+whatever ``east_ready`` does. A write inside a tile or between tiles with
+records in flight therefore changes neither the filter nor the clip of those
+tiles.
+
 Whenever the block holds a beat back (a z-range drain, a tile waiting for a
 free slot, a full read-back queue, a loader stall), the two-entry input
 buffer, whose ready is registered, can still take up to two more beats before
@@ -330,6 +354,9 @@ Read-back
 
 A read-back request returns the register's value as it stood when the request
 was accepted, including every earlier write, in a packet with ``east_type`` = 1.
+A read-back of ``Z_RANGE`` returns the written value, also while it is
+pending and the tiles in flight are still filtered and, in revision B,
+clipped with the earlier range.
 
 .. list-table:: East word, ``east_type`` = 1
    :header-rows: 1
@@ -349,6 +376,13 @@ after it. Packets leave in request order. A request inside a tile is therefore
 answered after that tile's end record. Requests that wait for tiles to end
 are held in a queue of four. When the queue is full, a further request waits
 on the west port until the oldest queued packet has left.
+
+``STATUS.wrap`` is set when the record that takes slot 1048575 passes the
+slot assigner, which is later than the acceptance of the tile's last beat. A
+``STATUS`` request accepted while that record is still in flight can return
+the flag clear, and the flag then stays set for the next read. To read the
+wrap of a given tile, send the request after that tile's end record has been
+taken on the east port.
 
 A sender must place at most four read-back requests between the first and the
 last key beat of one tile. A fifth would wait for that tile's end record,
@@ -390,7 +424,11 @@ the timing at the ports differs.
    * - Output key out of field bounds
      - No mask bit; the offset contributes nothing.
    * - Slot counter reaching 1048575
-     - The next record takes slot 0. No flag is raised.
+     - The next record takes slot 0. No flag is raised in revision A. In revision B ``STATUS.wrap`` is set.
+   * - ``SLOT_BASE`` load that lowers the counter
+     - The tile's first record takes the loaded value. This is not a wrap, and ``STATUS.wrap`` is unchanged.
+   * - Tile whose records are all clipped (revision B only)
+     - Only the end record is sent, with the slot counter unchanged. A pending slot-base load still applies.
 
 Reset
 -----
@@ -405,9 +443,9 @@ Reset
   after it rises, the block is in reset. ``west_ready`` and ``east_valid`` are
   low throughout, so no transfer takes place on either port.
 - Reset discards every tile in flight, every queued read-back request and any
-  pending configuration write. Registers return to their reset values and the
-  slot counter to 0. SRAM contents are not cleared and are never read before
-  they are written again.
+  pending configuration write. Registers return to their reset values, the
+  ``STATUS`` flags are cleared and the slot counter returns to 0. SRAM
+  contents are not cleared and are never read before they are written again.
 - A beat offered in the first cycle after reset ends waits until
   ``west_ready`` rises, at most three cycles later.
 
@@ -417,7 +455,12 @@ Latency and throughput
 Tile latency is counted from the edge that accepts a tile's last west beat to
 the edge at which its first record first shows on the east port, with no
 earlier tile in flight, ``east_ready`` held high and no record of the tile
-dropped ahead of the first sent one. It is at most 14 cycles.
+dropped ahead of the first sent one. It is at most 14 cycles, in both
+revisions. In revision B a record removed by the z-range clip counts as
+dropped, so a tile whose smallest output key lies one step outside the z range
+is not held to this limit. A clipped record costs the slot assigner no cycle,
+so it delays the next record exactly as a record dropped by the core region
+does.
 
 On the sustained workload of the specification, with ``east_ready`` held high,
 the block produces at least 850 merged records, dropped ones included, per 1000

@@ -706,13 +706,34 @@ Change 1, z-range clip
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The slot assigner also drops records whose z lies outside ``Z_RANGE``, so
-that clipped records take no slot. The comparison runs one cycle ahead of the
-keep stage, on the record at the head of the slot assigner's input FIFO, as
-two 8-bit majority (carry) chains of MAJx2 against the applied range
-(``u_config.z_active``). The in-range bit is held in a spare flop with an AO22
-hold mux, because the keep register holds under back-pressure, and gates the
-keep-valid bit and so the slot increment. The gate list is *Revision B change
-1 gate list*.
+that clipped records take no slot. ``ocg_config`` gives the applied range
+(``z_active``) to the slot assigner on a new output, ``z_range``. The
+existing ``z_range_next`` is not used, because it already carries a pending
+write on the edge that applies it.
+
+The comparison runs one cycle ahead of the keep stage, on the record at the
+head of the slot assigner's input FIFO (``head_key[29:22]`` against
+``z_range[7:0]`` and ``z_range[15:8]``), and is loaded into
+``k_in_z_range`` on every ``pop``, together with the keep register. The keep
+register still loads a clipped record, so ``keep = k_valid && k_in_z_range``
+takes the place of ``k_valid`` at the east port valid, at the keep stage's
+free term and at the slot increment (``fire``). A clipped record in the keep
+register is overwritten by the next record without a stall, exactly as a
+record dropped by the core region. End entries always pass, because their key
+is zero and would fail a nonzero minimum.
+
+The tile's first-record flag (``tile_first``) changes only on
+``load_keep && in_z_range``. Without that condition a clipped first record
+would use up the flag, and a pending ``SLOT_BASE`` load would be lost for the
+tile's first sent record.
+
+The clip needs no range of its own for each tile. Rule R2 keeps ``z_active``
+constant until the end entry of every earlier tile has entered the keep
+register, so every record is judged against the range that filtered its
+tile's keys. No register stage is added to the path of the first record, so
+the latency table above holds, with clipped records counted as dropped.
+
+The gate list is *Revision B change 1 gate list*.
 
 =====================================  =====  =================================
 Function                               Gates  Cells
@@ -726,9 +747,7 @@ Tile's first-record flag               2      NOR2, AO22
 Total                                  27
 =====================================  =====  =================================
 
-The first-record flag must not be used up by a clipped record, or a pending
-slot-base load would be lost. The inverted range bits are taken from the QN
-nets of the z-range registers.
+The inverted range bits are taken from the QN nets of the z-range registers.
 
 The change was timed at SS as a trial ECO on the placed database of commit
 bb3533b (*Trial ECO of revision B change 1*). It takes 27 spare gates from 9
@@ -743,12 +762,35 @@ and the keep stage then missed by 64.4 ps (finding R15 of *Design review*).
 Change 2, wrap flag
 ~~~~~~~~~~~~~~~~~~~
 
-``STATUS`` bit 1 becomes a sticky flag that is set when an increment of the
-slot counter, not a slot-base load, takes its bit 19 from 1 to 0. It is
-cleared like ``STATUS.oversize``, by the read-back that returns it set, and
-by reset. Two spare flops hold the previous bit 19 and the flag. A few gates
-set and clear it, and one OR enters it into the read-back data, about 12 gates
-in all.
+``STATUS`` bit 1 becomes a sticky flag, ``wrap_flag`` in ``ocg_config``
+beside ``oversize_flag``. It is set when the slot assigner takes the counter
+from 1048575 to 0 on an increment, and cleared exactly like
+``oversize_flag``: any accepted read of ``STATUS`` clears it, and a set in the
+same cycle wins. Its reset value is 0, applied synchronously like every other
+register of ``ocg_config``. Bit 1 of the ``STATUS`` read value becomes
+``wrap_flag``.
+
+The slot assigner detects the wrap from nets that it already has:
+
+.. code-block:: text
+
+   slot_wrap = fire & !k_end & slot[19] & !slot_plus[19]
+
+``slot_plus`` is always ``slot`` + 1, whether the slot comes from the counter
+or from a slot-base load, so the term is true exactly for a record that takes
+slot 1048575. No flop keeps the previous bit 19. A ``SLOT_BASE`` load that
+lowers the counter gives the new slot and its successor together and is not a
+wrap. A record that takes slot 1048575 just after a load of 1048575 is an
+increment and does wrap. ``slot_wrap`` is a new output of
+``ocg_slot_assigner``, wired through ``ocg.sv`` to a new input of
+``ocg_config``. The RTL is written in this form, from the nets that the gates
+will use, so that the equivalence check, which compares next-state functions
+register by register, needs no invariant.
+
+The flag is set one cycle or more after the tile's last beat is accepted,
+while a read-back takes its value when the request is accepted. *Output
+coordinate generator interface*, section Read-back, gives the resulting rule
+for the sender.
 
 Sign-off
 --------

@@ -345,6 +345,180 @@ been seen.
        equivalent, because a candidate that holds a bound never holds a
        mask.
 
+Revision B
+----------
+
+Revision B is verified with the same testbench, model and case generator as
+revision A, patched. The frozen files stay as they are, and the build applies
+the patches in ``eco/`` to a copy in ``build/revb/src`` and regenerates the
+cases there. The revision B cases were written together with the patches, by
+the same author, so they have no independent bench author. Each expected word
+still comes from the patched model, and the model follows *Output coordinate
+generator interface*, where the revision B behaviour is marked.
+
+==========================  ====================================================
+Patch                       Content
+==========================  ====================================================
+``eco/bench.patch``         The testbench reads its cases from the folder given
+                            by ``+cases`` (default ``tests/cases``). Always
+                            applied first.
+``eco/change1.patch``       Z-range clip in the RTL, the model, the ``clip``
+                            run, the z range of one latency tile and three
+                            unit tests.
+``eco/change2.patch``       ``STATUS.wrap`` in the RTL, the model, sections of
+                            the ``config`` and ``reset`` runs, the four-state
+                            sequence and five unit tests.
+==========================  ====================================================
+
+``REVB_CHANGES`` selects the changes (``change1 change2`` by default), so you
+can build either change alone. Change 2 applies to the frozen tree with or
+without change 1. The commands are::
+
+    make revb-src            # patched copy and its cases in build/revb/src
+    make revb-model-test     # unit tests of the patched model
+    make revb-bench          # every run of designs/ocg_revb.json on Verilator
+    make revb-fourstate      # four-state check on the patched RTL
+    make revb-synth          # build/revb/synth/ocg.v at FIFO_DEPTH 8
+
+``designs/ocg_revb.json`` describes revision B for the sign-off command. It
+names the patched RTL, bench and model under ``build/revb/src``, so
+``make revb-src`` must run first. It adds ``+test=clip`` and gives every run
+``+cases=build/revb/src/tests/cases``. The ``clip`` run needs change 1, so with
+``REVB_CHANGES=change2`` that run fails and the design description does not
+apply.
+
+Changed runs
+~~~~~~~~~~~~
+
+``+test=clip`` is new. It is run only on revision B.
+
+- Clips at both ends of the z range, with the core region dropping the y and
+  x halo around the clipped records, in both tile slots.
+- Single-layer ranges and ranges at z 0 and z 255, in two batches.
+- Field bounds inside and outside the range.
+- A tile whose first records are clipped while a slot-base load is waiting,
+  so that the load must reach the first sent record.
+- Tiles whose records are all clipped (only the dz = -1 and +1 offsets
+  enabled on a one-layer range), so that only the end record leaves, with the
+  loaded base.
+- Clipped records behind a held record with ``east_ready`` random.
+- ``Z_RANGE`` written between tiles with records in flight. A hold of 200
+  cycles on ``east_ready`` keeps the first tile's records in the tree while
+  the write, a read-back of ``Z_RANGE`` and the next tile arrive, with one and
+  with two tiles in flight. This is the revision B run of finding R2.
+- ``Z_RANGE`` written inside a tile with the records of two tiles in flight,
+  and mixed random tiles with clipping ranges.
+
+Change 2 adds sections to two runs of revision A.
+
+- ``+test=config``: right after the existing slot counter wrap, ``STATUS`` is
+  read back with bit 1 set. The slot base is then set to 1048573 so that a
+  one-key tile wraps, and ``STATUS`` is read twice (2, then 0). The counter is
+  then left at 1048575 by a load of 1048548, followed by an empty tile (its
+  end record does not wrap), a ``SLOT_BASE`` load of 3 (a load that lowers
+  the counter from 1048575), a load of 524288 and then one of 524272, which
+  takes bit 19 from 1 to 0 by a load. ``STATUS`` reads 0. A load of 1048575 taken by the next record wraps, and ``STATUS``
+  reads 2 and then 0.
+- ``+test=reset``: the slot counter wraps before the second reset and the flag
+  is never read. The first ``STATUS`` read after that reset must return 0.
+
+Change 1 moves the z range of one ``+test=latency`` tile (odd count left by
+the z filter) from 20..30 to 19..30, so that its first output at z 19 is not
+clipped and the tile is still measured. Random runs clip wherever they write
+``Z_RANGE``.
+
+``STATUS.wrap`` is set when the record that takes slot 1048575 passes the
+slot assigner, while a read-back takes its value when it is accepted. The
+patched case generator therefore inserts a wait for every expected east word
+before any ``STATUS`` read that follows a wrap not yet drained. This changes
+the stimulus of a run only where a wrap precedes a ``STATUS`` read. No run
+issues a ``STATUS`` read in the same cycle as a wrap, so the rule that a set
+wins over a clear in the same cycle is not simulated.
+
+The four-state sequence of change 2 wraps the counter, reads ``STATUS`` twice,
+and wraps it again just before the reset in mid traffic, with a ``STATUS``
+read after that reset. These additions wait a fixed number of cycles instead
+of calling ``wait_for_ends``, because the sequence's count of east words
+samples ``east_ready`` one draw late and can miss an end record, which was
+seen to hang the sequence after the wrap tile.
+
+Results
+~~~~~~~
+
+Every figure below is from commit aca0d06 with both changes
+(``make revb-src``, then the command in the last column).
+
+=================================  ============================  ==============================
+Check                              Result                        Command
+=================================  ============================  ==============================
+Unit tests of the patched model    24 passed                     ``make revb-model-test``
+Bench runs (12)                    all pass                      ``make revb-bench``
+Latency, worst qualifying tile     13 cycles (limit 14)          ``make revb-bench``
+Throughput at ``FIFO_DEPTH`` 8     930 records per 1000 cycles   ``make revb-bench``
+Throughput at ``FIFO_DEPTH`` 4     927 records per 1000 cycles   workload run on a copy of
+                                                                 ``build/revb/src`` with the
+                                                                 default depth changed
+Line coverage                      99.7%                         sign-off, below
+Branch coverage                    99.7%                         sign-off, below
+Mutants, all modules               30 of 30 caught               sign-off, below
+Mutants, control logic             20 of 20 caught, one more     sign-off, below
+                                   replaced as equivalent
+Four-state check on the RTL        pass                          ``make revb-fourstate``
+Synthesis                          50,086 cells, 8,685 flops     ``make revb-synth``
+=================================  ============================  ==============================
+
+The sign-off command was run on a scratch configuration in the build folder
+that includes ``signoff/ocg.limits.toml`` and names
+``designs/ocg_revb.json``::
+
+    signoff run build/revb/so.toml --only design,bench,coverage,mutants --out build/revb/so -j 3
+
+It passed design (14 items), bench (16 items), coverage and mutants. Of the
+50 drawn mutants only one lies on a line that revision B changed
+(``u_slot_assigner.fire`` stuck at 1), so the revision B logic was also
+tested with faults made by hand on the patched copy.
+
+=================================================  ==========================================
+Fault                                              First run that fails
+=================================================  ==========================================
+No clip (revision A RTL with revision B cases)     ``clip``, ``config``, ``random +seed=2``
+``tile_first`` changing on every ``load_keep``     ``clip``, ``random +seed=2``
+``k_in_z_range`` loaded every cycle, not on        ``clip``
+``pop``
+End entries clipped                                ``clip``, ``config`` (the end record is
+                                                   lost)
+``>`` for ``>=`` at the minimum, ``<`` for ``<=``  ``clip``
+at the maximum
+``z_range`` from ``z_written``                     ``clip``, ``config``
+No wrap flag (revision A RTL)                      ``config``
+``wrap_flag`` not reset                            ``reset``
+Wrap taken as ``counter == 1048575``               ``config``
+Wrap without ``!k_end``                            ``config``
+Wrap from ``counter`` and ``counter_plus``         ``config``
+=================================================  ==========================================
+
+Two hand-made faults survive, and no run is expected to catch them.
+
+- ``z_range`` taken from ``z_range_next`` instead of ``z_active`` is
+  equivalent. The two differ only on the edge that applies a pending write,
+  and on that edge the slot assigner's input FIFO holds no entry, because
+  both slots have returned and the next tile has not started.
+- ``k_free`` left on ``k_valid`` instead of ``keep`` only lets a clipped
+  record hold the keep stage while ``record_ready`` is low. The records and
+  their order are unchanged, and no run measures that cycle. The
+  equivalence check of the ECO netlist against the patched RTL sees this
+  term, because it compares next-state functions.
+
+Not run yet
+~~~~~~~~~~~
+
+- The four-state check on the revision B netlist. The wrap flag's spare flop
+  has no reset pin, so its reset comes through the gates of change 2, and
+  only a netlist run shows it. ``tests/fourstate/run.sh`` takes an RTL folder
+  with the files of ``design.json`` and does not read a netlist.
+- The bench on the synthesized and ECO netlists (gate-level simulation), and
+  the equivalence check. Both belong to the revision B sign-off configuration.
+
 Review findings
 ---------------
 
@@ -365,7 +539,9 @@ the runs that cover them.
    * - R2
      - ``Z_RANGE`` written inside a tile and between tiles with records in
        flight, and read back while pending
-     - ``test=config``
+     - ``test=config``, and in revision B also ``test=clip``, where the
+       z-range clip makes the range of each record visible (section
+       Revision B)
    * - R3
      - A first record followed by dropped halo records, and held odd keys
      - ``test=latency``

@@ -42,7 +42,10 @@ $(REVB_SYNTH)/fifo_depth: FORCE
 	@mkdir -p $(@D)
 	@echo $(FIFO_DEPTH) | cmp -s - $@ || echo $(FIFO_DEPTH) > $@
 
-$(REVB_SYNTH)/ocg.v: $(REVB_SRC)/patched flow/synth/synth.tcl $(REVB_SYNTH)/fifo_depth
+$(REVB_SYNTH)/inputs.sha: FORCE $(REVB_SRC)/patched $(REVB_SYNTH)/fifo_depth
+	$(call stamp,flow/synth/synth.tcl $(REVB_SYNTH)/fifo_depth $(REVB_SRC)/design.json $(REVB_SRC)/rtl/*.sv)
+
+$(REVB_SYNTH)/ocg.v: $(REVB_SYNTH)/inputs.sha
 	@echo "revb-synth: FIFO_DEPTH=$(FIFO_DEPTH), changes $(REVB_CHANGES), log in $(@D)/ocg.log"
 	TMPDIR=/tmp TERM=dumb FIFO_DEPTH=$(FIFO_DEPTH) SYNTH_DIR=$(@D) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) \
 	SYNTH_FILES="$$(python3 eco/revb_files.py $(REVB_SRC))" \
