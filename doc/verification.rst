@@ -509,15 +509,49 @@ Two hand-made faults survive, and no run is expected to catch them.
   equivalence check of the ECO netlist against the patched RTL sees this
   term, because it compares next-state functions.
 
-Not run yet
-~~~~~~~~~~~
+Netlists
+~~~~~~~~
 
-- The four-state check on the revision B netlist. The wrap flag's spare flop
-  has no reset pin, so its reset comes through the gates of change 2, and
-  only a netlist run shows it. ``tests/fourstate/run.sh`` takes an RTL folder
-  with the files of ``design.json`` and does not read a netlist.
-- The bench on the synthesized and ECO netlists (gate-level simulation), and
-  the equivalence check. Both belong to the revision B sign-off configuration.
+The wrap flag's spare flop in the ECO netlist has no reset pin, so its reset
+comes through the gates of change 2, and only a netlist run shows it.
+``tests/fourstate/run.sh`` reads RTL only, so ``make revb-fourstate-netlist``
+runs the patched four-state testbench on a netlist (``REVB_NETLIST``, by
+default ``build/revb/synth/ocg.v``) with cell models that Yosys writes from
+the TT Liberty views, and the clock gate and SRAM models of ``tests/scan``.
+It also reads the QN pin of every flop in ``REVB_RESET_FLOPS`` (by default
+``u_config.wrap_flag_reg``) at the end of the first reset and fails when it is
+unknown. For the ECO netlist, give the spare flop's instance name there.
+
+=====================================  =========================================
+Run                                    Result
+=====================================  =========================================
+Synthesized revision B netlist         Wrap flag known (QN 1) when reset ends.
+                                       The testbench fails: 4,975 cycles with an
+                                       unknown output, then the watchdog.
+The same, with                         Fails as it must, because that flop has
+``u_slot_assigner.k_in_z_range_reg``   no reset: ``k_in_z_range_reg unknown
+also probed                            when reset ends``
+Synthesized revision A netlist         Pass, 0 cycles with an unknown output
+(``build/flow/synth/ocg.v`` of the     (``u_config.oversize_flag_reg`` probed)
+main build), patched testbench
+=====================================  =========================================
+
+The failure on the revision B netlist does not come from either change. The
+unknown value starts in ``gen_copy[1].u_reader.c_end_reg``, a datapath flop
+with no reset, and passes an OA211 of the reader's emit logic whose other
+inputs are known, because the gate model cannot see that the valid term masks
+it. It then reaches ``starve_held`` of four readers, the loader's
+``starve_seen`` and ``west_ready``. The RTL masks the same value, and the
+revision A netlist happens to map that logic without the pessimism. A
+four-state netlist run is therefore not a dependable check of the whole block,
+and only the probed flops are judged from it. This miss is open.
+
+The sign-off gate-level simulation (``--only gatesim`` with ``files.synth``
+set to ``build/revb/synth/ocg.v``) passed all 12 runs on the synthesized
+netlist from its random starts. Its item for the final netlist could not run,
+because the scratch configuration names no routed database. The equivalence
+check and the runs on the ECO netlist belong to the revision B sign-off
+configuration and were not run here.
 
 Review findings
 ---------------

@@ -7,7 +7,7 @@ REVB_PATCHES := eco/bench.patch $(foreach change,$(REVB_CHANGES),eco/$(change).p
 REVB_SRC_INPUTS := design.json $(REVB_PATCHES) $(REVB)/changes \
 	$(shell find rtl model tb tests -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | sort)
 
-.PHONY: revb-src revb-synth revb-bench revb-model-test revb-fourstate
+.PHONY: revb-src revb-synth revb-bench revb-model-test revb-fourstate revb-fourstate-netlist
 
 # Rebuild when the selection of changes moves, not only when a patch does
 $(REVB)/changes: FORCE
@@ -82,3 +82,11 @@ revb-model-test: $(REVB_SRC)/patched
 
 revb-fourstate: $(REVB_SRC)/patched
 	cd $(REVB_SRC) && bash tests/fourstate/run.sh rtl
+
+# Four-state run on a netlist, with the flops that must be known when reset ends
+# The ECO netlist names the wrap flag after its spare flop, so give that name in REVB_RESET_FLOPS.
+REVB_NETLIST ?= $(REVB_SYNTH)/ocg.v
+REVB_RESET_FLOPS ?= u_config.wrap_flag_reg
+
+revb-fourstate-netlist: $(REVB_SRC)/patched
+	bash eco/revb_fourstate_netlist.sh $(REVB_NETLIST) $(REVB_RESET_FLOPS)
