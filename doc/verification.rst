@@ -473,8 +473,17 @@ that includes ``signoff/ocg.limits.toml`` and names
 
     signoff run build/revb/so.toml --only design,bench,coverage,mutants --out build/revb/so -j 3
 
-It passed design (14 items), bench (16 items), coverage and mutants. Of the
-50 drawn mutants only one lies on a line that revision B changed
+The make targets were each seen to fail once. ``make revb-src`` with
+``REVB_CHANGES="change1 change2 change2"`` stops at the second change 2,
+which does not apply. ``make revb-bench`` with ``REVB_CHANGES=change2`` fails
+the ``clip`` run, which cannot read its case file. On revision A RTL the
+``clip`` run fails at its first record and ``config`` at its first clipped
+halo record. On RTL with change 1 alone, ``config`` fails at the first
+``STATUS`` read after a wrap.
+
+The sign-off command passed design (14 items), bench (16 items), coverage and
+mutants. Of the 50 drawn mutants only one lies on a line that revision B
+changed
 (``u_slot_assigner.fire`` stuck at 1), so the revision B logic was also
 tested with faults made by hand on the patched copy.
 
@@ -529,8 +538,8 @@ Synthesized revision B netlist         Wrap flag known (QN 1) when reset ends.
                                        The testbench fails: 4,975 cycles with an
                                        unknown output, then the watchdog.
 The same, with                         Fails as it must, because that flop has
-``u_slot_assigner.k_in_z_range_reg``   no reset: ``k_in_z_range_reg unknown
-also probed                            when reset ends``
+``u_slot_assigner.k_in_z_range_reg``   no reset. The probe reports it unknown
+also probed                            when reset ends.
 Synthesized revision A netlist         Pass, 0 cycles with an unknown output
 (``build/flow/synth/ocg.v`` of the     (``u_config.oversize_flag_reg`` probed)
 main build), patched testbench
