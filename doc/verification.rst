@@ -543,9 +543,16 @@ also probed                            when reset ends.
 Synthesized revision A netlist         Pass, 0 cycles with an unknown output
 (``build/flow/synth/ocg.v`` of the     (``u_config.oversize_flag_reg`` probed)
 main build), patched testbench
+Trial ECO netlist of both changes on   Pass, 0 cycles with an unknown output.
+revision A's routed database of        The wrap flag's spare flop
+commit 1ba2835, before the revision B  (``spare_035_sdfhx1_13`` in that netlist)
+stage was committed                    is known (QN 1) when reset ends.
+A name that is not in the netlist      Fails before simulation with ``no
+                                       instance``.
 =====================================  =========================================
 
-The failure on the revision B netlist does not come from either change. The
+The failure on the synthesized revision B netlist does not come from either
+change. The
 unknown value starts in ``gen_copy[1].u_reader.c_end_reg``, a datapath flop
 with no reset, and passes an OA211 of the reader's emit logic whose other
 inputs are known, because the gate model cannot see that the valid term masks
@@ -560,7 +567,8 @@ set to ``build/revb/synth/ocg.v``) passed all 12 runs on the synthesized
 netlist from its random starts. Its item for the final netlist could not run,
 because the scratch configuration names no routed database. The equivalence
 check and the runs on the ECO netlist belong to the revision B sign-off
-configuration and were not run here.
+configuration and were not run here. The four-state run must be repeated on
+the committed ECO netlist, with its own name for the flag's spare flop.
 
 Review findings
 ---------------
