@@ -258,3 +258,4 @@ vt-check:
 
 scan-shift:
 	bash tests/scan/shift.sh $(DB) $(SCAN_CHAINS)
+include flow/views.mk
