@@ -41,7 +41,7 @@ endef
 
 VIEW_FILES := $(addprefix $(VIEWS)/, ocg.gds ocg.lef ocg.v ocg_physical.v ocg_ss.spef ocg_ff.spef \
 	ocg_ss.lib ocg_ff.lib ocg_func.sdc ocg_shift.sdc check/arrival_ss.txt check/arrival_ff.txt \
-	check/figures_ss.txt check/figures_ff.txt)
+	check/figures_ss.txt check/figures_ff.txt check/flat_ss.txt check/flat_ff.txt)
 
 view-files: $(VIEW_FILES)
 	@echo "views: revision $(REVISION) written to $(VIEWS)"
@@ -77,3 +77,8 @@ $(VIEWS)/check/figures_%.txt: $(VIEWS)/ocg.lef $(VIEWS)/ocg.v $(VIEWS)/ocg_%.lib
 	$(call view_session,check_$*,VIEWS=$(VIEWS) CORNER=$(VIEW_CORNER_$*) LIB=$(VIEWS)/ocg_$*.lib \
 	    ARRIVAL=$(VIEWS)/check/arrival_$*.txt OUTPUT=$@ \
 	    $(OPENROAD) flow/views/check.tcl)
+
+$(VIEWS)/check/flat_%.txt: $(VIEWS)/ocg.v $(VIEWS)/ocg_%.spef $(VIEWS)/ocg_func.sdc flow/views/flat.tcl
+	@mkdir -p $(VIEWS)/check
+	$(call view_session,flat_$*,VIEWS=$(VIEWS) CORNER=$(VIEW_CORNER_$*) SPEF=$(VIEWS)/ocg_$*.spef OUTPUT=$@ \
+	    $(OPENROAD) flow/views/flat.tcl)
