@@ -1,0 +1,161 @@
+Hand-off views
+==============
+
+``make -j2 views-a THREADS=1`` at commit 8712b31 wrote the views of revision
+A from the final database of ``make final`` at commit 1ba2835 and checked
+them, in 6 min 28 s. Revision B has no final database yet, so ``make views``
+built revision A and then stopped with::
+
+   views: revision b has no final database, build/revb/flow/final/ocg.odb is missing
+   make: *** [flow/views.mk:12: views] Error 1
+
+Views
+-----
+
+==================  =========  ===============================================
+File                Size       Note
+==================  =========  ===============================================
+``ocg.gds``         95 MB      Copy of the final stage's stream
+``ocg.lef``         33 kB      174 signal pins, ``VDD`` and ``VSS`` on 56 M9
+                               straps each, M1 to M9 blocked
+``ocg.v``           6.6 MB     No fill, tap cells or supply pins
+``ocg_physical.v``  30 MB      339,771 fill and 3,740 tap cells, supply pins
+``ocg_ss.spef``     94 MB      52,773 nets
+``ocg_ff.spef``     94 MB      Equal to ``ocg_ss.spef`` past its date line
+``ocg_ss.lib``      148 kB     0.63 V, 100 C
+``ocg_ff.lib``      148 kB     0.77 V, 0 C
+``ocg_func.sdc``    75 kB      Port delays from ``u_config.core_max_register[12]_reg/CLK``
+``ocg_shift.sdc``   75 kB      The same reference pin, on ``scan_clk``
+==================  =========  ===============================================
+
+Black-box timing
+----------------
+
+The check reads ``ocg.lef``, the corner's Liberty and ``ocg.v`` back into
+OpenROAD, compares their pins, links one instance in a wrapper and times it
+with ``core_clk`` propagated, zero external delays and the specification's
+loads (4 fF west, 12 fF east). Setup and hold are the time that an input must
+arrive before, and stay after, the clock edge at the ``core_clk`` pin. The
+budget slack counts from the mean clock arrival at the registers (358.2 ps at
+SS, 207.9 ps at FF), as the port budgets do. A negative setup figure means
+that the input may arrive after the clock edge at the pin::
+
+   views: slow abstract, timing view and netlist agree on 174 signal pins and VDD, VSS
+   views: slow west inputs, setup 81.4 ps (west_data[55]), hold 289.3 ps (west_data[54]), budget slack setup 95.4 ps, hold 60.9 ps
+   views: slow east outputs, clock to output 521.9 ps (east_data[65]) to 587.9 ps (east_data[45]), budget slack setup 215.3 ps, hold 155.7 ps
+
+================  ================  ========  ========  =============  =============
+Ports             Figure (ps)       SS        FF        Budget slack   Budget slack
+                                                        at SS          at FF
+================  ================  ========  ========  =============  =============
+West inputs       Setup             81.4      26.5      95.4           300.6
+                  Hold              289.3     167.7     60.9           32.2
+``east_ready``    Setup             -25.6     -36.1     112.4          273.2
+                  Hold              246.1     162.0     104.1          37.9
+``scan_in``       Setup             -155.2    -113.7    429.0          537.8
+                  Hold              287.5     168.9     62.7           31.0
+``west_ready``    Latest output     494.8     276.3     398.4          466.6
+                  Earliest output   492.3     275.7     126.1          59.8
+East outputs      Latest output     587.9     322.2     215.3          330.7
+                  Earliest output   521.9     291.8     155.7          75.9
+``scan_out``      Latest output     570.1     308.8     420.1          531.1
+                  Earliest output   483.1     267.2     116.9          51.3
+``rst_n``         Setup             -196.3    -134.2
+================  ================  ========  ========  =============  =============
+
+Flat timing
+-----------
+
+The hand-off netlist, read with the kit's views of the corner, its own SPEF
+and ``ocg_func.sdc``, times as the ECO stage's per-corner check of ``make
+eco`` at commit 1ba2835 did on the routed database:
+
+=======  ==================  ==================  ===================
+Corner   Hand-off views      ECO stage check     Difference
+=======  ==================  ==================  ===================
+SS       +7.0 setup, +16.6   +7.0 setup, +15.3   +1.3 ps hold
+         hold
+FF       +236.4 setup, +5.0  +236.2 setup, +5.0  +0.2 ps setup
+         hold                hold
+=======  ==================  ==================  ===================
+
+The ECO stage reads run-time copies of the sequential views without the
+clock gate's enable condition, and the hand-off check reads the kit's views
+as they are, which may explain the 1.3 ps. This was not traced further.
+
+Timing view traps
+-----------------
+
+Each timing view is written in a session of its own corner, after that
+corner's own extraction, as the kit notes ask. A session with both corners
+loaded was not tried, so that trap was followed but not reproduced here.
+
+Three further effects were found by writing the slow view from one session
+several times and comparing it with flat timing of the same database at 12 fF
+on ``east_valid`` (rising output):
+
+- The functional SDC drives every input with ``BUFx2_ASAP7_75t_R``. With it,
+  ``write_timing_model`` put the driver's delay on the clock port into every
+  arc, 28.8 ps on the shortest clock tree path and 22.5 ps on the hold arc of
+  ``east_ready``.
+- The load that the SDC sets on an output was added to every load index of
+  that pin's tables, so the 12 fF of ``east_valid`` was counted twice.
+- The views ignore ``set_timing_derate``. A view written after the 5% derates
+  were set to 1.0 was identical to one written with them, and the tables
+  match flat timing without derates.
+
+``flow/views/model.sdc`` therefore reads the functional constraints with
+``set_driving_cell`` and ``set_load`` turned off, and *Output coordinate
+generator integration* states that the views carry no on-chip variation.
+
+==================================  ============  ============  ============  ============
+Slow view                           SDC as read   No driver     No driver     Flat, no
+                                                                or load       derate
+==================================  ============  ============  ============  ============
+Shortest clock tree path            344.7 ps      315.9 ps      315.9 ps
+``east_ready`` hold                 268.6 ps      246.1 ps      246.1 ps
+``east_valid`` rise at 11.52 fF     651.7 ps      622.6 ps      581.6 ps      583.1 ps at
+                                                                              12 fF
+==================================  ============  ============  ============  ============
+
+The first black-box check timed the view with an ideal clock. OpenSTA then
+takes the view's clock tree delay off every check, and the figures read
+about 400 ps early (``west_ready`` at 86.2 ps where the propagated clock
+gives 494.8 ps). The check now propagates ``core_clk``, as a top does after
+its tree.
+
+Checks seen to fail
+-------------------
+
+Each of these was run once on a copy of the views in a scratch folder, and
+each session stopped with an error:
+
+=======================================  =====================================================
+Bad input                                Message
+=======================================  =====================================================
+Liberty without the ``west_valid`` pin   ``the timing view lacks 1 pins of the abstract: west_valid``
+``west_valid`` kept without its arcs     ``west_valid has no max arc in the timing view``
+LEF cut short at 20 kB                   ``LEF data from ... is discarded due to errors``
+Liberty file missing                     ``cannot read file ... ocg_ss.lib``
+Mean arrival given as 600 ps             ``5 port groups miss their budgets at slow``
+``ocg_func.sdc`` at a 900 ps period      ``the hand-off netlist misses timing at slow``
+                                         (setup -36.0 ps)
+=======================================  =====================================================
+
+The same LEF, cut short in ``build/views/a``, also failed the make target::
+
+   views: check_ss failed with status 1, see build/views/a/logs/check_ss.log
+   make: *** [flow/views.mk:19: views-a] Error 2
+
+Not checked
+-----------
+
+- The timing views are written for mode func only, and ``ocg_shift.sdc`` is
+  not read back flat.
+- ``ocg_physical.v`` was not run through LVS, and the copied GDS was not
+  compared with the LEF.
+- The abstract carries no antenna values.
+- The views carry no on-chip variation, so the black-box budget slacks are
+  optimistic. At SS the west inputs keep 95.4 ps as a black box and 7.0 ps in
+  the flat sign-off run, which also counts the input drivers.
+- Revision B was not built.
