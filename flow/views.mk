@@ -16,69 +16,70 @@ views:
 views-%: FORCE
 	@test -f $(FINAL_$*)/ocg.odb || { echo "views: revision $* has no final database, $(FINAL_$*)/ocg.odb is missing"; exit 1; }
 	@test -f $(FINAL_$*)/ocg.gds || { echo "views: revision $* has no stream, $(FINAL_$*)/ocg.gds is missing"; exit 1; }
-	@$(MAKE) --no-print-directory view-files REVISION=$*
+	@$(MAKE) --no-print-directory view-files VIEW_REVISION=$*
 
 # Name the folders of one revision
-REVISION ?= a
-FINAL := $(FINAL_$(REVISION))
-VIEWS := build/views/$(REVISION)
-VIEW_ENV := FINAL=$(FINAL) FLOW=$(VIEWS)/work
+VIEW_REVISION ?= a
+VIEW_FINAL := $(FINAL_$(VIEW_REVISION))
+VIEW_DIR := build/views/$(VIEW_REVISION)
+VIEW_ENV := FINAL=$(VIEW_FINAL) FLOW=$(VIEW_DIR)/work
 VIEW_CORNER_ss := slow
 VIEW_CORNER_ff := fast
-LOADER := flow/eco/load.tcl flow/cts/wires.tcl flow/settings/eco.tcl $(wildcard flow/settings/*.tcl)
+VIEW_LOADER := flow/eco/load.tcl flow/cts/wires.tcl flow/settings/eco.tcl $(wildcard flow/settings/*.tcl)
 
 # Run one session into its own log
 define view_session
-	@mkdir -p $(VIEWS)/logs
-	@echo "views: $(REVISION) $(1)"
-	@set +e; $(VIEW_ENV) $(2) 2>&1 | tee $(VIEWS)/logs/$(1).log | \
+	@mkdir -p $(VIEW_DIR)/logs
+	@echo "views: $(VIEW_REVISION) $(1)"
+	@set +e; $(VIEW_ENV) $(2) 2>&1 | tee $(VIEW_DIR)/logs/$(1).log | \
 	    { grep -E --line-buffered '^views:|ERROR|Error' || true; }; \
 	status=$${PIPESTATUS[0]}; \
-	if [ $$status -ne 0 ]; then echo "views: $(1) failed with status $$status, see $(VIEWS)/logs/$(1).log"; exit 1; fi; \
-	if grep -E '^\[WARNING STA-[0-9]+\].* not found' $(VIEWS)/logs/$(1).log; then \
+	if [ $$status -ne 0 ]; then echo "views: $(1) failed with status $$status, see $(VIEW_DIR)/logs/$(1).log"; exit 1; fi; \
+	if grep -E '^\[WARNING STA-[0-9]+\].* not found' $(VIEW_DIR)/logs/$(1).log; then \
 	    echo "views: $(1) has a constraint that matches nothing"; exit 1; fi
 endef
 
-VIEW_FILES := $(addprefix $(VIEWS)/, ocg.gds ocg.lef ocg.v ocg_physical.v ocg_ss.spef ocg_ff.spef \
+VIEW_FILES := $(addprefix $(VIEW_DIR)/, ocg.gds ocg.lef ocg.v ocg_physical.v ocg_ss.spef ocg_ff.spef \
 	ocg_ss.lib ocg_ff.lib ocg_func.sdc ocg_shift.sdc check/arrival_ss.txt check/arrival_ff.txt \
 	check/figures_ss.txt check/figures_ff.txt check/flat_ss.txt check/flat_ff.txt)
 
 view-files: $(VIEW_FILES)
-	@echo "views: revision $(REVISION) written to $(VIEWS)"
+	@echo "views: revision $(VIEW_REVISION) written to $(VIEW_DIR)"
 
 # Stamp the final database by content
 # The views never name the flow's own targets, so they never start a stage.
-$(VIEWS)/final.sha: FORCE
-	$(call stamp,$(FINAL)/ocg.odb $(FINAL)/ocg.gds)
+$(VIEW_DIR)/final.sha: FORCE
+	$(call stamp,$(VIEW_FINAL)/ocg.odb $(VIEW_FINAL)/ocg.gds)
 
-$(VIEWS)/ocg.gds: $(VIEWS)/final.sha
-	cp $(FINAL)/ocg.gds $@
+$(VIEW_DIR)/ocg.gds: $(VIEW_DIR)/final.sha
+	cp $(VIEW_FINAL)/ocg.gds $@
 
-$(VIEWS)/ocg.lef $(VIEWS)/ocg.v $(VIEWS)/ocg_physical.v &: $(VIEWS)/final.sha flow/views/abstract.tcl flow/settings/common.tcl
-	$(call view_session,abstract,VIEWS=$(VIEWS) $(OPENROAD) flow/views/abstract.tcl)
+$(VIEW_DIR)/ocg.lef $(VIEW_DIR)/ocg.v $(VIEW_DIR)/ocg_physical.v &: $(VIEW_DIR)/final.sha flow/views/abstract.tcl \
+	    flow/settings/common.tcl
+	$(call view_session,abstract,VIEWS=$(VIEW_DIR) $(OPENROAD) flow/views/abstract.tcl)
 
-$(VIEWS)/ocg_%.spef: $(VIEWS)/final.sha flow/views/extract.tcl flow/settings/common.tcl flow/settings/final.tcl
+$(VIEW_DIR)/ocg_%.spef: $(VIEW_DIR)/final.sha flow/views/extract.tcl flow/settings/common.tcl flow/settings/final.tcl
 	$(call view_session,extract_$*,CORNER=$(VIEW_CORNER_$*) SPEF=$@ $(OPENROAD) flow/views/extract.tcl)
 
 # The timing views are written one corner to a session.
-$(VIEWS)/ocg_%.lib $(VIEWS)/check/arrival_%.txt &: $(VIEWS)/ocg_%.spef flow/views/model.tcl flow/views/model.sdc \
-	    $(LOADER) $(SDC_FILES)
-	@mkdir -p $(VIEWS)/check
+$(VIEW_DIR)/ocg_%.lib $(VIEW_DIR)/check/arrival_%.txt &: $(VIEW_DIR)/ocg_%.spef flow/views/model.tcl flow/views/model.sdc \
+	    $(VIEW_LOADER) $(SDC_FILES)
+	@mkdir -p $(VIEW_DIR)/check
 	$(call view_session,model_$*,MODE=func SDC=flow/views/model.sdc CORNER=$(VIEW_CORNER_$*) SPEF=$< \
-	    LIB=$(VIEWS)/ocg_$*.lib ARRIVAL=$(VIEWS)/check/arrival_$*.txt \
+	    LIB=$(VIEW_DIR)/ocg_$*.lib ARRIVAL=$(VIEW_DIR)/check/arrival_$*.txt \
 	    $(OPENROAD) flow/views/model.tcl)
 
 # Both corners read the slow corner's parasitics, which equal the fast corner's.
-$(VIEWS)/ocg_%.sdc: $(VIEWS)/ocg_ss.spef flow/views/constraints.tcl $(LOADER) $(wildcard constraints/*/*.sdc)
+$(VIEW_DIR)/ocg_%.sdc: $(VIEW_DIR)/ocg_ss.spef flow/views/constraints.tcl $(VIEW_LOADER) $(wildcard constraints/*/*.sdc)
 	$(call view_session,constraints_$*,MODE=$* SDC=$(SDC) SPEF=$< OUTPUT=$@ $(OPENROAD) flow/views/constraints.tcl)
 
-$(VIEWS)/check/figures_%.txt: $(VIEWS)/ocg.lef $(VIEWS)/ocg.v $(VIEWS)/ocg_%.lib $(VIEWS)/check/arrival_%.txt \
+$(VIEW_DIR)/check/figures_%.txt: $(VIEW_DIR)/ocg.lef $(VIEW_DIR)/ocg.v $(VIEW_DIR)/ocg_%.lib $(VIEW_DIR)/check/arrival_%.txt \
 	    flow/views/check.tcl
-	$(call view_session,check_$*,VIEWS=$(VIEWS) CORNER=$(VIEW_CORNER_$*) LIB=$(VIEWS)/ocg_$*.lib \
-	    ARRIVAL=$(VIEWS)/check/arrival_$*.txt OUTPUT=$@ \
+	$(call view_session,check_$*,VIEWS=$(VIEW_DIR) CORNER=$(VIEW_CORNER_$*) LIB=$(VIEW_DIR)/ocg_$*.lib \
+	    ARRIVAL=$(VIEW_DIR)/check/arrival_$*.txt OUTPUT=$@ \
 	    $(OPENROAD) flow/views/check.tcl)
 
-$(VIEWS)/check/flat_%.txt: $(VIEWS)/ocg.v $(VIEWS)/ocg_%.spef $(VIEWS)/ocg_func.sdc flow/views/flat.tcl
-	@mkdir -p $(VIEWS)/check
-	$(call view_session,flat_$*,VIEWS=$(VIEWS) CORNER=$(VIEW_CORNER_$*) SPEF=$(VIEWS)/ocg_$*.spef OUTPUT=$@ \
+$(VIEW_DIR)/check/flat_%.txt: $(VIEW_DIR)/ocg.v $(VIEW_DIR)/ocg_%.spef $(VIEW_DIR)/ocg_func.sdc flow/views/flat.tcl
+	@mkdir -p $(VIEW_DIR)/check
+	$(call view_session,flat_$*,VIEWS=$(VIEW_DIR) CORNER=$(VIEW_CORNER_$*) SPEF=$(VIEW_DIR)/ocg_$*.spef OUTPUT=$@ \
 	    $(OPENROAD) flow/views/flat.tcl)
