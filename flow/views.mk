@@ -41,7 +41,7 @@ endef
 
 VIEW_FILES := $(addprefix $(VIEW_DIR)/, ocg.gds ocg.lef ocg.v ocg_physical.v ocg_ss.spef ocg_ff.spef \
 	ocg_ss.lib ocg_ff.lib ocg_func.sdc ocg_shift.sdc check/arrival_ss.txt check/arrival_ff.txt \
-	check/figures_ss.txt check/figures_ff.txt check/flat_ss.txt check/flat_ff.txt)
+	check/figures_ss.txt check/figures_ff.txt $(foreach mode,func shift,check/flat_$(mode)_ss.txt check/flat_$(mode)_ff.txt))
 
 view-files: $(VIEW_FILES)
 	@echo "views: revision $(VIEW_REVISION) written to $(VIEW_DIR)"
@@ -79,7 +79,11 @@ $(VIEW_DIR)/check/figures_%.txt: $(VIEW_DIR)/ocg.lef $(VIEW_DIR)/ocg.v $(VIEW_DI
 	    ARRIVAL=$(VIEW_DIR)/check/arrival_$*.txt OUTPUT=$@ \
 	    $(OPENROAD) flow/views/check.tcl)
 
-$(VIEW_DIR)/check/flat_%.txt: $(VIEW_DIR)/ocg.v $(VIEW_DIR)/ocg_%.spef $(VIEW_DIR)/ocg_func.sdc flow/views/flat.tcl
-	@mkdir -p $(VIEW_DIR)/check
-	$(call view_session,flat_$*,VIEWS=$(VIEW_DIR) CORNER=$(VIEW_CORNER_$*) SPEF=$(VIEW_DIR)/ocg_$*.spef OUTPUT=$@ \
-	    $(OPENROAD) flow/views/flat.tcl)
+# Time the netlist flat in each mode at each corner
+# The stem is mode_corner, for example func_ss. The session reads the sequential
+# views that the timing view's session wrote.
+$(VIEW_DIR)/check/flat_%.txt: $(VIEW_DIR)/ocg.v flow/views/flat.tcl \
+	    $(addprefix $(VIEW_DIR)/,ocg_ss.spef ocg_ff.spef ocg_ss.lib ocg_ff.lib ocg_func.sdc ocg_shift.sdc)
+	$(call view_session,flat_$*,VIEWS=$(VIEW_DIR) MODE=$(word 1,$(subst _, ,$*)) \
+	    CORNER=$(VIEW_CORNER_$(word 2,$(subst _, ,$*))) SPEF=$(VIEW_DIR)/ocg_$(word 2,$(subst _, ,$*)).spef \
+	    OUTPUT=$@ $(OPENROAD) flow/views/flat.tcl)
