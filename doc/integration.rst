@@ -274,5 +274,5 @@ flow stage. ``FINAL_a`` and ``FINAL_b`` point it at other folders, and
 the views it wrote: it reads the abstract, the timing view and the netlist
 back, compares their pins, times the block as a black box against its own
 timing view and port budgets at each corner, and times the netlist flat with
-its own SPEF and functional SDC. A view that fails to read, or a miss, fails
-the target.
+its own SPEF and the SDC of each mode. A view that fails to read, or a miss,
+fails the target.

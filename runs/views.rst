@@ -1,9 +1,9 @@
 Hand-off views
 ==============
 
-``make -j2 views-a THREADS=1`` at commit 8712b31 wrote the views of revision
+``make -j2 views-a THREADS=1`` at commit 21b5904 wrote the views of revision
 A from the final database of ``make final`` at commit 1ba2835 and checked
-them, in 6 min 28 s. Revision B has no final database yet, so ``make views``
+them, in 6 min 8 s from an empty ``build/views``. Revision B has no final database yet, so ``make views``
 built revision A and then stopped with::
 
    views: revision b has no final database, build/revb/flow/final/ocg.odb is missing
@@ -67,28 +67,33 @@ Flat timing
 -----------
 
 The hand-off netlist, read with the kit's views of the corner, its own SPEF
-and ``ocg_func.sdc``, times as the ECO stage's per-corner check of ``make
-eco`` at commit 1ba2835 did on the routed database:
+and the SDC of each mode, times as the ECO stage's per-corner check of
+``make eco`` at commit 1ba2835 did on the routed database. The sequential
+views are the loader's run-time copies in both, as the shift mode needs.
 
-=======  ==================  ==================  ===================
-Corner   Hand-off views      ECO stage check     Difference
-=======  ==================  ==================  ===================
-SS       +7.0 setup, +16.6   +7.0 setup, +15.3   +1.3 ps hold
-         hold
-FF       +236.4 setup, +5.0  +236.2 setup, +5.0  +0.2 ps setup
-         hold                hold
-=======  ==================  ==================  ===================
+=====  ======  ==============================  ==============================
+Mode   Corner  Hand-off views (ps)             ECO stage check (ps)
+=====  ======  ==============================  ==============================
+func   SS      setup +7.0, hold +16.6          setup +7.0, hold +15.3
+func   FF      setup +236.4, hold +5.0         setup +236.2, hold +5.0
+shift  SS      setup +6055.4, hold +12.5       setup +6054.5, hold +11.1
+shift  FF      setup +6472.6, hold +5.0        setup +6472.4, hold +5.0
+=====  ======  ==============================  ==============================
 
-The ECO stage reads run-time copies of the sequential views without the
-clock gate's enable condition, and the hand-off check reads the kit's views
-as they are, which may explain the 1.3 ps. This was not traced further.
+At SS the worst hold path starts at ``west_data[54]`` in both modes, so its
+input delay counts from the reference register. The hand-off SDC names the
+register nearest the mean at both corners
+(``u_config.core_max_register[12]_reg``), while the ECO check picks its own
+at a single corner, which probably accounts for the 1.3 and 1.4 ps. This was
+not traced further.
 
 Timing view traps
 -----------------
 
-Each timing view is written in a session of its own corner, after that
-corner's own extraction, as the kit notes ask. A session with both corners
-loaded was not tried, so that trap was followed but not reproduced here.
+Each timing view is written in a session that loads only its own corner,
+after that corner's own extraction, because with several corners loaded the
+fast view is known to take the slow clock-to-output. A session with both
+corners loaded was not tried here.
 
 Three further effects were found by writing the slow view from one session
 several times and comparing it with flat timing of the same database at 12 fF
@@ -127,8 +132,9 @@ its tree.
 Checks seen to fail
 -------------------
 
-Each of these was run once on a copy of the views in a scratch folder, and
-each session stopped with an error:
+Each of these was run once on a copy of the views in a scratch folder, with
+the scripts of commits fb88267 and 8712b31, and each session stopped with an
+error:
 
 =======================================  =====================================================
 Bad input                                Message
@@ -150,8 +156,7 @@ The same LEF, cut short in ``build/views/a``, also failed the make target::
 Not checked
 -----------
 
-- The timing views are written for mode func only, and ``ocg_shift.sdc`` is
-  not read back flat.
+- The timing views are written for mode func only.
 - ``ocg_physical.v`` was not run through LVS, and the copied GDS was not
   compared with the LEF.
 - The abstract carries no antenna values.
