@@ -41,7 +41,8 @@ endef
 
 VIEW_FILES := $(addprefix $(VIEW_DIR)/, ocg.gds ocg.lef ocg.v ocg_physical.v ocg_ss.spef ocg_ff.spef \
 	ocg_ss.lib ocg_ff.lib ocg_func.sdc ocg_shift.sdc check/arrival_ss.txt check/arrival_ff.txt \
-	check/figures_ss.txt check/figures_ff.txt $(foreach mode,func shift,check/flat_$(mode)_ss.txt check/flat_$(mode)_ff.txt))
+	check/figures_ss.txt check/figures_ff.txt check/flat_func_ss.txt check/flat_func_ff.txt \
+	check/flat_shift_ss.txt check/flat_shift_ff.txt)
 
 view-files: $(VIEW_FILES)
 	@echo "views: revision $(VIEW_REVISION) written to $(VIEW_DIR)"
