@@ -299,3 +299,4 @@ scan-shift:
 	bash tests/scan/shift.sh $(DB) $(SCAN_CHAINS)
 
 include eco/revb.mk
+include flow/views.mk
