@@ -195,7 +195,7 @@ final: $(FLOW)/final/ocg.gds
 PLACE_DB ?= $(FLOW)/place/ocg.odb
 
 plan-check: $(PLACE_DB) $(FLOW)/floorplan/ir.rpt
-	$(OPENDB) flow/check/plan_check.py $(PLACE_DB)
+	$(OPENDB) flow/check/plan_check.py $(PLACE_DB) $(PLACEMENT)
 	@tail -n +2 $(FLOW)/floorplan/ocg.bumps.toml | cmp -s - <(tail -n +2 signoff/ocg.bumps.toml) || \
 	    { echo "check: signoff/ocg.bumps.toml differs from the floorplan's bump sites"; exit 1; }
 	@echo "check: sign-off bump sites match the floorplan"
@@ -211,7 +211,8 @@ CI_PLACE_DB := $(FLOW)/place/5_chains.odb
 # and the four checks run side by side.
 ci-flow:
 	$(MAKE) --no-print-directory -j 2 global-place $(FLOW)/floorplan/ir.rpt
-	$(MAKE) --no-print-directory -j 4 plan-check early spare-check vt-check PLACE_DB=$(CI_PLACE_DB) DB=$(CI_PLACE_DB)
+	$(MAKE) --no-print-directory -j 4 plan-check early spare-check vt-check PLACE_DB=$(CI_PLACE_DB) DB=$(CI_PLACE_DB) \
+	    PLACEMENT=global
 
 clean-flow:
 	rm -rf $(FLOW)/floorplan $(FLOW)/place $(FLOW)/cts $(FLOW)/route $(FLOW)/eco $(FLOW)/final
@@ -274,7 +275,7 @@ ci:
 # target fails if either part fails.
 signoff: final
 	status=0; \
-	$(MAKE) --no-print-directory -k fourstate throughput spare-check vt-check scan-shift DB=$(FLOW)/final/ocg.odb || status=1; \
+	$(MAKE) --no-print-directory -k fourstate throughput plan-check spare-check vt-check scan-shift DB=$(FLOW)/final/ocg.odb || status=1; \
 	signoff run signoff/ocg.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
@@ -289,7 +290,7 @@ SCAN_CHAINS ?= $(FLOW)/place/ocg.chains
 .PHONY: spare-check vt-check scan-shift
 spare-check:
 	@test -f $(DB) || { echo "check: FAIL, $(DB) is missing"; exit 1; }
-	$(OPENDB) flow/check/spare_check.py $(DB)
+	$(OPENDB) flow/check/spare_check.py $(DB) $(PLACEMENT)
 
 vt-check:
 	@test -f $(DB) || { echo "check: FAIL, $(DB) is missing"; exit 1; }

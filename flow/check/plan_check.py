@@ -8,6 +8,7 @@ from openroad import Design, Tech
 tech = Tech()
 design = Design(tech)
 design.readDb(sys.argv[1])
+global_placement = sys.argv[2:3] == ["global"]
 block = design.getBlock()
 design.evalTclString("source flow/settings/common.tcl; source flow/settings/floorplan.tcl; "
                      "source flow/settings/place.tcl")
@@ -79,10 +80,12 @@ for inst in macros:
           f"macro {slot} is flush with the {'north' if slot[0] in 'NR' else 'south'} core edge")
 
 # Keep-outs around the macros
+# Before legalization, timing repair leaves buffers anywhere, even over a macro, so
+# on a global placement only the rows are held to the keep-outs.
 halo = round(float(setting("macro_halo")) * dbu)
 intruders = []
 for inst in cells:
-    if not inst.isPlaced():
+    if not inst.isPlaced() or global_placement:
         continue
     box = inst.getBBox()
     for macro in macros:
@@ -90,8 +93,11 @@ for inst in cells:
         if (box.xMin() < keep.xMax() + halo and box.xMax() > keep.xMin() - halo
                 and box.yMin() < keep.yMax() + halo and box.yMax() > keep.yMin() - halo):
             intruders.append(inst.getName())
-check(not intruders, f"no cell within {micron(halo):.2f} um of a macro "
-      f"({len(intruders)} found{': ' + ' '.join(intruders[:5]) if intruders else ''})")
+if global_placement:
+    print("check: skip cells in the macro keep-outs, not judged before legalization")
+else:
+    check(not intruders, f"no cell within {micron(halo):.2f} um of a macro "
+          f"({len(intruders)} found{': ' + ' '.join(intruders[:5]) if intruders else ''})")
 rows_inside = [row.getName() for row in block.getRows() for macro in macros
                if row.getBBox().xMin() < macro.getBBox().xMax() + halo
                and row.getBBox().xMax() > macro.getBBox().xMin() - halo

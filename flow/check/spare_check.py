@@ -9,6 +9,7 @@ from openroad import Design, Tech
 tech = Tech()
 design = Design(tech)
 design.readDb(sys.argv[1])
+global_placement = sys.argv[2:3] == ["global"]
 block = design.getBlock()
 design.evalTclString("source flow/settings/common.tcl; source flow/settings/place.tcl")
 
@@ -171,9 +172,20 @@ for number, points in members_at.items():
     for x, y in points:
         key = (int(x // reach), int(y // reach))
         grid.setdefault(key, set()).add(number)
-worst, worst_cell, out_of_reach = 0.0, "", 0
+# Before legalization, timing repair leaves buffers anywhere, even over a macro, so
+# on a global placement only cells that stand on a row are judged.
+row_height = block.getRows()[0].getSite().getHeight()
+row_spans = {}
+for row in block.getRows():
+    box = row.getBBox()
+    row_spans.setdefault(box.yMin() // row_height, []).append((box.xMin(), box.xMax()))
+worst, worst_cell, out_of_reach, off_rows = 0.0, "", 0, 0
 for inst in logic:
     x, y = center(inst)
+    spans = row_spans.get(int(y * dbu) // row_height, [])
+    if global_placement and not any(low <= x * dbu <= high for low, high in spans):
+        off_rows += 1
+        continue
     column, line = int(x // reach), int(y // reach)
     candidates = set().union(*(grid.get((column + i, line + j), set()) for i in (-1, 0, 1) for j in (-1, 0, 1)))
     nearest = min((max(math.hypot(x - mx, y - my) for mx, my in members_at[number]) for number in candidates),
@@ -182,7 +194,9 @@ for inst in logic:
         worst, worst_cell = nearest, inst.getName()
     if nearest > reach:
         out_of_reach += 1
-check(out_of_reach == 0, f"{len(logic)} cells with a whole group within {reach:.0f} um, farthest "
+if global_placement:
+    print(f"check: skip {off_rows} cells off the rows, not judged before legalization")
+check(out_of_reach == 0, f"{len(logic) - off_rows} cells with a whole group within {reach:.0f} um, farthest "
       f"{worst:.1f} um ({worst_cell}), {out_of_reach} beyond")
 
 # Size of every group
