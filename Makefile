@@ -161,9 +161,14 @@ $(FLOW)/eco/ocg.odb: $(FLOW)/eco/inputs.sha
 eco: $(FLOW)/eco/ocg.odb
 
 # Fill, views and stream
-FINAL_INPUTS := $(FLOW)/eco/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/floorplan.tcl \
-	flow/settings/place.tcl flow/settings/cts.tcl flow/settings/final.tcl flow/place/checks.tcl \
-	$(wildcard flow/cts/*.tcl flow/final/*.tcl flow/final/*.py)
+# The filled database is extracted once, and each mode is timed at each corner
+# alone on that extraction by the ECO stage's check, as sign-off does.
+FINAL_INPUTS := $(FLOW)/eco/ocg.odb $(SDC_FILES) $(wildcard constraints/shift/*.sdc) flow/settings/common.tcl \
+	flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/final.tcl \
+	flow/settings/eco.tcl flow/place/checks.tcl flow/cts/wires.tcl flow/eco/load.tcl flow/eco/check.tcl \
+	$(wildcard flow/final/*.tcl flow/final/*.py)
+FINAL_ENV := FLOW=$(FLOW) STAGE=final
+RUN ?= $(shell git rev-parse --short HEAD 2>/dev/null)
 
 $(FLOW)/final/inputs.sha: FORCE $(FLOW)/eco/ocg.odb
 	$(call stamp,$(FINAL_INPUTS))
@@ -171,6 +176,12 @@ $(FLOW)/final/inputs.sha: FORCE $(FLOW)/eco/ocg.odb
 $(FLOW)/final/ocg.gds: $(FLOW)/final/inputs.sha
 	$(call started)
 	$(call step,final,$(OPENROAD) flow/final/final.tcl)
+	$(call step,final,$(FINAL_ENV) MODE=func CORNER=slow $(OPENROAD) flow/eco/check.tcl)
+	$(call step,final,$(FINAL_ENV) MODE=func CORNER=fast $(OPENROAD) flow/eco/check.tcl)
+	$(call step,final,$(FINAL_ENV) MODE=shift CORNER=slow $(OPENROAD) flow/eco/check.tcl)
+	$(call step,final,$(FINAL_ENV) MODE=shift CORNER=fast $(OPENROAD) flow/eco/check.tcl)
+	$(call step,final,$(FINAL_ENV) MODE=func $(OPENROAD) flow/final/clock.tcl)
+	$(call step,final,python3 flow/final/summary.py $(@D) $(RUN))
 	$(call step,final,klayout -zz -r flow/final/stream.py -rd source=$(@D)/ocg.def -rd target=$(@D)/ocg.gds)
 	$(call step,final,klayout -zz -r flow/final/picture.py -rd source=$@ -rd target=$(@D)/ocg.png)
 	$(call finished,final)

@@ -1,9 +1,9 @@
-# Timing of the routed ECO at one corner in one mode
+# Timing after routing at one corner in one mode
 
 source flow/settings/eco.tcl
 set corners [list $::env(CORNER)]
-set stage_input $flow_dir/eco/3_route.odb
-set spef $flow_dir/eco/3_route.spef
+set stage_input [dict get $timed_databases $stage]
+set spef [dict get $timed_parasitics $stage]
 source flow/eco/load.tcl
 set corner $::env(CORNER)
 
@@ -17,10 +17,10 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set line [format "%s %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $mode $corner \
     $setup [sta::total_negative_slack -max] $hold [sta::total_negative_slack -min]]
-puts "timing: eco $line"
+puts "timing: $stage $line"
 set handle [open $name.rpt w]
 puts $handle $line
 close $handle
 if {$setup < 0 || $hold < 0} {
-    error "eco: $mode misses timing at $corner, see ${name}_setup.rpt and ${name}_hold.rpt"
+    error "$stage: $mode misses timing at $corner, see ${name}_setup.rpt and ${name}_hold.rpt"
 }

@@ -5,7 +5,7 @@ source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 set mode $::env(MODE)
-set reports $flow_dir/eco
+set reports $flow_dir/$stage
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }

@@ -1,14 +1,13 @@
 # Fill, checks and final views
 
-set stage_input build/flow/eco/ocg.odb
-set clock_tree_built 1
-set skip_reserve 1
-source flow/cts/load.tcl
+source flow/settings/common.tcl
 source flow/settings/final.tcl
-source flow/cts/report.tcl
-source flow/final/clock_report.tcl
 source flow/place/checks.tcl
 set reports build/flow/final
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+read_db build/flow/eco/ocg.odb
 set block [ord::get_db_block]
 
 # Fill every row
@@ -56,19 +55,19 @@ check_supplies
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 puts "final: $antennas antenna violations"
 
-# Write the views before extraction
+# Write the views and the cell area
 write_db $reports/ocg.odb
 write_def $reports/ocg.def
 write_verilog $reports/ocg.v
+report_design_area
+set handle [open $reports/area.rpt w]
+puts $handle [format "area_um2 %.0f" [expr {[rsz::design_area] * 1e12}]]
+close $handle
 
-# Time the extracted layout at both corners
+# Extract the filled layout for the timing sessions
+# Extraction rewrites the wires in memory, so it follows the writes. Timing is
+# left to flow/eco/check.tcl, which reads the constraints after this SPEF, one
+# mode and one corner a session.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $reports/ocg.spef
-read_spef -corner slow $reports/ocg.spef
-read_spef -corner fast $reports/ocg.spef
-report_stage_timing final $reports
-set failures [report_clock_arrivals core_clk $reports/clock.rpt]
-if {$failures} {
-    puts "final: port registers are off the mean arrival at $failures corners, see $reports/clock.rpt"
-}

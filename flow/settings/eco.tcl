@@ -1,9 +1,16 @@
 # Timing ECO settings
 
 # Stage folder
-# A trial on a copy of the routed database sets FLOW to a folder of its own.
+# A trial on a copy of the routed database sets FLOW to a folder of its own. The
+# final stage sets STAGE, so that flow/eco/check.tcl times the filled database.
 set flow_dir build/flow
 if {[info exists ::env(FLOW)]} { set flow_dir $::env(FLOW) }
+set stage eco
+if {[info exists ::env(STAGE)]} { set stage $::env(STAGE) }
+
+# Databases timed after routing and their extraction
+set timed_databases [list eco $flow_dir/eco/3_route.odb final $flow_dir/final/ocg.odb]
+set timed_parasitics [list eco $flow_dir/eco/3_route.spef final $flow_dir/final/ocg.spef]
 
 # Databases before and after the repair in each mode
 set mode_inputs [list func $flow_dir/route/ocg.odb shift $flow_dir/eco/1_func.odb]
