@@ -188,6 +188,20 @@ $(FLOW)/final/ocg.gds: $(FLOW)/final/inputs.sha
 
 final: $(FLOW)/final/ocg.gds
 
+# Layout pictures of the final run
+# The pictures are committed, so they are redrawn and committed with the run they show.
+IMAGES := runs/images
+
+.PHONY: pictures
+pictures: $(FLOW)/final/ocg.gds
+	@mkdir -p $(IMAGES)
+	rm -f $(IMAGES)/ocg_density.png $(IMAGES)/ocg_congestion.png
+	cp $(FLOW)/final/ocg.png doc/images/ocg_routed.png
+	SOURCE=$(FLOW)/final/ocg.odb DENSITY=$(IMAGES)/ocg_density.png CONGESTION=$(IMAGES)/ocg_congestion.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/final/maps.tcl 2>&1 | tee $(FLOW)/final/maps.log | \
+	    { grep -E --line-buffered '^picture:|ERROR' || true; }
+	@test -s $(IMAGES)/ocg_density.png && test -s $(IMAGES)/ocg_congestion.png
+
 # Checks for continuous integration
 plan-check: $(FLOW)/place/ocg.odb
 	$(OPENDB) flow/check/plan_check.py $(FLOW)/place/ocg.odb
