@@ -692,6 +692,25 @@ net is touched. Unchanged cells stay locked while the new ones are legalized,
 the changed nets are routed again, and each mode is then timed at each corner
 alone, as the sign-off check does. ``make final`` reads its database.
 
+``make final`` fills the rows, checks the supplies and antennas, writes the
+views and extracts the filled layout. It then times each mode at each corner
+in a session of its own with the ECO stage's check (``flow/eco/check.tcl``
+with ``STAGE=final``). The port delays count from the register nearest the
+mean clock arrival, and the constraints pick that register from the
+parasitics loaded when they are read. You must therefore read the constraints
+after the SPEF, or the reference arrival can move by 20 ps or more. An earlier
+final stage read them before its extraction and showed -2.7 ps on
+``west_data[55]`` where sign-off showed +7.0 ps (*Final stage on the
+signed-off ECO database*).
+
+The stage writes ``build/flow/final/summary.csv``, one row in the columns of
+``runs/table.csv`` with the worst setup, TNS and hold of the four sessions
+and the cell area. The run name is the commit unless you set ``RUN``. The
+overflow and DRC columns stay empty, because the final stage neither routes
+nor checks DRC. ``make pictures`` draws the README picture and the placement
+density and congestion maps of ``runs/images`` from the final database, and
+you commit them with the record of the run they show.
+
 Revision B
 ----------
 

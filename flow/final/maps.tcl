@@ -30,7 +30,10 @@ save_image -width $width -display_option {* false} -display_option {Instances/* 
     $::env(DENSITY)
 puts "picture: wrote $::env(DENSITY)"
 
-# Route globally as the route stage does, and draw the congestion
+# Build the router's grid with the route stage's settings, and draw the congestion
+# Every net keeps its detailed wires, which the global router counts as taken
+# tracks and does not route again, so the map shows the share of each tile's
+# tracks that the final wires and blockages take.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjustment
 global_route -congestion_iterations $route_congestion_iterations -allow_congestion -verbose
