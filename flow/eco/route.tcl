@@ -10,38 +10,10 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_db $reports/2_shift.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
 
 # Route every net without wires
-# The router can stop on a pin left without access (DRT-1231), on a net that
-# was not repaired too. Such nets lose their wires as well and the route runs again.
-for {set pass 1} {1} {incr pass} {
-    set failed [catch {
-        tee -variable output [list detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
-            -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1]
-    } message]
-    if {!$failed} { break }
-    set nets {}
-    foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $output] {
-        foreach word [split [regsub -all {[(),.:]+( |$)} $line { }]] {
-            set net [$block findNet $word]
-            if {$net eq "NULL" && [regexp {^(.+)/([^/]+)$} $word -> inst_name pin_name]} {
-                set inst [$block findInst $inst_name]
-                if {$inst ne "NULL" && [$inst findITerm $pin_name] ne "NULL"} {
-                    set net [[$inst findITerm $pin_name] getNet]
-                }
-            }
-            if {$net ne "" && $net ne "NULL"} { lappend nets $net }
-        }
-    }
-    if {![llength $nets] || $pass == $eco_route_passes} {
-        error "eco: detailed routing stopped: $message"
-    }
-    foreach net [lsort -unique $nets] {
-        puts "eco: [$net getName] loses its wires after DRT-1231"
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-}
+detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
+    -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
 
 # Count what is left
 set antennas [check_antennas -report_file $reports/antenna.rpt]
