@@ -74,7 +74,8 @@ Pictures
 --------
 
 The three pictures were drawn by ``make pictures`` from this run's database
-and GDS.
+and GDS. The target was seen to fail once on a final folder without
+``ocg.odb`` (ORD-0007).
 
 .. figure:: ../doc/images/ocg_routed.png
 
