@@ -13,7 +13,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Route every net without wires
 detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
-    -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1 \
+    -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer
 
 # Count what is left
 set antennas [check_antennas -report_file $reports/antenna.rpt]

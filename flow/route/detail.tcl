@@ -11,12 +11,14 @@ if {![grt::have_routes]} {
     error "route: the database holds no global route"
 }
 detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
-    -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1
+    -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1 \
+    -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer
 
 # Repair antennas the router left
 if {[check_antennas -report_file $reports/antenna_detail.rpt]} {
     repair_antennas
-    detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    detailed_route -output_drc $reports/drc.rpt -droute_end_iter $route_end_iteration \
+        -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer -verbose 1
     check_antennas -report_file $reports/antenna_detail.rpt
 }
 

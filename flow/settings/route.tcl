@@ -14,3 +14,10 @@ set antenna_iterations 3
 
 # Detailed routing
 set route_end_iteration 64
+
+# Vias onto M1 pins
+# Every VIA12 must land with its M1 enclosure inside the cell's pin, so that a
+# metal-only revision can rip up and add vias without changing M1. Stock access
+# let the enclosure stick out of the pin, and a routed trial of revision B then
+# showed 129 M1 differences in the base-layer XOR.
+set via_in_pin_layer M1
