@@ -26,11 +26,13 @@ West   70    M4     ``west_data``, ``west_keep``, ``west_last``, ``west_type``,
 East   83    M4     ``east_data``, ``east_type``, ``east_valid``,
                     ``east_ready`` at a pitch of 0.192 um, from y = 49.356 to
                     65.100 um
-North  13    M5     ``core_clk``, ``scan_clk``, ``rst_n``, ``scan_mode``,
-                    ``scan_en`` and ``scan_in[7:0]`` at a pitch of 0.384 um,
-                    from x = 111.756 to 116.364 um
-South  8     M5     One ``scan_out`` bit at the middle of each eighth of the
-                    core width, from x = 16.140 to 211.932 um
+North  13    M5     ``core_clk``, ``scan_clk``, ``rst_n``, ``scan_mode``
+                    and ``scan_en`` at a pitch of 0.384 um, from x = 111.756
+                    to 113.292 um, over the channel between the north SRAMs.
+                    Each ``scan_in[k]`` over the strip of chain k, from x =
+                    9.708 to 216.780 um
+South  8     M5     Each ``scan_out[k]`` at the x offset of ``scan_in[k]``,
+                    clear of the south SRAMs
 =====  ====  =====  ==========================================================
 
 Data pins are in bit order from south to north, and the control and
