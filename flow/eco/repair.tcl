@@ -38,9 +38,12 @@ global_route -start_incremental
 
 # Repair setup at SS, in functional mode only
 # Shift runs at a tenth of the functional clock rate. Cloning and pin swaps are
-# left out, so the netlist changes by buffers and sizes alone.
+# left out, so the netlist changes by added buffers and sizes alone. Buffer
+# removal is left out too, because merging two routed nets stopped repair with
+# RSZ-0074 (no tree from the global routes of the merged net).
 if {$mode eq "func"} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+        -skip_buffer_removal -verbose
 }
 
 # Repair hold at both corners
