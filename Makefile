@@ -258,3 +258,6 @@ vt-check:
 
 scan-shift:
 	bash tests/scan/shift.sh $(DB) $(SCAN_CHAINS)
+
+# Revision B layout and checks
+include flow/revb.mk
