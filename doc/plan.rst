@@ -730,15 +730,13 @@ The first-record flag must not be used up by a clipped record, or a pending
 slot-base load would be lost. The inverted range bits are taken from the QN
 nets of the z-range registers.
 
-The change was timed at SS as a trial ECO on the placed database of commit
-bb3533b (*Trial ECO of revision B change 1*). It takes 27 spare gates from 9
-groups and moves no cell. The z-range registers are moved beside the slot
-assigner after global placement, and the flow holds the keep stage 60 ps
-inside the period, so the keep stage has 115.2 ps before the change and 71.3
-ps with it, with no timing exception. The input filter in the loader reads
-the same registers over a wire of about 130 um, and the placed design still
-meets timing. An earlier placement left the registers beside the input filter,
-and the keep stage then missed by 64.4 ps (finding R15 of *Design review*).
+On revision A's routed database of commit 1ba2835, ``eco/change1.py`` takes
+27 spare gates from 9 groups and moves no cell. With the routed ECO wires the
+keep stage has 97.4 ps at SS before the change and 59.3 ps with both
+changes, with no timing exception (*Routed trial of revision B*). The
+z-range registers stand beside the slot assigner, so the 16 operand wires are
+short. An earlier placement left them beside the input filter, and the keep
+stage then missed by 64.4 ps (finding R15 of *Design review*).
 
 Change 2, wrap flag
 ~~~~~~~~~~~~~~~~~~~
@@ -750,18 +748,31 @@ by reset. Two spare flops hold the previous bit 19 and the flag. A few gates
 set and clear it, and one OR enters it into the read-back data, about 12 gates
 in all.
 
+In the gates, one spare flop beside the slot counter holds the flag, and no
+flop keeps the previous bit 19. Two gates detect the wrap from ``fire``,
+``k_end``, ``slot[19]`` and ``slot_plus[19]``, three set, keep and reset the
+flag, and four beside the read-back mux decode ``ADDRESS_STATUS`` and enter
+the flag into bit 1, 10 gates in all (*Revision B change 2 gate list*). With
+both changes routed, the flag register has 125.7 ps of setup slack at SS.
+
 Sign-off
 --------
 
 There is one level, ``ocg``. ``signoff/ocg.toml`` configures revision A and
 includes the locked ``signoff/ocg.limits.toml`` and the bump layout
-``signoff/ocg.bumps.toml``. Revision B is to be configured
-by ``signoff/ocg_revb.toml``, which is not written yet. It must include the
-same limits file, so both revisions share its limits. The revision B file
-adds a ``[frozen]`` table that holds placement, base layers, pins, pin order,
-outline and clock tree to revision A's routed database, and its equivalence
-check runs against the patched RTL. Scan ports are declared as inserted after
-global placement.
+``signoff/ocg.bumps.toml``. Revision B is configured by
+``signoff/ocg_revb.toml``. It includes the same limits and bump files, so
+both revisions share their limits, and it reads the patched RTL and testbench
+through ``designs/ocg_revb.json``. Its equivalence check compares the layout
+with the synthesized netlist of the patched RTL, in which the two new
+registers carry the names of the spare flops that hold them
+(``build/revb/synth/ocg_spares.v``, written by ``eco/spare_names.py``). An
+idle spare flop holds 0 like every other spare, so the check cannot pair it
+by its behaviour. The ``[frozen]`` table starts at revision A's final
+database, holds ports, pins, pin order, outline, placement, clock tree and
+base layers, and compares the kit's layers V0 and M1 wire by wire. Goals hold
+the cells added, removed, moved and resized at 0. Scan ports are declared as
+inserted after global placement.
 
 The sign-off command checks the testbench on RTL and netlists, coverage,
 mutants, equivalence, crossings, timing in both modes at every corner, port
@@ -784,7 +795,14 @@ Spare coverage              2 to 3% of cell area, every cell      Spare-cell
 Latency                     At most 14 cycles                     ``test=latency``
 Throughput                  At least 850 merged records per       ``test=workload``
                             1000 cycles
-Base-layer XOR              Zero differences through M1           XOR run
+Base-layer XOR              Zero differences on every layer of    ``make
+                            the kit's map through M1              revb-xor``
+Spare gates per change      At most 30, no cell added, removed,   ``make
+                            moved or resized                      revb-gates``
+Revision B scan shift       A pattern passes through all eight    ``make
+                            chains of revision B's netlist        revb-scan``
+Keep-stage reserve          60 ps at SS in revision A, met in     ``make
+                            revision B, spares of each kind left  revb-reserve``
 Scan shift                  A pattern passes through every chain  Scan shift
                                                                   simulation
 Reset                       No control output unknown after       Four-state

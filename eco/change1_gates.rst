@@ -9,7 +9,7 @@ register. The result is loaded into a spare flop together with the keep
 register and held with it under back-pressure. The flop gates the keep-valid
 bit, so a clipped record is never offered on the east port, never advances the
 slot counter, and is overwritten by the next record without a stall. The RTL
-form of the change is ``eco/revb_change1.patch``.
+form of the change is ``eco/change1.patch``.
 
 Logic
 -----
@@ -100,11 +100,37 @@ have loaded zero, and reset still sets the flag through D. The flag's enable
 in the current netlist is ``load_keep``, which the core compare drives, so the
 clip is added behind the existing next-state logic and not into the enable.
 
-Where synthesis builds the flag's next state as
-``!((tile_first_n | pop) & B)`` (an OAI21 on the keep-stage load enable), one
-AO22 that replaces B with ``B & (tile_first_n | in_z_range)`` does the same in
-26 gates. ``eco/change1_trial.py`` checks for that form first and falls back
-to gates 26 and 27.
+Gates on revision A
+-------------------
+
+``eco/change1.py`` applies the change to revision A's routed database. It
+finds each net by its function (see *Revision B change 2 gate list*, section
+Nets found in revision A): the true key bits, the keep-stage load enable
+``pop`` and the register nets. On the database of commit 1ba2835, ``pop`` is
+net ``_34693_`` with 11 buffered copies, and every key bit has a true copy, so
+no key inverter is needed. The gates come from these groups:
+
+=========  ==========  ===============================================
+Gates      Group       Cells
+=========  ==========  ===============================================
+1, 2, 10   spare_068   ``invx1_10``, ``maj_1`` (min), ``maj_0`` (max)
+3, 11      spare_067   ``maj_1``, ``maj_0``
+4, 12      spare_078   ``maj_1``, ``maj_0``
+5, 13      spare_079   ``maj_1``, ``maj_0``
+6, 14      spare_069   ``maj_0``, ``maj_1``
+7, 15      spare_050   ``maj_0``, ``maj_1``
+8, 16      spare_049   ``maj_1``, ``maj_0``
+9, 17      spare_048   ``maj_0``, ``maj_1``
+18, 19     spare_048   ``invx1_10``, ``nand2x1_1``
+20         spare_049   ``nand2x1_1``
+21 to 25   spare_048   ``nor2x1_3``, ``ao22x1_12``, ``sdfhx1_13``,
+                       ``nor2x1_2``, ``invx1_8``
+26, 27     spare_035   ``nor2x1_3``, ``ao22x1_12``
+=========  ==========  ===============================================
+
+The in-range register ``spare_048_sdfhx1_13`` holds
+``u_slot_assigner.k_in_z_range`` of the patched RTL. The script records the
+pair, so that the equivalence check can match them by name.
 
 Spare groups
 ------------
@@ -125,9 +151,9 @@ SDFHx1     1      1              1
 =========  =====  =============  =========================
 
 The MAJx2 cells set the count, so the change needs 8 groups, and the other
-gates fit in two of them. On the current placement the trial takes 8 groups
-with the chains beside the queue head and 11 with the chains pulled toward the
-z-range registers.
+gates fit in two of them. On the routed database of commit 1ba2835 the
+change takes 27 gates from 9 groups, the ninth (spare_035) for the
+first-record gates beside ``tile_first``.
 
 Differences from the specification's table
 ------------------------------------------

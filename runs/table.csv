@@ -11,3 +11,6 @@ second_pass,cts,4.6,0.0,4.0,,,14289
 second_pass,global,-0.1,-0.1,5.0,0,,14291
 second_pass,route,-3.7,-26.3,-2.8,0,0,14291
 second_pass,eco,7.0,0.0,5.0,0,0,
+revb_change1_trial,eco,7.0,,5.0,,0,
+revb_first_cut,eco,-47.0,,5.0,,0,
+revb,eco,7.0,0.0,4.0,,0,

@@ -1,0 +1,192 @@
+Routed trial of revision B
+==========================
+
+Revision B was built by ``make revb THREADS=4`` from a copy of revision A's
+final routed and filled database (``make final`` at commit 1ba2835, SHA-256
+of ``ocg.odb`` starting with ``1582881bb17e9f70``). ``eco/change1.py`` and
+``eco/change2.py`` rewired the spare gates, the touched nets lost their wires
+and were routed globally in each change session, and ``flow/eco/route.tcl``
+routed them in detail on M2 to M7 and extracted them. The scripts are those
+of commit 3ef88e7. The change-2 stage was run again after the last edit of
+``eco/change2.py`` and gave the same gates and nets.
+
+Each corner was timed in a session of its own with the functional
+constraints, propagated clocks and the sign-off derates, by
+``flow/eco/check.tcl`` for the whole design and by ``eco/timing.tcl`` for the
+reserves. The flow's own keep-stage bound is left out, so every slack is
+against the full period of 943 ps.
+
+Reserves
+--------
+
+The keep stage has 97.4 ps at SS in revision A, so the specification's 60 ps
+reserve holds before the change. Both changes together cost it 38.1 ps, and
+no reserve falls short, so revision A needs no fix for timing. Setup slack at
+SS and hold slack at FF, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Revision A
+     - Change 1 alone
+     - Changes 1 and 2, first cut
+     - Changes 1 and 2
+   * - Keep stage, SS
+     - +97.4
+     - +62.9
+     - +58.7
+     - +59.3
+   * - Slot counter, SS
+     - +115.5
+     - +115.8
+     - +115.6
+     - +115.4
+   * - In-range register D, SS
+     -
+     - +101.7
+     - +97.1
+     - +97.9
+   * - Wrap flag register D, SS
+     -
+     -
+     - +5.8
+     - +125.7
+   * - Whole design, SS
+     - +7.0
+     - +7.0
+     - -47.0
+     - +7.0
+   * - Touched nets, hold at FF
+     - +14.5
+     - +19.7
+     - +19.8
+     - +19.7
+   * - New registers, hold at FF
+     -
+     - +49.9
+     - +50.5
+     - +50.1
+   * - Whole design, hold at FF
+     - +5.0
+     - +5.0
+     - +5.0
+     - +5.1
+
+The revision A and final columns read the 87 nets that the two changes
+touch. The change 1 column was a separate run with change 1 alone, and its
+hold row covers that change's 65 nets. The per-corner checks of the final
+run read:
+
+.. code-block:: text
+
+   timing: eco func slow setup 7.0 ps (TNS 0.0), hold 15.2 ps (TNS 0.0)
+   timing: eco func fast setup 234.6 ps (TNS 0.0), hold 5.1 ps (TNS 0.0)
+   timing: eco shift slow setup 6054.4 ps (TNS 0.0), hold 11.0 ps (TNS 0.0)
+   timing: eco shift fast setup 6470.8 ps (TNS 0.0), hold 4.0 ps (TNS 0.0)
+
+Shift-mode hold at FF is 1.0 ps below revision A's 5.0 ps and still met.
+
+The keep stage's worst path runs from the queue head
+(``u_slot_assigner.entry0[22]_reg``) through both MAJx2 chains into
+``tile_first``. Change 1 costs it 34.5 ps with routed wires, against 43.9 ps on
+the placement estimate of commit bb3533b. The slot counter is not touched by
+either change beyond one extra load on ``fire``, ``slot[19]`` and
+``slot_plus[19]``.
+
+Change 2, first cut
+-------------------
+
+The first cut of change 2 took the accepted status read (the net that clears
+``oversize_flag``, the AND4 ``_89591_``) into three gates, two of them 55 to
+60 um away. That net arrives 642 ps after the launching edge, and the new
+branches took its load to 20.1 fF and its slew to 317 ps:
+
+.. code-block:: text
+
+     3   20.1  316.8  183.9 1068.9 ^ _89591_/Y (AND4x1_ASAP7_75t_R)
+     2    5.5   93.4  129.4 1198.4 ^ spare_063_ao22x1_12/Y (AO22x1_ASAP7_75t_R)
+     ...
+                             -47.0   slack (VIOLATED)   u_config.queue_data[40]_reg/D
+
+The read-back gate now takes the ``ADDRESS_STATUS`` decode, made by two
+spare gates beside the read-back mux, and the flag-kept gate stands beside
+the AND4, so one local gate joins the late net. Change 2 grew from 8 to 10
+gates, and the flag register went from +5.8 to +125.7 ps.
+
+Base layers
+-----------
+
+The layout of revision B keeps every cell of revision A: ``make revb-gates``
+finds no cell added, removed, moved or resized between any two stages, and
+``signoff run --only frozen`` passes ports, pins, pin order, outline,
+placement, clock tree, base layers and layer V0 (0 changes each, 91 nets
+rerouted).
+
+M1 does not stay as revision A drew it. ``make revb-xor`` finds no difference
+on the 29 layers and datatypes below M1 and 142 on M1 (19/0). Every one is a
+V1 landing pad: VIA12's M1 rectangle (0.018 by 0.022 um) reaches past the M1
+pin at many access points, and the reroute moves the vias of the touched
+nets, of the spare tie nets and of a few neighbouring nets that the router
+ripped up. On the change-1 run alone, 258 VIA12 were removed and 284 added,
+on the touched nets and on four untouched ones (``_00928_``, ``_01159_``,
+``net3473``, ``net8308``). The sign-off check reads the same as
+
+.. code-block:: text
+
+   fail layer/M1: 88 changes: _00005_ (VIA12 new at 185.589 44.865), _01159_ (VIA12 new at 202.329 44.739), ...
+
+Routing with ``-via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1``, which
+would keep every landing pad inside its pin, was tried on the database of
+both changes and stopped in its first pass with DRT-1231 (no access point)
+on 29 pins of untouched cells, clock buffers among them. The option can
+therefore serve neither revision, and the M1 difference is open.
+
+Equivalence
+-----------
+
+``signoff run --only equiv`` passes 6 of 6 items on the final netlist against
+the synthesized netlist of the patched RTL (both changes, synthesized in a
+scratch copy from the patches of commit 33c34c0). It first failed on the
+trial netlist: ``u_config.wrap_flag_reg`` had no partner, because an idle
+spare flop holds 0 like every other spare. With the two new registers renamed
+to their spare flops by ``eco/spare_names.py``, it passed.
+
+A second failure came from the change scripts. Signatures of 4096 uniform
+random patterns matched the status read to ``_19998_``, a net that also reads
+loader registers and differs from it on rare patterns only. The scripts' own
+check passed on the same weak patterns, and the equivalence check failed on
+the wrap flag and the four read-back registers. Patterns of 8192 bits in
+blocks of differing bias now pick ``_48901_``, the net that clears
+``oversize_flag``, and both checks pass.
+
+Own checks
+----------
+
+=====================  ===============================  ========================================
+Check                  Revision B                       Seen to fail on
+=====================  ===============================  ========================================
+``make revb-xor``      FAIL, 142 differences on M1      A copy with
+                                                        ``u_slot_assigner.counter[0]_reg`` moved
+                                                        by one site: differences on every layer
+                                                        from 1/0 well to 19/0 M1
+``make revb-gates``    pass, 27 and 10 gates            Change 2 with 21 more spare inverters
+                                                        wired in: 31 gates, limit 30
+``make revb-scan``     pass, 8 chains, 0 wrong bits     ``counter[0]_reg/SI`` tied low: 64 wrong
+                                                        bits on chain 5
+``make revb-reserve``  pass, 104 of 115 groups          Revision A keep stage edited to 55.0 ps
+                       untouched, every kind left       in a copy of the reports
+=====================  ===============================  ========================================
+
+The bad copies are written by ``eco/bad_copy.py`` (``move``, ``gates N`` and
+``scan``).
+
+Not checked
+-----------
+
+- No full sign-off run of revision B. Only ``equiv`` and ``frozen`` were run,
+  from a scratch configuration that points ``design`` at a copy of the
+  revision B sources.
+- The first cut of change 2 and change 1 alone were timed in mode func only.
+- Revision A's spare check (``make spare-check``) is not meant for revision B,
+  where 37 spare gates no longer sit on their tie nets, and was not run.
