@@ -326,3 +326,5 @@ scan-shift:
 
 include eco/revb.mk
 include flow/views.mk
+# Revision B layout and checks
+include flow/revb.mk
