@@ -298,10 +298,25 @@ ci:
 # Full sign-off from a clean checkout
 # The project's own checks run first and do not stop the sign-off run; the
 # target fails if either part fails.
-signoff: final
+# Revision B is built from revision A's final database and judged by its own
+# configuration, with the base-layer XOR among its own checks.
+.PHONY: signoff-a signoff-b
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-a || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
+	exit $$status
+
+signoff-a: final
 	status=0; \
 	$(MAKE) --no-print-directory -k fourstate throughput plan-check spare-check vt-check scan-shift DB=$(FLOW)/final/ocg.odb || status=1; \
 	signoff run signoff/ocg.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+signoff-b: revb revb-src
+	status=0; \
+	$(MAKE) --no-print-directory -k revb-checks revb-fourstate || status=1; \
+	signoff run signoff/ocg_revb.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 # Spare cells, Vt mix and scan shift
