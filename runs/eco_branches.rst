@@ -6,7 +6,8 @@ the delay-buffer loop of ``flow/eco/repair.tcl`` for hold endpoints that
 repair leaves, and the retry of ``flow/eco/route.tcl`` after a DRT-1231 stop.
 Each was given a planted case on a copy of a database of the signed-off run
 (commit 1ba2835, *Second full sign-off run*). The loop ran and stays. The
-retry could not be brought to run and was removed. The trial scripts are in
+retry was removed before its case was planted. The plant then produced
+DRT-1231, and a run that stands for the retry's second pass got past it. The trial scripts are in
 ``flow/eco/trials/`` and ran with 3 threads.
 
 Hold endpoints that repair leaves
@@ -77,26 +78,54 @@ DRT-1231 retry
 
 The retry destroyed the wires of the nets named in a DRT-1231 error and ran
 the route again, up to three passes. ``flow/eco/trials/access.sh`` copies the
-repaired database (``build/flow/eco/2_shift.odb``) to ``build/trials/access``,
-covers the A pin of ``hold8667``, a shift-mode hold buffer whose nets are
-unrouted there, with M1 and M2 obstructions 10 nm wider than the pin on every
-side (``flow/eco/trials/access.tcl``), and runs ``flow/eco/route.tcl``::
+repaired database (``build/flow/eco/2_shift.odb``) to a trial folder, covers
+the A pin of ``hold8667``, a shift-mode hold buffer whose nets are unrouted
+there, with M1 and M2 obstructions 10 nm wider than the pin on every side
+(``flow/eco/trials/access.tcl``), and runs ``flow/eco/route.tcl``::
 
    bash flow/eco/trials/access.sh build/trials/access
 
-With the route script that still held the retry, pin access found an
-access point for every pin and the router went on to route:
+A first run on one thread, with the route script that still held the retry,
+was stopped by hand once pin access had completed. Pin access reported no
+pin without an access point, and the retry was removed in commit 32f2247 on
+that evidence. A second run on three threads, with the route script of
+32f2247, then reached the error in the third pass of detailed routing:
 
 .. code-block:: text
 
    eco: hold8667/A of net spare_044_sdfhx1_13_scan covered on M1 and M2
    #stdCellPinNoAp        = 0
    [INFO DRT-0166] Complete pin access.
-   [INFO DRT-0194] Start detail routing.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin gen_copy\[7\].u_reader.next_word\[6\]_reg/SI does not have access point
+   Error: route.tcl, 16 DRT-1231
 
-This OpenROAD takes access points once per unique instance, so a block
-obstruction does not take a pin's access away. Had a pin lost its access, it
-would have lost it in every pass, and taking the wires off its net would not
-have given it any back. No log of any run of this block holds DRT-1231. The
-retry was removed in commit 32f2247, and a router stop now fails the stage
-with the router's own message.
+The pin lies about 1 um west of the covered one, on net ``_08417_``, a routed
+net that the ECO did not change. This is the case the retry was written for,
+so the reason given in commit 32f2247 (that the error could not be planted)
+is wrong. The retry's parser, run alone on that log against the same
+database, picks ``_08417_``, and OpenROAD's ``tee -variable`` keeps the
+output of a command that fails, which the parser needs.
+
+The retry's second pass was then run in the same way, on a fresh copy with
+the plant and with the wires of ``_08417_`` destroyed before the route::
+
+   ACCESS_UNROUTE=_08417_ bash flow/eco/trials/access.sh build/trials/access2
+
+That route went through every pass without DRT-1231 and ended with one DRC
+marker, a short on M2 between the net of the covered pin and the planted
+obstruction, which the plant forces. The stage failed on that marker, as it
+must:
+
+.. code-block:: text
+
+   violation type: Short
+   srcs: obstruction:  obstruction:  net:spare_044_sdfhx1_13_scan
+   bbox = (132.4400, 44.8920) - (132.5030, 44.9100) on Layer M2
+   eco: 1 DRC markers and 0 antenna violations after detailed routing
+
+So on this case, taking the wires off the named net cleared DRT-1231. The
+removed code (``flow/eco/route.tcl`` before commit 32f2247) was not itself run
+through a second pass, and the stage as committed stops on DRT-1231 with the
+router's message and no retry. Restoring the retry needs one more run of
+this plant with it, about 100 minutes on three threads.

@@ -15,4 +15,13 @@ foreach layer {M1 M2} {
         [expr {[$box xMin] - 40}] [expr {[$box yMin] - 40}] [expr {[$box xMax] + 40}] [expr {[$box yMax] + 40}]
 }
 puts "eco: $::env(ACCESS_INST)/$::env(ACCESS_PIN) of net [[$iterm getNet] getName] covered on M1 and M2"
+
+# Take the wires off the nets that a retry would unroute
+if {[info exists ::env(ACCESS_UNROUTE)]} {
+    foreach name $::env(ACCESS_UNROUTE) {
+        set net [$block findNet $name]
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: $name loses its wires"
+    }
+}
 write_db $::env(FLOW)/eco/2_shift.odb
