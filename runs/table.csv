@@ -15,3 +15,8 @@ second_pass,final,7.0,0.0,5.0,,,14297
 revb_change1_trial,eco,7.0,,5.0,,0,
 revb_first_cut,eco,-47.0,,5.0,,0,
 revb,eco,7.0,0.0,4.0,,0,
+third_pass,place,-3.4,-4.8,14.8,,,
+third_pass,cts,5.6,0.0,6.9,,,
+third_pass,global,-5.4,-11.5,3.2,0,,
+third_pass,final,3.1,0.0,3.5,,0,14315
+revb_third_pass,eco,3.2,,3.9,,0,
