@@ -797,8 +797,8 @@ you commit them with the record of the run they show.
 Revision B
 ----------
 
-Revision B changes only metal. It is to be built by ``make`` from revision A's
-routed database, which does not exist yet. Its RTL change is a patch in
+Revision B changes only metal. It is built by ``make revb`` from revision A's
+final database. Each RTL change is a patch in
 ``eco/`` that the build applies to a copy, so revision A still rebuilds
 unchanged. No cell is added or moved, each change uses at most 30 spare gates,
 and a layout XOR of every layer through M1 against revision A must show zero

@@ -13,80 +13,69 @@ metal-only revision B to follow.
 
 ![Routed ocg](doc/images/ocg_routed.png)
 
-The routed design, drawn by `flow/final/picture.py` from the GDS of
-`make final` at commit 1ba2835 (RTL of commit 5c00f18).
+The final layout of revision A, drawn by `make pictures` from the rebuild of
+commit 7e05c5d (RTL of commit 5c00f18). Placement-density and
+routing-congestion maps of the same run are in `runs/images/`.
 
 ## Status
 
 The RTL is frozen at commit 5c00f18, with the outline: die 228.096 x 114.480
 um, core 223.776 x 110.160 um (see *Output coordinate generator
-specification*, section RTL freeze). The design is signed off: `make signoff`
-at commit 1ba2835 ended with `SIGNOFF PASS ocg: 28 passed` (*Second full
-sign-off run*), with the own checks passing on the final database and the
-figures recorded in `runs/signoff.csv`. Nothing stands in `signoff/pending`.
-Revision B has a trial of change 1 on the placed database only, and its own
-sign-off configuration is not written yet.
+specification*, section RTL freeze). **The design is not signed off.** The
+rebuild of revision A from a clean clone ended with `SIGNOFF FAIL ocg (not
+signed off): 27 passed; failed: clocks`, because one spare flop's clock pin
+has a slew of 92.9 ps at TT against 60 ps (*Third full sign-off run*). The
+base of revision A is therefore not frozen yet. Revision B has been built on
+that database by `make revb`, but its base-layer XOR shows 43 differences on
+M1 and its sign-off run has not been made. Each open item stands in
+`signoff/pending`.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, sustained workload | at least 850 records per 1000 cycles | 930 at `FIFO_DEPTH` 8 (927 at 4) | bench `test=workload`, RTL 5c00f18 |
-| Tile latency | at most 14 cycles | 13 | bench `test=latency`, RTL 5c00f18 |
-| Setup at SS, 943 ps, 5% OCV | 0 | +7.0 ps routed, after the timing ECO | sign-off run, commit 1ba2835 |
-| Hold, both modes, every corner | 0 | +5.0 ps at FF in both modes, +11.1 ps at SS in shift | sign-off run, commit 1ba2835 |
-| Port registers against the mean arrival | 5% of the period or 30 ps | 28.7 ps at SS (limit 47.2 ps) | sign-off `clocks`, `make final` |
-| Clock insertion and skew | reported | 354 to 430 ps at SS, 76 ps skew; 195 to 255 ps at FF | `make final` (`build/flow/final/clock.rpt`) |
-| Standard cells | about 48,000 | 49,361 synthesized at `FIFO_DEPTH` 8 | *Cell count by leaf FIFO depth* |
-| Utilization at the outline | 52% | 52.0% at floorplan, 58% routed | `make final`, commit 1ba2835 |
-| Outline | 2:1 | die 228.1 x 114.5 um, core 223.8 x 110.2 um, frozen | `make floorplan` |
-| SLVT share | at most 32% | 0.3% of cells | `make vt-check DB=build/flow/final/ocg.odb` |
-| Static IR drop | at most 3% per rail | VDD 1.18%, VSS 1.10% at 89.2 mW | sign-off `ir`, commit 1ba2835 |
-| Spare cells | 2 to 3% of cell area, every cell within 20 um | 2.53% in 115 groups, farthest 16.4 um | `make spare-check DB=build/flow/final/ocg.odb` |
-| Scan | eight chains balanced within one flop | 1,099 to 1,100 flops, shift simulation passes | `make scan-shift DB=build/flow/final/ocg.odb` |
-| Coverage | 90% of lines and branches | 97.9% lines, 98.6% branches | sign-off `coverage` |
-| Mutants | 26 of 30 general, 14 of 20 control | 29 of 30, one survivor | sign-off `mutants` |
-| DRC, LVS | no class beyond a stock block's | LVS passes; no DRC marker beyond the stock classes | sign-off run, commit 1ba2835 |
-| Revision B keep-stage reserve | at least 60 ps at SS | +71.3 ps with change 1 (+115.2 ps before) | *Trial ECO of revision B change 1*, placement of bb3533b |
+| Target | Limit | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 930 at 8 | 930 at 8 (patched bench) | `make throughput`, sign-off `bench` |
+| Tile latency | at most 14 cycles | 13 | 13 | bench `test=latency` |
+| Setup at SS, 943 ps, 5% OCV | 0 | +3.1 ps | +3.2 ps (flow check) | sign-off run, commit 7e05c5d |
+| Hold, both modes, every corner | 0 | +4.8 ps func FF, +3.5 ps shift FF | +3.9 ps (flow check) | sign-off run, commit 7e05c5d |
+| Port registers against the mean | 47.2 ps | 46.2 ps at SS | not judged | sign-off `clocks` |
+| Clock slew | 60 ps | **92.9 ps on one spare flop, fails** | not judged | sign-off `clocks` |
+| Standard cells | about 48,000 | 49,411 synthesized | 50,086 synthesized | *Cell count by leaf FIFO depth* |
+| Utilization | 52% at the outline | 52.0% at floorplan | same cells | `make floorplan` |
+| SLVT share | at most 32% | 0.0% at placement | same cells | `make vt-check` |
+| Static IR drop | at most 3% per rail | VDD 1.51%, VSS 1.48% at 89.2 mW | not judged | sign-off `ir` |
+| Spare cells | 2 to 3%, every cell within 20 um | 2.73%, 115 groups of 1.75 um | 37 gates used (27 and 10) | `make spare-check`, `make revb-gates` |
+| Scan | eight chains within one flop | 1,099 to 1,100 flops, shift passes | **shift gives 18 wrong bits** | `make scan-shift`, `make revb-scan` |
+| Coverage | 90% of lines and branches | 99.7%, 99.7% | 99.7%, 99.7% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, one survivor argued | 30 of 30 | sign-off `mutants` |
+| DRC, LVS | no class beyond a stock block's | pass | not judged | sign-off `drc`, `lvs` |
+| Base-layer XOR | zero differences through M1 | not applicable | **43 on M1, 0 below** | `make revb-xor` |
+| Keep-stage reserve | at least 60 ps at SS | +89.6 ps | +21.6 ps after both changes | `make revb-reserve` |
 
-The SRAM has only a typical Liberty view, so paths through it are estimates.
-The sign-off drop check adds the specification's 4 mW to each SRAM's own
-Liberty power (about 3.0 mW on the workload), so the drop is judged at 7 mW a
-macro, more than the 4 mW that the specification asks for. The flow's own
-timing reports hold the slot assigner's keep stage 60 ps inside the period,
-which the sign-off constraints do not. `.ci/run` from a clean clone at commit
-efd1b70 passed with an empty home folder in 30 minutes, over the 20-minute
-aim, and placement takes most of it.
+Figures rest on the SRAM's typical-only Liberty view where a path passes
+through it, so they are estimates. The sign-off drop check adds the
+specification's 4 mW to each SRAM's own Liberty power, so the drop is judged
+at about 7 mW a macro. `.ci/run` from a clean clone at commit 0069b85 passed
+with an empty home folder in 15.4 minutes (global placement 11.3 minutes on
+10 threads).
 
 ### Known weaknesses
 
-These were found by the project's own checks or by reading the results, and
-are not yet fixed.
-
-- One mutant survives, `u_loader.load_slot` stuck at 0 in the first-word
-  logic. It is reasoned to change no output (*Output coordinate generator verification*), but the
-  tool's proof stays undecided.
-- In 16 spare groups, up to nine cells lie 24 to 41 um along the row from
-  their tie cell (*Spare, Vt and scan shift checks*).
-- The MAJx2 cells for change 1 are stocked two to a group in the 31 groups
-  near the slot assigner, not eight in two groups as first planned.
-- `scan_out[2]`, `scan_out[3]` and `scan_out[5]` sit under the south SRAMs.
-- The two input FIFOs of `ocg_merge_node` and the bound function of the
-  loader and the reader repeat the same code, and so do the stimulus readers
-  of the two testbenches and the wire settings of `flow/cts/load.tcl` and
-  `flow/eco/load.tcl`.
-- The bench measures throughput at the default `FIFO_DEPTH` of 8, since a
-  bench may not override parameters. The figure of 927 at depth 4 comes from
-  a copy of the RTL with the default changed.
+- One spare flop is clocked from a leaf 40 um away, which breaks the clock
+  slew limit. The far spare flops need a leaf of their own in revision A.
+- Revision B's reroute still changes M1 (43 slivers of VIA12 landing pads),
+  although every VIA12 is held inside its M1 pin in both revisions, and the
+  shift simulation of its netlist fails. Neither was diagnosed yet.
+- The port-register skew stands 1 ps inside its limit after the rebuild.
+- One mutant survives, `u_loader.load_slot` in the first-word logic. It is
+  argued to change no output (*Output coordinate generator verification*),
+  and the tool's proof stays undecided.
+- Inside a scan strip that reaches past a macro, some scan nets between
+  neighbouring flops cross it (up to 46 um).
+- The RTL repeats code in the two input FIFOs of `ocg_merge_node` and in the
+  bound function of the loader and the reader, and stays as frozen.
 - The SRAMs are streamed as outline-only black boxes, so the DRC deck sees no
-  metal of their own, and a spacing fault between a routed wire and an SRAM
-  rail inside the macro would go unseen. The LEF abstract puts a signal pin
-  24 nm from a supply rail, which the deck marks when the abstract is streamed.
-- `make final` reads the constraints before its extraction and loads both
-  corners at once, so its setup figure for the west port paths (-2.7 ps on
-  `west_data[55]`) differs from the sign-off run and from the ECO stage's own
-  per-corner check (+7.0 ps), which match each other.
-- The ECO stage's buffer loop for hold endpoints that repair leaves, and its
-  handling of unreachable pins (DRT-1231), were not exercised in the runs
-  above.
+  metal of their own.
+- The ECO route stops on DRT-1231 with no retry. A planted case shows that it
+  can occur (*ECO stage branches*).
 - The drc check runs on 56 of the die's 276 windows, drawn by the tool.
 
 ## Using the repository
@@ -101,10 +90,11 @@ The test command, which `.ci/run` calls:
 make ci
 ```
 
-It runs the model's unit tests, the four-state reset simulation and
-`signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants`, and in
-parallel the flow through placement with its gates, the plan check and
-`signoff run --early` on the placed database.
+It runs the model's unit tests, the four-state reset simulation, the
+throughput run at four FIFO entries and `signoff run signoff/ocg.toml --only
+lock,design,bench,coverage,mutants`, and in parallel the flow through global
+placement and the scan chains with its gates, the IR estimate, and the plan,
+spare and Vt checks and `signoff run --early` on that database.
 
 | Command | Result |
 |---|---|
@@ -116,8 +106,12 @@ parallel the flow through placement with its gates, the plan check and
 | `make cts`, `make route` | clock tree and routing |
 | `make eco` | the timing ECO on the routed database, each mode repaired and timed at each corner |
 | `make final` | fill, views and GDS |
-| `make eco-trial` | the revision B change 1 trial on a copy of the placed database |
-| `make signoff` | every stage to GDS, the own checks on the final database, then the full sign-off run (`SIGNOFF_ARGS=--record` records its figures in `runs/signoff.csv`) |
+| `make throughput` | the workload run at `FIFO_DEPTH` 4 on the unchanged RTL |
+| `make pictures` | the layout, density and congestion pictures of the final run |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC by mode of each revision |
+| `make revb-src`, `make revb-synth` | the revision B sources with the patches in `eco/` applied, and their synthesis |
+| `make revb`, `make revb-checks` | revision B from revision A's final database, and its XOR, gate, scan and reserve checks |
+| `make signoff` | revision A to GDS with its own checks and sign-off run, then revision B with its own (`signoff-a`, `signoff-b`; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
 
 Each stage restarts only when the content of its inputs changes. `THREADS`
 (default 4) fixes the thread count so that runs repeat exactly.
@@ -132,7 +126,7 @@ Each stage restarts only when the content of its inputs changes. `THREADS`
 | `model/` | the Python reference model |
 | `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
 | `flow/` | synthesis, floorplan, power grid, placement, scan and spare scripts, settings by stage, the plan check |
-| `eco/` | revision B change 1: RTL patch, gate list and trial script |
+| `eco/` | revision B: the patches of each change, the change scripts on OpenDB and the gate lists |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, verification plan and design review |
+| `doc/` | specification, interface, integration guide, verification plan and design review |
 | `runs/` | the run table and records |
