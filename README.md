@@ -75,7 +75,7 @@ with an empty home folder in 15.4 minutes (global placement 11.3 minutes on
 - The SRAMs are streamed as outline-only black boxes, so the DRC deck sees no
   metal of their own.
 - The ECO route stops on DRT-1231 with no retry. A planted case shows that it
-  can occur (*ECO stage branches*).
+  can occur (*ECO branches on planted cases*).
 - The drc check runs on 56 of the die's 276 windows, drawn by the tool.
 
 ## Using the repository
