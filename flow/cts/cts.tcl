@@ -28,7 +28,8 @@ puts "cts: [llength $srams] SRAM clock pins taken off $macro_clock_net"
 
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter \
+    -repair_clock_nets -apply_ndr none
 write_db $reports/1_tree.odb
 
 # Find the leaf nets of the ungated tree that clock registers
