@@ -607,10 +607,10 @@ leaves, because the sign-off check holds registers on port paths to within
 to 30 ps, the tighter of the two. The SRAM clock pins are taken off the macro
 tree after clock tree synthesis and moved onto the register tree, balanced to
 their readers' word buffers. The clock pin slew must stay within 60 ps at the
-typical corner. The SRAM pin and its wire can take a leaf over that limit at
-its far sinks (61.1 ps at TT on one leaf of the routed design), so the timing
-ECO after routing sizes each leaf buffer that drives an SRAM clock pin up to
-``BUFx12``.
+typical corner. An SRAM clock pin loads a leaf about as much as fifty flops, and
+two of them on one leaf took a spare flop on that leaf to 92.9 ps at TT after
+routing. Each SRAM clock pin is therefore driven by a ``BUFx12`` of its own,
+placed beside the pin and fed from the nearest ungated leaf.
 
 Hold is repaired in both modes. ``rst_n`` has no hold check in mode func,
 because only the synchronizer samples it, but in mode shift it is a static

@@ -28,8 +28,7 @@ puts "cts: [llength $srams] SRAM clock pins taken off $macro_clock_net"
 
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter \
-    -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -repair_clock_nets -apply_ndr none
 write_db $reports/1_tree.odb
 
 # Find the leaf nets of the ungated tree that clock registers
@@ -75,6 +74,26 @@ foreach inst $srams {
     $iterm connect $best
     puts [format "cts: %s on %s, %.1f um from its driver" [$inst getName] [$best getName] \
         [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Drive each SRAM clock pin from a buffer of its own
+# An SRAM clock pin loads a leaf like fifty flops. Two on one leaf took a spare flop on
+# it to 150 ps of clock slew at SS before routing, so the leaf sees a buffer input instead.
+# The buffer is put beside the pin, outside the macro, and legalized below.
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set index 0
+foreach inst $srams {
+    set iterm [$inst findITerm $macro_clock_pin]
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set buffer_x [expr {([$box xMin] - $macro_clock_buffer_gap * $dbu) / $dbu}]
+    } else {
+        set buffer_x [expr {([$box xMax] + $macro_clock_buffer_gap * $dbu) / $dbu}]
+    }
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins [sta::find_pin "[$inst getName]/$macro_clock_pin"] \
+        -location [list $buffer_x [expr {$y / $dbu}]] -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
+    incr index
 }
 
 # Legalize the tree buffers

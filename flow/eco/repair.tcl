@@ -78,23 +78,6 @@ foreach name $leftovers {
 puts "eco: $added delay buffers on [llength $leftovers] endpoints that repair left"
 report_mode_timing repaired
 
-# Size up the clock leaves that carry an SRAM clock pin
-# Each SRAM is hung on the nearest register leaf after the tree is built, and its pin
-# and wire took the far sinks of one leaf to 61 ps of slew at TT, over the 60 ps limit.
-# The swap follows the repair, which stops on a master changed under read parasitics
-# (EST-0104), and the per-corner checks after routing time the result.
-if {$mode eq "func"} {
-    set leaf_buffer [[ord::get_db] findMaster $clock_root_buffer]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $macro_master} { continue }
-        set driver [[[[$inst findITerm $macro_clock_pin] getNet] getFirstOutput] getInst]
-        if {[[$driver getMaster] getName] ne $clock_root_buffer} {
-            $driver swapMaster $leaf_buffer
-            puts "eco: [$driver getName] sized up to $clock_root_buffer for [$inst getName]"
-        }
-    }
-}
-
 # Legalize the new and resized cells only
 # A cell that kept its footprint is locked, so that the placer moves no
 # neighbour off its wires. Flavours of one cell share their layout.

@@ -18,18 +18,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 
-# Leaf clusters
-# The builder's own choice for the register tree was clusters of 10 sinks up to 50 um
-# across. Where ungated sinks are sparse (spare flops in the SRAM channels) one leaf
-# then reached a flop 47 um from its buffer, and with two SRAM clock pins hung on the
-# same leaf that flop's clock slew was 92.9 ps at TT against the 60 ps limit. Leaves
-# are held to half that width.
-set clock_cluster_diameter 25
-
 # SRAM clock pins
 set macro_clock_pin clk
 set macro_clock_net clock
 set macro_reader_map {u_sram.u_ram u_reader.}
+set macro_clock_buffer_gap 2.0
 
 # Repair
 # SLVT is freed from here on. Hold repair uses plain buffers.
