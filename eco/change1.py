@@ -14,8 +14,7 @@ change = Change("change 1", source, target)
 query = change.query
 block = change.block
 if any(iterm.getInst().getName().startswith("spare_")
-       for iterm in signal_loads(query.inverted("u_slot_assigner.k_valid"))
-       if iterm.getMTerm().getName() != "SI"):
+       for iterm, _ in query.functional_loads(query.inverted("u_slot_assigner.k_valid"))):
     fail("change 1 is in this database already")
 
 # Find the RTL signals
@@ -45,8 +44,12 @@ load_enable = change.root(load_enable)
 print(f"eco: keep-stage load enable is {load_enable.getName()}, {len(change.copies(load_enable))} buffered copies")
 
 # Take every functional load of the keep-valid flop, leaving its scan path alone
-valid_loads = [iterm for iterm in signal_loads(valid_inverted) if iterm.getMTerm().getName() != "SI"]
-print(f"eco: keep-valid flop has {len(valid_loads)} functional loads")
+# The shift-mode hold repair puts buffers between a QN net and the next SI, so a
+# buffer that leads to a scan input stays on the flop, and only the functional
+# loads behind it move.
+valid_loads = query.functional_loads(valid_inverted)
+behind = sum(1 for iterm, _ in valid_loads if iterm.getNet().getId() != valid_inverted.getId())
+print(f"eco: keep-valid flop has {len(valid_loads)} functional loads, {behind} of them behind its scan path")
 
 # Build the two comparator chains, both stages of a bit in one group
 # The minimum chain gives z >= min from a carry in of one, the maximum chain
@@ -123,7 +126,8 @@ change.wire(gate, {"A": valid_inverted, "B": in_range_inverted, "Y": keep})
 keep_inverted = change.new_net("eco1_keep_n")
 gate = change.take("INVx1", query.center(gate), "keep inverted")
 change.wire(gate, {"A": keep, "Y": keep_inverted})
-change.move_loads(valid_loads, keep_inverted)
+change.move_loads([iterm for iterm, inverted in valid_loads if not inverted], keep_inverted)
+change.move_loads([iterm for iterm, inverted in valid_loads if inverted], keep)
 
 # Clear the first-record flag only on records that are sent
 # D | (tile_first & !in_range_next) is exact, because an end entry is never
@@ -158,8 +162,8 @@ for title, found, expected in checks:
     if found != expected:
         fail(f"the {title} logic differs from the RTL")
     print(f"eco: {title} matches the RTL on {WIDTH} random patterns")
-remaining = [iterm for iterm in signal_loads(valid_inverted) if iterm.getMTerm().getName() != "SI"]
+remaining = [iterm for iterm, _ in query.functional_loads(valid_inverted)]
 if len(remaining) != 1 or driver(keep).getInst().getName() != remaining[0].getInst().getName():
-    fail("the keep-valid flop still drives loads other than keep")
+    fail("the keep-valid flop still drives functional loads other than keep")
 
 change.finish()

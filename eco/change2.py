@@ -44,7 +44,7 @@ def nand(left, right, titles, point):
 # Take the record valid of change 1 where it is in
 # Change 1 moves every functional load of the keep-valid flop onto its own spare gate.
 valid_inverted = query.inverted("u_slot_assigner.k_valid")
-valid_loads = [iterm for iterm in signal_loads(valid_inverted) if iterm.getMTerm().getName() != "SI"]
+valid_loads = [iterm for iterm, _ in query.functional_loads(valid_inverted)]
 if valid_loads and all(iterm.getInst().getName().startswith("spare_") for iterm in valid_loads):
     if len(valid_loads) != 1:
         fail("the keep-valid flop drives more than one spare gate")

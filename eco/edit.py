@@ -48,6 +48,9 @@ read_sdc $::env(SDC)
 """)
 
         self.cells_before = self.cells()
+        self.chains_before = self.query.scan_chains()
+        print(f"eco: {len(self.chains_before)} scan chains traced, "
+              f"{sum(len(order) - 1 for order in self.chains_before.values())} flops")
         self.spares = self.index_spares()
         print("eco: unused spares " + ", ".join(f"{kind} {len(cells)}" for kind, cells in sorted(self.spares.items())))
         self.used = []
@@ -203,6 +206,17 @@ read_sdc $::env(SDC)
         if changed:
             fail(f"{len(changed)} cells moved or resized, {changed[0]} first")
         print(f"eco: {len(now)} cells, none added, removed, moved or resized")
+
+        # Check that every chain keeps its flops, order and polarity
+        for port, order in self.query.scan_chains().items():
+            before = self.chains_before.get(port, [])
+            if order != before:
+                step = next((index for index, pair in enumerate(order) if index >= len(before) or pair != before[index]),
+                            len(order))
+                was = before[step] if step < len(before) else "the end"
+                found = order[step] if step < len(order) else "the end"
+                fail(f"chain {port} changed at step {step}: {was} before, {found} now")
+        print(f"eco: {len(self.chains_before)} scan chains unchanged")
 
         # Take the wires off the touched nets and route them globally
         for name in sorted(self.touched):

@@ -194,6 +194,85 @@ class Block:
         x, y = self.center(inst)
         return math.hypot(x - point[0], y - point[1])
 
+    # Scan paths
+    def repeater(self, inst):
+        """Return False for a buffer, True for an inverter and None for any other cell."""
+        master = inst.getMaster()
+        inputs = [mterm.getName() for mterm in master.getMTerms()
+                  if mterm.getIoType() == "INPUT" and mterm.getSigType() == "SIGNAL"]
+        outputs = [mterm.getName() for mterm in master.getMTerms() if mterm.getIoType() == "OUTPUT"]
+        if len(inputs) != 1 or len(outputs) != 1:
+            return None
+        text = self.logic.functions.get(master.getName(), {}).get(outputs[0], "").replace(" ", "")
+        text = text[1:-1] if text.startswith("(") and text.endswith(")") else text
+        if text == inputs[0]:
+            return False
+        if text == "!" + inputs[0]:
+            return True
+        return None
+
+    def scan_targets(self, net):
+        """Return the scan inputs and scan-out ports reached from a net through repeaters, with the inversion."""
+        found = []
+        stack = [(net, False)]
+        while stack:
+            current, inverted = stack.pop()
+            for bterm in current.getBTerms():
+                if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
+                    found.append((bterm.getName(), inverted))
+            for iterm in signal_loads(current):
+                if iterm.getMTerm().getName() == "SI":
+                    found.append((iterm, inverted))
+                    continue
+                kind = self.repeater(iterm.getInst())
+                after = output_net(iterm.getInst()) if kind is not None else None
+                if after is not None:
+                    stack.append((after, inverted != kind))
+        return found
+
+    def scan_chains(self):
+        """Trace every chain from its scan_in port as (flop, inverted before it) pairs."""
+        chains = {}
+        limit = len(self.block.getInsts())
+        for port in sorted(self.block.getBTerms(), key=lambda bterm: bterm.getName()):
+            if not port.getName().startswith("scan_in"):
+                continue
+            order = []
+            net = port.getNet()
+            while True:
+                targets = self.scan_targets(net)
+                last = order[-1][0] if order else port.getName()
+                if len(targets) != 1:
+                    fail(f"{port.getName()}: {len(targets)} scan inputs follow {last}")
+                target, inverted = targets[0]
+                if isinstance(target, str):
+                    order.append((target, inverted))
+                    break
+                order.append((target.getInst().getName(), inverted))
+                if len(order) > limit:
+                    fail(f"{port.getName()}: the chain loops at {last}")
+                net = output_net(target.getInst())
+            chains[port.getName()] = order
+        return chains
+
+    def functional_loads(self, net):
+        """Return the loads of a net that are off its scan path, each with the inversion from the net.
+
+        A repeater that leads to a scan input stays on the net, and the functional
+        loads behind it take its place in the list.
+        """
+        loads = []
+        for iterm in signal_loads(net):
+            if iterm.getMTerm().getName() == "SI":
+                continue
+            kind = self.repeater(iterm.getInst())
+            after = output_net(iterm.getInst()) if kind is not None else None
+            if after is not None and self.scan_targets(after):
+                loads += [(load, inverted != kind) for load, inverted in self.functional_loads(after)]
+            else:
+                loads.append((iterm, False))
+        return loads
+
     def find(self, signature, near=None):
         """Return a net that carries the signature, and whether it is inverted."""
         same, opposite = self.logic.nets(signature)
@@ -215,7 +294,7 @@ def signal_loads(net):
 
 
 def output_net(inst):
-    return next(iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal())
+    return next((iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()), None)
 
 
 def equal(left, right):
