@@ -2,7 +2,7 @@ Revision B testbench, case folder taken from +cases
 
 --- a/tb/ocg_tb.sv
 +++ b/tb/ocg_tb.sv
-@@ -86,6 +86,7 @@
+@@ -49,6 +49,7 @@
    logic [95:0] expected [EXPECTED_DEPTH];
    string test_name;
    string case_name;
@@ -10,7 +10,7 @@ Revision B testbench, case folder taken from +cases
    int seed;
    real period_ns;
    int period_ps;
-@@ -563,6 +564,8 @@
+@@ -509,6 +510,8 @@
      // Plusargs
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
@@ -19,7 +19,7 @@ Revision B testbench, case folder taken from +cases
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      if (!$value$plusargs("period_ns=%f", period_ns))
-@@ -584,10 +587,10 @@
+@@ -533,10 +536,10 @@
      // Case files
      stim[0] = {OP_END, 92'd0};
      expected[0] = '0;

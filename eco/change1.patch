@@ -270,13 +270,12 @@ Revision B change 1, z-range clip in the slot assigner
  def mixed_traffic(case, rng, tiles, lidar):
      """Lidar tiles, random small tiles and configuration packets"""
      field_min, field_max = scene_field()
-@@ -877,7 +994,8 @@
- def main():
+@@ -930,7 +1047,7 @@
      os.makedirs(CASE_DIR, exist_ok=True)
      cases = [workload_case(), latency_case(), reset_case(), config_case(), limits_case(),
--             backpressure_case(), random_case(1), random_case(2), random_case(3), scan_case(), slots_case()]
-+             backpressure_case(), random_case(1), random_case(2), random_case(3), scan_case(), slots_case(),
-+             clip_case()]
+              backpressure_case(), random_case(1), random_case(2), random_case(3), scan_case(), slots_case(),
+-             overlap_case()]
++             overlap_case(), clip_case()]
      for case in cases:
          case.write_files()
  

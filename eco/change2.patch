@@ -267,7 +267,7 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
      unittest.main()
 --- a/tests/fourstate/ocg_fourstate_tb.sv
 +++ b/tests/fourstate/ocg_fourstate_tb.sv
-@@ -231,9 +231,21 @@
+@@ -180,9 +180,21 @@
      send_patch(0, 20, 40, 40, 5, 7);
      send_patch(0, 15, 40, 40, 16, 17);
      wait_for_ends();
@@ -290,7 +290,7 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
      send_patch(0, 20, 40, 40, 8, 8);
      apply_reset();
      tiles_sent = 0;
-@@ -243,6 +255,7 @@
+@@ -192,6 +204,7 @@
      repeat (4) @(negedge core_clk);
      send_patch(0, 25, 60, 60, 3, 7);
      read_register(SLOT_BASE);
