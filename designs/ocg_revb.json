@@ -23,7 +23,7 @@
   "bench": {
     "top": "ocg_tb",
     "files": ["build/revb/src/tb/ocg_tb.sv"],
-    "inc": [],
+    "inc": ["build/revb/src/tb"],
     "data": ["build/revb/src/tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -39,6 +39,7 @@
       "+test=random +seed=3 +cases=build/revb/src/tests/cases",
       "+test=scan +cases=build/revb/src/tests/cases",
       "+test=slots +cases=build/revb/src/tests/cases",
+      "+test=overlap +cases=build/revb/src/tests/cases",
       "+test=clip +cases=build/revb/src/tests/cases"
     ]
   },

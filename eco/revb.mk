@@ -61,7 +61,8 @@ REVB_DESIGN ?= designs/ocg_revb.json
 revb-bench: $(REVB_SRC)/patched
 	@mkdir -p $(REVB_BENCH)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --Mdir $(REVB_BENCH)/obj \
-	    --top-module ocg_tb --timescale 1ns/1ps $$(python3 eco/revb_files.py --bench $(REVB_DESIGN)) $(REVB_SRC)/rtl/models/*.sv \
+	    --top-module ocg_tb --timescale 1ns/1ps $$(python3 eco/revb_files.py --include $(REVB_DESIGN)) \
+	    $$(python3 eco/revb_files.py --bench $(REVB_DESIGN)) $(REVB_SRC)/rtl/models/*.sv \
 	    > $(REVB_BENCH)/build.log 2>&1 || { tail -20 $(REVB_BENCH)/build.log; exit 1; }
 	@status=0; \
 	while read -r name plusargs; do \

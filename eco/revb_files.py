@@ -18,12 +18,14 @@ def main():
     elif len(sys.argv) == 3 and sys.argv[1] == "--bench":
         description = design(sys.argv[2])
         print(" ".join(description["bench"]["files"] + description["files"]))
+    elif len(sys.argv) == 3 and sys.argv[1] == "--include":
+        print(" ".join(f"-I{folder}" for folder in design(sys.argv[2])["bench"]["inc"]))
     elif len(sys.argv) == 3 and sys.argv[1] == "--runs":
         for plusargs in design(sys.argv[2])["bench"]["plusargs"]:
             values = [arg.split("=", 1)[1] for arg in plusargs.split() if not arg.startswith("+cases=")]
             print("-".join(values), plusargs)
     else:
-        raise SystemExit("usage: revb_files.py SOURCE | --bench DESIGN | --runs DESIGN")
+        raise SystemExit("usage: revb_files.py SOURCE | --bench DESIGN | --include DESIGN | --runs DESIGN")
 
 
 if __name__ == "__main__":
