@@ -39,7 +39,6 @@
       "+test=random +seed=3 +cases=build/revb/src/tests/cases",
       "+test=scan +cases=build/revb/src/tests/cases",
       "+test=slots +cases=build/revb/src/tests/cases",
-      "+test=overlap +cases=build/revb/src/tests/cases",
       "+test=clip +cases=build/revb/src/tests/cases"
     ]
   },

@@ -91,8 +91,15 @@ Gate   Function                    Cell      Inputs                             
                                              B1 and B2
 =====  ==========================  ========  ==========================================  ============================
 
-That is 27 gates against the limit of 30. The scan input of the ``k_valid``
-flop's successor stays on ``k_valid`` QN, so the scan chains are unchanged.
+That is 27 gates against the limit of 30.
+
+Gate 25 takes only the functional loads of ``k_valid`` QN. The flop after
+``k_valid`` in its chain must still shift from that QN net, and the shift-mode
+hold repair can put a buffer between the two. The script therefore leaves
+every buffer or inverter that leads to a scan input on the QN net and moves
+only the functional loads behind it. Each change session traces the eight
+chains from ``scan_in`` to ``scan_out`` before and after its edit, and stops
+if a flop, its place or the polarity in front of it differs.
 
 Gates 26 and 27 give ``D | (tile_first & !in_z_range)`` at the flag's D pin.
 This is exact because an end entry is never clipped, so a clipped record would

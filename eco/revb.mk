@@ -58,6 +58,10 @@ revb-synth: $(REVB_SYNTH)/ocg.v
 REVB_BENCH := $(REVB)/bench
 REVB_DESIGN ?= designs/ocg_revb.json
 
+# The sign-off design check allows 12 bench runs, so the overlap run of the
+# current bench is run here beside them and not by the sign-off bench.
+REVB_BENCH_EXTRA ?= overlap
+
 revb-bench: $(REVB_SRC)/patched
 	@mkdir -p $(REVB_BENCH)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --Mdir $(REVB_BENCH)/obj \
@@ -74,7 +78,8 @@ revb-bench: $(REVB_SRC)/patched
 	    else \
 	        echo "revb-bench: $$name: FAIL, see $(REVB_BENCH)/$$name.log"; grep -h 'BENCH FAIL' $(REVB_BENCH)/$$name.log || true; status=1; \
 	    fi; \
-	done < <(python3 eco/revb_files.py --runs $(REVB_DESIGN)); \
+	done < <(python3 eco/revb_files.py --runs $(REVB_DESIGN); \
+	         for run in $(REVB_BENCH_EXTRA); do echo "$$run +test=$$run +cases=$(REVB_SRC)/tests/cases"; done); \
 	exit $$status
 
 # Unit tests of the patched model and the four-state run on the patched RTL

@@ -20,3 +20,4 @@ third_pass,cts,5.6,0.0,6.9,,,
 third_pass,global,-5.4,-11.5,3.2,0,,
 third_pass,final,3.1,0.0,3.5,,0,14315
 revb_third_pass,eco,3.2,,3.9,,0,
+revb_scan_fix,eco,3.2,,3.9,,0,
