@@ -58,10 +58,15 @@ revb-synth: $(REVB_SYNTH)/ocg.v
 REVB_BENCH := $(REVB)/bench
 REVB_DESIGN ?= designs/ocg_revb.json
 
+# The sign-off design check allows 12 bench runs, so the overlap run of the
+# current bench is run here beside them and not by the sign-off bench.
+REVB_BENCH_EXTRA ?= overlap
+
 revb-bench: $(REVB_SRC)/patched
 	@mkdir -p $(REVB_BENCH)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --Mdir $(REVB_BENCH)/obj \
-	    --top-module ocg_tb --timescale 1ns/1ps $$(python3 eco/revb_files.py --bench $(REVB_DESIGN)) $(REVB_SRC)/rtl/models/*.sv \
+	    --top-module ocg_tb --timescale 1ns/1ps $$(python3 eco/revb_files.py --include $(REVB_DESIGN)) \
+	    $$(python3 eco/revb_files.py --bench $(REVB_DESIGN)) $(REVB_SRC)/rtl/models/*.sv \
 	    > $(REVB_BENCH)/build.log 2>&1 || { tail -20 $(REVB_BENCH)/build.log; exit 1; }
 	@status=0; \
 	while read -r name plusargs; do \
@@ -73,7 +78,8 @@ revb-bench: $(REVB_SRC)/patched
 	    else \
 	        echo "revb-bench: $$name: FAIL, see $(REVB_BENCH)/$$name.log"; grep -h 'BENCH FAIL' $(REVB_BENCH)/$$name.log || true; status=1; \
 	    fi; \
-	done < <(python3 eco/revb_files.py --runs $(REVB_DESIGN)); \
+	done < <(python3 eco/revb_files.py --runs $(REVB_DESIGN); \
+	         for run in $(REVB_BENCH_EXTRA); do echo "$$run +test=$$run +cases=$(REVB_SRC)/tests/cases"; done); \
 	exit $$status
 
 # Unit tests of the patched model and the four-state run on the patched RTL
