@@ -10,11 +10,34 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 read_db $reports/2_shift.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
 
 # Route every net without wires
-detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
-    -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1 \
-    -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer
+# The router can stop on a pin left without access (DRT-1231), on a routed net that
+# the repair did not touch. That net loses its wires too and the route runs again.
+for {set pass 1} {1} {incr pass} {
+    set failed [catch {
+        tee -variable output [list detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
+            -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1 \
+            -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer]
+    } message]
+    if {!$failed} { break }
+    set nets {}
+    foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $output] {
+        if {![regexp {Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} { continue }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} { continue }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL"} { lappend nets $net }
+    }
+    if {![llength $nets] || $pass == $eco_route_passes} {
+        error "eco: detailed routing stopped in pass $pass: $message"
+    }
+    foreach net [lsort -unique $nets] {
+        puts "eco: [$net getName] loses its wires after DRT-1231 in pass $pass"
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+}
 
 # Count what is left
 set antennas [check_antennas -report_file $reports/antenna.rpt]
