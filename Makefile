@@ -153,6 +153,9 @@ ECO_INPUTS := $(FLOW)/route/ocg.odb $(SDC_FILES) $(wildcard constraints/shift/*.
 	flow/settings/route.tcl flow/settings/final.tcl flow/settings/eco.tcl flow/cts/wires.tcl $(wildcard flow/eco/*.tcl)
 ECO_ENV := FLOW=$(FLOW)
 
+# A pin left without access (DRT-1231) costs one more route with its net unrouted.
+ECO_ROUTE_PASSES := 3
+
 $(FLOW)/eco/inputs.sha: FORCE $(FLOW)/route/ocg.odb
 	$(call stamp,$(ECO_INPUTS))
 
@@ -162,7 +165,16 @@ $(FLOW)/eco/ocg.odb: $(FLOW)/eco/inputs.sha
 	$(call step,eco,$(ECO_ENV) MODE=func $(OPENROAD) flow/eco/repair.tcl)
 	$(call step,eco,$(ECO_ENV) MODE=shift $(OPENROAD) flow/eco/extract.tcl)
 	$(call step,eco,$(ECO_ENV) MODE=shift $(OPENROAD) flow/eco/repair.tcl)
-	$(call step,eco,$(ECO_ENV) $(OPENROAD_ROUTE) flow/eco/route.tcl)
+	@rm -f $(@D)/unroute.txt
+	@for pass in $$(seq $(ECO_ROUTE_PASSES)); do \
+	    echo "eco: route.tcl, pass $$pass"; set +e; \
+	    $(ECO_ENV) $(OPENROAD_ROUTE) flow/eco/route.tcl 2>&1 | tee -a $(@D)/ocg.log | \
+	        { grep -E --line-buffered '^eco:|ERROR' || true; }; \
+	    status=$${PIPESTATUS[0]}; \
+	    [ $$status -eq 0 ] && break; \
+	    if [ $$pass -eq $(ECO_ROUTE_PASSES) ] || ! tail -n 5 $(@D)/ocg.log | grep -q 'stopped on DRT-1231'; then \
+	        echo "eco: failed with status $$status, see $(@D)/ocg.log"; exit 1; fi; \
+	done
 	$(call step,eco,$(ECO_ENV) MODE=func CORNER=slow $(OPENROAD) flow/eco/check.tcl)
 	$(call step,eco,$(ECO_ENV) MODE=func CORNER=fast $(OPENROAD) flow/eco/check.tcl)
 	$(call step,eco,$(ECO_ENV) MODE=shift CORNER=slow $(OPENROAD) flow/eco/check.tcl)

@@ -12,31 +12,46 @@ read_db $reports/2_shift.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# Take the wires off the nets named by an earlier pass
+set unroute_file $reports/unroute.txt
+if {[file exists $unroute_file]} {
+    set handle [open $unroute_file]
+    foreach name [split [string trim [read $handle]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco: net $name of $unroute_file is not in the database" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        puts "eco: $name routed again from scratch"
+    }
+    close $handle
+}
+
 # Route every net without wires
 # The router can stop on a pin left without access (DRT-1231), on a routed net that
-# the repair did not touch. That net loses its wires too and the route runs again.
-for {set pass 1} {1} {incr pass} {
-    set failed [catch {
-        tee -variable output [list detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
-            -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1 \
-            -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer]
-    } message]
-    if {!$failed} { break }
-    set nets {}
+# the repair did not touch. That net's name is kept, and the make rule runs the route
+# again in a new session with its wires taken off, because a second route in the
+# same session after the stop left 98 markers that it did not clear.
+set failed [catch {
+    tee -variable output [list detailed_route -output_drc $reports/drc.rpt -output_maze $reports/maze.log \
+        -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1 \
+        -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer]
+} message]
+if {$failed} {
+    set names {}
     foreach line [regexp -all -inline -line {^\[ERROR DRT-1231\].*$} $output] {
         if {![regexp {Pin (\S+)/(\S+) does not have access point} $line -> inst_name pin_name]} { continue }
         set inst [$block findInst $inst_name]
         if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} { continue }
         set net [[$inst findITerm $pin_name] getNet]
-        if {$net ne "NULL"} { lappend nets $net }
+        if {$net ne "NULL"} { lappend names [$net getName] }
     }
-    if {![llength $nets] || $pass == $eco_route_passes} {
-        error "eco: detailed routing stopped in pass $pass: $message"
+    if {![llength $names]} { error "eco: detailed routing stopped: $message" }
+    set handle [open $unroute_file a]
+    foreach name [lsort -unique $names] {
+        puts $handle $name
+        puts "eco: DRT-1231 on net $name, which the next pass routes from scratch"
     }
-    foreach net [lsort -unique $nets] {
-        puts "eco: [$net getName] loses its wires after DRT-1231 in pass $pass"
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
+    close $handle
+    error "eco: detailed routing stopped on DRT-1231"
 }
 
 # Count what is left

@@ -29,7 +29,3 @@ set eco_hold_margin 5
 # Delay buffers for the endpoints that hold repair leaves
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_buffer_limit 10
-
-# Detailed routing
-# A pin left without access (DRT-1231) costs one more pass with its net unrouted.
-set eco_route_passes 3
