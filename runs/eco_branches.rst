@@ -8,7 +8,8 @@ Each was given a planted case on a copy of a database of the signed-off run
 (commit 1ba2835, *Second full sign-off run*). The loop ran and stays. The
 retry was removed before its case was planted. The plant then produced
 DRT-1231, and a run that stands for the retry's second pass got past it. The trial scripts are in
-``flow/eco/trials/`` and ran with 3 threads.
+``flow/eco/trials/`` and ran with 3 threads. The retry has since run on the
+rebuilt base without a plant, as the last section records.
 
 Hold endpoints that repair leaves
 ---------------------------------
@@ -126,6 +127,31 @@ must:
 
 So on this case, taking the wires off the named net cleared DRT-1231. The
 removed code (``flow/eco/route.tcl`` before commit 32f2247) was not itself run
-through a second pass, and the stage as committed stops on DRT-1231 with the
-router's message and no retry. Restoring the retry needs one more run of
-this plant with it, about 100 minutes on three threads.
+through a second pass.
+
+The retry on the rebuilt base
+-----------------------------
+
+The rebuild after the SRAM clock buffers (commit f485e53 onwards, *Fourth
+full sign-off run*) met DRT-1231 without a plant, on a pin of a routed net
+that the repair did not touch, the 45-sink scan enable branch ``net6519``::
+
+   [ERROR DRT-1231] Pin u_config.queue_data\[82\]_reg/SE does not have access point
+
+The retry was restored in the same session as the first stop (commit
+f485e53): ``net6519`` lost its wires and the route ran again. That second
+route went through every iteration with 98 markers (shorts and end-of-line
+keep-outs on M2 at x = 3.95 um and on repair nets) that it did not clear, so
+a second route in the same session is not usable. From commit aacec35 the
+route script writes the net to ``build/flow/eco/unroute.txt`` and stops, and
+the make rule starts the route again in a new session, which takes the
+wires off the listed nets first, up to three passes. On the same repaired
+database the first pass stopped on the same pin, and the second ended with
+0 DRC markers and 0 antenna violations::
+
+   eco: DRT-1231 on net net6519, which the next pass routes from scratch
+   eco: net6519 routed again from scratch
+   eco: 0 DRC markers and 0 antenna violations after detailed routing
+
+That run re-ran the ECO stage from its route step on the repair output of
+commit f485e53, whose repair inputs equal those of aacec35.
