@@ -168,7 +168,7 @@ $(FLOW)/eco/ocg.odb: $(FLOW)/eco/inputs.sha
 	@rm -f $(@D)/unroute.txt
 	@for pass in $$(seq $(ECO_ROUTE_PASSES)); do \
 	    echo "eco: route.tcl, pass $$pass"; set +e; \
-	    $(ECO_ENV) $(OPENROAD_ROUTE) flow/eco/route.tcl 2>&1 | tee -a $(@D)/ocg.log | \
+	    $(STAGE_ENV) $(ECO_ENV) $(OPENROAD_ROUTE) flow/eco/route.tcl 2>&1 | tee -a $(@D)/ocg.log | \
 	        { grep -E --line-buffered '^eco:|ERROR' || true; }; \
 	    status=$${PIPESTATUS[0]}; \
 	    [ $$status -eq 0 ] && break; \
