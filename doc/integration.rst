@@ -42,8 +42,7 @@ handshake pins lie north of the data. The committed pin order is:
    :file: ../flow/floorplan/pin_order.csv
    :header-rows: 1
 
-``scan_out[2]``, ``scan_out[3]`` and ``scan_out[5]`` lie below the south
-SRAMs S2, S3 and S4.
+No north or south pin lies over a macro, so no scan port net crosses one.
 
 Port budgets
 ------------

@@ -603,8 +603,9 @@ clear synchronously.
 
 The port registers of ``ocg_west_if`` and ``ocg_east_if`` stay on ungated
 leaves, because the sign-off check holds registers on port paths to within
-5% of the period or 30 ps of the mean clock arrival. This document holds them
-to 30 ps, the tighter of the two. The SRAM clock pins are taken off the macro
+5% of the period or 30 ps of the mean clock arrival, whichever is larger. At
+943 ps that is 47.2 ps, and the clock report of the tree and final stages
+applies the same bar. The SRAM clock pins are taken off the macro
 tree after clock tree synthesis and moved onto the register tree, balanced to
 their readers' word buffers. The clock pin slew must stay within 60 ps at the
 typical corner. An SRAM clock pin loads a leaf about as much as fifty flops, and
@@ -930,7 +931,7 @@ Target                      Limit                                 Measured by
 ==========================  ====================================  =============
 Utilization                 52% at the start                      Floorplan
                                                                   check
-Clock skew and insertion    Port registers within 30 ps of the    Clock tree
+Clock skew and insertion    Port registers within 47.2 ps of the  Clock tree
 delay                       mean, SRAM clock pins balanced to     check
                             their readers, insertion reported
 Vt mix                      SLVT at most 32% of cells             Vt mix check

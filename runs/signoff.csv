@@ -1,16 +1,16 @@
 name,figure,value
 ocg,bench_records_per_kcycle,930
 ocg,bench_tile_latency_cycles,13
-ocg,cell_area_um2,7885.7
+ocg,cell_area_um2,7895.38
 ocg,core_area_um2,24651.2
 ocg,die_area_um2,26112.4
 ocg,excepted_endpoints,4
 ocg,exceptions,6
-ocg,hold_slack_ns,0.003548
+ocg,hold_slack_ns,0.004367
 ocg,max_delays_ns,0.943
 ocg,period_ns,0.943
-ocg,power_mw,89.1767
-ocg,setup_slack_ns,0.003141
+ocg,power_mw,89.2269
+ocg,setup_slack_ns,0.002413
 ocg,synth_cells,49411
 ocg,timed_endpoints,36503
-ocg,wire_length_um,367055
+ocg,wire_length_um,368383

@@ -21,3 +21,9 @@ third_pass,global,-5.4,-11.5,3.2,0,,
 third_pass,final,3.1,0.0,3.5,,0,14315
 revb_third_pass,eco,3.2,,3.9,,0,
 revb_scan_fix,eco,3.2,,3.9,,0,
+fourth_run,place,-3.4,-4.8,14.8,,,
+fourth_run,cts,5.6,0.0,7.0,,,
+fourth_run,global,-4.8,-8.3,6.9,0,,
+fourth_run,route,-11.5,-11.5,-2.2,,0,
+fourth_run,eco,2.4,0.0,4.4,,0,
+fourth_run,final,2.4,0.0,4.4,,0,14325
