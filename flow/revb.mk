@@ -39,16 +39,17 @@ $(REVB_FLOW)/changes/ocg.odb: $(REVB_FLOW)/changes/inputs.sha
 	done; \
 	cp $$previous $@
 
-# Route the touched nets and extract
-# The timing ECO's routing step reads its input as eco/2_shift.odb, and the
-# per-corner checks read its output, so revision B takes the same file names.
-$(REVB_FLOW)/eco/3_route.odb: $(REVB_FLOW)/changes/ocg.odb flow/eco/route.tcl flow/settings/route.tcl \
+# Route the touched nets, hold M1 to revision A's and extract
+# The per-corner checks read eco/3_route.odb like those of the timing ECO.
+# A failed route moves its database aside, so that make starts it again.
+$(REVB_FLOW)/eco/3_route.odb: $(REVB_FLOW)/changes/ocg.odb $(REVA_DB) eco/route.py flow/settings/route.tcl \
 		flow/settings/final.tcl flow/settings/eco.tcl
 	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/3_route.failed.odb
 	cp $< $(@D)/2_shift.odb
-	$(REVB_ENV) $(OPENROAD_REVB) flow/eco/route.tcl 2>&1 | tee $(@D)/route.log | \
-	    grep -E --line-buffered '^eco:|ERROR|\[INFO DRT-0199\]'
-	@test -f $@
+	$(REVB_ENV) THREADS=$(THREADS) REVA_DB=$(REVA_DB) $(OPENDB_REVB) eco/route.py 2>&1 | tee $(@D)/route.log | \
+	    grep -E --line-buffered '^eco:|ERROR|\[INFO DRT-0199\]' || \
+	    { mv -f $@ $(@D)/3_route.failed.odb 2>/dev/null; echo "revb: routing failed, see $(@D)/route.log"; exit 1; }
 
 # Time each mode at each corner alone, and the reserves at SS and FF
 REVB_TIMING := $(REVB_FLOW)/timing

@@ -142,6 +142,68 @@ both changes and stopped in its first pass with DRT-1231 (no access point)
 on 29 pins of untouched cells, clock buffers among them. The option can
 therefore serve neither revision, and the M1 difference is open.
 
+M1 after the VIA12 hold
+-----------------------
+
+With ``via_in_pin_layer M1`` in both revisions, ``make revb-xor`` on the
+rebuilt base still found 43 differences on 19/0 M1 and none below it. The
+boxes were listed from the two GDS files and mapped to the nets and pins of
+both databases. Every one is the M1 pad of a VIA12 (18 by 22 nm), on a net
+that the changes touch, and the sliver is the part of the pad outside the
+cell's pin (18 by 11 nm, once 18 by 4 nm at the end of a pin). No M1 wire, no
+router patch and no tie stub is among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Count
+     - Nets
+   * - Revision A pad gone with its net's wire
+     - 10
+     - tie nets ``spare_048_low``, ``spare_051_low``, ``spare_063_low``, the
+       spare flops' scan nets, ``_08104_``, ``_08105_``, ``_16485_``,
+       ``_30059_``, ``_39817_``
+   * - New pad beside its pin
+     - 33
+     - 13 on ``eco1_*`` and ``eco2_*`` nets, 10 on tie nets, 10 on the
+       spare flops' scan nets and other touched nets
+
+The router's via-in-pin rule holds the via's centre inside the pin, not its
+M1 enclosure. The reroute lands VIA12 on an M2 track at the edge of an 18 nm
+bar or at the end of a pin, so half of the pad sticks out. Revision A has such
+pads too, and they show in the XOR only where a via moves.
+
+Revision B is now routed by ``eco/route.py`` (``make revb``). It reads
+revision A's M1 wiring, routes, and compares the two wire by wire against the
+cells' M1. A pad of revision A that has no cover is drawn again on the net
+that now owns the pin under it, so no floating stub is left. New pads outside
+revision A's M1 fail the step. On the database of both changes the
+comparison found 33 new pads outside and 10 lost pads, which are the 43 of
+the XOR. The first run, in which routing had stopped on an error, showed all
+36 revision A pads of the touched nets being put back with nothing left over.
+
+A V1 obstruction on each of the 33 via sites did not move them. The second
+routing pass gave the same 33 vias, with 0 DRC markers, so the router does not
+treat a block obstruction on V1 as a conflict. The loop was removed again.
+
+.. code-block:: text
+
+   eco: pass 2, 33 M1 shapes outside revision A's M1, 10 of its shapes gone
+   eco: 66 V1 sites blocked, 27 nets to route again
+
+``detailed_route -bottom_routing_layer`` stops with DRT-0509 in this build.
+``set_routing_layers`` sets M2 as the lowest signal layer, and the router drew
+no M1 wire (M1 wire length 0 um).
+
+The M1 target is still not met. Revision B was not rebuilt to the end, so
+``make revb-checks``, the revision B timing and ``signoff --only`` were not
+run on a new layout. The figures above come from the routing stage of
+``make revb THREADS=4`` on the database of both changes. Two ways remain
+open. One is to compute the access points with ``pin_access``, delete those
+whose pad leaves the pin and route with ``-no_pin_access``. The other is to
+splice the routing into the DEF with the pins held. Neither was tried.
+
 Equivalence
 -----------
 

@@ -1,0 +1,259 @@
+# Revision B detailed routing
+
+import os
+import sys
+import time
+
+import odb
+from openroad import Design, Tech
+
+GRID = 2000
+
+tech = Tech()
+design = Design(tech)
+
+
+def tcl(command):
+    """Run Tcl and stop on its error, which the binding only prints."""
+    status = design.evalTclString(f"catch {{{command}}} ::eco_result")
+    result = design.evalTclString("set ::eco_result")
+    if status != "0":
+        fail(f"Tcl error: {result}")
+    return result
+
+
+def fail(message):
+    sys.exit(f"eco: {message}")
+
+
+def routing_shapes(block, layer_name):
+    """Return every wire shape of the nets on one layer, keyed by rectangle, with its net."""
+    shapes = {}
+    decoder = odb.dbWireDecoder()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        decoder.begin(wire)
+        layer = None
+        point = None
+        while True:
+            opcode = decoder.next()
+            if opcode == odb.dbWireDecoder.END_DECODE:
+                break
+            if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                          odb.dbWireDecoder.VWIRE):
+                layer = decoder.getLayer()
+                point = None
+            elif opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                x, y = decoder.getPoint()[:2]
+                if point is not None and layer.getName() == layer_name and (x, y) != point:
+                    half = layer.getWidth() // 2
+                    rect = (min(x, point[0]) - half, min(y, point[1]) - half,
+                            max(x, point[0]) + half, max(y, point[1]) + half)
+                    shapes[rect] = net.getName()
+                point = (x, y)
+            elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+                via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+                for box in via.getBoxes():
+                    if box.getTechLayer() is not None and box.getTechLayer().getName() == layer_name:
+                        rect = (point[0] + box.xMin(), point[1] + box.yMin(), point[0] + box.xMax(), point[1] + box.yMax())
+                        shapes[rect] = net.getName()
+                layer = decoder.getLayer()
+            elif opcode == odb.dbWireDecoder.RECT and layer.getName() == layer_name:
+                # The Python binding cannot read a patch's offsets, so the patch is kept as a
+                # zero-size shape at its point, which no metal covers.
+                shapes[(point[0], point[1], point[0], point[1], "patch")] = net.getName()
+    return shapes
+
+
+class Cells:
+    """Cell metal on one layer, found by location."""
+
+    def __init__(self, block, layer_name):
+        self.layer_name = layer_name
+        self.grid = {}
+        for inst in block.getInsts():
+            box = inst.getBBox()
+            for gx in range(box.xMin() // GRID, box.xMax() // GRID + 1):
+                for gy in range(box.yMin() // GRID, box.yMax() // GRID + 1):
+                    self.grid.setdefault((gx, gy), []).append(inst)
+
+    def near(self, rect):
+        found = {}
+        for gx in range(rect[0] // GRID, rect[2] // GRID + 1):
+            for gy in range(rect[1] // GRID, rect[3] // GRID + 1):
+                for inst in self.grid.get((gx, gy), []):
+                    box = inst.getBBox()
+                    if box.xMin() <= rect[2] and box.xMax() >= rect[0] and box.yMin() <= rect[3] and box.yMax() >= rect[1]:
+                        found[inst.getId()] = inst
+        return found.values()
+
+    def placed(self, inst, box):
+        corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+        transform = inst.getTransform()
+        for corner in corners:
+            transform.apply(corner)
+        xs = sorted(corner.x() for corner in corners)
+        ys = sorted(corner.y() for corner in corners)
+        return (xs[0], ys[0], xs[1], ys[1])
+
+    def metal(self, rect):
+        """Return the cell shapes on the layer near a rectangle, each with its instance terminal or None."""
+        shapes = []
+        for inst in self.near(rect):
+            master = inst.getMaster()
+            for iterm in inst.getITerms():
+                for mpin in iterm.getMTerm().getMPins():
+                    for box in mpin.getGeometry():
+                        if box.getTechLayer() is not None and box.getTechLayer().getName() == self.layer_name:
+                            shapes.append((self.placed(inst, box), iterm))
+            for box in master.getObstructions():
+                if box.getTechLayer() is not None and box.getTechLayer().getName() == self.layer_name:
+                    shapes.append((self.placed(inst, box), None))
+        return shapes
+
+
+def covered(rect, others):
+    """Tell whether a rectangle lies wholly inside the union of the others."""
+    if len(rect) > 4:
+        return False
+    xs = sorted({rect[0], rect[2]} | {min(max(o[0], rect[0]), rect[2]) for o in others}
+                | {min(max(o[2], rect[0]), rect[2]) for o in others})
+    ys = sorted({rect[1], rect[3]} | {min(max(o[1], rect[1]), rect[3]) for o in others}
+                | {min(max(o[3], rect[1]), rect[3]) for o in others})
+    for x0, x1 in zip(xs, xs[1:]):
+        for y0, y1 in zip(ys, ys[1:]):
+            cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            if not any(o[0] <= cx <= o[2] and o[1] <= cy <= o[3] for o in others):
+                return False
+    return True
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def uncovered(shapes, reference, cells):
+    """Return the shapes that neither the cells nor the reference shapes cover."""
+    found = []
+    for rect, net in shapes.items():
+        if rect in reference:
+            continue
+        others = [shape for shape, _ in cells.metal(rect)] + [other for other in reference if overlaps(other, rect)]
+        if not covered(rect, others):
+            found.append((rect, net))
+    return found
+
+
+def compare(before, after, cells):
+    """Split the differences into new shapes outside the old metal and old shapes that the new metal lacks."""
+    return uncovered(after, before, cells), uncovered(before, after, cells)
+
+
+def microns(rect):
+    return f"({rect[0] / 1000:.3f}, {rect[1] / 1000:.3f}) to ({rect[2] / 1000:.3f}, {rect[3] / 1000:.3f})"
+
+
+def main():
+    reports = os.path.join(os.environ["FLOW"], "eco")
+
+    # Set the thread count, which a Python session leaves at one
+    tcl(f"set_thread_count {os.environ['THREADS']}")
+
+    tcl(f"""
+source flow/settings/common.tcl
+source flow/settings/route.tcl
+source flow/settings/final.tcl
+source flow/settings/eco.tcl
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {{ read_lef $lef }}
+read_db {reports}/2_shift.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+""")
+    block = tech.getDB().getChip().getBlock()
+    pin_layer = tcl("set via_in_pin_layer")
+
+    # Read revision A's M1 wiring
+    started = time.time()
+    source = odb.dbDatabase.create()
+    odb.read_db(source, os.environ["REVA_DB"])
+    before = routing_shapes(source.getChip().getBlock(), pin_layer)
+    odb.dbDatabase.destroy(source)
+    cells = Cells(block, pin_layer)
+    print(f"eco: revision A has {len(before)} {pin_layer} wiring shapes ({time.time() - started:.0f} s)")
+
+    # Route the nets without wires
+    tcl(f"""
+detailed_route -output_drc {reports}/drc.rpt -output_maze {reports}/maze.log \\
+    -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1 \\
+    -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer
+""")
+
+    # Compare M1 with revision A
+    # The router holds only the via's centre inside the pin, so a VIA12 on a pin's end or on an
+    # 18 nm bar puts half of its M1 pad beside the pin. A V1 obstruction on such a site did not
+    # move the via, so these pads are listed and fail the step.
+    after = routing_shapes(block, pin_layer)
+    outside, lost = compare(before, after, cells)
+    print(f"eco: {len(outside)} {pin_layer} shapes outside revision A's {pin_layer}, {len(lost)} of its shapes gone")
+    for rect, name in outside:
+        print(f"eco:   outside {name} {microns(rect)}")
+
+    # Put back revision A's M1 pads that the reroute took away
+    # Each pad goes on the net that now owns the pin under it, so that it is no floating stub. It
+    # is drawn as a short M1 wire of the pad's width, whose end extensions give the pad's height.
+    encoder = odb.dbWireEncoder()
+    layer = block.getTech().findLayer(pin_layer)
+    for rect, name in lost:
+        owners = {iterm.getNet().getName(): iterm for shape, iterm in cells.metal(rect)
+                  if iterm is not None and iterm.getNet() is not None and overlaps(shape, rect)
+                  and iterm.getNet().getSigType() not in ("POWER", "GROUND")}
+        if len(owners) != 1:
+            fail(f"revision A's pad of {name} at {microns(rect)} lies on {len(owners)} signal pins")
+        if rect[2] - rect[0] != layer.getWidth():
+            fail(f"revision A's shape of {name} at {microns(rect)} is no via pad")
+        net = block.findNet(next(iter(owners)))
+        wire = net.getWire() or odb.dbWire_create(net)
+        x, y = (rect[0] + rect[2]) // 2, (rect[1] + rect[3]) // 2
+        extension = (rect[2] - rect[0]) // 2
+        encoder.append(wire)
+        encoder.newPath(layer, "ROUTED")
+        encoder.addPoint(x, rect[1] + extension)
+        encoder.addPoint(x, rect[3] - extension)
+        encoder.end()
+        print(f"eco: restored {name}'s pad at {microns(rect)} on {net.getName()}")
+
+    # Compare M1 with revision A again
+    after = routing_shapes(block, pin_layer)
+    outside, lost = compare(before, after, cells)
+    print(f"eco: {len(outside)} {pin_layer} shapes outside revision A's {pin_layer}, {len(lost)} of its shapes gone")
+
+    # Count what is left
+    antennas = int(tcl(f"check_antennas -report_file {reports}/antenna.rpt"))
+    markers = 0
+    if os.path.exists(f"{reports}/drc.rpt"):
+        with open(f"{reports}/drc.rpt") as handle:
+            markers = sum(1 for line in handle if line.strip().startswith("violation type:"))
+    routed = tcl("design_is_routed -verbose") == "1"
+    print(f"eco: {markers} DRC markers and {antennas} antenna violations after detailed routing")
+    tcl(f"write_db {reports}/3_route.odb")
+
+    # Extract the routed database for the timing checks
+    # Extraction rewrites the wires in memory, so it follows the write.
+    tcl(f"""
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef {reports}/3_route.spef
+""")
+
+    if markers or antennas:
+        fail(f"{markers} DRC markers and {antennas} antenna violations remain, see {reports}")
+    if not routed:
+        fail("some nets are not routed")
+    if outside or lost:
+        fail(f"{pin_layer} differs from revision A in {len(outside) + len(lost)} shapes")
+
+
+if __name__ == "__main__":
+    main()
