@@ -23,7 +23,7 @@
   "bench": {
     "top": "ocg_tb",
     "files": ["build/revb/src/tb/ocg_tb.sv"],
-    "inc": [],
+    "inc": ["build/revb/src/tb"],
     "data": ["build/revb/src/tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
