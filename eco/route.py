@@ -1,6 +1,8 @@
 # Revision B detailed routing
 
+import bisect
 import os
+import subprocess
 import sys
 import time
 
@@ -8,6 +10,7 @@ import odb
 from openroad import Design, Tech
 
 GRID = 2000
+DIRECTIONS = ("EAST", "WEST", "NORTH", "SOUTH", "UP", "DOWN")
 
 tech = Tech()
 design = Design(tech)
@@ -151,6 +154,184 @@ def compare(before, after, cells):
     return uncovered(after, before, cells), uncovered(before, after, cells)
 
 
+def placed_point(inst, point):
+    """Place an access point, which the router keeps relative to the instance's lower-left corner."""
+    location = inst.getLocation()
+    return (location[0] + point[0], location[1] + point[1])
+
+
+class Access:
+    """Access points of the instances on the nets to route, held to sites whose VIA12 pad stays on the pin."""
+
+    def __init__(self, block, cells):
+        self.block = block
+        self.cells = cells
+        self.layer = block.getTech().findLayer("M1")
+        self.via = block.getTech().findVia("VIA12")
+        self.pad = next(box for box in self.via.getBoxes() if box.getTechLayer().getName() == "M1")
+        self.tracks = sorted(set(block.findTrackGrid(block.getTech().findLayer("M2")).getGridY()))
+        self.vias = {}
+        for via in block.getTech().getVias():
+            self.vias.setdefault(via.getBottomLayer().getName(), via)
+        self.vias[self.layer.getName()] = self.via
+        grid = block.getGCellGrid()
+        self.columns = sorted(grid.getGridX())
+        self.rows = sorted(grid.getGridY())
+
+    def shapes(self, inst, mpin):
+        return [self.cells.placed(inst, box) for box in mpin.getGeometry()
+                if box.getTechLayer() is not None and box.getTechLayer().getName() == self.layer.getName()]
+
+    def fits(self, metal, site):
+        x, y = site
+        return covered((x + self.pad.xMin(), y + self.pad.yMin(), x + self.pad.xMax(), y + self.pad.yMax()), metal)
+
+    def sites(self, metal):
+        """Return the M2 track crossings of the pin's vertical bars at which the whole pad lies on the pin."""
+        width = self.pad.xMax() - self.pad.xMin()
+        found = set()
+        for bar in metal:
+            if bar[2] - bar[0] == width:
+                x = (bar[0] + bar[2]) // 2
+                for y in self.tracks:
+                    if bar[1] <= y <= bar[3] and self.fits(metal, (x, y)):
+                        found.add((x, y))
+        return found
+
+    def gcell(self, point):
+        return bisect.bisect_right(self.columns, point[0]) - 1, bisect.bisect_right(self.rows, point[1]) - 1
+
+    def classes(self, insts, path):
+        """Return the points of each access class of the instances, keyed by master, index, pin name and order."""
+        # Clear the classes in a scratch copy and see which points go
+        # The binding cannot list the points of one class. One class of a master is cleared
+        # at a time, so that each point lost belongs to a known class, and the highest index
+        # goes first, so that no clearing can renumber a class still to be cleared.
+        wanted = {}
+        for inst in insts:
+            wanted.setdefault(inst.getMaster().getName(), set()).add(inst.getPinAccessIdx())
+        by_id = {}
+        for access in self.block.getAccessPoints():
+            by_id[access.getId()] = access
+        scratch = odb.dbDatabase.create()
+        odb.read_db(scratch, path)
+        left = {access.getId() for access in scratch.getChip().getBlock().getAccessPoints()}
+        points = {}
+        while any(wanted.values()):
+            cleared = {}
+            for master, indices in wanted.items():
+                if indices:
+                    index = max(indices)
+                    indices.remove(index)
+                    cleared[master] = index
+                    for mterm in scratch.findMaster(master).getMTerms():
+                        for mpin in mterm.getMPins():
+                            mpin.clearPinAccess(index)
+            now = {access.getId() for access in scratch.getChip().getBlock().getAccessPoints()}
+            for point in left - now:
+                access = by_id[point]
+                mpin = access.getMPin()
+                if mpin is None:
+                    continue
+                master = mpin.getMTerm().getMaster().getName()
+                order = next(order for order, pin in enumerate(mpin.getMTerm().getMPins()) if pin.getId() == mpin.getId())
+                points.setdefault((master, cleared[master], mpin.getMTerm().getName(), order), []).append(access)
+            left = now
+        odb.dbDatabase.destroy(scratch)
+        return points
+
+    def copy(self, inst, mpin, index, site, layer, source=None):
+        location = inst.getLocation()
+        access = odb.dbAccessPoint.create(self.block, mpin, index)
+        access.setPoint(odb.Point(site[0] - location[0], site[1] - location[1]))
+        access.setLayer(layer)
+        if source is None:
+            access.setAccess(True, "UP")
+        else:
+            for direction in DIRECTIONS:
+                if source.hasAccess(direction):
+                    access.setAccess(True, direction)
+            access.setLowType(source.getLowType())
+            access.setHighType(source.getHighType())
+        access.addTechVia(1, self.vias[layer.getName()])
+        return access
+
+    def hold(self, nets, path):
+        """Give each instance on the nets to route access of its own, on sites whose pad stays on the pin."""
+        insts = {iterm.getInst().getName(): iterm.getInst() for net in nets for iterm in net.getITerms()}
+        old = self.classes(insts.values(), path)
+
+        # Take indices above those in use
+        # Access points belong to every instance of the same master, orientation and track
+        # offset, so each of these instances gets an index of its own and the others keep
+        # theirs.
+        top = {}
+        for inst in self.block.getInsts():
+            name = inst.getMaster().getName()
+            top[name] = max(top.get(name, 0), inst.getPinAccessIdx())
+        for master, index, _, _ in old:
+            top[master] = max(top[master], index)
+
+        # Copy the points of each pin, M1 ones only where the pad stays on the pin
+        # Pins with M2 metal are reached on M2 and keep all their points. On M1 the sites
+        # inside the pin are added. The router takes a pin's points from inside its routing
+        # window only, and a pin with no point on its side of a window edge stopped it
+        # (DRT-1231), so an old M1 point stays in each GCell that the pin reaches and the
+        # sites miss. The old preferred point stays preferred if it is kept, otherwise the
+        # nearest site takes its place.
+        routed = {net.getName() for net in nets}
+        count = 0
+        spare = []
+        for name in sorted(insts):
+            inst = insts[name]
+            master = inst.getMaster().getName()
+            top[master] += 1
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                term = iterm.getMTerm().getName()
+                preferred = {access.getMPin().getId(): access for access in iterm.getPrefAccessPoints()}
+                for order, mpin in enumerate(iterm.getMTerm().getMPins()):
+                    points = old.get((master, inst.getPinAccessIdx(), term, order), [])
+                    layers = {box.getTechLayer().getName() for box in mpin.getGeometry() if box.getTechLayer() is not None}
+                    metal = self.shapes(inst, mpin)
+                    sites = self.sites(metal) if layers == {self.layer.getName()} else set()
+                    kept = {}
+                    beside = []
+                    for access in points:
+                        site = placed_point(inst, access.getPoint())
+                        layer = access.getLayer().getName()
+                        if layer == self.layer.getName() and not any(rect[0] <= site[0] <= rect[2] and rect[1] <= site[1] <= rect[3]
+                                                                    for rect in metal):
+                            fail(f"an access point of {name}/{term} at {site} lies off the pin")
+                        if not sites or layer != self.layer.getName() or self.fits(metal, site):
+                            kept[(site, layer)] = access
+                        else:
+                            beside.append((site, layer, access))
+                    for site in sites:
+                        kept.setdefault((site, self.layer.getName()), None)
+                    reached = {self.gcell(site) for site, _ in kept}
+                    for site, layer, access in beside:
+                        if self.gcell(site) not in reached:
+                            kept[(site, layer)] = access
+                            if iterm.getNet() is not None and iterm.getNet().getName() in routed:
+                                spare.append(f"{name}/{term} at {site[0] / 1000:.3f} {site[1] / 1000:.3f}")
+                    if not kept:
+                        continue
+                    source = preferred.get(mpin.getId())
+                    first = placed_point(inst, source.getPoint()) if source is not None else min(site for site, _ in kept)
+                    ordered = sorted(kept, key=lambda key: (abs(key[0][0] - first[0]) + abs(key[0][1] - first[1]), key))
+                    tech = self.block.getTech()
+                    created = [self.copy(inst, mpin, top[master], site, tech.findLayer(layer), kept[(site, layer)])
+                               for site, layer in ordered]
+                    iterm.setAccessPoint(mpin, created[0])
+                    count += len(created)
+            inst.setPinAccessIdx(top[master])
+        for point in spare:
+            print(f"eco: old access point kept on {point}")
+        return len(insts), count, len(spare)
+
+
 def microns(rect):
     return f"({rect[0] / 1000:.3f}, {rect[1] / 1000:.3f}) to ({rect[2] / 1000:.3f}, {rect[3] / 1000:.3f})"
 
@@ -158,17 +339,39 @@ def microns(rect):
 def main():
     reports = os.path.join(os.environ["FLOW"], "eco")
 
-    # Set the thread count, which a Python session leaves at one
-    tcl(f"set_thread_count {os.environ['THREADS']}")
-
-    tcl(f"""
+    settings = """
 source flow/settings/common.tcl
 source flow/settings/route.tcl
 source flow/settings/final.tcl
 source flow/settings/eco.tcl
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {{ read_lef $lef }}
+foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
+"""
+
+    # Compute the access points in a session of their own
+    # The router keeps its own copy of the design after pin_access, so an edit of the access
+    # points in the same session would not reach detailed_route.
+    access_db = f"{reports}/2_access.odb"
+    if not os.path.exists(access_db) or os.path.getmtime(access_db) < os.path.getmtime(f"{reports}/2_shift.odb"):
+        print("eco: computing pin access")
+        script = settings + f"""
 read_db {reports}/2_shift.odb
+set_routing_layers -signal $signal_layers -clock $clock_layers
+pin_access -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer
+write_db {access_db}.partial
+"""
+        with open(f"{reports}/access.log", "w") as log:
+            status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", os.environ["THREADS"], "-exit"],
+                                    input=script + "exit\n", text=True, stdout=log, stderr=subprocess.STDOUT).returncode
+        if status != 0 or not os.path.exists(f"{access_db}.partial"):
+            fail(f"pin access failed, see {reports}/access.log")
+        os.replace(f"{access_db}.partial", access_db)
+
+    # Set the thread count, which a Python session leaves at one
+    tcl(f"set_thread_count {os.environ['THREADS']}")
+
+    tcl(settings + f"""
+read_db {access_db}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 """)
     block = tech.getDB().getChip().getBlock()
@@ -183,17 +386,24 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
     cells = Cells(block, pin_layer)
     print(f"eco: revision A has {len(before)} {pin_layer} wiring shapes ({time.time() - started:.0f} s)")
 
-    # Route the nets without wires
+    # Hold the touched pins' vias to pads inside the pins
+    # The router's via-in-pin rule holds only the via's centre inside the pin, so a VIA12 on a
+    # pin's end or on an 18 nm bar puts half of its M1 pad beside the pin.
+    started = time.time()
+    nets = [net for net in block.getNets() if net.getWire() is None and net.getSigType() not in ("POWER", "GROUND")
+            and net.getITerms()]
+    insts, points, spare = Access(block, cells).hold(nets, access_db)
+    print(f"eco: {len(nets)} nets to route, {insts} instances given {points} access points of their own, "
+          f"{spare} old M1 points kept beside their pins ({time.time() - started:.0f} s)")
+
+    # Route the nets without wires on the access points left
     tcl(f"""
-detailed_route -output_drc {reports}/drc.rpt -output_maze {reports}/maze.log \\
+detailed_route -no_pin_access -output_drc {reports}/drc.rpt -output_maze {reports}/maze.log \\
     -droute_end_iter $route_end_iteration -drc_report_iter_step 10 -verbose 1 \\
     -via_in_pin_bottom_layer $via_in_pin_layer -via_in_pin_top_layer $via_in_pin_layer
 """)
 
     # Compare M1 with revision A
-    # The router holds only the via's centre inside the pin, so a VIA12 on a pin's end or on an
-    # 18 nm bar puts half of its M1 pad beside the pin. A V1 obstruction on such a site did not
-    # move the via, so these pads are listed and fail the step.
     after = routing_shapes(block, pin_layer)
     outside, lost = compare(before, after, cells)
     print(f"eco: {len(outside)} {pin_layer} shapes outside revision A's {pin_layer}, {len(lost)} of its shapes gone")
