@@ -188,14 +188,11 @@ class Access:
 
     def sites(self, metal):
         """Return the M2 track crossings of the pin's vertical bars at which the whole pad lies on the pin."""
-        width = self.pad.xMax() - self.pad.xMin()
         found = set()
         for bar in metal:
-            if bar[2] - bar[0] == width:
+            if bar[2] - bar[0] >= self.pad.xMax() - self.pad.xMin():
                 x = (bar[0] + bar[2]) // 2
-                for y in self.tracks:
-                    if bar[1] <= y <= bar[3] and self.fits(metal, (x, y)):
-                        found.add((x, y))
+                found |= {(x, y) for y in self.tracks if bar[1] <= y <= bar[3] and self.fits(metal, (x, y))}
         return found
 
     def gcell(self, point):
@@ -274,10 +271,9 @@ class Access:
 
         # Copy the points of each pin, M1 ones only where the pad stays on the pin
         # Pins with M2 metal are reached on M2 and keep all their points. On M1 the sites
-        # inside the pin are added. The router takes a pin's points from inside its routing
-        # window only, and a pin with no point on its side of a window edge stopped it
-        # (DRT-1231), so an old M1 point stays in each GCell that the pin reaches and the
-        # sites miss. The old preferred point stays preferred if it is kept, otherwise the
+        # inside the pin are added. The router seems to take a pin's points from inside its
+        # routing window only, and a pin arm left without points stopped it (DRT-1231), so an
+        # old M1 point stays in each GCell that the sites miss. The old preferred point stays preferred if it is kept, otherwise the
         # nearest site takes its place.
         routed = {net.getName() for net in nets}
         count = 0

@@ -204,6 +204,124 @@ open. One is to compute the access points with ``pin_access``, delete those
 whose pad leaves the pin and route with ``-no_pin_access``. The other is to
 splice the routing into the DEF with the pins held. Neither was tried.
 
+M1 with access points inside the pins
+-------------------------------------
+
+The new pads that stuck out came from the router's access points. Pin access
+prefers points on both track grids, and in this library many pins have short
+horizontal M1 arms whose edge lies on an M2 track at an M1 track column. A
+VIA12 there has its centre on the pin's edge and half of its pad beside it.
+Access points are shared by every instance of the same master, orientation
+and track offset, so they cannot be cut back for the touched instances
+without leaving the untouched members of the class without access.
+
+``eco/route.py`` now computes pin access in a session of its own and gives
+every instance on a net to route an access index of its own before routing
+with ``-no_pin_access``. On M1-only pins the new index holds the M2 track
+crossings of the pin's vertical bars at which the whole pad lies on the pin,
+and the old points whose pad fits. Pins that carry M2 metal, such as the D
+and SI pins of the scan flops, keep all their points, because they are
+reached on M2 and take no VIA12. The binding cannot list the points of one
+class, so they are found by clearing the class in a scratch copy of the
+database and seeing which points go. Revision A pads that lose their vias are
+still drawn back on the net that owns the pin.
+
+Three things went wrong on the way, all on a trial database of 861 nets cut
+from the placed design and routed as revision A. Points on M1 alone for pins
+with M2 metal stopped the router with DRT-1231. Replacing the points of whole
+classes instead of single instances stopped it with DRT-1231 on the QN pin of
+a flop whose arm had lost its points. The router seems to take a pin's points
+from inside its routing window only. Points copied without their layer's own
+via broke a net (DRT-0206). The route now keeps an old point in any GCell
+that a pin reaches and its sites miss, and it copies each point with its
+directions and the via of its layer. No old point had to be kept beside a pin
+on the rebuilt base.
+
+On the rebuilt base (``ocg.odb`` SHA-256 starting with ``2dc13900ef97980f``),
+``make revb revb-checks THREADS=4`` read:
+
+.. code-block:: text
+
+   eco: 86 nets to route, 317 instances given 6405 access points of their own, 0 old M1 points kept beside their pins (2 s)
+   eco: 0 M1 shapes outside revision A's M1, 33 of its shapes gone
+   eco: 0 M1 shapes outside revision A's M1, 0 of its shapes gone
+   eco: 0 DRC markers and 0 antenna violations after detailed routing
+   check: 19/0 M1: 1635256 and 1635324 shapes, 0 differences (15 s)
+   check: pass, no difference on 30 layers through M1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Access points
+     - New pads outside
+     - Revision A pads lost
+     - XOR through M1
+     - DRC markers
+   * - Trial, 40 nets rewired
+     - Shared
+     - 12
+     - 8
+     -
+     - 0
+   * - Trial, 40 nets rewired
+     - Own, inside the pins
+     - 0
+     - 20
+     -
+     - 0
+   * - Trial, 80 nets rewired
+     - Shared
+     - 18
+     - 15
+     -
+     - 0
+   * - Trial, 80 nets rewired
+     - Own, inside the pins
+     - 0
+     - 42
+     -
+     - 0
+   * - Rebuilt base
+     - Shared
+     - 32
+     - 8
+     -
+     - 0
+   * - Rebuilt base
+     - Own, inside the pins
+     - 0
+     - 33
+     - 0
+     - 0
+
+Lost pads are drawn back before the comparison that fails the step, so none
+of them reaches the XOR. The shared row on the rebuilt base is the routing
+stage of the previous ``eco/route.py`` alone, run on the same database of
+both changes, and was not streamed. Its 32 pads outside would have failed the
+step. The trial rows with their own points come from earlier cuts of the
+script, which took sites on 18 nm bars only.
+
+More pads are lost with the new points, because more vias move off revision
+A's sites into the pins. The drawn-back pads are M1 alone, so the router's
+DRC report does not cover them. They restore revision A's M1 exactly, which
+the XOR shows.
+
+Revision B timing on the new layout passes at both corners in both modes.
+
+.. code-block:: text
+
+   timing: eco func slow setup 2.4 ps (TNS 0.0), hold 21.7 ps (TNS 0.0)
+   timing: eco func fast setup 232.4 ps (TNS 0.0), hold 4.4 ps (TNS 0.0)
+   timing: eco shift slow setup 6026.9 ps (TNS 0.0), hold 21.7 ps (TNS 0.0)
+   timing: eco shift fast setup 6439.3 ps (TNS 0.0), hold 4.4 ps (TNS 0.0)
+
+The keep stage has +90.3 ps at SS in the rebuilt revision A and +41.5 ps in
+revision B, so the changes cost it 48.8 ps on this base against 38.1 ps on the
+earlier one. ``make revb-reserve`` passes, and ``make revb-gates`` and
+``make revb-scan`` pass as before (37 spare gates, 8 chains with 0 wrong bits).
+``signoff`` was not run on this layout, nor was the equivalence check.
+
 Equivalence
 -----------
 
@@ -228,7 +346,7 @@ Own checks
 =====================  ===============================  ========================================
 Check                  Revision B                       Seen to fail on
 =====================  ===============================  ========================================
-``make revb-xor``      FAIL, 142 differences on M1      A copy with
+``make revb-xor``      pass, 0 differences through M1   A copy with
                                                         ``u_slot_assigner.counter[0]_reg`` moved
                                                         by one site: differences on every layer
                                                         from 1/0 well to 19/0 M1
