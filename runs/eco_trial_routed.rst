@@ -142,6 +142,186 @@ both changes and stopped in its first pass with DRT-1231 (no access point)
 on 29 pins of untouched cells, clock buffers among them. The option can
 therefore serve neither revision, and the M1 difference is open.
 
+M1 after the VIA12 hold
+-----------------------
+
+With ``via_in_pin_layer M1`` in both revisions, ``make revb-xor`` on the
+rebuilt base still found 43 differences on 19/0 M1 and none below it. The
+boxes were listed from the two GDS files and mapped to the nets and pins of
+both databases. Every one is the M1 pad of a VIA12 (18 by 22 nm), on a net
+that the changes touch, and the sliver is the part of the pad outside the
+cell's pin (18 by 11 nm, once 18 by 4 nm at the end of a pin). No M1 wire, no
+router patch and no tie stub is among them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Count
+     - Nets
+   * - Revision A pad gone with its net's wire
+     - 10
+     - tie nets ``spare_048_low``, ``spare_051_low``, ``spare_063_low``, the
+       spare flops' scan nets, ``_08104_``, ``_08105_``, ``_16485_``,
+       ``_30059_``, ``_39817_``
+   * - New pad beside its pin
+     - 33
+     - 13 on ``eco1_*`` and ``eco2_*`` nets, 10 on tie nets, 10 on the
+       spare flops' scan nets and other touched nets
+
+The router's via-in-pin rule holds the via's centre inside the pin, not its
+M1 enclosure. The reroute lands VIA12 on an M2 track at the edge of an 18 nm
+bar or at the end of a pin, so half of the pad sticks out. Revision A has such
+pads too, and they show in the XOR only where a via moves.
+
+Revision B is now routed by ``eco/route.py`` (``make revb``). It reads
+revision A's M1 wiring, routes, and compares the two wire by wire against the
+cells' M1. A pad of revision A that has no cover is drawn again on the net
+that now owns the pin under it, so no floating stub is left. New pads outside
+revision A's M1 fail the step. On the database of both changes the
+comparison found 33 new pads outside and 10 lost pads, which are the 43 of
+the XOR. The first run, in which routing had stopped on an error, showed all
+36 revision A pads of the touched nets being put back with nothing left over.
+
+A V1 obstruction on each of the 33 via sites did not move them. The second
+routing pass gave the same 33 vias, with 0 DRC markers, so the router does not
+treat a block obstruction on V1 as a conflict. The loop was removed again.
+
+.. code-block:: text
+
+   eco: pass 2, 33 M1 shapes outside revision A's M1, 10 of its shapes gone
+   eco: 66 V1 sites blocked, 27 nets to route again
+
+``detailed_route -bottom_routing_layer`` stops with DRT-0509 in this build.
+``set_routing_layers`` sets M2 as the lowest signal layer, and the router drew
+no M1 wire (M1 wire length 0 um).
+
+The M1 target is still not met. Revision B was not rebuilt to the end, so
+``make revb-checks``, the revision B timing and ``signoff --only`` were not
+run on a new layout. The figures above come from the routing stage of
+``make revb THREADS=4`` on the database of both changes. Two ways remain
+open. One is to compute the access points with ``pin_access``, delete those
+whose pad leaves the pin and route with ``-no_pin_access``. The other is to
+splice the routing into the DEF with the pins held. Neither was tried.
+
+M1 with access points inside the pins
+-------------------------------------
+
+The new pads that stuck out came from the router's access points. Pin access
+prefers points on both track grids, and in this library many pins have short
+horizontal M1 arms whose edge lies on an M2 track at an M1 track column. A
+VIA12 there has its centre on the pin's edge and half of its pad beside it.
+Access points are shared by every instance of the same master, orientation
+and track offset, so they cannot be cut back for the touched instances
+without leaving the untouched members of the class without access.
+
+``eco/route.py`` now computes pin access in a session of its own and gives
+every instance on a net to route an access index of its own before routing
+with ``-no_pin_access``. On M1-only pins the new index holds the M2 track
+crossings of the pin's vertical bars at which the whole pad lies on the pin,
+and the old points whose pad fits. Pins that carry M2 metal, such as the D
+and SI pins of the scan flops, keep all their points, because they are
+reached on M2 and take no VIA12. The binding cannot list the points of one
+class, so they are found by clearing the class in a scratch copy of the
+database and seeing which points go. Revision A pads that lose their vias are
+still drawn back on the net that owns the pin.
+
+Three things went wrong on the way, all on a trial database of 861 nets cut
+from the placed design and routed as revision A. Points on M1 alone for pins
+with M2 metal stopped the router with DRT-1231. Replacing the points of whole
+classes instead of single instances stopped it with DRT-1231 on the QN pin of
+a flop whose arm had lost its points. The router seems to take a pin's points
+from inside its routing window only. Points copied without their layer's own
+via broke a net (DRT-0206). The route now keeps an old point in any GCell
+that a pin reaches and its sites miss, and it copies each point with its
+directions and the via of its layer. No old point had to be kept beside a pin
+on the rebuilt base.
+
+On the rebuilt base (``ocg.odb`` SHA-256 starting with ``2dc13900ef97980f``),
+``make revb revb-checks THREADS=4`` read:
+
+.. code-block:: text
+
+   eco: 86 nets to route, 317 instances given 6405 access points of their own, 0 old M1 points kept beside their pins (2 s)
+   eco: 0 M1 shapes outside revision A's M1, 33 of its shapes gone
+   eco: 0 M1 shapes outside revision A's M1, 0 of its shapes gone
+   eco: 0 DRC markers and 0 antenna violations after detailed routing
+   check: 19/0 M1: 1635256 and 1635324 shapes, 0 differences (15 s)
+   check: pass, no difference on 30 layers through M1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Access points
+     - New pads outside
+     - Revision A pads lost
+     - XOR through M1
+     - DRC markers
+   * - Trial, 40 nets rewired
+     - Shared
+     - 12
+     - 8
+     -
+     - 0
+   * - Trial, 40 nets rewired
+     - Own, inside the pins
+     - 0
+     - 20
+     -
+     - 0
+   * - Trial, 80 nets rewired
+     - Shared
+     - 18
+     - 15
+     -
+     - 0
+   * - Trial, 80 nets rewired
+     - Own, inside the pins
+     - 0
+     - 42
+     -
+     - 0
+   * - Rebuilt base
+     - Shared
+     - 32
+     - 8
+     -
+     - 0
+   * - Rebuilt base
+     - Own, inside the pins
+     - 0
+     - 33
+     - 0
+     - 0
+
+Lost pads are drawn back before the comparison that fails the step, so none
+of them reaches the XOR. The shared row on the rebuilt base is the routing
+stage of the previous ``eco/route.py`` alone, run on the same database of
+both changes, and was not streamed. Its 32 pads outside would have failed the
+step. The trial rows with their own points come from earlier cuts of the
+script, which took sites on 18 nm bars only.
+
+More pads are lost with the new points, because more vias move off revision
+A's sites into the pins. The drawn-back pads are M1 alone, so the router's
+DRC report does not cover them. They restore revision A's M1 exactly, which
+the XOR shows.
+
+Revision B timing on the new layout passes at both corners in both modes.
+
+.. code-block:: text
+
+   timing: eco func slow setup 2.4 ps (TNS 0.0), hold 21.7 ps (TNS 0.0)
+   timing: eco func fast setup 232.4 ps (TNS 0.0), hold 4.4 ps (TNS 0.0)
+   timing: eco shift slow setup 6026.9 ps (TNS 0.0), hold 21.7 ps (TNS 0.0)
+   timing: eco shift fast setup 6439.3 ps (TNS 0.0), hold 4.4 ps (TNS 0.0)
+
+The keep stage has +90.3 ps at SS in the rebuilt revision A and +41.5 ps in
+revision B, so the changes cost it 48.8 ps on this base against 38.1 ps on the
+earlier one. ``make revb-reserve`` passes, and ``make revb-gates`` and
+``make revb-scan`` pass as before (37 spare gates, 8 chains with 0 wrong bits).
+``signoff`` was not run on this layout, nor was the equivalence check.
+
 Equivalence
 -----------
 
@@ -166,7 +346,7 @@ Own checks
 =====================  ===============================  ========================================
 Check                  Revision B                       Seen to fail on
 =====================  ===============================  ========================================
-``make revb-xor``      FAIL, 142 differences on M1      A copy with
+``make revb-xor``      pass, 0 differences through M1   A copy with
                                                         ``u_slot_assigner.counter[0]_reg`` moved
                                                         by one site: differences on every layer
                                                         from 1/0 well to 19/0 M1
