@@ -327,7 +327,7 @@ signoff-a: final
 
 signoff-b: revb revb-src
 	status=0; \
-	$(MAKE) --no-print-directory -k revb-checks revb-fourstate || status=1; \
+	$(MAKE) --no-print-directory -k revb-checks revb-fourstate revb-bench revb-model-test || status=1; \
 	signoff run signoff/ocg_revb.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -805,6 +805,19 @@ unchanged. No cell is added or moved, each change uses at most 30 spare gates,
 and a layout XOR of every layer through M1 against revision A must show zero
 differences.
 
+Frozen base
+~~~~~~~~~~~
+
+The base of revision B is revision A as built from a clean clone at commit
+f353b71 by ``make signoff THREADS=4 ROUTE_THREADS=8``, which gave ``SIGNOFF
+PASS ocg: 28 passed`` (*Fourth full sign-off run*). From that commit on, no
+input of revision A's stages changes, so ``make`` rebuilds the same database.
+Its GDS has SHA-256
+``5d0d9978c23f843f8955f3d5c51dcef9081891c7476e688294262097a7483dc0``. The
+stream's header holds the time at which it was written, so a rebuild gives
+the same layers under another SHA-256, and you compare two builds by a layout
+XOR. No second build at the same thread count was run.
+
 Change 1, z-range clip
 ~~~~~~~~~~~~~~~~~~~~~~
 
