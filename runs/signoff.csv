@@ -14,3 +14,18 @@ ocg,setup_slack_ns,0.002413
 ocg,synth_cells,49411
 ocg,timed_endpoints,36503
 ocg,wire_length_um,368383
+ocg_revb,bench_records_per_kcycle,930
+ocg_revb,bench_tile_latency_cycles,13
+ocg_revb,cell_area_um2,7895.38
+ocg_revb,core_area_um2,24651.2
+ocg_revb,die_area_um2,26112.4
+ocg_revb,excepted_endpoints,4
+ocg_revb,exceptions,6
+ocg_revb,hold_slack_ns,0.004384
+ocg_revb,max_delays_ns,0.943
+ocg_revb,period_ns,0.943
+ocg_revb,power_mw,89.2305
+ocg_revb,setup_slack_ns,0.002378
+ocg_revb,synth_cells,50086
+ocg_revb,timed_endpoints,36507
+ocg_revb,wire_length_um,369663
