@@ -83,14 +83,14 @@ The insertion delay inside the block, counted from the ``core_clk`` pin, is:
 ======  ======================  =======================  ======================
 Corner  Shortest to a register  Longest to a register    Mean at the registers
 ======  ======================  =======================  ======================
-SS      315.9 ps                408.5 ps                 358.2 ps
-FF      179.9 ps                247.7 ps                 207.9 ps
+SS      314.9 ps                461.8 ps                 364.4 ps
+FF      180.8 ps                274.8 ps                 212.2 ps
 ======  ======================  =======================  ======================
 
 The figures are rising edges from ``make views-a`` (*Hand-off views*), with
 no driver on the pin. Your tree must clock the neighbour registers that talk
 to ``ocg`` at the block's mean arrival, because the port budgets count from
-it. The west inputs must hold for up to 289.3 ps after the clock edge at the
+it. The west inputs must hold for up to 276.9 ps after the clock edge at the
 pin at SS, which a neighbour clocked at the mean arrival meets.
 
 Reset
@@ -149,8 +149,8 @@ VSS    39.048, 89.048, 139.048, 189.048           7.240, 57.240, 107.240
 
 The specification allows a static drop of 3% on each rail inside the block,
 with 4 mW for each SRAM. Sign-off judges it with ideal sources on the M9
-straps under each pad and 7 mW an SRAM, and measured 1.18% on ``VDD`` and
-1.10% on ``VSS`` at 89.2 mW (*Second full sign-off run*, commit 1ba2835).
+straps under each pad and 7 mW an SRAM, and measured 1.40% on ``VDD`` and
+1.10% on ``VSS`` at 89.2 mW (*Fourth full sign-off run*, commit f353b71).
 The drop in the package and the bumps comes on top of these figures and
 belongs to the chip's own budget.
 
@@ -214,8 +214,8 @@ output arcs count from the ``core_clk`` pin when the clock is propagated.
 
 Note that the views carry no on-chip variation, because
 ``write_timing_model`` ignores the 5% derates. At SS the west inputs keep
-95.4 ps of their budget as a black box without a driver, where the flat
-sign-off run keeps 7.0 ps with its drivers and derates. Judge the ports at
+84.9 ps of their budget as a black box without a driver, where the flat
+sign-off run keeps 2.4 ps with its drivers and derates. Judge the ports at
 sign-off with the netlist, the SPEF and the SDC read flat, or derate the
 ``ocg`` cell yourself. ``VDD`` and ``VSS`` appear in the Liberty as plain
 input pins.
@@ -228,9 +228,9 @@ meets one gate or one driver at the pin.
 The kit has a single extraction rule file, so both SPEF files carry the same
 resistance and capacitance. The corners differ only in the cell views. The
 SDC files are in ps and fF. Their port delays refer to the clock pin of
-``u_config.core_max_register[12]_reg``, the register nearest the mean
-arrival at both corners, so they apply only with the block's netlist read
-flat.
+``gen_copy[5].u_reader.ring[183]_reg`` in revision A's views, the register
+nearest the mean arrival, so they apply only with the block's netlist read
+flat. Each revision's SDC names its own reference register.
 
 The SRAM has a typical view only, which serves both corners. The block's
 constraints derate it by 10%, and every path through an SRAM (the read is
@@ -255,8 +255,12 @@ Change              Behaviour
 ==================  ==========================================================
 
 You need new GDS, netlists, SPEF and timing views for revision B. Its
-abstract, bump sites and constraints should come out the same as revision
-A's, so compare them when you build its views.
+abstract and both SDC files came out equal to revision A's byte for byte in
+the views of release 1.0, and its timing views differ from revision A's by
+0.2 ps or less at the ports. Revision A is signed off. Revision B is not: its
+sign-off run fails only the frozen check on M1, which counts the VIA12
+landings of the rerouted nets although the layout XOR through M1 shows no
+difference (*Release 1.0*).
 
 Building the views
 ------------------

@@ -27,3 +27,4 @@ fourth_run,global,-4.8,-8.3,6.9,0,,
 fourth_run,route,-11.5,-11.5,-2.2,,0,
 fourth_run,eco,2.4,0.0,4.4,,0,
 fourth_run,final,2.4,0.0,4.4,,0,14325
+release_revb,eco,2.4,0.0,4.4,,0,

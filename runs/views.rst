@@ -1,16 +1,48 @@
 Hand-off views
 ==============
 
+``make -j2 views-a THREADS=1`` and ``make -j2 views-b THREADS=1`` wrote the
+views of both revisions of release 1.0 at commit 3c4978d, from the final
+databases of the fourth full sign-off run (revision A at commit f353b71,
+revision B at commit 330fcae), in 213 s and 210 s from an empty
+``build/views``. Every check of both targets passed. The abstract and both
+SDC files of revision B equal revision A's byte for byte.
+
+Release 1.0
+-----------
+
+=======================  ===================  ===================
+Figure at SS             Revision A           Revision B
+=======================  ===================  ===================
+Mean clock arrival       364.4 ps             364.5 ps
+Clock tree path          314.9 to 461.8 ps    the same
+West inputs, setup       85.7 ps              85.7 ps
+West inputs, hold        276.9 ps             276.9 ps
+East outputs             548.5 to 617.4 ps    548.6 to 617.4 ps
+West budget slack        84.9 ps setup,       84.8 ps setup,
+                         79.5 ps hold         79.6 ps hold
+Flat, func               +1.9 ps setup        +1.8 ps setup
+Flat, func at FF hold    +4.4 ps              +4.4 ps
+=======================  ===================  ===================
+
+The flat figures time the hand-off netlist, its SPEF and the SDC of the views,
+which carries no input drivers, so setup at SS reads 0.5 ps below the
+sign-off run's +2.4 ps. The sections below come from the first build of the
+views, at commit 21b5904 on the final database of commit 1ba2835.
+
+First build
+-----------
+
 ``make -j2 views-a THREADS=1`` at commit 21b5904 wrote the views of revision
 A from the final database of ``make final`` at commit 1ba2835 and checked
-them, in 6 min 8 s from an empty ``build/views``. Revision B has no final database yet, so ``make views``
-built revision A and then stopped with::
+them, in 6 min 8 s from an empty ``build/views``. Revision B had no final
+database then, so ``make views`` built revision A and then stopped with::
 
    views: revision b has no final database, build/revb/flow/final/ocg.odb is missing
    make: *** [flow/views.mk:12: views] Error 1
 
 Views
------
+~~~~~
 
 ==================  =========  ===============================================
 File                Size       Note
@@ -29,7 +61,7 @@ File                Size       Note
 ==================  =========  ===============================================
 
 Black-box timing
-----------------
+~~~~~~~~~~~~~~~~
 
 The check reads ``ocg.lef``, the corner's Liberty and ``ocg.v`` back into
 OpenROAD, compares their pins, links one instance in a wrapper and times it
@@ -64,7 +96,7 @@ East outputs      Latest output     587.9     322.2     215.3          330.7
 ================  ================  ========  ========  =============  =============
 
 Flat timing
------------
+~~~~~~~~~~~
 
 The hand-off netlist, read with the kit's views of the corner, its own SPEF
 and the SDC of each mode, times as the ECO stage's per-corner check of
@@ -88,7 +120,7 @@ at a single corner, which probably accounts for the 1.3 and 1.4 ps. This was
 not traced further.
 
 Timing view traps
------------------
+~~~~~~~~~~~~~~~~~
 
 Each timing view is written in a session that loads only its own corner,
 after that corner's own extraction, because with several corners loaded the
@@ -130,7 +162,7 @@ gives 494.8 ps). The check now propagates ``core_clk``, as a top does after
 its tree.
 
 Checks seen to fail
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 Each of these was run once on a copy of the views in a scratch folder, with
 the scripts of commits fb88267 and 8712b31, and each session stopped with an
@@ -154,7 +186,7 @@ The same LEF, cut short in ``build/views/a``, also failed the make target::
    make: *** [flow/views.mk:19: views-a] Error 2
 
 Not checked
------------
+~~~~~~~~~~~
 
 - The timing views are written for mode func only.
 - ``ocg_physical.v`` was not run through LVS, and the copied GDS was not
@@ -163,4 +195,4 @@ Not checked
 - The views carry no on-chip variation, so the black-box budget slacks are
   optimistic. At SS the west inputs keep 95.4 ps as a black box and 7.0 ps in
   the flat sign-off run, which also counts the input drivers.
-- Revision B was not built.
+- Revision B was not built in this first build.

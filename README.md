@@ -9,62 +9,79 @@ once with its 27-bit kernel-offset mask, drops those outside the tile's core
 region and numbers the rest with dense 20-bit output slots on the east port.
 The chip carries four instances. It is one flat block in ASAP7 at 1.06 GHz
 (943 ps), about 49,000 standard cells and nine `fakeram_256x64` macros, with a
-metal-only revision B to follow.
+metal-only revision B.
 
 ![Routed ocg](doc/images/ocg_routed.png)
 
-The final layout of revision A, drawn by `make pictures` from the rebuild of
-commit 7e05c5d (RTL of commit 5c00f18). Placement-density and
+The final layout of revision A, drawn by `make pictures` from the build of
+commit f353b71 (RTL of commit 5c00f18). Placement-density and
 routing-congestion maps of the same run are in `runs/images/`.
 
 ## Status
 
 The RTL is frozen at commit 5c00f18, with the outline: die 228.096 x 114.480
 um, core 223.776 x 110.160 um (see *Output coordinate generator
-specification*, section RTL freeze). **The design is not signed off.** The
-rebuild of revision A from a clean clone ended with `SIGNOFF FAIL ocg (not
-signed off): 27 passed; failed: clocks`, because one spare flop's clock pin
-has a slew of 92.9 ps at TT against 60 ps (*Third full sign-off run*). The
-base of revision A is therefore not frozen yet. Revision B has been built on
-that database by `make revb`, but its base-layer XOR shows 43 differences on
-M1 and its sign-off run has not been made. Each open item stands in
-`signoff/pending`.
+specification*, section RTL freeze).
+
+**Revision A is signed off.** `make signoff SIGNOFF_ARGS=--record THREADS=4
+ROUTE_THREADS=8` from a clean clone at commit f353b71 ended its revision A
+part with `SIGNOFF PASS ocg: 28 passed`, and the project's own checks passed
+(*Fourth full sign-off run*). `signoff run signoff/ocg.toml --release` on the
+same build gave `SIGNOFF PASS ocg: 29 passed`. That layout is the frozen base
+of revision B, at commit f353b71, and its GDS has SHA-256
+`5d0d9978c23f843f8955f3d5c51dcef9081891c7476e688294262097a7483dc0`
+(*Output coordinate generator specification*, section Frozen base).
+
+**Revision B is not signed off.** It is built by `make revb` from that base
+with both changes, 37 spare gates in all, and no cell added, removed, moved
+or resized. Its sign-off run at commit 330fcae ended with `SIGNOFF FAIL
+ocg_revb (not signed off): 28 passed; failed: frozen`. The frozen check counts
+the 87 VIA12 landings of the rerouted nets as M1 changes, although every pad
+lies inside its pin and the base-layer XOR finds no difference through M1.
+Revision A gives the spare pins no M2 stub, so no spare gate can be wired
+without such a via. The miss stands in `signoff/pending`, and every other
+check and own check of revision B passes.
+
+Release 1.0 is both revisions as built from commit 330fcae, and the figures
+below come from those runs (*Release 1.0*). Later commits change only
+documents, the pending list and the own checks that `make signoff-b` runs,
+which were run by hand on the same build. `signoff run --release` passes for
+revision A and fails for revision B while its miss is open.
 
 | Target | Limit | Revision A | Revision B | Run |
 |---|---|---|---|---|
 | Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 930 at 8 | 930 at 8 (patched bench) | `make throughput`, sign-off `bench` |
 | Tile latency | at most 14 cycles | 13 | 13 | bench `test=latency` |
-| Setup at SS, 943 ps, 5% OCV | 0 | +3.1 ps | +3.2 ps (flow check) | sign-off run, commit 7e05c5d |
-| Hold, both modes, every corner | 0 | +4.8 ps func FF, +3.5 ps shift FF | +3.9 ps (flow check) | sign-off run, commit 7e05c5d |
-| Port registers against the mean | 47.2 ps | 46.2 ps at SS | not judged | sign-off `clocks` |
-| Clock slew | 60 ps | **92.9 ps on one spare flop, fails** | not judged | sign-off `clocks` |
-| Standard cells | about 48,000 | 49,411 synthesized | 50,086 synthesized | *Cell count by leaf FIFO depth* |
-| Utilization | 52% at the outline | 52.0% at floorplan | same cells | `make floorplan` |
-| SLVT share | at most 32% | 0.0% at placement | same cells | `make vt-check` |
-| Static IR drop | at most 3% per rail | VDD 1.51%, VSS 1.48% at 89.2 mW | not judged | sign-off `ir` |
-| Spare cells | 2 to 3%, every cell within 20 um | 2.73%, 115 groups of 1.75 um | 37 gates used (27 and 10) | `make spare-check`, `make revb-gates` |
-| Scan | eight chains within one flop | 1,099 to 1,100 flops, shift passes | **shift gives 18 wrong bits** | `make scan-shift`, `make revb-scan` |
+| Setup at SS, 943 ps, 5% OCV | 0 | +2.4 ps | +2.4 ps | sign-off `slack` |
+| Hold, both modes, every corner | 0 | +4.4 ps (FF, both modes) | +4.4 ps (FF, both modes) | sign-off `slack` |
+| Port registers against the mean | 47.2 ps | 35.9 ps at SS | 35.9 ps at SS | sign-off `clocks` |
+| Clock slew at TT | 60 ps | 38.3 ps | 38.3 ps | sign-off `clocks` |
+| Standard cells | about 48,000 | 49,411 synthesized, 54,953 placed | 50,086 synthesized (patched RTL), same cells placed | *Cell count by leaf FIFO depth* |
+| Utilization | 52% at the outline | 52.0% planned, 55.7% placed | same cells | `make plan-check` |
+| SLVT share | at most 32% | 0.5% of cells | same cells | `make vt-check` |
+| Static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.10% at 89.2 mW | VDD 1.40%, VSS 1.10% at 89.2 mW | sign-off `ir` |
+| Spare cells | 2 to 3%, every cell within 20 um | 2.52% of logic area, 115 groups | 37 gates used (27 and 10), 105 groups untouched | `make spare-check`, `make revb-gates` |
+| Scan | eight chains within one flop | 1,099 to 1,100 flops, shift passes | shift passes | `make scan-shift`, `make revb-scan` |
 | Coverage | 90% of lines and branches | 99.7%, 99.7% | 99.7%, 99.7% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, one survivor argued | 30 of 30 | sign-off `mutants` |
-| DRC, LVS | no class beyond a stock block's | pass | not judged | sign-off `drc`, `lvs` |
-| Base-layer XOR | zero differences through M1 | not applicable | **43 on M1, 0 below** | `make revb-xor` |
-| Keep-stage reserve | at least 60 ps at SS | +89.6 ps | +21.6 ps after both changes | `make revb-reserve` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, one survivor argued | 30 of 30, 20 of 20 control | sign-off `mutants` |
+| DRC, LVS | no class beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
+| Base-layer XOR | zero differences through M1 | not applicable | 0 differences on 30 layers; sign-off `frozen` fails on 87 VIA12 landings | `make revb-xor` |
+| Keep-stage reserve | 60 ps at SS before the changes | +90.3 ps | +41.5 ps after both changes | `make revb-reserve` |
 
 Figures rest on the SRAM's typical-only Liberty view where a path passes
 through it, so they are estimates. The sign-off drop check adds the
 specification's 4 mW to each SRAM's own Liberty power, so the drop is judged
-at about 7 mW a macro. `.ci/run` from a clean clone at commit 0069b85 passed
-with an empty home folder in 15.4 minutes (global placement 11.3 minutes on
-10 threads).
+at about 7 mW a macro. `.ci/run` from a clean clone at commit 330fcae passed
+with an empty home folder in 9.5 minutes (global placement 6.7 minutes on 10
+threads), while a revision B route ran beside it on 4 threads.
 
 ### Known weaknesses
 
-- One spare flop is clocked from a leaf 40 um away, which breaks the clock
-  slew limit. The far spare flops need a leaf of their own in revision A.
-- Revision B's reroute still changes M1 (43 slivers of VIA12 landing pads),
-  although every VIA12 is held inside its M1 pin in both revisions, and the
-  shift simulation of its netlist fails. Neither was diagnosed yet.
-- The port-register skew stands 1 ps inside its limit after the rebuild.
+- Setup at SS is met by 2.4 ps, on the west input path from `west_data[22]`
+  to `u_west_if.entry0_in_range[0]_reg` within its port budget. SRAM read
+  paths keep 8.7 ps or more, on the SRAM's typical-only view.
+- The GDS header holds the time at which it was written, so two builds of
+  the same database differ in SHA-256 and are compared by a layout XOR.
 - One mutant survives, `u_loader.load_slot` in the first-word logic. It is
   argued to change no output (*Output coordinate generator verification*),
   and the tool's proof stays undecided.
@@ -74,9 +91,17 @@ with an empty home folder in 15.4 minutes (global placement 11.3 minutes on
   bound function of the loader and the reader, and stays as frozen.
 - The SRAMs are streamed as outline-only black boxes, so the DRC deck sees no
   metal of their own.
-- The ECO route stops on DRT-1231 with no retry. A planted case shows that it
-  can occur (*ECO branches on planted cases*).
+- The ECO route can stop on DRT-1231 on a pin of an untouched net. `make eco`
+  then routes again in a new session with that net unrouted, up to three
+  passes. The fourth run needed two.
 - The drc check runs on 56 of the die's 276 windows, drawn by the tool.
+- The sign-off design check allows 12 bench runs, so revision B's overlap
+  run is made by `make revb-bench` and not by the sign-off bench.
+- Change 2 without change 1 has been applied as a patch and by its script,
+  but not built to a layout or signed off.
+- Revision B's router keeps M1 only because each instance on a rerouted net
+  gets access points of its own. The rule behind the DRT-1231 stops that
+  this avoids was found from the router's failures, not from its source.
 
 ## Using the repository
 
