@@ -24,7 +24,8 @@ A           ``make signoff-a``              ``SIGNOFF PASS ocg: 28 passed``
 A           ``signoff run --release``       ``SIGNOFF PASS ocg: 29 passed``
 B           ``make signoff-b``              ``SIGNOFF FAIL ocg_revb (not signed off): 28 passed;
                                             failed: frozen``
-B           ``signoff run --release``       RELEASE_B
+B           ``signoff run --release``       ``SIGNOFF FAIL ocg_revb (not signed off): 29 passed;
+                                            failed: frozen``
 ==========  ==============================  =====================================================
 
 The own checks of both revisions passed: for revision A the four-state

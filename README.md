@@ -136,6 +136,7 @@ spare and Vt checks and `signoff run --early` on that database.
 | `make views` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC by mode of each revision |
 | `make revb-src`, `make revb-synth` | the revision B sources with the patches in `eco/` applied, and their synthesis |
 | `make revb`, `make revb-checks` | revision B from revision A's final database, and its XOR, gate, scan and reserve checks |
+| `make revb-bench`, `make revb-fourstate`, `make revb-model-test` | the whole bench, the four-state run and the model's unit tests on the revision B sources |
 | `make signoff` | revision A to GDS with its own checks and sign-off run, then revision B with its own (`signoff-a`, `signoff-b`; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
 
 Each stage restarts only when the content of its inputs changes. `THREADS`
