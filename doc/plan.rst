@@ -805,6 +805,16 @@ unchanged. No cell is added or moved, each change uses at most 30 spare gates,
 and a layout XOR of every layer through M1 against revision A must show zero
 differences.
 
+The touched nets are routed again by ``eco/route.py``. The router's
+via-in-pin rule holds only a via's centre inside the pin, so a VIA12 at a
+pin's end would put half of its M1 pad beside the pin. Every instance on a
+rerouted net therefore gets access points of its own, on M2 track crossings
+where the whole pad lies on the pin, and the route runs on them alone.
+Revision A's pads that the reroute takes away are drawn again on the net that
+now owns the pin. Each VIA12 is still new wiring on M1 to the sign-off
+``frozen`` check, which fails on them although the streams are equal through
+M1 (*Release 1.0*).
+
 Frozen base
 ~~~~~~~~~~~
 
