@@ -308,28 +308,32 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow THREADS=$(CI_THREADS)
 
 # Full sign-off from a clean checkout
-# The project's own checks run first and do not stop the sign-off run; the
-# target fails if either part fails.
-# Revision B is built from revision A's final database and judged by its own
-# configuration, with the base-layer XOR among its own checks.
-.PHONY: signoff-a signoff-b
+# Revision A is built to GDS first. Its own checks and sign-off run then go side by
+# side with the two revision B configurations, each built from revision A's final
+# database into a folder of its own and judged by its own configuration, with the
+# base-layer XOR among its own checks. Own checks do not stop a sign-off run, and
+# the target fails if any part fails.
+.PHONY: signoff-a signoff-b signoff-flag
+SIGNOFF_JOBS ?= 3
+
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-a || status=1; \
-	$(MAKE) --no-print-directory signoff-b || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-a signoff-b signoff-flag
 
 signoff-a: final
 	status=0; \
-	$(MAKE) --no-print-directory -k fourstate throughput plan-check spare-check vt-check scan-shift DB=$(FLOW)/final/ocg.odb || status=1; \
+	$(MAKE) --no-print-directory -k -j 1 fourstate throughput plan-check spare-check vt-check scan-shift DB=$(FLOW)/final/ocg.odb || status=1; \
 	signoff run signoff/ocg.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 signoff-b: revb revb-src
 	status=0; \
-	$(MAKE) --no-print-directory -k revb-checks revb-fourstate revb-bench revb-model-test || status=1; \
-	signoff run signoff/ocg_revb.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k -j 1 revb-checks revb-fourstate revb-bench revb-model-test || status=1; \
+	signoff run $(REVB_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+signoff-flag:
+	$(MAKE) --no-print-directory signoff-b REVB_CONFIG=flag
 
 # Spare cells, Vt mix and scan shift
 # DB points the checks at a later stage, for example DB=$(FLOW)/route/ocg.odb.

@@ -265,16 +265,17 @@ difference (*Release 1.0*).
 Building the views
 ------------------
 
-=========  ==============================  ================  ==================
-Revision   Final database                  Built by          Views
-=========  ==============================  ================  ==================
-A          ``build/flow/final``            ``make final``    ``make views-a``
-B          ``build/revb/flow/final``       ``make revb``     ``make views-b``
-=========  ==============================  ================  ==================
+==========  ==============================  ===============================  =====================
+Revision    Final database                  Built by                         Views
+==========  ==============================  ===============================  =====================
+A           ``build/flow/final``            ``make final``                   ``make views-a``
+B, both     ``build/revb/flow/final``       ``make revb``                    ``make views-b``
+B, flag     ``build/revb_flag/flow/final``  ``make revb REVB_CONFIG=flag``   ``make views-b_flag``
+==========  ==============================  ===============================  =====================
 
 ``make views`` builds the views of every revision whose final database
 exists, and fails naming the database that is missing. It never starts a
-flow stage. ``FINAL_a`` and ``FINAL_b`` point it at other folders, and
+flow stage. ``FINAL_a``, ``FINAL_b`` and ``FINAL_b_flag`` point it at other folders, and
 ``THREADS`` sets the thread count of each session. Each target also checks
 the views it wrote: it reads the abstract, the timing view and the netlist
 back, compares their pins, times the block as a black box against its own

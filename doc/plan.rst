@@ -805,15 +805,40 @@ unchanged. No cell is added or moved, each change uses at most 30 spare gates,
 and a layout XOR of every layer through M1 against revision A must show zero
 differences.
 
-The touched nets are routed again by ``eco/route.py``. The router's
-via-in-pin rule holds only a via's centre inside the pin, so a VIA12 at a
-pin's end would put half of its M1 pad beside the pin. Every instance on a
-rerouted net therefore gets access points of its own, on M2 track crossings
-where the whole pad lies on the pin, and the route runs on them alone.
-Revision A's pads that the reroute takes away are drawn again on the net that
-now owns the pin. Each VIA12 is still new wiring on M1 to the sign-off
-``frozen`` check, which fails on them although the streams are equal through
-M1 (*Release 1.0*).
+The next stepping ships either change 2 alone or both changes, since change 1
+waits on its approval. Each configuration is built from revision A's final
+database into a build folder of its own and has its own sign-off
+configuration with the same limits, ``[frozen]`` table and goals.
+
+=============  ========  ====================  ===============================
+Configuration  Changes   Build folder          Sign-off configuration
+=============  ========  ====================  ===============================
+both           1 and 2   ``build/revb``        ``signoff/ocg_revb.toml``
+flag           2         ``build/revb_flag``   ``signoff/ocg_revb_flag.toml``
+=============  ========  ====================  ===============================
+
+``REVB_CONFIG`` selects the configuration of every revision B target
+(``both`` by default), for example ``make revb REVB_CONFIG=flag``.
+
+The touched nets are routed again by ``eco/route.py``. A metal change should
+move no via that its new connections do not need, so the route lands each
+rerouted pin where revision A's VIA12 stood. A pin that keeps its net gets
+that site as its only access point. A pin that changes net, such as a spare
+input that leaves its tie net, gets its old site first and the other sites of
+the pin after it, because its old site can stand 54 nm from a via that stays
+on the tie net, closer than two nets may be on M2. Only a pin that had no
+VIA12 in revision A takes a new site. The router's via-in-pin rule holds only
+a via's centre inside the pin, so new sites are M2 track crossings where the
+whole pad lies on the pin. Revision A's pads that the reroute takes away are
+drawn again on the net that now owns the pin.
+
+Revision A's spare pins are M1 only and carry no M2 stub, so a spare gate
+cannot be wired without a new VIA12 on its pins. The sign-off ``frozen``
+check counts such a via as an M1 change, although its pad lies inside an
+unchanged M1 pin and the layout XOR through M1 finds no difference.
+``make revb-landings`` sorts every VIA12 that differs from revision A by kind
+(new on a spare pin, on a pin that changed net, other) and fails on any other
+kind.
 
 Frozen base
 ~~~~~~~~~~~
@@ -933,12 +958,15 @@ Sign-off
 There is one level, ``ocg``. ``signoff/ocg.toml`` configures revision A and
 includes the locked ``signoff/ocg.limits.toml`` and the bump layout
 ``signoff/ocg.bumps.toml``. Revision B is configured by
-``signoff/ocg_revb.toml``. It includes the same limits and bump files, so
-both revisions share their limits, and it reads the patched RTL and testbench
-through ``designs/ocg_revb.json``. Its equivalence check compares the layout
-with the synthesized netlist of the patched RTL, in which the two new
-registers carry the names of the spare flops that hold them
-(``build/revb/synth/ocg_spares.v``, written by ``eco/spare_names.py``). An
+``signoff/ocg_revb.toml`` with both changes and by
+``signoff/ocg_revb_flag.toml`` with change 2 alone. Each includes the same
+limits and bump files, so every revision shares its limits, and each reads
+its patched RTL and testbench through its own design description
+(``designs/ocg_revb.json``, ``designs/ocg_revb_flag.json``). Its equivalence
+check compares the layout with the synthesized netlist of its patched RTL, in
+which the new registers carry the names of the spare flops that hold them
+(``synth/ocg_spares.v`` in the configuration's build folder, written by
+``eco/spare_names.py``). An
 idle spare flop holds 0 like every other spare, so the check cannot pair it
 by its behaviour. The ``[frozen]`` table starts at revision A's final
 database, holds ports, pins, pin order, outline, placement, clock tree and
@@ -972,6 +1000,9 @@ Throughput                  At least 850 merged records per       ``test=workloa
                                                                   throughput``
 Base-layer XOR              Zero differences on every layer of    ``make
                             the kit's map through M1              revb-xor``
+VIA12 landings              Every VIA12 that differs from         ``make
+                            revision A is new on a spare pin or   revb-landings``
+                            on a pin that changed net
 Spare gates per change      At most 30, no cell added, removed,   ``make
                             moved or resized                      revb-gates``
 Revision B scan shift       A pattern passes through all eight    ``make

@@ -465,9 +465,9 @@ Patch                       Content
                             sequence and five unit tests.
 ==========================  ====================================================
 
-``REVB_CHANGES`` selects the changes (``change1 change2`` by default), so you
-can build either change alone. Change 2 applies to the frozen tree with or
-without change 1. The commands are::
+``REVB_CONFIG`` selects the configuration: ``both`` (the default, in
+``build/revb``) or ``flag``, change 2 alone, in ``build/revb_flag``. Change 2
+applies to the frozen tree with or without change 1. The commands are::
 
     make revb-src            # patched copy and its cases in build/revb/src
     make revb-model-test     # unit tests of the patched model
@@ -475,12 +475,18 @@ without change 1. The commands are::
     make revb-fourstate      # four-state check on the patched RTL
     make revb-synth          # build/revb/synth/ocg.v at FIFO_DEPTH 8
 
-``designs/ocg_revb.json`` describes revision B for the sign-off command. It
-names the patched RTL, bench and model under ``build/revb/src``, so
-``make revb-src`` must run first. It adds ``+test=clip`` and gives every run
-``+cases=build/revb/src/tests/cases``. The ``clip`` run needs change 1, so with
-``REVB_CHANGES=change2`` that run fails and the design description does not
-apply.
+With ``REVB_CONFIG=flag`` each of them works on ``build/revb_flag`` and
+``designs/ocg_revb_flag.json``.
+
+``designs/ocg_revb.json`` describes the configuration with both changes for
+the sign-off command. It names the patched RTL, bench and model under
+``build/revb/src``, so ``make revb-src`` must run first. It adds
+``+test=clip`` and gives every run ``+cases=build/revb/src/tests/cases``. The
+sign-off design check allows 12 runs, so ``make revb-bench`` runs
+``+test=overlap`` beside them. ``designs/ocg_revb_flag.json`` names
+``build/revb_flag/src`` and has no ``clip`` run, which needs change 1, so its
+twelfth run is ``overlap``. The wrap sequences with the slot base near 2^20
+are part of the ``config`` and ``reset`` runs in both.
 
 Changed runs
 ~~~~~~~~~~~~

@@ -1,8 +1,28 @@
 # Revision B sources, synthesis and bench
 
-REVB := build/revb
+# Select the configuration
+# The default builds both changes into build/revb. The flag configuration, change 2
+# alone, is the same targets with REVB_CONFIG=flag, in a build folder of its own.
+REVB_CONFIG ?= both
+REVB_CHANGES_both := change1 change2
+REVB_CHANGES_flag := change2
+REVB_DESIGN_both := designs/ocg_revb.json
+REVB_DESIGN_flag := designs/ocg_revb_flag.json
+REVB_FOLDER_both := build/revb
+REVB_FOLDER_flag := build/revb_flag
+REVB_SIGNOFF_both := signoff/ocg_revb.toml
+REVB_SIGNOFF_flag := signoff/ocg_revb_flag.toml
+REVB_EXTRA_both := overlap
+REVB_EXTRA_flag :=
+
+REVB := $(REVB_FOLDER_$(REVB_CONFIG))
+REVB_CHANGES := $(REVB_CHANGES_$(REVB_CONFIG))
+REVB_SIGNOFF := $(REVB_SIGNOFF_$(REVB_CONFIG))
+ifeq ($(REVB),)
+$(error REVB_CONFIG must be both or flag, not $(REVB_CONFIG))
+endif
+
 REVB_SRC := $(REVB)/src
-REVB_CHANGES ?= change1 change2
 REVB_PATCHES := eco/bench.patch $(foreach change,$(REVB_CHANGES),eco/$(change).patch)
 REVB_SRC_INPUTS := design.json $(REVB_PATCHES) $(REVB)/changes \
 	$(shell find rtl model tb tests -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | sort)
@@ -56,11 +76,12 @@ revb-synth: $(REVB_SYNTH)/ocg.v
 
 # Run every bench entry of the revision B design with Verilator
 REVB_BENCH := $(REVB)/bench
-REVB_DESIGN ?= designs/ocg_revb.json
+REVB_DESIGN := $(REVB_DESIGN_$(REVB_CONFIG))
 
-# The sign-off design check allows 12 bench runs, so the overlap run of the
-# current bench is run here beside them and not by the sign-off bench.
-REVB_BENCH_EXTRA ?= overlap
+# The sign-off design check allows 12 bench runs, so with both changes the overlap
+# run is run here beside them and not by the sign-off bench. Without change 1 there
+# is no clip run, and the overlap run is one of the sign-off bench's twelve.
+REVB_BENCH_EXTRA := $(REVB_EXTRA_$(REVB_CONFIG))
 
 revb-bench: $(REVB_SRC)/patched
 	@mkdir -p $(REVB_BENCH)
@@ -95,4 +116,4 @@ REVB_NETLIST ?= $(REVB_SYNTH)/ocg.v
 REVB_RESET_FLOPS ?= u_config.wrap_flag_reg
 
 revb-fourstate-netlist: $(REVB_SRC)/patched
-	bash eco/revb_fourstate_netlist.sh $(REVB_NETLIST) $(REVB_RESET_FLOPS)
+	REVB=$(REVB) bash eco/revb_fourstate_netlist.sh $(REVB_NETLIST) $(REVB_RESET_FLOPS)

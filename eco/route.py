@@ -70,6 +70,58 @@ def routing_shapes(block, layer_name):
     return shapes
 
 
+def placed_box(inst, box):
+    corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
+    transform = inst.getTransform()
+    for corner in corners:
+        transform.apply(corner)
+    xs = sorted(corner.x() for corner in corners)
+    ys = sorted(corner.y() for corner in corners)
+    return (xs[0], ys[0], xs[1], ys[1])
+
+
+def via_sites(net, layer_name):
+    """Return the centres of the net's vias whose bottom layer is the named one."""
+    sites = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(net.getWire())
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        if opcode in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = tuple(decoder.getPoint()[:2])
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getTechVia() if opcode == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            if via.getBottomLayer().getName() == layer_name:
+                sites.append(point)
+    return sites
+
+
+def landings(block, names, layer_name):
+    """Return the via sites that each pin of the named instances has on its own net, with that net, keyed by instance and pin."""
+    sites = {}
+    found = {}
+    for name in names:
+        inst = block.findInst(name)
+        if inst is None:
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getWire() is None or net.getSigType() in ("POWER", "GROUND"):
+                continue
+            if net.getName() not in sites:
+                sites[net.getName()] = via_sites(net, layer_name)
+            metal = [placed_box(inst, box) for mpin in iterm.getMTerm().getMPins() for box in mpin.getGeometry()
+                     if box.getTechLayer() is not None and box.getTechLayer().getName() == layer_name]
+            points = sorted({site for site in sites[net.getName()]
+                             if any(rect[0] <= site[0] <= rect[2] and rect[1] <= site[1] <= rect[3] for rect in metal)})
+            if points:
+                found[(name, iterm.getMTerm().getName())] = (points, net.getName())
+    return found
+
+
 class Cells:
     """Cell metal on one layer, found by location."""
 
@@ -93,13 +145,7 @@ class Cells:
         return found.values()
 
     def placed(self, inst, box):
-        corners = [odb.Point(box.xMin(), box.yMin()), odb.Point(box.xMax(), box.yMax())]
-        transform = inst.getTransform()
-        for corner in corners:
-            transform.apply(corner)
-        xs = sorted(corner.x() for corner in corners)
-        ys = sorted(corner.y() for corner in corners)
-        return (xs[0], ys[0], xs[1], ys[1])
+        return placed_box(inst, box)
 
     def metal(self, rect):
         """Return the cell shapes on the layer near a rectangle, each with its instance terminal or None."""
@@ -253,9 +299,10 @@ class Access:
         access.addTechVia(1, self.vias[layer.getName()])
         return access
 
-    def hold(self, nets, path):
-        """Give each instance on the nets to route access of its own, on sites whose pad stays on the pin."""
+    def hold(self, nets, path, landed, neighbours):
+        """Give each instance on the nets to route, and each neighbour, access of its own."""
         insts = {iterm.getInst().getName(): iterm.getInst() for net in nets for iterm in net.getITerms()}
+        insts.update(neighbours)
         old = self.classes(insts.values(), path)
 
         # Take indices above those in use
@@ -278,6 +325,8 @@ class Access:
         routed = {net.getName() for net in nets}
         count = 0
         spare = []
+        held = 0
+        moved = 0
         for name in sorted(insts):
             inst = insts[name]
             master = inst.getMaster().getName()
@@ -287,6 +336,26 @@ class Access:
                     continue
                 term = iterm.getMTerm().getName()
                 preferred = {access.getMPin().getId(): access for access in iterm.getPrefAccessPoints()}
+
+                # Land a rerouted pin where revision A's via stood
+                # A pin that keeps its net and had a VIA12 in revision A gets that site as its only
+                # access point, so that its via stays in place. A pin that changes net, such as a
+                # spare input that leaves its tie net, gets its old site first and the other sites
+                # after it, because the old site can stand too close to a via that stays on the old net.
+                net = iterm.getNet()
+                landing, old_net = landed.get((name, term), (None, None)) if net is not None else (None, None)
+                if landing and old_net == net.getName():
+                    for mpin in iterm.getMTerm().getMPins():
+                        metal = self.shapes(inst, mpin)
+                        inside = [site for site in landing
+                                  if any(rect[0] <= site[0] <= rect[2] and rect[1] <= site[1] <= rect[3] for rect in metal)]
+                        created = [self.copy(inst, mpin, top[master], site, self.layer) for site in inside]
+                        if created:
+                            iterm.setAccessPoint(mpin, created[0])
+                            count += len(created)
+                    held += 1
+                    continue
+
                 for order, mpin in enumerate(iterm.getMTerm().getMPins()):
                     points = old.get((master, inst.getPinAccessIdx(), term, order), [])
                     layers = {box.getTechLayer().getName() for box in mpin.getGeometry() if box.getTechLayer() is not None}
@@ -316,6 +385,13 @@ class Access:
                         continue
                     source = preferred.get(mpin.getId())
                     first = placed_point(inst, source.getPoint()) if source is not None else min(site for site, _ in kept)
+                    if landing:
+                        inside = [site for site in landing if any(rect[0] <= site[0] <= rect[2] and rect[1] <= site[1] <= rect[3]
+                                                                 for rect in metal)]
+                        if inside:
+                            first = inside[0]
+                            kept.setdefault((first, self.layer.getName()), None)
+                            moved += 1
                     ordered = sorted(kept, key=lambda key: (abs(key[0][0] - first[0]) + abs(key[0][1] - first[1]), key))
                     tech = self.block.getTech()
                     created = [self.copy(inst, mpin, top[master], site, tech.findLayer(layer), kept[(site, layer)])
@@ -325,7 +401,19 @@ class Access:
             inst.setPinAccessIdx(top[master])
         for point in spare:
             print(f"eco: old access point kept on {point}")
-        return len(insts), count, len(spare)
+        return len(insts), count, len(spare), held, moved
+
+
+def neighbours(block, nets, cells, margin):
+    """Return the instances within a margin of the global route guides of the nets."""
+    found = {}
+    for net in nets:
+        for guide in net.getGuides():
+            box = guide.getBox()
+            rect = (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+            for inst in cells.near(rect):
+                found[inst.getName()] = inst
+    return {name: inst for name, inst in found.items() if not inst.getMaster().isFiller() and inst.getMaster().getType() == "CORE"}
 
 
 def microns(rect):
@@ -373,23 +461,33 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
     block = tech.getDB().getChip().getBlock()
     pin_layer = tcl("set via_in_pin_layer")
 
-    # Read revision A's M1 wiring
+    # Find the cells beside the new routes
+    # The router also rips up and reroutes untouched nets beside its new wires, and it lands
+    # them again on any access point of their pins. Cells within two microns of the guides of
+    # the nets to route get revision A's via sites as the only access points of their pins too.
     started = time.time()
+    nets = [net for net in block.getNets() if net.getWire() is None and net.getSigType() not in ("POWER", "GROUND")
+            and net.getITerms()]
+    cells = Cells(block, pin_layer)
+    beside = neighbours(block, nets, cells, 2000)
+
+    # Read revision A's M1 wiring and its via sites on the pins of those cells
     source = odb.dbDatabase.create()
     odb.read_db(source, os.environ["REVA_DB"])
     before = routing_shapes(source.getChip().getBlock(), pin_layer)
+    names = {iterm.getInst().getName() for net in nets for iterm in net.getITerms()} | set(beside)
+    landed = landings(source.getChip().getBlock(), names, pin_layer)
     odb.dbDatabase.destroy(source)
-    cells = Cells(block, pin_layer)
-    print(f"eco: revision A has {len(before)} {pin_layer} wiring shapes ({time.time() - started:.0f} s)")
+    print(f"eco: revision A has {len(before)} {pin_layer} wiring shapes, {len(beside)} cells lie beside the new routes "
+          f"({time.time() - started:.0f} s)")
 
     # Hold the touched pins' vias to pads inside the pins
     # The router's via-in-pin rule holds only the via's centre inside the pin, so a VIA12 on a
     # pin's end or on an 18 nm bar puts half of its M1 pad beside the pin.
     started = time.time()
-    nets = [net for net in block.getNets() if net.getWire() is None and net.getSigType() not in ("POWER", "GROUND")
-            and net.getITerms()]
-    insts, points, spare = Access(block, cells).hold(nets, access_db)
+    insts, points, spare, held, moved = Access(block, cells).hold(nets, access_db, landed, beside)
     print(f"eco: {len(nets)} nets to route, {insts} instances given {points} access points of their own, "
+          f"{held} pins held to revision A's via sites, {moved} pins that change net offered theirs first, "
           f"{spare} old M1 points kept beside their pins ({time.time() - started:.0f} s)")
 
     # Route the nets without wires on the access points left

@@ -4,15 +4,15 @@ REVA_DB ?= build/flow/final/ocg.odb
 REVA_GDS ?= $(dir $(REVA_DB))ocg.gds
 REVA_SPEF ?= $(dir $(REVA_DB))ocg.spef
 REVA_CHAINS ?= $(dir $(REVA_DB))../place/ocg.chains
-REVB_CHANGES ?= change1 change2
-REVB_FLOW := build/revb/flow
+REVB_FLOW := $(REVB)/flow
 REVB_ENV := FLOW=$(REVB_FLOW) SDC=$(SDC)
 REVB_DB := $(REVB_FLOW)/final/ocg.odb
 REVB_GDS := $(REVB_FLOW)/final/ocg.gds
 OPENROAD_REVB := openroad -no_init -no_splash -threads $(THREADS) -exit
+REVB_ROUTE_THREADS ?= 4
 OPENDB_REVB := openroad -no_init -no_splash -threads $(THREADS) -python -exit
 
-.PHONY: revb revb-timing revb-checks revb-xor revb-gates revb-scan revb-reserve
+.PHONY: revb revb-timing revb-checks revb-xor revb-landings revb-gates revb-scan revb-reserve
 
 # Apply the changes in order, each on the output of the one before
 REVB_INPUTS := $(REVA_DB) $(foreach change,$(REVB_CHANGES),eco/$(change).py) eco/edit.py eco/netlist.py \
@@ -47,7 +47,7 @@ $(REVB_FLOW)/eco/3_route.odb: $(REVB_FLOW)/changes/ocg.odb $(REVA_DB) eco/route.
 	@mkdir -p $(@D)
 	@rm -f $@ $(@D)/3_route.failed.odb
 	cp $< $(@D)/2_shift.odb
-	$(REVB_ENV) THREADS=$(THREADS) REVA_DB=$(REVA_DB) $(OPENDB_REVB) eco/route.py 2>&1 | tee $(@D)/route.log | \
+	$(REVB_ENV) THREADS=$(REVB_ROUTE_THREADS) REVA_DB=$(REVA_DB) $(OPENDB_REVB) eco/route.py 2>&1 | tee $(@D)/route.log | \
 	    grep -E --line-buffered '^eco:|ERROR|\[INFO DRT-0199\]' || \
 	    { mv -f $@ $(@D)/3_route.failed.odb 2>/dev/null; echo "revb: routing failed, see $(@D)/route.log"; exit 1; }
 
@@ -89,8 +89,8 @@ $(REVB_GDS): $(REVB_DB)
 
 # Name the new registers after their spare flops for the equivalence check
 # The synthesized netlist of the patched RTL comes from the revision B sources.
-REVB_SYNTH_NETLIST ?= build/revb/synth/ocg.v
-REVB_EQUIV_NETLIST := build/revb/synth/ocg_spares.v
+REVB_SYNTH_NETLIST := $(REVB)/synth/ocg.v
+REVB_EQUIV_NETLIST := $(REVB)/synth/ocg_spares.v
 
 $(REVB_EQUIV_NETLIST): $(REVB_SYNTH_NETLIST) $(REVB_FLOW)/changes/ocg.odb eco/spare_names.py
 	python3 eco/spare_names.py $< $@ $(REVB_FLOW)/changes/*.registers
@@ -99,7 +99,7 @@ revb: $(REVB_GDS) $(REVB_EQUIV_NETLIST)
 
 # Revision B checks
 # Each reads the databases and views as they stand and starts no stage.
-REVB_CHECKS := build/revb/checks
+REVB_CHECKS := $(REVB)/checks
 REVB_XOR_GDS ?= $(REVB_GDS)
 REVB_GATES_DIR ?= $(REVB_FLOW)/changes
 REVB_SCAN_DB ?= $(REVB_DB)
@@ -109,6 +109,11 @@ revb-xor:
 	@mkdir -p $(REVB_CHECKS)
 	klayout -zz -r flow/check/revb_xor.py -rd before=$(REVA_GDS) -rd after=$(REVB_XOR_GDS) \
 	    -rd report=$(REVB_CHECKS)/xor.txt
+
+# Sort the VIA12 landings that differ from revision A by kind
+revb-landings:
+	@mkdir -p $(REVB_CHECKS)
+	$(OPENDB_REVB) flow/check/revb_landings.py $(REVA_DB) $(REVB_SCAN_DB) $(REVB_CHECKS)/landings.txt
 
 revb-gates:
 	$(OPENDB_REVB) flow/check/revb_gates.py $(REVB_GATES_DIR) $(REVB_SCAN_DB)
@@ -120,4 +125,4 @@ revb-reserve:
 	$(OPENDB_REVB) flow/check/revb_reserve.py $(REVB_RESERVE_DIR) $(REVB_SCAN_DB)
 
 revb-checks:
-	$(MAKE) --no-print-directory -k revb-xor revb-gates revb-scan revb-reserve
+	$(MAKE) --no-print-directory -k revb-xor revb-landings revb-gates revb-scan revb-reserve

@@ -3,6 +3,7 @@
 # Point at the final database of each revision
 FINAL_a ?= $(FLOW)/final
 FINAL_b ?= build/revb/flow/final
+FINAL_b_flag ?= build/revb_flag/flow/final
 
 .PHONY: views view-files
 
@@ -10,7 +11,7 @@ FINAL_b ?= build/revb/flow/final
 # A missing database fails the target by name, after the other revision is built.
 views:
 	@status=0; \
-	for revision in a b; do $(MAKE) --no-print-directory views-$$revision || status=1; done; \
+	for revision in a b b_flag; do $(MAKE) --no-print-directory views-$$revision || status=1; done; \
 	exit $$status
 
 views-%: FORCE
