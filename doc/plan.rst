@@ -826,8 +826,11 @@ rerouted pin where revision A's VIA12 stood. A pin that keeps its net gets
 that site as its only access point. A pin that changes net, such as a spare
 input that leaves its tie net, gets its old site first and the other sites of
 the pin after it, because its old site can stand 54 nm from a via that stays
-on the tie net, closer than two nets may be on M2. Only a pin that had no
-VIA12 in revision A takes a new site. The router's via-in-pin rule holds only
+on the tie net, closer than two nets may be on M2. The router also rips up
+and reroutes untouched nets beside its new wires, so every cell within 2 um of
+the global route guides of the nets to route has its revision A via sites as
+the only access points of its pins too. Only a pin that had no VIA12 in
+revision A takes a new site (*Revision B VIA12 landings*). The router's via-in-pin rule holds only
 a via's centre inside the pin, so new sites are M2 track crossings where the
 whole pad lies on the pin. Revision A's pads that the reroute takes away are
 drawn again on the net that now owns the pin.

@@ -7,7 +7,7 @@ set stage_input $::env(DB)
 set spef $::env(SPEF)
 source flow/eco/load.tcl
 set target $::env(REPORT)
-file delete $target
+file delete $target [file rootname $target].paths
 
 # Pick up the keep-stage registers without their bound
 set skip_reserve 1

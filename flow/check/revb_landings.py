@@ -91,15 +91,24 @@ def landed_before(pin):
     return any(pin_at(net, site) == pin for site in vias[name].get("before", ()))
 
 
+# Collect every via site of each layout, whatever its net
+everywhere = {label: set() for label in ("before", "after")}
+for found in vias.values():
+    for label, group in found.items():
+        everywhere[label] |= group
+
 # Sort each via that is gained or lost by kind
 rows = []
 items = {kind: 0 for kind in KINDS}
+moved = 0
 for name in sorted(vias):
     gained = vias[name].get("after", set()) - vias[name].get("before", set())
     lost = vias[name].get("before", set()) - vias[name].get("after", set())
     if not gained and not lost:
         continue
     worst = 0
+    if any(site not in everywhere["before"] for site in gained) or any(site not in everywhere["after"] for site in lost):
+        moved += 1
     for change, block, group in (("gained", after, gained), ("lost", before, lost)):
         for site in sorted(group):
             pin = pin_at(block.findNet(name), site)
@@ -123,6 +132,8 @@ with open(report_path, "w") as handle:
 # Report the nets and the vias of each kind
 vias_by_kind = {kind: sum(1 for row in rows if row.endswith(kind)) for kind in KINDS}
 print(f"check: {sum(items.values())} nets change their M1 vias, {len(rows)} vias gained or lost, see {report_path}")
+print(f"check: {moved} of them have a VIA12 at a site where the other layout has none, "
+      f"the others only pass vias between nets at the same sites")
 for kind in KINDS:
     print(f"check: {kind}: {items[kind]} nets, {vias_by_kind[kind]} vias")
 check(items["other"] == 0, f"{vias_by_kind['other']} vias that are neither new on a spare pin nor on a pin that changed net")

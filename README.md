@@ -95,13 +95,18 @@ threads), while a revision B route ran beside it on 4 threads.
   then routes again in a new session with that net unrouted, up to three
   passes. The fourth run needed two.
 - The drc check runs on 56 of the die's 276 windows, drawn by the tool.
-- The sign-off design check allows 12 bench runs, so revision B's overlap
-  run is made by `make revb-bench` and not by the sign-off bench.
-- Change 2 without change 1 has been applied as a patch and by its script,
-  but not built to a layout or signed off.
+- The sign-off design check allows 12 bench runs, so with both changes the
+  overlap run is made by `make revb-bench` and not by the sign-off bench.
 - Revision B's router keeps M1 only because each instance on a rerouted net
   gets access points of its own. The rule behind the DRT-1231 stops that
   this avoids was found from the router's failures, not from its source.
+- Revision B holds the VIA12 of untouched nets only within 2 um of the new
+  routes' guides. A net that the router rips up farther away could still
+  move its via, and `make revb-landings` would then fail.
+- Revision A's spare pins are M1 only and carry no M2 stub, so every use of a
+  spare gate adds a VIA12, which the sign-off `frozen` check counts as an M1
+  change. A future base could land a VIA12 and an M2 stub on every spare
+  pin, so that a metal change leaves V1 as it is.
 
 ## Using the repository
 
@@ -135,9 +140,9 @@ spare and Vt checks and `signoff run --early` on that database.
 | `make pictures` | the layout, density and congestion pictures of the final run |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC by mode of each revision |
 | `make revb-src`, `make revb-synth` | the revision B sources with the patches in `eco/` applied, and their synthesis |
-| `make revb`, `make revb-checks` | revision B from revision A's final database, and its XOR, gate, scan and reserve checks |
+| `make revb`, `make revb-checks` | revision B from revision A's final database, and its XOR, landing, gate, scan and reserve checks (`REVB_CONFIG=flag` selects change 2 alone in `build/revb_flag`) |
 | `make revb-bench`, `make revb-fourstate`, `make revb-model-test` | the whole bench, the four-state run and the model's unit tests on the revision B sources |
-| `make signoff` | revision A to GDS with its own checks and sign-off run, then revision B with its own (`signoff-a`, `signoff-b`; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
+| `make signoff` | revision A to GDS, then its own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
 
 Each stage restarts only when the content of its inputs changes. `THREADS`
 (default 4) fixes the thread count so that runs repeat exactly.
@@ -153,6 +158,6 @@ Each stage restarts only when the content of its inputs changes. `THREADS`
 | `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
 | `flow/` | synthesis, floorplan, power grid, placement, scan and spare scripts, settings by stage, the plan check |
 | `eco/` | revision B: the patches of each change, the change scripts on OpenDB and the gate lists |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration of revision A and of both revision B configurations, and the locked limits |
 | `doc/` | specification, interface, integration guide, verification plan and design review |
 | `runs/` | the run table and records |
