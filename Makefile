@@ -312,13 +312,16 @@ ci:
 # side with the two revision B configurations, each built from revision A's final
 # database into a folder of its own and judged by its own configuration, with the
 # base-layer XOR among its own checks. Own checks do not stop a sign-off run, and
-# the target fails if any part fails.
+# the target fails if any part fails. The hand-off views of every revision follow.
 .PHONY: signoff-a signoff-b signoff-flag
 SIGNOFF_JOBS ?= 3
 
 signoff:
 	$(MAKE) --no-print-directory final
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-a signoff-b signoff-flag
+	status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-a signoff-b signoff-flag || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	exit $$status
 
 signoff-a: final
 	status=0; \

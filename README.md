@@ -142,7 +142,7 @@ spare and Vt checks and `signoff run --early` on that database.
 | `make revb-src`, `make revb-synth` | the revision B sources with the patches in `eco/` applied, and their synthesis |
 | `make revb`, `make revb-checks` | revision B from revision A's final database, and its XOR, landing, gate, scan and reserve checks (`REVB_CONFIG=flag` selects change 2 alone in `build/revb_flag`) |
 | `make revb-bench`, `make revb-fourstate`, `make revb-model-test` | the whole bench, the four-state run and the model's unit tests on the revision B sources |
-| `make signoff` | revision A to GDS, then its own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`) |
+| `make signoff` | revision A to GDS, then its own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`), then the views of all three |
 
 Each stage restarts only when the content of its inputs changes. `THREADS`
 (default 4) fixes the thread count so that runs repeat exactly.
