@@ -254,13 +254,18 @@ Change              Behaviour
                     read-back that returns it set clears it, and so does reset.
 ==================  ==========================================================
 
-You need new GDS, netlists, SPEF and timing views for revision B. Its
-abstract and both SDC files came out equal to revision A's byte for byte in
-the views of release 1.0, and its timing views differ from revision A's by
-0.2 ps or less at the ports. Revision A is signed off. Revision B is not: its
-sign-off run fails only the frozen check on M1, which counts the VIA12
-landings of the rerouted nets although the layout XOR through M1 shows no
-difference (*Release 1.0*).
+The next stepping ships one of two configurations of revision B: change 2
+alone (the flag configuration) or both changes, since change 1 waits on its
+approval. Each has its own final database and views.
+
+You need new GDS, netlists, SPEF and timing views for revision B. In the
+views of release 1.0 its abstract and both SDC files came out equal to
+revision A's byte for byte, and its timing views differed from revision A's by
+0.2 ps or less at the ports. Revision A is signed off. Neither revision B
+configuration is: each sign-off run is open only on the frozen check's M1
+item, which counts the VIA12 of the rerouted nets on pins that changed net or
+on spare pins, although the layout XOR through M1 shows no difference
+(*Release 1.1*).
 
 Building the views
 ------------------

@@ -854,7 +854,9 @@ Its GDS has SHA-256
 ``5d0d9978c23f843f8955f3d5c51dcef9081891c7476e688294262097a7483dc0``. The
 stream's header holds the time at which it was written, so a rebuild gives
 the same layers under another SHA-256, and you compare two builds by a layout
-XOR. No second build at the same thread count was run.
+XOR. Release 1.1 rebuilt it from a clean clone at commit f9eed04 with the same
+command and thread counts, and every sign-off figure came out equal. Its
+stream was not compared with the first by XOR.
 
 Change 1, z-range clip
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -568,6 +568,16 @@ Four-state check on the RTL        pass                          ``make revb-fou
 Synthesis                          50,086 cells, 8,685 flops     ``make revb-synth``
 =================================  ============================  ==============================
 
+Release 1.1 ran these checks on both configurations in ``make signoff``
+(*Release 1.1*). With both changes every figure above came out the same,
+except the run at four FIFO entries on a copy, which it does not make. With
+change 2 alone the patched model's 21 unit tests and all 12 bench runs
+passed, with 13 cycles of latency and 930 records per 1000 cycles at
+``FIFO_DEPTH`` 8, and the sign-off command gave 99.7% line and branch
+coverage and 29 of 30 mutants caught (20 of 20 in control logic). The
+survivor is revision A's ``u_loader.load_slot`` mutant, which only the
+``clip`` run of change 1 catches.
+
 The sign-off command was run on a scratch configuration in the build folder
 that includes ``signoff/ocg.limits.toml`` and names
 ``designs/ocg_revb.json``::

@@ -98,4 +98,6 @@ with every cell and net delay equal to revision A's. Its port delay counts
 from the registers' mean clock arrival, which rose by 0.6 ps with the second
 form and by 1.3 ps with the third, so the flow's own timing gave +1.8 and
 +1.1 ps against revision A's +2.4 ps. The figures that count are those of the
-release run (*Release 1.1*).
+release run (*Release 1.1*). The routes are the rows ``revb_landing_strict``,
+``revb_landing_first``, ``revb_landing_held`` and ``revb_flag_landing_held``
+of ``runs/table.csv``.

@@ -21,11 +21,26 @@ ocg_revb,core_area_um2,24651.2
 ocg_revb,die_area_um2,26112.4
 ocg_revb,excepted_endpoints,4
 ocg_revb,exceptions,6
-ocg_revb,hold_slack_ns,0.004384
+ocg_revb,hold_slack_ns,0.004445
 ocg_revb,max_delays_ns,0.943
 ocg_revb,period_ns,0.943
-ocg_revb,power_mw,89.2305
-ocg_revb,setup_slack_ns,0.002378
+ocg_revb,power_mw,89.2303
+ocg_revb,setup_slack_ns,0.001098
 ocg_revb,synth_cells,50086
 ocg_revb,timed_endpoints,36507
-ocg_revb,wire_length_um,369663
+ocg_revb,wire_length_um,369669
+ocg_revb_flag,bench_records_per_kcycle,930
+ocg_revb_flag,bench_tile_latency_cycles,13
+ocg_revb_flag,cell_area_um2,7895.38
+ocg_revb_flag,core_area_um2,24651.2
+ocg_revb_flag,die_area_um2,26112.4
+ocg_revb_flag,excepted_endpoints,4
+ocg_revb_flag,exceptions,6
+ocg_revb_flag,hold_slack_ns,0.004451
+ocg_revb_flag,max_delays_ns,0.943
+ocg_revb_flag,period_ns,0.943
+ocg_revb_flag,power_mw,89.2283
+ocg_revb_flag,setup_slack_ns,0.002341
+ocg_revb_flag,synth_cells,49208
+ocg_revb_flag,timed_endpoints,36505
+ocg_revb_flag,wire_length_um,368791

@@ -28,3 +28,10 @@ fourth_run,route,-11.5,-11.5,-2.2,,0,
 fourth_run,eco,2.4,0.0,4.4,,0,
 fourth_run,final,2.4,0.0,4.4,,0,14325
 release_revb,eco,2.4,0.0,4.4,,0,
+revb_landing_strict,eco,,,,,39,
+revb_landing_first,eco,1.8,0.0,4.5,,0,
+revb_landing_held,eco,1.1,0.0,4.4,,0,
+revb_flag_landing_held,eco,2.3,0.0,4.5,,0,
+release_1_1_a,final,2.4,0.0,4.4,,0,14325
+release_1_1_flag,eco,2.3,0.0,4.5,,0,
+release_1_1_both,eco,1.1,0.0,4.4,,0,

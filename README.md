@@ -23,63 +23,74 @@ The RTL is frozen at commit 5c00f18, with the outline: die 228.096 x 114.480
 um, core 223.776 x 110.160 um (see *Output coordinate generator
 specification*, section RTL freeze).
 
-**Revision A is signed off.** `make signoff SIGNOFF_ARGS=--record THREADS=4
-ROUTE_THREADS=8` from a clean clone at commit f353b71 ended its revision A
-part with `SIGNOFF PASS ocg: 28 passed`, and the project's own checks passed
-(*Fourth full sign-off run*). `signoff run signoff/ocg.toml --release` on the
-same build gave `SIGNOFF PASS ocg: 29 passed`. That layout is the frozen base
-of revision B, at commit f353b71, and its GDS has SHA-256
+**Revision A is signed off.** It is the frozen base of revision B, built
+from a clean clone at commit f353b71, whose GDS had SHA-256
 `5d0d9978c23f843f8955f3d5c51dcef9081891c7476e688294262097a7483dc0`
-(*Output coordinate generator specification*, section Frozen base).
+(*Output coordinate generator specification*, section Frozen base). No input
+of its stages has changed since.
 
-**Revision B is not signed off.** It is built by `make revb` from that base
-with both changes, 37 spare gates in all, and no cell added, removed, moved
-or resized. Its sign-off run at commit 330fcae ended with `SIGNOFF FAIL
-ocg_revb (not signed off): 28 passed; failed: frozen`. The frozen check counts
-the 87 VIA12 landings of the rerouted nets as M1 changes, although every pad
-lies inside its pin and the base-layer XOR finds no difference through M1.
-Revision A gives the spare pins no M2 stub, so no spare gate can be wired
-without such a via. The miss stands in `signoff/pending`, and every other
-check and own check of revision B passes.
+**Revision B is not signed off** in either configuration that the next
+stepping can take: change 2 alone (the flag configuration, 10 spare gates) or
+both changes (37 spare gates). Neither adds, removes, moves or resizes a cell.
+Each sign-off run is open only on the `frozen` check's `layer/M1` item, which
+counts a VIA12 as an M1 change. Every such VIA12 sits on a pin that changed
+net or is new on a spare pin that had none, with its pad inside an unchanged
+M1 pin, and the base-layer XOR through M1 finds no difference. Revision A's
+spare pins carry no M2 stub, so no spare gate can be wired without one. The
+rows stand in `signoff/pending` as the tool's reading, and `make revb-xor`
+stands in for the item (*Revision B VIA12 landings*).
 
-Release 1.0 is both revisions as built from commit 330fcae, and the figures
-below come from those runs (*Release 1.0*). Later commits change only
-documents, the pending list and the own checks that `make signoff-b` runs,
-which were run by hand on the same build. `signoff run --release` passes for
-revision A and fails for revision B while its miss is open.
+Release 1.1 is all three, built by one `make signoff SIGNOFF_ARGS=--record
+THREADS=4 ROUTE_THREADS=8` from a clean clone at commit f9eed04, and every
+figure below comes from that run (*Release 1.1*). Its last lines were:
 
-| Target | Limit | Revision A | Revision B | Run |
-|---|---|---|---|---|
-| Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 930 at 8 | 930 at 8 (patched bench) | `make throughput`, sign-off `bench` |
-| Tile latency | at most 14 cycles | 13 | 13 | bench `test=latency` |
-| Setup at SS, 943 ps, 5% OCV | 0 | +2.4 ps | +2.4 ps | sign-off `slack` |
-| Hold, both modes, every corner | 0 | +4.4 ps (FF, both modes) | +4.4 ps (FF, both modes) | sign-off `slack` |
-| Port registers against the mean | 47.2 ps | 35.9 ps at SS | 35.9 ps at SS | sign-off `clocks` |
-| Clock slew at TT | 60 ps | 38.3 ps | 38.3 ps | sign-off `clocks` |
-| Standard cells | about 48,000 | 49,411 synthesized, 54,953 placed | 50,086 synthesized (patched RTL), same cells placed | *Cell count by leaf FIFO depth* |
-| Utilization | 52% at the outline | 52.0% planned, 55.7% placed | same cells | `make plan-check` |
-| SLVT share | at most 32% | 0.5% of cells | same cells | `make vt-check` |
-| Static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.10% at 89.2 mW | VDD 1.40%, VSS 1.10% at 89.2 mW | sign-off `ir` |
-| Spare cells | 2 to 3%, every cell within 20 um | 2.52% of logic area, 115 groups | 37 gates used (27 and 10), 105 groups untouched | `make spare-check`, `make revb-gates` |
-| Scan | eight chains within one flop | 1,099 to 1,100 flops, shift passes | shift passes | `make scan-shift`, `make revb-scan` |
-| Coverage | 90% of lines and branches | 99.7%, 99.7% | 99.7%, 99.7% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, one survivor argued | 30 of 30, 20 of 20 control | sign-off `mutants` |
-| DRC, LVS | no class beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
-| Base-layer XOR | zero differences through M1 | not applicable | 0 differences on 30 layers; sign-off `frozen` fails on 87 VIA12 landings | `make revb-xor` |
-| Keep-stage reserve | 60 ps at SS before the changes | +90.3 ps | +41.5 ps after both changes | `make revb-reserve` |
+```
+SIGNOFF PASS ocg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF OPEN ocg_revb_flag (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+SIGNOFF OPEN ocg_revb (not signed off): 27 passed; open: frozen; not applicable: lock, antenna, rebuilt, levels, faults, record
+```
+
+The clone stood where no lock folder lay beside it, so that run compared no
+lock. `signoff run --release` on the same build then compared it, as CI does
+on every landing. Later commits change only documents and the run table.
+
+| Target | Limit | Revision A | Revision B, flag | Revision B, both | Run |
+|---|---|---|---|---|---|
+| Sign-off verdict | PASS | PASS, 27 passed | OPEN on `frozen` only | OPEN on `frozen` only | `make signoff` |
+| Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 930 at 8 | 930 at 8 | 930 at 8 | `make throughput`, sign-off `bench` |
+| Tile latency | at most 14 cycles | 13 | 13 | 13 | bench `test=latency` |
+| Setup at SS, 943 ps, 5% OCV | 0 | +2.4 ps | +2.3 ps | +1.1 ps | sign-off `slack` |
+| Hold at FF, both modes | 0 | +4.4 ps | +4.5 ps | +4.4 ps | sign-off `slack` |
+| Port registers against the mean | 47.2 ps | 35.9 ps at SS | 35.8 ps at SS | 35.8 ps at SS | sign-off `clocks` |
+| Clock slew at TT | 60 ps | 38.3 ps | 38.3 ps | 38.3 ps | sign-off `clocks` |
+| Standard cells | about 48,000 | 49,411 synthesized, 54,953 placed | 49,208 synthesized (patched RTL), same cells placed | 50,086 synthesized (patched RTL), same cells placed | *Cell count by leaf FIFO depth* |
+| Utilization | 52% at the outline | 52.0% planned, 55.7% placed | same cells | same cells | `make plan-check` |
+| SLVT share | at most 32% | 0.5% of cells | same cells | same cells | `make vt-check` |
+| Static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.10% at 89.2 mW | the same | the same | sign-off `ir` |
+| Spare cells | 2 to 3%, every cell within 20 um | 2.52% of logic area, 115 groups | 10 gates used | 37 gates used (27 and 10) | `make spare-check`, `make revb-gates` |
+| Scan | eight chains within one flop | 1,099 to 1,100 flops, shift passes | shift passes | shift passes | `make scan-shift`, `make revb-scan` |
+| Coverage | 90% of lines and branches | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | sign-off `drc`, `lvs` |
+| Base-layer XOR | zero differences through M1 | not applicable | 0 differences on 30 layers | 0 differences on 30 layers | `make revb-xor` |
+| VIA12 landings | none but on spare pins or pins that changed net | not applicable | 23 nets (20 to sign-off), 0 other | 86 nets (78 to sign-off), 0 other | `make revb-landings` |
+| Keep-stage reserve | 60 ps at SS before change 1 | +90.3 ps | +90.0 ps | +38.1 ps | `make revb-reserve` |
 
 Figures rest on the SRAM's typical-only Liberty view where a path passes
 through it, so they are estimates. The sign-off drop check adds the
 specification's 4 mW to each SRAM's own Liberty power, so the drop is judged
-at about 7 mW a macro. `.ci/run` from a clean clone at commit 330fcae passed
-with an empty home folder in 9.5 minutes (global placement 6.7 minutes on 10
-threads), while a revision B route ran beside it on 4 threads.
+at about 7 mW a macro. The mutant that survives in revision A and in the
+flag configuration is the same one, listed below; the `clip` run of the
+configuration with both changes catches it.
 
 ### Known weaknesses
 
-- Setup at SS is met by 2.4 ps, on the west input path from `west_data[22]`
-  to `u_west_if.entry0_in_range[0]_reg` within its port budget. SRAM read
-  paths keep 8.7 ps or more, on the SRAM's typical-only view.
+- Setup at SS is met by 2.4 ps in revision A and by 1.1 ps in revision B
+  with both changes, on the west input path from `west_data[22]` to
+  `u_west_if.entry0_in_range[0]_reg` within its port budget. Its cells and
+  nets are untouched. The port delay counts from the registers' mean clock
+  arrival, which the rerouted wires raise by 1.3 ps. SRAM read paths keep
+  8.7 ps or more, on the SRAM's typical-only view.
 - The GDS header holds the time at which it was written, so two builds of
   the same database differ in SHA-256 and are compared by a layout XOR.
 - One mutant survives, `u_loader.load_slot` in the first-word logic. It is
