@@ -909,8 +909,8 @@ On revision A's routed database of commit 1ba2835, ``eco/change1.py`` takes
 27 spare gates from 9 groups and moves no cell. With the routed ECO wires the
 keep stage has 97.4 ps at SS before the change and 59.3 ps with both
 changes, with no timing exception (*Routed trial of revision B*). On the
-frozen base of commit f353b71 it has 90.3 ps before the change and 41.5 ps
-with both changes (*Release 1.0*). The
+frozen base of commit f353b71 it has 90.3 ps before the change, 38.1 ps
+with both changes and 90.0 ps with change 2 alone (*Release 1.1*). The
 z-range registers stand beside the slot assigner, so the 16 operand wires are
 short. An earlier placement left them beside the input filter, and the keep
 stage then missed by 64.4 ps (finding R15 of *Design review*).
@@ -954,8 +954,9 @@ flop keeps the previous bit 19. Two gates detect the wrap from ``fire``,
 flag, and four beside the read-back mux decode ``ADDRESS_STATUS`` and enter
 the flag into bit 1, 10 gates in all (*Revision B change 2 gate list*). With
 both changes routed on the database of commit 1ba2835, the flag register had
-125.7 ps of setup slack at SS. On the frozen base it has 19.9 ps, which is
-also the worst setup slack of any path through the touched nets.
+125.7 ps of setup slack at SS. On the frozen base it has 7.9 ps with both
+changes and 9.6 ps with change 2 alone, which is also the worst setup slack
+of any path through the touched nets (*Release 1.1*).
 
 Sign-off
 --------

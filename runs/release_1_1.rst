@@ -25,16 +25,21 @@ B, flag        ``make signoff``              ``SIGNOFF OPEN ocg_revb_flag (not s
 B, both        ``make signoff``              ``SIGNOFF OPEN ocg_revb (not signed off): 27 passed;
                                              open: frozen; not applicable: lock, antenna, rebuilt,
                                              levels, faults, record``
-A              ``signoff run --release``     RELEASE_A
-B, flag        ``signoff run --release``     RELEASE_FLAG
-B, both        ``signoff run --release``     RELEASE_BOTH
+A              ``signoff run --release``     ``SIGNOFF PASS ocg: 29 passed; not applicable: frozen,
+                                             antenna, rebuilt, levels, faults``
+B, flag        ``signoff run --release``     ``SIGNOFF FAIL ocg_revb_flag (not signed off): 29 passed;
+                                             failed: frozen; not applicable: antenna, rebuilt, levels,
+                                             faults``
+B, both        ``signoff run --release``     ``SIGNOFF FAIL ocg_revb (not signed off): 29 passed; failed:
+                                             frozen; not applicable: antenna, rebuilt, levels, faults``
 =============  ============================  ==========================================================
 
 The clone stood outside the workspace, where no lock folder lay beside it, so
 the ``lock`` check of ``make signoff`` had nothing to compare. Before the
 ``--release`` runs a link to the lock folder was placed beside the clone, and
 each of them compared the lock. The ``--release`` runs wrote to
-``build/release`` and changed no file of the build.
+``build/release`` and changed no file of the build. A release run allows no
+open row, so both revision B configurations fail it on the frozen rows.
 
 Every own check passed: for revision A the four-state simulation, throughput
 at four FIFO entries (927), the plan, spare and Vt checks and the scan shift;

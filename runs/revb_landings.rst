@@ -78,7 +78,7 @@ Sign-off frozen items   87                     78                     20
 New on a spare pin      3 nets, 35 vias        3 nets, 35 vias        1 net, 9 vias
 Pin changed net         34 nets, 182 vias      83 nets, 182 vias      22 nets, 44 vias
 Other                   50 nets, 396 vias      0                      0
-Revision A pads redrawn 33                     1                      0
+Old pads redrawn        33                     1                      0
 Base-layer XOR          0 differences          0 differences          0 differences
 ======================  =====================  =====================  =====================
 

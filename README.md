@@ -27,7 +27,8 @@ specification*, section RTL freeze).
 from a clean clone at commit f353b71, whose GDS had SHA-256
 `5d0d9978c23f843f8955f3d5c51dcef9081891c7476e688294262097a7483dc0`
 (*Output coordinate generator specification*, section Frozen base). No input
-of its stages has changed since.
+of its stages has changed since, and release 1.1 rebuilt it with equal
+sign-off figures.
 
 **Revision B is not signed off** in either configuration that the next
 stepping can take: change 2 alone (the flag configuration, 10 spare gates) or
@@ -42,7 +43,8 @@ stands in for the item (*Revision B VIA12 landings*).
 
 Release 1.1 is all three, built by one `make signoff SIGNOFF_ARGS=--record
 THREADS=4 ROUTE_THREADS=8` from a clean clone at commit f9eed04, and every
-figure below comes from that run (*Release 1.1*). Its last lines were:
+figure below comes from that run (*Release 1.1*). It exited with status 0
+after 146 minutes, and its sign-off verdicts were:
 
 ```
 SIGNOFF PASS ocg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
@@ -52,7 +54,10 @@ SIGNOFF OPEN ocg_revb (not signed off): 27 passed; open: frozen; not applicable:
 
 The clone stood where no lock folder lay beside it, so that run compared no
 lock. `signoff run --release` on the same build then compared it, as CI does
-on every landing. Later commits change only documents and the run table.
+on every landing, and gave `SIGNOFF PASS ocg: 29 passed` for revision A. It
+fails both revision B configurations on their frozen rows, since a release
+run allows no open row. Later commits change only documents, the run table and the
+figures that the run recorded in `runs/signoff.csv`.
 
 | Target | Limit | Revision A | Revision B, flag | Revision B, both | Run |
 |---|---|---|---|---|---|
