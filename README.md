@@ -119,6 +119,9 @@ configuration with both changes catches it.
 - Revision B holds the VIA12 of untouched nets only within 2 um of the new
   routes' guides. A net that the router rips up farther away could still
   move its via, and `make revb-landings` would then fail.
+- `make signoff` runs three sign-off runs side by side, and with `--record`
+  each writes `runs/signoff.csv` when it ends. The writes are not serialized.
+  Release 1.1 recorded all three.
 - Revision A's spare pins are M1 only and carry no M2 stub, so every use of a
   spare gate adds a VIA12, which the sign-off `frozen` check counts as an M1
   change. A future base could land a VIA12 and an M2 stub on every spare
