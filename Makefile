@@ -231,14 +231,18 @@ pictures: $(FLOW)/final/ocg.gds
 # PLACE_DB selects the placed database that the plan check and the early sign-off read.
 PLACE_DB ?= $(FLOW)/place/ocg.odb
 
+# BUMPS and SIGNOFF_CONFIG name the sign-off configuration's files.
+BUMPS ?= signoff/ocg.bumps.toml
+SIGNOFF_CONFIG ?= signoff/ocg.toml
+
 plan-check: $(PLACE_DB) $(FLOW)/floorplan/ir.rpt
 	$(OPENDB) flow/check/plan_check.py $(PLACE_DB) $(PLACEMENT)
-	@tail -n +2 $(FLOW)/floorplan/ocg.bumps.toml | cmp -s - <(tail -n +2 signoff/ocg.bumps.toml) || \
-	    { echo "check: signoff/ocg.bumps.toml differs from the floorplan's bump sites"; exit 1; }
+	@tail -n +2 $(FLOW)/floorplan/ocg.bumps.toml | cmp -s - <(tail -n +2 $(BUMPS)) || \
+	    { echo "check: $(BUMPS) differs from the floorplan's bump sites"; exit 1; }
 	@echo "check: sign-off bump sites match the floorplan"
 
 early: $(PLACE_DB)
-	signoff run signoff/ocg.toml --early $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DB)
 
 # Continuous integration runs the flow through global placement and the chains,
 # and holds that database to the plan, the early sign-off and the own checks.
@@ -308,31 +312,41 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow THREADS=$(CI_THREADS)
 
 # Full sign-off from a clean checkout
-# Revision A is built to GDS first. Its own checks and sign-off run then go side by
+# After synthesis, revision A and the compact-outline derivative are built side by
+# side. Once revision A's GDS stands, its own checks and sign-off run go side by
 # side with the two revision B configurations, each built from revision A's final
 # database into a folder of its own and judged by its own configuration, with the
 # base-layer XOR among its own checks. Own checks do not stop a sign-off run, and
-# the target fails if any part fails. The hand-off views of every revision follow.
-.PHONY: signoff-a signoff-b signoff-flag
+# the target fails if any part fails. The hand-off views of every level follow.
+# The sign-off runs take turns on one lock, so that each run that records its
+# figures in runs/signoff.csv writes it alone.
+.PHONY: signoff-a signoff-b signoff-flag signoff-revisions
 SIGNOFF_JOBS ?= 3
+SIGNOFF_THREADS ?= 8
+RECORD_LOCK := build/signoff.lock
+record_lock = mkdir -p $(dir $(RECORD_LOCK)) && flock $(abspath $(RECORD_LOCK))
 
 signoff:
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory synth
 	status=0; \
-	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-a signoff-b signoff-flag || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-revisions signoff-compact || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
+
+signoff-revisions:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-a signoff-b signoff-flag
 
 signoff-a: final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 1 fourstate throughput plan-check spare-check vt-check scan-shift DB=$(FLOW)/final/ocg.odb || status=1; \
-	signoff run signoff/ocg.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(call record_lock) signoff run signoff/ocg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 signoff-b: revb revb-src
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 1 revb-checks revb-fourstate revb-bench revb-model-test || status=1; \
-	signoff run $(REVB_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(call record_lock) signoff run $(REVB_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 signoff-flag:
@@ -360,5 +374,6 @@ scan-shift:
 
 include eco/revb.mk
 include flow/views.mk
+include flow/compact.mk
 # Revision B layout and checks
 include flow/revb.mk

@@ -4,14 +4,15 @@
 FINAL_a ?= $(FLOW)/final
 FINAL_b ?= build/revb/flow/final
 FINAL_b_flag ?= build/revb_flag/flow/final
+FINAL_compact ?= build/compact/flow/final
 
 .PHONY: views view-files
 
-# Build every revision whose final database exists
-# A missing database fails the target by name, after the other revision is built.
+# Build every level and revision whose final database exists
+# A missing database fails the target by name, after the others are built.
 views:
 	@status=0; \
-	for revision in a b b_flag; do $(MAKE) --no-print-directory views-$$revision || status=1; done; \
+	for revision in a b b_flag compact; do $(MAKE) --no-print-directory views-$$revision || status=1; done; \
 	exit $$status
 
 views-%: FORCE

@@ -13,16 +13,26 @@ block = design.getBlock()
 design.evalTclString("source flow/settings/common.tcl; source flow/settings/floorplan.tcl; "
                      "source flow/settings/place.tcl")
 
-# Placed utilization may run from the planned start to this ceiling, which leaves
-# 8 to 10 points for the clock tree and timing repair below about 70%.
-placed_utilization_range = (0.50, 0.60)
-start_utilization_range = (0.50, 0.54)
-
 failures = []
 
 
 def setting(name):
     return design.evalTclString(f"set {name}")
+
+
+def plan_range(name, default):
+    """Return a range of the plan from the settings, or revision A's where none is set."""
+    if design.evalTclString(f"info exists {name}") == "1":
+        return tuple(float(value) for value in setting(name).split())
+    return default
+
+
+# Placed utilization may run from the planned start to this ceiling, which leaves
+# 8 to 10 points for the clock tree and timing repair below about 70%. A derivative
+# outline restates the ranges in its settings.
+placed_utilization_range = plan_range("plan_placed_utilization", (0.50, 0.60))
+start_utilization_range = plan_range("plan_start_utilization", (0.50, 0.54))
+aspect_range = plan_range("plan_aspect", (1.9, 2.1))
 
 
 def check(condition, message):
@@ -55,8 +65,10 @@ placed = (cell_area + macro_area) / core_area
 check(placed_utilization_range[0] <= placed <= placed_utilization_range[1],
       f"placed utilization {100 * placed:.1f}% within {100 * placed_utilization_range[0]:.0f} "
       f"to {100 * placed_utilization_range[1]:.0f}%")
-check(abs(micron(core.dx()) - 2 * micron(core.dy())) < 0.05 * micron(core.dx()),
-      f"core {micron(core.dx()):.1f} x {micron(core.dy()):.1f} um is about 2:1")
+aspect = core.dx() / core.dy()
+check(aspect_range[0] <= aspect <= aspect_range[1],
+      f"core {micron(core.dx()):.1f} x {micron(core.dy()):.1f} um, aspect {aspect:.2f}:1 within "
+      f"{aspect_range[0]:.2f} to {aspect_range[1]:.2f}")
 
 # Macros: orientation, edges and slots
 slots = setting("macro_slots").split()
