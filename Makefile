@@ -322,7 +322,7 @@ ci:
 # figures in runs/signoff.csv writes it alone.
 .PHONY: signoff-a signoff-b signoff-flag signoff-revisions
 SIGNOFF_JOBS ?= 3
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 12
 RECORD_LOCK := build/signoff.lock
 record_lock = mkdir -p $(dir $(RECORD_LOCK)) && flock $(abspath $(RECORD_LOCK))
 

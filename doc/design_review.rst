@@ -183,3 +183,73 @@ check does not exist yet, the column says so.
        keep stage has +115.2 ps before change 1 and +71.3 ps with it, with
        no timing exception.
      - *Trial ECO of revision B change 1*.
+
+Compact-outline derivative
+--------------------------
+
+The derivative's plan was reviewed in the same way before any trial, with
+revision A's figures at hand. Findings D1 to D5 and their fixes are part of
+*Output coordinate generator specification*, section Derivative: compact
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - At about 182 um the channel rule asks for about 58 um for channels A
+       to D and scales them to about 23 um, and E below its 20 um floor.
+       Channel A's rows hold less than its two readers, and the final
+       standard-cell density outside the macros comes to about 64%, while
+       revision A's placement density setting lies below that.
+     - high
+     - The die is 15% smaller, not 20%. Every channel is set to 25.056 um,
+       each pair of readers spills into the band at its channel's mouth, the
+       placement density is 0.60 (the lowest that the placer takes for this
+       outline) and the plan check restates its ranges. Every channel is below
+       the block's average density at placement.
+     - Plan check on trial 1 (*Compact-outline trials*), and the final
+       density in *Compact-outline sign-off*.
+   * - D2
+     - The band keeps its nets per cut over a quarter less length, and its
+       hottest tiles already carry about 80% of M2 to M7 in revision A.
+     - high
+     - A trial must route globally with no overflow and the band within about
+       85% on M2 and M3. Not met on M2: trial 1 reads 92.5% in its hottest
+       5.4 um window of M2 (revision A 89.3%) and 78.4% on M3, with no
+       overflow and 0 DRC markers after detailed routing. A band held to 40%
+       density still read 88.1% and failed legalization.
+     - ``make compact-band`` on trials 1 and 3 (*Compact-outline trials*).
+   * - D3
+     - The west input path (+2.4 ps in revision A) is timed from the mean
+       clock arrival, so a new tree that clocks the west registers earlier
+       against the mean takes its slack away.
+     - high
+     - The flow times the west inputs 15 ps inside their budget, and the tree
+       has a target for the west port registers of 0 to +47.2 ps against the
+       mean.
+     - ``make compact-west-check`` on the placed and final databases.
+   * - D4
+     - A centred 50 um bump pattern puts 6 VDD bumps on the narrower die
+       against 10, and the chip may place the block at any phase of it.
+     - high
+     - The drop is run at floorplan over 376 phases and the worst, VDD 1.94%
+       at (3, 17) um, is taken for the bump file and sign-off. The straps
+       stay as in revision A.
+     - ``flow/floorplan/ir_phases.tcl`` of the work tree
+       (*Compact-outline trials*) and the sign-off ``ir`` check.
+   * - D5
+     - Changing only the maximum of revision A's pinned die-area goal would
+       leave its minimum above the new maximum, and revision B's reserve and
+       MAJx2 stock would be carried over for nothing.
+     - medium
+     - The derivative's goal is a maximum only, the outline is fixed in the
+       specification, and neither the keep-stage reserve nor the MAJx2 stock
+       is required. Landing a VIA12 and an M2 stub on every spare pin was not
+       adopted and stays a listed weakness.
+     - Sign-off ``goals`` of ``signoff/ocg_compact.toml``.

@@ -1022,3 +1022,212 @@ Reset                       No control output unknown after       Four-state
 ==========================  ====================================  =============
 
 A target that is not met yet is listed in ``signoff/pending`` with its figure.
+
+Derivative: compact outline
+---------------------------
+
+``ocg_compact`` is the same block on a smaller outline, for a chip that
+carries four instances. It is a level of its own, with revision A's RTL
+(frozen at commit 5c00f18, ``FIFO_DEPTH`` 8) and synthesized netlist, the same
+modes, clocks, ports, constraints and targets, and a die at most 22,195 um2,
+15% below revision A's 26,112.4 um2. Revision B is not carried over, so the
+derivative needs neither the keep-stage reserve nor the MAJx2 stock. It keeps
+the MAJx2 pairs all the same, because the spare-group script places them.
+
+The derivative runs revision A's Makefile and stage scripts in a work tree of
+its own, ``build/compact/tree``, which ``compact/tree.py`` lays out on every
+call. The tree links every file of the repository, except that a file under
+``compact/`` stands in for the one at the same path. Each stand-in sources
+the file that it amends, through the tree's link ``base/`` to the repository,
+and changes only what is listed below, so no input of a revision A stage
+changes. Any target runs in the tree as ``make compact-TARGET`` (for example
+``make compact-place``), and ``make signoff-compact`` builds the level, runs
+its own checks and signs it off with ``signoff/ocg_compact.toml``.
+
+==================================  ==============================================
+Stand-in                            Change from revision A
+==================================  ==============================================
+``flow/settings/floorplan.tcl``     Outline, channel widths, plan-check ranges
+``flow/settings/place.tcl``         Global placement density 0.60
+``flow/settings/reserve.tcl``       West input margin in place of the keep-stage
+                                    reserve
+``flow/floorplan/pin_order.csv``    North and south pin offsets
+``flow/floorplan/bumps.tcl``        Bump phase
+``flow/floorplan/ir_phases.tcl``    New: static drop over the bump phases
+``flow/route/global.tcl``           Slew repaired again after setup repair at
+                                    global route, and a second global route
+==================================  ==============================================
+
+Outline
+~~~~~~~
+
+The west and east edges keep revision A's length, so the abutment with the
+voxelizer and the west and east pin offsets stay as they are. The width is
+the widest that the goal allows. The die may be 22,195 / 114.48 = 193.88 um
+wide, so the core may be 189.56 um, which rounds down to 189.216 um on the
+0.432 um grid.
+
+==============================  ====================================
+Item                            Value
+==============================  ====================================
+Die                             193.536 x 114.480 um, 22,155.7 um2
+Core                            189.216 x 110.160 um, 20,843.8 um2
+Core margin                     2.16 um on each side
+Aspect of the core              1.72:1
+Utilization at the outline      61.5%
+==============================  ====================================
+
+The floorplan script sizes the core from a utilization and an aspect, so the
+derivative sets 0.6145 and 0.582, which give exactly this outline for the
+netlist of 6,488.6 um2 and the nine macros of 6,320.2 um2.
+
+Channels and columns
+~~~~~~~~~~~~~~~~~~~~
+
+The macro rows, orientations and slots are revision A's. The width comes out
+of the channels, because the columns are already at revision A's floor of
+about 15 um. Revision A's channel rule asks for
+1.15 x 2 x 513.6 / (42 x 0.447) = 62.9 um for channels A to D and 31.5 um for
+E at this outline's standard-cell density of 44.7%, far more than the core
+has. The derivative therefore sets every channel to 25.056 um (58 grid steps)
+by pinning the rule's range to that one value, and the columns take the rest.
+
+======================  ============  ========================================
+Region                  Width (um)    Contents
+======================  ============  ========================================
+West column             15.120        West interface, config, loader
+Macros, north row       5 x 16.72     N1 to N4, R9
+Channels A, B (C, D)    25.056 each   Readers, level-1 nodes
+Channel E               25.056        Reader 4
+East column             15.328        Root, slot assigner, east interface
+======================  ============  ========================================
+
+===========  ===========  ============  ============
+Slot         Orientation  x (um)        y (um)
+===========  ===========  ============  ============
+N1, S1       MY           17.280        70.320, 2.160
+N2, S2       R0           59.056        70.320, 2.160
+N3, S3       MY           75.776        70.320, 2.160
+N4, S4       R0           117.552       70.320, 2.160
+R9           MY           134.272       70.320
+===========  ===========  ============  ============
+
+Inside its halo, a channel has 22.9 x 40.9 = 937 um2 of rows, and its two
+readers take 1,027 um2 at synthesis before scan, clock and hold buffers. No
+pair channel can hold its readers, so each pair spills into the band at its
+mouth, the band being the only place next to both SRAM pin edges. Channel E
+holds its one reader. The placer spreads the cells at a uniform density of
+0.60, the lowest that it takes for this outline (a lower setting is raised to
+it with GPL-0302), so every channel is filled to about the same density and
+the rest of each pair of readers lies in the band beside the channel. The
+plan check holds each channel to the block's average density plus the growth
+of 15%.
+
+The band is 26.16 um high, as in revision A, and 158.8 um long from the west
+edge of N1 to the east edge of channel E, against 193.3 um. It carries the
+same nets per cut over a shorter length, so its routing is judged at global
+route before any detailed route (*Compact-outline trials*).
+
+Pins
+~~~~
+
+The west and east pins keep revision A's offsets. The north and south pins
+were moved from revision A's offsets in proportion within each column and
+channel, and each ``scan_in[k]`` and ``scan_out[k]`` then lies over strip k of
+the derivative's placement.
+
+=====  ==============================================  ===========================
+Chain  ``scan_in[k]`` and ``scan_out[k]`` offset (um)  Over
+=====  ==============================================  ===========================
+0      9.708                                           West column
+1      43.692                                          Channels A and C
+2      54.684                                          Channels A and C
+3      101.916                                         Channels B and D
+4      113.052                                         Channels B and D
+5      156.444                                         Channel E, open south edge
+6      168.252                                         Channel E, open south edge
+7      182.220                                         East column
+=====  ==============================================  ===========================
+
+The clock, reset and test pins start at x = 97.692 um over channel B, 8 M5
+tracks apart.
+
+Power grid and bump phase
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The straps are revision A's. On a narrower die fewer bumps fall on the
+outline, and the chip may place the block at any phase of its 50 um bump
+pattern, so the drop is run at floorplan for every phase.
+``flow/floorplan/ir_phases.tcl`` shifts both rails together by (dx, dy) over
+a 5 um grid of the pattern, then in 1 um and 0.25 um steps where a row or a
+column of bumps leaves the die, with the nine macros at 7 mW and the logic at
+26.3 mW over the taps, as the floorplan estimate does.
+
+=====================  =========  ==========  =========  ==========
+Phase (dx, dy) in um   VDD bumps  VDD drop    VSS bumps  VSS drop
+=====================  =========  ==========  =========  ==========
+Centred (0, 0)         6          1.39%       12         1.13%
+(3, 17)                6          1.94%       8          1.27%
+(28, 7.3)              8          1.24%       6          1.87%
+=====================  =========  ==========  =========  ==========
+
+The worst phase is (3, 17), where the VDD bumps stand in columns at x = 49.8,
+99.8 and 149.8 um and rows at y = 49.2 and 99.2 um. No pad covers the west
+SRAM column, and the worst node is the VDD pin of SRAM copy 5 in the
+south-west corner, 35 um from the nearest pad. The derivative's bump file
+(``compact/flow/floorplan/bumps.tcl``) and ``signoff/ocg_compact.bumps.toml``
+take that phase. The worst drop leaves about a third of the 3% limit, and
+the drop peaks at the SRAM pins and not in a logic column far from the pads,
+so the strap pitch stays as in revision A.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The spare-group script sets the count from the area and the pitch from the
+grid points clear of the macros, as in revision A. It places 112 groups on a
+10.8 um pitch, 181.3 um2 or 2.55% of 7,121.6 um2, and the farthest row site
+is 12.0 um from a group. The chains are stitched by location on the
+derivative's placement and hold 1,099 to 1,100 flops (8,683 design flops and
+112 spare flops).
+
+West interface timing
+~~~~~~~~~~~~~~~~~~~~~
+
+The west input path from ``west_data`` to ``u_west_if.entry0_in_range`` has
+the least setup margin of revision A (+2.4 ps at SS). Its slack moves one for
+one with the west port registers' clock lateness against the mean, because
+the port delays count from the register nearest the mean arrival. The
+derivative's flow therefore times the west inputs 15 ps inside their budget
+from placement to the timing ECO, in place of the keep-stage reserve
+(``flow/settings/reserve.tcl`` of the tree). The sign-off constraints do not
+carry this bound, and the final reports leave it out.
+
+The tree is given a target for the west port registers: each is clocked no
+earlier than the mean of all registers and at most 47.2 ps after it, the
+port-register limit, at both corners. ``make compact-west-check`` holds the
+placed database to a west input slack of at least 15 ps with ideal clocks at
+SS and the final database to the lateness target. On revision A's placed
+database the first part fails (-0.2 ps), and revision A's final west port
+registers are clocked 18.7 to 35.9 ps after the mean at SS.
+
+Plan check
+~~~~~~~~~~
+
+The plan check reads its ranges from the settings, so the derivative restates
+them there. Revision A's own ranges are the check's defaults.
+
+=================================  ==================  ==================
+Range                              Revision A          Derivative
+=================================  ==================  ==================
+Utilization at the outline         50 to 54%           60 to 63%
+Utilization after placement        50 to 60%           62 to 70%
+Aspect of the core                 1.9 to 2.1          1.5 to 2.5
+Column width                       15 to 25 um         14 to 25 um
+Channel density                    Block average plus  Block average plus
+                                   15%                 15%
+=================================  ==================  ==================
+
+Run on revision A's placed database with the derivative's settings, the check
+fails on the utilization after placement, 55.7% against 62 to 70%, and passes
+the rest (*Compact-outline trials*). The utilization at the outline is read
+from the settings, so it judges the plan and not the database.

@@ -681,6 +681,26 @@ check and the runs on the ECO netlist belong to the revision B sign-off
 configuration and were not run here. The four-state run must be repeated on
 the committed ECO netlist, with its own name for the flag's spare flop.
 
+Compact-outline derivative
+--------------------------
+
+``ocg_compact`` has revision A's RTL, netlist and testbench, so the sign-off
+run of ``signoff/ocg_compact.toml`` runs the same twelve bench runs, coverage
+and mutants on the RTL, and the gate-level runs and equivalence on the
+derivative's own layout. The testbench and its case files are locked at
+release 1.1's content and are not edited for the derivative.
+
+``make signoff-compact`` runs the derivative's own checks in its work tree on
+its final database: the four-state reset run and the throughput run (on the
+same RTL as revision A), the plan check with the derivative's ranges, the
+spare, Vt and scan-shift checks, and ``make compact-west-check``. The last
+holds the placed database to a west input slack of at least 15 ps at SS with
+ideal clocks, and the final database to the west port registers' lateness
+target of 0 to +47.2 ps against the mean at both corners. It fails on
+revision A's placed database (-0.2 ps). ``make compact-band`` reports the
+routing usage of the band at global route and is read in the trials, not
+held as a gate.
+
 Review findings
 ---------------
 

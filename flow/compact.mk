@@ -9,7 +9,7 @@ COMPACT := build/compact
 COMPACT_TREE := $(COMPACT)/tree
 COMPACT_SIGNOFF := signoff/ocg_compact.toml
 COMPACT_BUMPS := signoff/ocg_compact.bumps.toml
-COMPACT_MAKE := $(MAKE) --no-print-directory -C $(COMPACT_TREE) RUN=$(RUN) BUMPS=$(COMPACT_BUMPS) \
+COMPACT_MAKE := $(MAKE) --no-print-directory -C $(COMPACT_TREE) RUN=compact-$(RUN) BUMPS=$(COMPACT_BUMPS) \
 	SIGNOFF_CONFIG=$(COMPACT_SIGNOFF)
 
 .PHONY: compact-tree signoff-compact
@@ -49,3 +49,28 @@ signoff-compact: compact-tree $(NETLIST)
 	$(MAKE) --no-print-directory compact-west-check || status=1; \
 	$(call record_lock) signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# Layout pictures of the derivative
+# Revision A's pictures target would write over revision A's pictures, so the
+# derivative draws its own under names of its own.
+.PHONY: compact-pictures
+compact-pictures: compact-tree
+	@test -f $(COMPACT)/flow/final/ocg.png || { echo "pictures: $(COMPACT)/flow/final/ocg.png is missing"; exit 1; }
+	@mkdir -p $(IMAGES)
+	rm -f $(IMAGES)/ocg_compact_density.png $(IMAGES)/ocg_compact_congestion.png
+	cp $(COMPACT)/flow/final/ocg.png doc/images/ocg_compact_routed.png
+	cd $(COMPACT_TREE) && SOURCE=build/flow/final/ocg.odb DENSITY=$(CURDIR)/$(IMAGES)/ocg_compact_density.png \
+	    CONGESTION=$(CURDIR)/$(IMAGES)/ocg_compact_congestion.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/final/maps.tcl 2>&1 | tee build/flow/final/maps.log | { grep -E --line-buffered '^picture:|ERROR' || true; }
+	@test -s $(IMAGES)/ocg_compact_density.png && test -s $(IMAGES)/ocg_compact_congestion.png
+
+# Routing usage of the band
+# BAND_DB is read in the tree, for example build/flow/route/1_global.odb after
+# global routing, and the table goes to build/compact/checks/band.rpt.
+BAND_DB ?= build/flow/route/1_global.odb
+
+.PHONY: compact-band
+compact-band: compact-tree
+	@mkdir -p $(COMPACT)/checks
+	cd $(COMPACT_TREE) && SOURCE=$(BAND_DB) REPORT=build/checks/band.rpt \
+	    $(OPENROAD) flow/check/band_usage.tcl 2>&1 | tee build/checks/band.log | grep -E '^band:|ERROR'

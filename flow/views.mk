@@ -6,6 +6,12 @@ FINAL_b ?= build/revb/flow/final
 FINAL_b_flag ?= build/revb_flag/flow/final
 FINAL_compact ?= build/compact/flow/final
 
+# Die of each level, width and height in um
+DIE_a := 228.096 114.48
+DIE_b := $(DIE_a)
+DIE_b_flag := $(DIE_a)
+DIE_compact := 193.536 114.48
+
 .PHONY: views view-files
 
 # Build every level and revision whose final database exists
@@ -78,7 +84,7 @@ $(VIEW_DIR)/ocg_%.sdc: $(VIEW_DIR)/ocg_ss.spef flow/views/constraints.tcl $(VIEW
 
 $(VIEW_DIR)/check/figures_%.txt: $(VIEW_DIR)/ocg.lef $(VIEW_DIR)/ocg.v $(VIEW_DIR)/ocg_%.lib $(VIEW_DIR)/check/arrival_%.txt \
 	    flow/views/check.tcl
-	$(call view_session,check_$*,VIEWS=$(VIEW_DIR) CORNER=$(VIEW_CORNER_$*) LIB=$(VIEW_DIR)/ocg_$*.lib \
+	$(call view_session,check_$*,VIEWS=$(VIEW_DIR) DIE="$(DIE_$(VIEW_REVISION))" CORNER=$(VIEW_CORNER_$*) LIB=$(VIEW_DIR)/ocg_$*.lib \
 	    ARRIVAL=$(VIEW_DIR)/check/arrival_$*.txt OUTPUT=$@ \
 	    $(OPENROAD) flow/views/check.tcl)
 

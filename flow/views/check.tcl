@@ -21,9 +21,10 @@ if {[get_lib_cells -quiet $library/ocg] eq ""} {
 }
 
 # Check the outline against the frozen die
+set die $::env(DIE)
 set size [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
-if {$size ne {228.096 114.48}} {
-    error "views: the abstract is [join $size { x }] um, not the die of 228.096 x 114.48 um"
+if {$size ne $die} {
+    error "views: the abstract is [join $size { x }] um, not the die of [join $die { x }] um"
 }
 
 # Collect the signal pins of the abstract, the view and the netlist
