@@ -286,6 +286,7 @@ ci-function:
 	bash tests/fourstate/run.sh
 	bash tests/throughput/run.sh $(THROUGHPUT_DEPTH) $(THROUGHPUT_MIN)
 	signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(FUNCTION_JOBS)
+	signoff validate signoff/ocg_compact.toml
 
 model-test:
 	python3 -m unittest discover -s tests/unit
@@ -371,6 +372,11 @@ vt-check:
 
 scan-shift:
 	bash tests/scan/shift.sh $(DB) $(SCAN_CHAINS)
+
+# Cell counts and standard-cell density by region of a database
+.PHONY: layout-figures
+layout-figures:
+	$(OPENDB) flow/check/layout_figures.py $(DB)
 
 include eco/revb.mk
 include flow/views.mk

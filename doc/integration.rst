@@ -267,6 +267,41 @@ item, which counts the VIA12 of the rerouted nets on pins that changed net or
 on spare pins, although the layout XOR through M1 shows no difference
 (*Release 1.1*).
 
+Compact-outline derivative
+--------------------------
+
+``ocg_compact`` is the same block on a die of 193.536 x 114.480 um
+(22,155.7 um2, 15.2% less than revision A), for a chip that wants the area
+back from its four instances. Its ports, protocol, port budgets, modes and
+clocks are revision A's, and its west and east edges keep revision A's length
+and pin offsets, so it abuts the voxelizer and faces the channel exactly as
+revision A does. Only the north and south pins move:
+
+=====  ============================================================  =====
+Edge   Pins and offsets (x in um from the die origin)                Layer
+=====  ============================================================  =====
+North  ``scan_in[0]`` to ``[7]`` at 9.708, 43.692, 54.684, 101.916,  M5
+       113.052, 156.444, 168.252, 182.220, and ``core_clk``,
+       ``scan_clk``, ``rst_n``, ``scan_mode``, ``scan_en`` from
+       97.692 at 0.384 um
+South  ``scan_out[0]`` to ``[7]`` at the offsets of ``scan_in``      M5
+=====  ============================================================  =====
+
+The M9 straps keep revision A's pitch and run over the narrower die. The
+derivative's static drop was estimated at floorplan at 376 phases of the
+50 um bump pattern and is highest at the sites below, where sign-off judged
+it, so you may place its bumps at any phase of the pattern:
+
+=====  ==========================================  ==============
+Rail   x                                           y
+=====  ==========================================  ==============
+VDD    49.768, 99.768, 149.768                     49.240, 99.240
+VSS    24.768, 74.768, 124.768, 174.768            24.240, 74.240
+=====  ==========================================  ==============
+
+Revision B is not carried to the derivative. It holds no keep-stage reserve,
+so a metal change on it would need timing of its own.
+
 Building the views
 ------------------
 
@@ -276,11 +311,12 @@ Revision    Final database                  Built by                         Vie
 A           ``build/flow/final``            ``make final``                   ``make views-a``
 B, both     ``build/revb/flow/final``       ``make revb``                    ``make views-b``
 B, flag     ``build/revb_flag/flow/final``  ``make revb REVB_CONFIG=flag``   ``make views-b_flag``
+Compact     ``build/compact/flow/final``    ``make compact-final``           ``make views-compact``
 ==========  ==============================  ===============================  =====================
 
 ``make views`` builds the views of every revision whose final database
 exists, and fails naming the database that is missing. It never starts a
-flow stage. ``FINAL_a``, ``FINAL_b`` and ``FINAL_b_flag`` point it at other folders, and
+flow stage. ``FINAL_a``, ``FINAL_b``, ``FINAL_b_flag`` and ``FINAL_compact`` point it at other folders, and
 ``THREADS`` sets the thread count of each session. Each target also checks
 the views it wrote: it reads the abstract, the timing view and the netlist
 back, compares their pins, times the block as a black box against its own

@@ -6,8 +6,11 @@ source base/flow/route/global.tcl
 # Setup repair at global route may remove buffers. In the derivative it merged a
 # buffered tree in channel B into one net of 69 loads, whose far pins reached
 # 385 ps of slew at SS against the kit's 320 ps, and nothing repaired slew after
-# it. Slew is repaired once more here, and the design is routed again.
-repair_design
+# it. Slew is repaired once more here, and the design is routed again. Routed
+# wires came out slower than their global routes, and one buffer input passed
+# here and reached 337 ps once extracted, so the repair keeps a margin.
+set route_slew_margin 20
+repair_design -slew_margin $route_slew_margin
 detailed_placement
 global_route -congestion_iterations $route_congestion_iterations \
     -congestion_report_file $reports/congestion_slew.rpt -verbose

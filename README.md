@@ -119,9 +119,25 @@ configuration with both changes catches it.
 - Revision B holds the VIA12 of untouched nets only within 2 um of the new
   routes' guides. A net that the router rips up farther away could still
   move its via, and `make revb-landings` would then fail.
-- `make signoff` runs three sign-off runs side by side, and with `--record`
-  each writes `runs/signoff.csv` when it ends. The writes are not serialized.
-  Release 1.1 recorded all three.
+- The sign-off runs of `make signoff` take turns on one lock, so that each
+  `--record` write to `runs/signoff.csv` is made alone. The runs themselves
+  then go one after another, which makes the release longer.
+- `ocg_compact`'s band uses 92.5% of M2 in its hottest 5.4 um window at
+  global route, against about 85% that the design review asked and 89.3% in
+  revision A, with no overflow and no DRC marker after detailed routing. A
+  band held to 40% cell density still read 88.1% and failed legalization
+  (*Compact-outline trials*). A fence for the level-2 nodes at the channel
+  mouths was not tried.
+- `ocg_compact` reaches the west input margin at placement through a flow
+  bound of 15 ps on the west inputs, which the sign-off constraints do not
+  carry, and the clock tree has no control of its own for the west leaves.
+  Their lateness target is checked after the fact by `make
+  compact-west-check`.
+- The derivative's phase sweep (`compact/flow/floorplan/ir_phases.tcl`)
+  repeats the loading code of `flow/floorplan/ir.tcl`, which is a frozen
+  input of revision A's floorplan stage.
+- Continuous integration runs revision A's flow only. For `ocg_compact` it
+  compares the locked limits and validates the configuration.
 - Revision A's spare pins are M1 only and carry no M2 stub, so every use of a
   spare gate adds a VIA12, which the sign-off `frozen` check counts as an M1
   change. A future base could land a VIA12 and an M2 stub on every spare
@@ -161,7 +177,11 @@ spare and Vt checks and `signoff run --early` on that database.
 | `make revb-src`, `make revb-synth` | the revision B sources with the patches in `eco/` applied, and their synthesis |
 | `make revb`, `make revb-checks` | revision B from revision A's final database, and its XOR, landing, gate, scan and reserve checks (`REVB_CONFIG=flag` selects change 2 alone in `build/revb_flag`) |
 | `make revb-bench`, `make revb-fourstate`, `make revb-model-test` | the whole bench, the four-state run and the model's unit tests on the revision B sources |
-| `make signoff` | revision A to GDS, then its own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`; `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`), then the views of all three |
+| `make compact-TARGET` | any target above for `ocg_compact`, run in its work tree `build/compact/tree` (for example `make compact-place`, `make compact-final`, `make compact-plan-check`) |
+| `make compact-west-check`, `make compact-band` | the derivative's west input margin and west-leaf lateness, and the band's routing usage at global route |
+| `make compact-pictures` | the derivative's layout, density and congestion pictures |
+| `make layout-figures` | cell and buffer counts and standard-cell density by region of `DB=` |
+| `make signoff` | revision A and `ocg_compact` to GDS side by side, then revision A's own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`) and the derivative's (`signoff-compact`), then the views of all four. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and the sign-off runs take turns on a lock so that each writes it alone |
 
 Each stage restarts only when the content of its inputs changes. `THREADS`
 (default 4) fixes the thread count so that runs repeat exactly.
@@ -176,7 +196,8 @@ Each stage restarts only when the content of its inputs changes. `THREADS`
 | `model/` | the Python reference model |
 | `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
 | `flow/` | synthesis, floorplan, power grid, placement, scan and spare scripts, settings by stage, the plan check |
+| `compact/` | the files of `ocg_compact` that stand in for revision A's in its work tree, and the script that lays the tree |
 | `eco/` | revision B: the patches of each change, the change scripts on OpenDB and the gate lists |
-| `signoff/` | sign-off configuration of revision A and of both revision B configurations, and the locked limits |
+| `signoff/` | sign-off configuration of revision A, of both revision B configurations and of `ocg_compact`, their bump sites and the locked limits |
 | `doc/` | specification, interface, integration guide, verification plan and design review |
 | `runs/` | the run table and records |
