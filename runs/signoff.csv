@@ -14,6 +14,21 @@ ocg,setup_slack_ns,0.002413
 ocg,synth_cells,49411
 ocg,timed_endpoints,36503
 ocg,wire_length_um,368383
+ocg_compact,bench_records_per_kcycle,930
+ocg_compact,bench_tile_latency_cycles,13
+ocg_compact,cell_area_um2,7859.52
+ocg_compact,core_area_um2,20844
+ocg_compact,die_area_um2,22156
+ocg_compact,excepted_endpoints,4
+ocg_compact,exceptions,6
+ocg_compact,hold_slack_ns,0.004666
+ocg_compact,max_delays_ns,0.943
+ocg_compact,period_ns,0.943
+ocg_compact,power_mw,89.0534
+ocg_compact,setup_slack_ns,0.010235
+ocg_compact,synth_cells,49411
+ocg_compact,timed_endpoints,36497
+ocg_compact,wire_length_um,345408
 ocg_revb,bench_records_per_kcycle,930
 ocg_revb,bench_tile_latency_cycles,13
 ocg_revb,cell_area_um2,7895.38

@@ -19,6 +19,18 @@ routing-congestion maps of the same run are in `runs/images/`.
 
 ## Status
 
+**Release 1.2** (one `make signoff SIGNOFF_ARGS=--record` from a clean clone
+at commit 4131a21, *Release 1.2*): `SIGNOFF PASS ocg`, `SIGNOFF PASS
+ocg_compact`, and both revision B configurations `SIGNOFF OPEN` on their
+`frozen` rows only. `ocg_compact` is revision A's netlist on a die of
+193.536 x 114.480 um (22,156 um2, 15.2% smaller), with setup +10.2 ps at SS,
+hold +5.1 ps at FF and port-register skew 41.6 ps (limit 47.2). Its band M2
+usage at global route is over the review's 85% (92.5%), and `signoff run
+--release` was not run on release 1.2. The figures below are release 1.1's
+and repeat in release 1.2 for revision A and revision B.
+
+![Routed ocg_compact](doc/images/ocg_compact_routed.png)
+
 The RTL is frozen at commit 5c00f18, with the outline: die 228.096 x 114.480
 um, core 223.776 x 110.160 um (see *Output coordinate generator
 specification*, section RTL freeze).
