@@ -287,6 +287,7 @@ ci-function:
 	bash tests/throughput/run.sh $(THROUGHPUT_DEPTH) $(THROUGHPUT_MIN)
 	signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(FUNCTION_JOBS)
 	signoff validate signoff/ocg_compact.toml
+	$(MAKE) --no-print-directory lp-function
 
 model-test:
 	python3 -m unittest discover -s tests/unit
@@ -313,8 +314,8 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow THREADS=$(CI_THREADS)
 
 # Full sign-off from a clean checkout
-# After synthesis, revision A and the compact-outline derivative are built side by
-# side. Once revision A's GDS stands, its own checks and sign-off run go side by
+# After synthesis, revision A and the compact-outline and low-power derivatives are
+# built side by side. Once revision A's GDS stands, its own checks and sign-off run go side by
 # side with the two revision B configurations, each built from revision A's final
 # database into a folder of its own and judged by its own configuration, with the
 # base-layer XOR among its own checks. Own checks do not stop a sign-off run, and
@@ -330,7 +331,7 @@ record_lock = mkdir -p $(dir $(RECORD_LOCK)) && flock $(abspath $(RECORD_LOCK))
 signoff:
 	$(MAKE) --no-print-directory synth
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-revisions signoff-compact || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-revisions signoff-compact signoff-lp || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	exit $$status
 
@@ -383,3 +384,4 @@ include flow/views.mk
 include flow/compact.mk
 # Revision B layout and checks
 include flow/revb.mk
+include flow/lp.mk

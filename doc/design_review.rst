@@ -253,3 +253,84 @@ outline.
        is required. Landing a VIA12 and an M2 stub on every spare pin was not
        adopted and stays a listed weakness.
      - Sign-off ``goals`` of ``signoff/ocg_compact.toml``.
+
+Low-power derivative
+--------------------
+
+The low-power plan was reviewed in the same way before any trial, with the
+compact derivative's figures and RTL at hand. Findings L1 to L5 and their
+fixes are part of *Output coordinate generator specification*, section
+Derivative: low power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - L1
+     - A looser SRAM gate enable ("tile slot active and FIFO not full,
+       registered a cycle ahead") misses reads. A reader requests a read
+       when its word buffer has room, not its leaf FIFO, so at a tile
+       boundary under back-pressure the macro gets no edge for a requested
+       read and the loader's write to that copy is lost. A registered enable
+       also misses the first read at latency edge 4.
+     - high
+     - The gate enable is the wrapper's chip enable, and the wrapper asserts
+       on every bench run that the two are equal. The gate's buffer replaces
+       the ``BUFx12`` that clocked the macro, and the gate hangs on the
+       register tree as the macro did.
+     - The twelve bench runs on the derivative's RTL (sign-off ``bench``)
+       and netlist (sign-off ``gatesim``), and setup at SS at the gates'
+       enable pins (sign-off ``slack``).
+   * - L2
+     - Gating every group of about 16 flops or more would put the leaf FIFO
+       head (36 flops) and a node's first entry (60 flops) on enables that
+       come out of compare-select-pop, with about 50 ps of setup needed at a
+       clock pin that sees the edge earlier than the flops. A gated west
+       register would leave the ungated leaves that hold the port-register
+       skew.
+     - high
+     - A group is gated only where its gate enable comes from flops through
+       at most two gates. Port registers, leaf FIFO heads and node FIFO
+       entries keep multiplexer enables. Each gated group keeps its own load
+       condition, and an assertion checks on every bench run that the gate
+       is open whenever the group loads.
+     - Sign-off ``bench`` (the assertions), setup at SS of every gate enable
+       (sign-off ``slack``) and the sign-off port-register skew (``clocks``).
+   * - L3
+     - ``FIFO_DEPTH`` 4 removes about 860 um2 of cells, so the compact core
+       holds about 57% utilization against the plan check's 60 to 63%, and
+       the floorplan script, which sizes the core from utilization, would
+       shrink the die off the compact outline.
+     - high
+     - The derivative holds the compact core of 189.216 x 110.160 um and
+       takes its plan-check ranges from its own synthesis.
+     - ``make lp-plan-check``, seen to fail on the compact derivative's
+       placed database (*Low-power trials*).
+   * - L4
+     - Downsizing every cell with more than 5% of setup slack after routing
+       would also take drivers that slew and capacitance repair sized, and
+       the compact derivative's first sign-off attempt failed ``electrical``
+       on such a net. Logic is already RVT, so only flops and clock buffers
+       could move up in threshold, which moves clock arrivals.
+     - high
+     - Recovery after routing is not taken. The logic between the flops
+       draws 1.9 mW of the 26.0 mW outside the macros in ``ocg_compact``, so
+       downsizing it could not carry a lever's share (*Low-power baseline*).
+     - Sign-off ``electrical`` and ``slack``, and the slack histograms of
+       both levels (*Low-power derivative*).
+   * - L5
+     - About 26 mW of 89.05 mW is the SRAM view's clock-pin energy, charged
+       on every edge. An exact SRAM gate alone meets the power goal while
+       the rest of the block barely moves.
+     - high
+     - The run record gives the macro power and the rest of the block's
+       power apart, and the rest must also fall by at least 15% on the same
+       run. The SRAM part of the saving is stated as an estimate on the
+       kit's typical-only view.
+     - Sign-off power figures of both levels, split by ``macro_power_mw``
+       (*Low-power derivative*).

@@ -1231,3 +1231,161 @@ Run on revision A's placed database with the derivative's settings, the check
 fails on the utilization after placement, 55.7% against 62 to 70%, and passes
 the rest (*Compact-outline trials*). The utilization at the outline is read
 from the settings, so it judges the plan and not the database.
+
+Derivative: low power
+---------------------
+
+``ocg_lp`` is the compact derivative with its power cut, for the same chip of
+four instances. It is a level of its own on the compact outline (die
+193.536 x 114.480 um, core 189.216 x 110.160 um), with the same ports, pin
+order, modes, clocks, budgets and constraints and every target of
+``ocg_compact``. On the sign-off workload (the bench's whole
+``test=workload`` run, with the 4 mW a macro added) it must draw at most
+75.7 mW, 15% below the 89.05 mW of ``ocg_compact`` at release 1.2, and the
+rest of the block (``power_mw`` less ``macro_power_mw``) must also fall by at
+least 15%, from 26.04 mW to at most 22.13 mW.
+
+The derivative has an RTL revision of its own, because the main levers are in
+the RTL. Its design file ``designs/ocg_lp.json`` lists revision A's files with
+five stand-ins from ``lp/rtl/``, which keep their module names. The model and
+the testbench are unchanged, since no output changes.
+
+=========================  ===================================================
+File                       Change from revision A
+=========================  ===================================================
+``lp/rtl/ocg.sv``          ``FIFO_DEPTH`` 4, ``scan_en`` to the new gates
+``lp/rtl/ocg_sram.sv``     Clock gate on the macro, enabled by the chip enable
+``lp/rtl/ocg_reader.sv``   Gates on the tile settings and each ring entry
+``lp/rtl/ocg_config.sv``   Gates on the written registers, the slot shadows,
+                           the tile copies and the read-back queue
+``lp/rtl/ocg_loader.sv``   Gates on each slot's word ranges, and the tile-copy
+                           enable for the configuration registers
+=========================  ===================================================
+
+The derivative runs revision A's Makefile and stage scripts in a work tree,
+``build/lp/tree``, which ``lp/tree.py`` lays out on every call. The files
+under ``compact/`` stand in first and those under ``lp/`` over them, and the
+tree's ``design.json`` is the derivative's design file, so the tree
+synthesizes, simulates and lays out the derivative's own RTL into
+``build/lp``. Any target runs there as ``make lp-TARGET``, and ``make
+signoff-lp`` builds the level, runs its own checks and signs it off with
+``signoff/ocg_lp.toml``. No input of a revision A, revision B or
+``ocg_compact`` stage changes.
+
+=====================================  ========================================
+Flow stand-in                          Change from the compact derivative
+=====================================  ========================================
+``lp/flow/settings/floorplan.tcl``     Core held at the compact core, plan
+                                       ranges from the derivative's synthesis
+``lp/flow/cts/cts.tcl``                SRAM gates hung on the register tree,
+                                       no dummy loads, port registers moved
+                                       towards the mean
+=====================================  ========================================
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The baseline is ``ocg_compact``'s release 1.2 build (*Low-power baseline*).
+Of its 89.05 mW, 63.01 mW is the macros: the fixed 36 mW and 27.01 mW of the
+SRAM view, which charges 1.345 pJ on every clock edge whether or not
+``ce_in`` is high. Of the 26.04 mW left, the clock tree takes 12.57 mW and
+the flops 11.41 mW, nearly all of it the internal power of their clock pins,
+and the logic between the flops 1.86 mW. The thirteen clock gates of
+revision A are open in 94% to 99% of the workload's cycles, and the largest
+register groups (the readers' rings and word buffers) change their outputs in
+less than 1% of cycles. The 909 dummy loads that balance the tree's leaves
+draw 1.99 mW, and the 2,374 hold buffers 0.05 mW.
+
+Levers
+~~~~~~
+
+Each lever was judged at the clock tree with a power estimate on the
+workload's activity (*Low-power trials*). ``make lp-estimate`` runs the
+sign-off power check alone on the stage's database, which stops at
+extraction before routing but has by then annotated the workload's activity
+on that netlist, and ``flow/check/power_estimate.tcl`` reads that activity
+with placement parasitics at TT. On ``ocg_compact``'s tree database it gave
+88.91 mW, with 26.04 mW outside the macros, against the sign-off figures of
+89.05 and 26.04 mW, so it is used without a scale factor.
+
+SRAM clock gates (L1)
+   Each macro has an ICG whose enable is the wrapper's chip enable
+   (``write_enable || read_enable``) and whose test enable is ``scan_en``.
+   The wrapper asserts on every bench run that the two enables are equal.
+   The gate drives the macro's clock pin through a ``BUFx12`` beside the
+   pin, which replaces revision A's SRAM clock buffer, and the gate's own
+   clock pin is hung on the nearest leaf of the register tree, as the macro
+   was. The enable is six gates from its flops and is timed at the gate's
+   clock pin at SS. The latency table does not change.
+
+FIFO depth (L3)
+   ``FIFO_DEPTH`` is 4, where the throughput run gives 927 records per 1000
+   cycles against at least 850. It removes 1,323 flops, four ring entries of
+   36 bits in each of the nine readers.
+
+Register gates (L2)
+   A group is gated only where the gate enable comes from flops through at
+   most two gates, and it keeps its own load condition inside the gated
+   clock, so the enable may be looser than the load but never misses it. An
+   assertion beside each gate checks on every bench run that the gate is
+   open whenever its group loads. Port registers, the leaf FIFO heads and the
+   merge-node FIFO entries keep multiplexer enables.
+
+Clock tree
+   The tree is built without dummy loads. The SRAM gates hang on the
+   register tree, and a port register more than 40 ps after the mean at SS
+   after the tree is built moves to the net above its leaf buffer, on the
+   same gated clock.
+
+Hold buffers
+   The hold buffers draw 0.05 mW in ``ocg_compact``, so they are not a
+   power lever. Their largest cause is the scan chain hopping from early to
+   late clock domains (64% of them sit on scan inputs), and it is left as it
+   is.
+
+Recovery after routing (L4)
+   Not taken. The logic between the flops draws 1.86 mW, so downsizing it
+   could not carry a lever's share, and it would spend the slew margin that
+   keeps the electrical check clean.
+
+===============================================  =====  ======================  ======
+Gate                                             Flops  Enable                  Open
+===============================================  =====  ======================  ======
+``gen_copy[p].u_sram.u_gate``, nine              macro  chip enable             22%
+``gen_copy[p].u_reader.u_tile_gate``, nine       116    idle with a slot ready  0.3%
+``gen_copy[p].u_reader.gen_ring[i].u_ring_gate`` 36     head full, write
+                                                        pointer at entry i      25 to 39%
+``u_config.gen_shadow[s].u_shadow_gate``, two    168    slot free               3.2%,
+                                                                                0.6%
+``u_config.u_write_gate``                        183    write packet at the
+                                                        head, or reset          0.2%
+``u_config.u_queue_gate``                        148    queue not empty, or
+                                                        read packet at the head 0%
+``u_config.u_tile_gate``                         153    outside a tile, or
+                                                        last beat               82.5%
+``u_loader.gen_slot[s].u_range_gate``, two       126    write into the slot     5.6%
+===============================================  =====  ======================  ======
+
+The readers' candidate keys and word buffers were left ungated, because the
+enables within two gates (``word_count != 0``, ``inflight || word_count !=
+0``) are open in 98% of the workload's cycles.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The derivative is smaller than the 48,000 cells of the full instance, and
+this is its own size: 42,475 cells synthesized (39,112 of logic), 7,360
+flops and 65 clock gates, against 49,411 cells and 8,683 flops of
+``ocg_compact``. Its netlist and the nine macros take 57.3% of the compact
+core. The floorplan script sizes the core from utilization, which would
+shrink the die, so the derivative's settings hold both sides of the core at
+the compact core whenever the script sets them. The channels, columns, pins,
+bump phase, grid, west input margin and placement density are the compact
+derivative's.
+
+=================================  ==================  ==================
+Range of the plan check            ``ocg_compact``     ``ocg_lp``
+=================================  ==================  ==================
+Utilization at the outline         60 to 63%           56 to 59%
+Utilization after placement        62 to 70%           58 to 66%
+=================================  ==================  ==================

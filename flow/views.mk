@@ -5,12 +5,14 @@ FINAL_a ?= $(FLOW)/final
 FINAL_b ?= build/revb/flow/final
 FINAL_b_flag ?= build/revb_flag/flow/final
 FINAL_compact ?= build/compact/flow/final
+FINAL_lp ?= build/lp/flow/final
 
 # Die of each level, width and height in um
 DIE_a := 228.096 114.48
 DIE_b := $(DIE_a)
 DIE_b_flag := $(DIE_a)
 DIE_compact := 193.536 114.48
+DIE_lp := $(DIE_compact)
 
 .PHONY: views view-files
 
@@ -18,7 +20,7 @@ DIE_compact := 193.536 114.48
 # A missing database fails the target by name, after the others are built.
 views:
 	@status=0; \
-	for revision in a b b_flag compact; do $(MAKE) --no-print-directory views-$$revision || status=1; done; \
+	for revision in a b b_flag compact lp; do $(MAKE) --no-print-directory views-$$revision || status=1; done; \
 	exit $$status
 
 views-%: FORCE
