@@ -302,6 +302,23 @@ VSS    24.768, 74.768, 124.768, 174.768            24.240, 74.240
 Revision B is not carried to the derivative. It holds no keep-stage reserve,
 so a metal change on it would need timing of its own.
 
+Low-power derivative
+--------------------
+
+``ocg_lp`` has the die, pins, bump sites, ports, protocol, port budgets,
+modes and clocks of ``ocg_compact``, so it takes the same place on the chip
+and abuts the voxelizer in the same way. It draws less power on the same
+workload (*Output coordinate generator specification*, section Derivative:
+low power), because its SRAMs and most of its registers are clocked only on
+the cycles that use them. Its leaf FIFOs hold four entries, which keeps the
+sustained throughput at 927 records per 1000 cycles and the tile latency
+table as it is.
+
+In scan shift (``scan_en`` high) every clock gate is open, as in revision A.
+The SRAMs are neither scanned nor reset, and their clocks stop in capture
+whenever the chip enable is low. The drop at the bump sites above is judged
+at the derivative's own power.
+
 Building the views
 ------------------
 
@@ -312,11 +329,13 @@ A           ``build/flow/final``            ``make final``                   ``m
 B, both     ``build/revb/flow/final``       ``make revb``                    ``make views-b``
 B, flag     ``build/revb_flag/flow/final``  ``make revb REVB_CONFIG=flag``   ``make views-b_flag``
 Compact     ``build/compact/flow/final``    ``make compact-final``           ``make views-compact``
+Low power   ``build/lp/flow/final``         ``make lp-final``                ``make views-lp``
 ==========  ==============================  ===============================  =====================
 
 ``make views`` builds the views of every revision whose final database
 exists, and fails naming the database that is missing. It never starts a
-flow stage. ``FINAL_a``, ``FINAL_b``, ``FINAL_b_flag`` and ``FINAL_compact`` point it at other folders, and
+flow stage. ``FINAL_a``, ``FINAL_b``, ``FINAL_b_flag``, ``FINAL_compact`` and ``FINAL_lp`` point it at
+other folders, and
 ``THREADS`` sets the thread count of each session. Each target also checks
 the views it wrote: it reads the abstract, the timing view and the netlist
 back, compares their pins, times the block as a black box against its own

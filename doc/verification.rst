@@ -701,6 +701,35 @@ revision A's placed database (-0.2 ps). ``make compact-band`` reports the
 routing usage of the band at global route and is read in the trials, not
 held as a gate.
 
+Low-power derivative
+--------------------
+
+``ocg_lp`` has an RTL revision of its own with the locked testbench and case
+files, so the sign-off run of ``signoff/ocg_lp.toml`` runs the twelve bench
+runs, coverage and mutants on the derivative's RTL, and the gate-level runs
+and equivalence on its own layout. ``make lp-function``, which ``make ci``
+runs, repeats the function part (bench, coverage, mutants) and the
+four-state and throughput runs on the derivative's RTL in its work tree.
+
+Each new clock gate has an assertion beside it that fails the simulation
+when its group loads while the gate is closed, and the SRAM wrapper asserts
+that the gate enable equals the chip enable. The assertions run in every
+bench run and in the four-state run. A scratch copy of the RTL with a narrower
+ring-entry enable stopped the bench at the ring assertion, so the assertions
+are seen to fire.
+
+One control mutant survives in the derivative's RTL: ``u_config.tile_hold``
+held at 0 in the load of the configuration's tile copies. The gate that now
+clocks those registers opens only outside a tile or at a tile's last beat,
+so the mutant changes an output only when a stalled last key beat meets a
+configuration change inside the tile, which no bench run makes. The bench is
+locked, and no test of the project's own catches it yet.
+
+``make signoff-lp`` runs the derivative's own checks on its final database in
+the work tree: the four-state and throughput runs, the plan check with the
+derivative's ranges, the spare, Vt and scan-shift checks and ``make
+lp-west-check``, which holds the same margins as ``make compact-west-check``.
+
 Review findings
 ---------------
 

@@ -192,6 +192,10 @@ spare and Vt checks and `signoff run --early` on that database.
 | `make compact-TARGET` | any target above for `ocg_compact`, run in its work tree `build/compact/tree` (for example `make compact-place`, `make compact-final`, `make compact-plan-check`) |
 | `make compact-west-check`, `make compact-band` | the derivative's west input margin and west-leaf lateness, and the band's routing usage at global route |
 | `make compact-pictures` | the derivative's layout, density and congestion pictures |
+| `make lp-TARGET` | any target above for `ocg_lp`, run in its work tree `build/lp/tree` on the derivative's own RTL (for example `make lp-synth`, `make lp-cts`, `make lp-plan-check`) |
+| `make lp-function` | bench, coverage and mutants of `signoff/ocg_lp.toml`, and the four-state and throughput runs, on the derivative's RTL |
+| `make lp-estimate` | the derivative's power estimate on the workload at `ESTIMATE_STAGE` (default `cts`) |
+| `make lp-west-check`, `make lp-band`, `make lp-pictures` | the west margin, band usage and pictures of `ocg_lp` |
 | `make layout-figures` | cell and buffer counts and standard-cell density by region of `DB=` |
 | `make signoff` | revision A and `ocg_compact` to GDS side by side, then revision A's own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`) and the derivative's (`signoff-compact`), then the views of all four. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and the sign-off runs take turns on a lock so that each writes it alone |
 
@@ -209,7 +213,9 @@ Each stage restarts only when the content of its inputs changes. `THREADS`
 | `constraints/` | SDC by mode (`func`, `shift`), by clock and interface |
 | `flow/` | synthesis, floorplan, power grid, placement, scan and spare scripts, settings by stage, the plan check |
 | `compact/` | the files of `ocg_compact` that stand in for revision A's in its work tree, and the script that lays the tree |
+| `lp/` | the RTL and flow files of `ocg_lp` that stand in for revision A's and the compact derivative's in its work tree, and the script that lays the tree |
+| `designs/` | the design files of both revision B configurations and of `ocg_lp` |
 | `eco/` | revision B: the patches of each change, the change scripts on OpenDB and the gate lists |
-| `signoff/` | sign-off configuration of revision A, of both revision B configurations and of `ocg_compact`, their bump sites and the locked limits |
+| `signoff/` | sign-off configuration of revision A, of both revision B configurations, of `ocg_compact` and of `ocg_lp`, their bump sites and the locked limits |
 | `doc/` | specification, interface, integration guide, verification plan and design review |
 | `runs/` | the run table and records |
