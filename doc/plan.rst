@@ -1340,8 +1340,9 @@ Clock tree
 Hold buffers
    The hold buffers draw 0.05 mW in ``ocg_compact``, so they are not a
    power lever. Their largest cause is the scan chain hopping from early to
-   late clock domains (64% of them sit on scan inputs), and it is left as it
-   is.
+   late clock domains (64% of them sit on scan inputs). The register gates
+   add such hops, and the tree stage's hold buffers rose from 2,135 to 3,734
+   with them. The stitching is left as it is.
 
 Recovery after routing (L4)
    Not taken. The logic between the flops draws 1.86 mW, so downsizing it

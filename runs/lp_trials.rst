@@ -135,3 +135,34 @@ placement and fails once on revision A's placed database, as it should::
    check: pass placed utilization 61.0% within 58 to 66%
    check: FAIL placed utilization 55.7% within 58 to 66%
    check: FAIL, 1 items
+
+Band and the level-2 fence
+--------------------------
+
+The derivative's band reads 93.3% of M2 in its hottest 5.4 um window at
+global route (``make lp-band`` on trial 2b), against about 85% that finding
+D2 asks and 92.5% in ``ocg_compact``, with no overflow. The fence that D2
+left untried was run once at placement in a scratch copy of trial 2b: the
+registers of each level-2 node (160 each) were held in an inclusive region
+over the band between the mouths of the two channels that the node merges
+(x 34.000 to 59.056 um and 92.496 to 117.552 um, y 44.16 to 70.32 um). Its
+tree and global route followed, and the band was read on the globally routed
+database after setup repair. That session, started by hand, stopped with
+EST-0104 in the second slew repair of the global-route script, so the fenced
+figures come from one repair fewer than trial 2b's.
+
+================================  ================  ================
+Global route                      Trial 2b          Fenced
+================================  ================  ================
+M2 mean in the band               81.3%             73.8%
+M2 hottest window                 93.3%             91.6%
+M3 hottest window                 76.4%             72.1%
+M6 hottest window                 94.4%             98.4%
+Overflow                          0                 0
+Setup WNS at SS after repair      -3.2 ps           -22.1 ps
+Total wirelength                  398,896 um        440,760 um
+================================  ================  ================
+
+The fence lowers the band's mean M2 use but leaves its hottest window over
+85%, it costs about 19 ps of setup at global route and it lengthens the
+wires by 10%, so it was not adopted. D2's M2 part stays unmet, as in ``ocg_compact``.
