@@ -39,7 +39,9 @@ writes it and then stops at extraction, which finds no routed net. On
 
 against 63.01, 26.04 and 89.05 mW at that level's sign-off, so no scale
 factor is applied. The script stops with an error when the activity file is
-missing or names no pin of the database.
+missing or names no pin of the database, as it did when given a missing file::
+
+   Error: power_estimate.tcl, 25 estimate: build/estimate/missing.tcl is missing
 
 Figures at the tree
 -------------------

@@ -105,6 +105,40 @@ foreach inst $srams {
     incr index
 }
 
+# Split leaves that reach far
+# With fewer registers on the loader's branch, the tree builder made a leaf that
+# runs 71 um from its buffer across the band, and its far registers saw 78.6 ps of
+# routed clock slew at TT against the 60 ps limit. Registers more than leaf_reach
+# from their leaf buffer get a buffer of their own at their centre.
+set leaf_reach 45.0
+set split 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { continue }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]
+            || [[$iterm getMTerm] getName] ne "CLK"} { continue }
+        lassign [$iterm getAvgXY] found x y
+        if {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu > $leaf_reach} {
+            lappend far [sta::find_pin "[$inst getName]/CLK"]
+            incr sum_x $x
+            incr sum_y $y
+        }
+    }
+    if {[llength $far] == 0} { continue }
+    set centre [list [expr {$sum_x / double([llength $far]) / $dbu}] [expr {$sum_y / double([llength $far]) / $dbu}]]
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins $far -location $centre \
+        -buffer_name leaf_split_buffer_$split -net_name leaf_split_$split
+    puts [format "cts: %d registers of %s beyond %.0f um get a buffer at %.1f, %.1f um" \
+        [llength $far] [$net getName] $leaf_reach {*}$centre]
+    incr split
+}
+
 # Legalize the tree buffers
 estimate_parasitics -placement
 detailed_placement

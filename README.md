@@ -149,7 +149,34 @@ configuration with both changes catches it.
   repeats the loading code of `flow/floorplan/ir.tcl`, which is a frozen
   input of revision A's floorplan stage.
 - Continuous integration runs revision A's flow only. For `ocg_compact` it
-  compares the locked limits and validates the configuration.
+  compares the locked limits and validates the configuration, and for
+  `ocg_lp` it runs the RTL checks (`make lp-function`) but no layout.
+- `ocg_lp`'s RTL repeats five revision A files in `lp/rtl/` with its
+  changes, because revision A's RTL is frozen. Its tree script
+  (`lp/flow/cts/cts.tcl`) repeats revision A's with the SRAM gates and the
+  port-register step, `lp/tree.py` repeats `compact/tree.py` with a second
+  layer of stand-ins, and `flow/lp.mk` repeats recipes of `flow/compact.mk`.
+- One control mutant survives in `ocg_lp`'s RTL, `u_config.tile_hold` held at
+  0 in the load of the configuration's tile copies. It changes an output only
+  when a stalled last key beat meets a configuration change inside a tile,
+  which the locked bench does not make, and no test of the project's own
+  catches it yet.
+- In `ocg_lp` the register gates add scan-chain hops between clock branches
+  of different depth, and the tree stage's hold buffers rose from 2,135 to
+  3,734. The chains are stitched by location as before.
+- `ocg_lp`'s SRAM gates take the chip enable, six gates from its flops, as
+  the design review asks. Two register gates (the configuration's write gate
+  and the loader's range gates) came out three and five gates deep in the
+  netlist, against the rule's two, and are timed like the rest. The
+  configuration's tile-copy gate is open in 82.5% of the workload.
+- The clock gates of `ocg_lp` are placed by the placer, not near their flops
+  by rule, and none is cloned.
+- `ocg_lp`'s band uses 93.3% of M2 in its hottest window at global route. The
+  level-2 fence of finding D2 read 91.6% and cost 19 ps of setup, so it was
+  not adopted (*Low-power trials*).
+- `make lp-estimate` reads the activity that a power-only sign-off run writes
+  before it stops at extraction on an unrouted database. The estimate is the
+  project's own, calibrated once on `ocg_compact`.
 - Revision A's spare pins are M1 only and carry no M2 stub, so every use of a
   spare gate adds a VIA12, which the sign-off `frozen` check counts as an M1
   change. A future base could land a VIA12 and an M2 stub on every spare
