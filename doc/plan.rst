@@ -1278,7 +1278,8 @@ Flow stand-in                          Change from the compact derivative
 ``lp/flow/settings/floorplan.tcl``     Core held at the compact core, plan
                                        ranges from the derivative's synthesis
 ``lp/flow/cts/cts.tcl``                SRAM gates hung on the register tree,
-                                       no dummy loads, port registers moved
+                                       no dummy loads, far leaf registers
+                                       buffered, port registers moved
                                        towards the mean
 =====================================  ========================================
 
@@ -1333,9 +1334,12 @@ Register gates (L2)
 
 Clock tree
    The tree is built without dummy loads. The SRAM gates hang on the
-   register tree, and a port register more than 40 ps after the mean at SS
-   after the tree is built moves to the net above its leaf buffer, on the
-   same gated clock.
+   register tree. Registers that lie more than 45 um from their leaf buffer
+   get a ``BUFx12`` of their own at their centre, because a leaf of the
+   loader's thinned branch reached 71 um and 78.6 ps of routed clock slew at
+   TT. A port register more than 40 ps after the mean at SS after the tree
+   is built moves to the net above its leaf buffer, on the same gated
+   clock.
 
 Hold buffers
    The hold buffers draw 0.05 mW in ``ocg_compact``, so they are not a

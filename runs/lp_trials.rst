@@ -7,7 +7,8 @@ activity. Each trial ran ``make lp-cts`` with four threads from the
 derivative's own synthesis, in a folder of its own, and then the estimate on
 its tree database. Trial 1 is the RTL with the SRAM gates and
 ``FIFO_DEPTH`` 4 alone. Trial 2 adds the register gates. The chosen flow is
-trial 2 with the port-register step (2b), which ``make signoff-lp`` builds.
+trial 2 with the port-register step (2b) and, after its first sign-off run,
+the far leaf registers buffered, which ``make signoff-lp`` builds.
 
 ========  ===================================  ======================================
 Trial     Change                               Outcome
@@ -168,3 +169,46 @@ Total wirelength                  398,896 um        440,760 um
 The fence lowers the band's mean M2 use but leaves its hottest window over
 85%, it costs about 19 ps of setup at global route and it lengthens the
 wires by 10%, so it was not adopted. D2's M2 part stays unmet, as in ``ocg_compact``.
+
+First sign-off run
+------------------
+
+Trial 2b was routed, repaired and filled by ``make signoff-lp`` and signed off
+with ``signoff/ocg_lp.toml`` at commit b310fd0's content. Every check passed
+but ``clocks`` and ``record``. The power goal was met with room to spare:
+
+======================================  ================  ================
+Figure                                  ``ocg_compact``   Trial 2b
+======================================  ================  ================
+Power                                   89.05 mW          57.93 mW
+Macros                                  63.01 mW          42.96 mW
+Rest of the block                       26.04 mW          14.97 mW (-42.5%)
+Setup at SS, func                       +10.2 ps          +3.4 ps
+Hold at FF, func and shift              +5.1, +4.7 ps     +3.7, +3.7 ps
+Port registers at SS                    41.6 ps           33.0 ps
+Clock slew at TT                        52.6 ps           78.6 ps
+======================================  ================  ================
+
+::
+
+   FAIL  clocks       8 of 10 items passed, 341 s
+           fail slew/func/TT: 78.575 ps (at most 60), u_loader.useful[8]_reg/CLK; 8 of 7448 pins over
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for ocg_lp: run once with --record, and commit it
+
+The eight pins are on one leaf of the loader's branch,
+``clknet_4_10__leaf_loader_clock_regs``, whose eleven registers lie up to
+71 um from its ``BUFx12`` across the band. The register gates took the
+loader's word ranges and the readers' and configuration's groups off their
+branches, and the tree builder's clusters of the registers left there came
+out wider. In ``ocg_compact`` no leaf register lies more than 56 um from its
+buffer. The tree script now gives the registers of a leaf that lie more than
+45 um from its buffer a ``BUFx12`` of their own at their centre. It split six
+leaves in the rebuilt tree, and setup at the tree rose from -0.7 to +5.8 ps::
+
+   cts: 6 registers of clknet_4_10__leaf_loader_clock_regs beyond 45 um get a buffer at 134.0, 50.2 um
+   cts: 7 registers of clknet_4_7__leaf_gen_copy\[0\].u_reader.tile_clock beyond 45 um get a buffer at 4.1, 79.3 um
+   clock: core_clk at slow, insertion 450.0 to 581.4 ps, mean 488.1 ps, skew 131.5 ps, port registers within 30.3 ps of the mean (limit 47.2, spare_080_sdfhx1_13/CLK)
+
+The ``record`` error is the tool's way of asking for the level's first row
+in ``runs/signoff.csv``, which the release's ``--record`` run writes.
