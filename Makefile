@@ -285,6 +285,7 @@ ci-function:
 	python3 -m unittest discover -s tests/unit
 	bash tests/fourstate/run.sh
 	bash tests/throughput/run.sh $(THROUGHPUT_DEPTH) $(THROUGHPUT_MIN)
+	bash tests/config_hold/run.sh
 	signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(FUNCTION_JOBS)
 	signoff validate signoff/ocg_compact.toml
 	$(MAKE) --no-print-directory lp-function
@@ -305,6 +306,11 @@ THROUGHPUT_MIN ?= 850
 .PHONY: throughput
 throughput:
 	bash tests/throughput/run.sh $(THROUGHPUT_DEPTH) $(THROUGHPUT_MIN)
+
+# Configuration writes at a stalled last beat
+.PHONY: config-hold
+config-hold:
+	bash tests/config_hold/run.sh
 
 # The test command of the README
 # The flow part runs on its own pinned thread count beside the function part.

@@ -709,7 +709,8 @@ files, so the sign-off run of ``signoff/ocg_lp.toml`` runs the twelve bench
 runs, coverage and mutants on the derivative's RTL, and the gate-level runs
 and equivalence on its own layout. ``make lp-function``, which ``make ci``
 runs, repeats the function part (bench, coverage, mutants) and the
-four-state and throughput runs on the derivative's RTL in its work tree.
+four-state, throughput and configuration-hold runs on the derivative's RTL in
+its work tree.
 
 Each new clock gate has an assertion beside it that fails the simulation
 when its group loads while the gate is closed, and the SRAM wrapper asserts
@@ -723,7 +724,33 @@ held at 0 in the load of the configuration's tile copies. The gate that now
 clocks those registers opens only outside a tile or at a tile's last beat,
 so the mutant changes an output only when a stalled last key beat meets a
 configuration change inside the tile, which no bench run makes. The bench is
-locked, and no test of the project's own catches it yet.
+locked, so the mutant still survives the sign-off mutation run.
+
+The project's own test in ``tests/config_hold`` makes that case. Each try sends
+a tile of 16 keys and right behind it a tile of key beats with a configuration
+write before its last beat. The readers of the first tile start with empty leaf
+FIFOs and take the SRAM port, which holds the loader's write register full. The
+last beat of the second tile then waits two cycles at the head of the input
+buffer while the written value differs from the tile copy. The three rounds
+write ``OFFSET_ENABLE`` (the center offset only), ``FIELD_MAX`` and
+``FIELD_MIN``, and each leaves the last beat's keys useful to fewer readers
+than the tile's own settings do. A round repeats the try with one to five
+leading key beats, because only some lengths meet the stall, and sends the
+same keys again as a third tile, where the write must be in force. The
+testbench compares every east word with the reference model, whose case files
+are written into ``build/verif/config_hold`` at run time. It finds the stall
+through the loader's and the configuration's internal nets and fails a round
+that never makes it.
+
+Run the test with ``make config-hold``. ``make ci`` runs it on revision A's RTL
+and, through ``make lp-function``, on the derivative's RTL in its work tree. On
+a scratch copy of ``lp/rtl/ocg_config.sv`` with ``if (!tile_hold)`` replaced by
+``if (1'b1)``, the test stopped at the first tile that met the stall::
+
+    CONFIG HOLD FAIL: east word 278 is record b0 z19 y40 x40 slot 274 mask 0x000001a, expected record b0 z19 y40 x40 slot 274 mask 0x000001b at cycle 332 (278 east words checked)
+
+Reader (-1, -1) had skipped the last word under the center-only enable, so key
+(20, 41, 41) lost its offset (-1, -1, -1) from that record.
 
 ``make signoff-lp`` runs the derivative's own checks on its final database in
 the work tree: the four-state and throughput runs, the plan check with the

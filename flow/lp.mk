@@ -34,10 +34,10 @@ lp-west-check: lp-tree
 
 # Function checks of the derivative's RTL
 # The bench, coverage and mutants are judged by the sign-off command on the
-# derivative's design file. The four-state and throughput runs are revision A's,
-# run in the tree on the derivative's RTL.
+# derivative's design file. The four-state, throughput and configuration-hold
+# runs are revision A's, run in the tree on the derivative's RTL.
 lp-function: lp-tree
-	$(LP_MAKE) fourstate throughput
+	$(LP_MAKE) fourstate throughput config-hold
 	signoff run $(LP_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI)/lp_function -j $(FUNCTION_JOBS)
 
 # Layout, own checks and sign-off of the derivative

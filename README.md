@@ -156,11 +156,11 @@ configuration with both changes catches it.
   (`lp/flow/cts/cts.tcl`) repeats revision A's with the SRAM gates and the
   port-register step, `lp/tree.py` repeats `compact/tree.py` with a second
   layer of stand-ins, and `flow/lp.mk` repeats recipes of `flow/compact.mk`.
-- One control mutant survives in `ocg_lp`'s RTL, `u_config.tile_hold` held at
-  0 in the load of the configuration's tile copies. It changes an output only
-  when a stalled last key beat meets a configuration change inside a tile,
-  which the locked bench does not make, and no test of the project's own
-  catches it yet.
+- One control mutant survives the sign-off mutation run in `ocg_lp`'s RTL,
+  `u_config.tile_hold` held at 0 in the load of the configuration's tile
+  copies. It changes an output only when a stalled last key beat meets a
+  configuration change inside a tile, which the locked bench does not make.
+  `make config-hold` makes that case and fails on the mutant.
 - In `ocg_lp` the register gates add scan-chain hops between clock branches
   of different depth, and the tree stage's hold buffers rose from 2,135 to
   3,734. The chains are stitched by location as before.
@@ -195,7 +195,7 @@ make ci
 ```
 
 It runs the model's unit tests, the four-state reset simulation, the
-throughput run at four FIFO entries and `signoff run signoff/ocg.toml --only
+throughput run at four FIFO entries, the configuration-hold run and `signoff run signoff/ocg.toml --only
 lock,design,bench,coverage,mutants`, and in parallel the flow through global
 placement and the scan chains with its gates, the IR estimate, and the plan,
 spare and Vt checks and `signoff run --early` on that database.
@@ -211,6 +211,7 @@ spare and Vt checks and `signoff run --early` on that database.
 | `make eco` | the timing ECO on the routed database, each mode repaired and timed at each corner |
 | `make final` | fill, views and GDS |
 | `make throughput` | the workload run at `FIFO_DEPTH` 4 on the unchanged RTL |
+| `make config-hold` | configuration writes that meet a stalled last key beat, against the model |
 | `make pictures` | the layout, density and congestion pictures of the final run |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC by mode of each revision |
 | `make revb-src`, `make revb-synth` | the revision B sources with the patches in `eco/` applied, and their synthesis |
