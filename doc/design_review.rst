@@ -322,7 +322,7 @@ Derivative: low power.
        draws 1.9 mW of the 26.0 mW outside the macros in ``ocg_compact``, so
        downsizing it could not carry a lever's share (*Low-power baseline*).
      - Sign-off ``electrical`` and ``slack``, and the slack histograms of
-       both levels (*Low-power derivative*).
+       both levels (*Release 1.3*).
    * - L5
      - About 26 mW of 89.05 mW is the SRAM view's clock-pin energy, charged
        on every edge. An exact SRAM gate alone meets the power goal while
@@ -332,5 +332,6 @@ Derivative: low power.
        power apart, and the rest must also fall by at least 15% on the same
        run. The SRAM part of the saving is stated as an estimate on the
        kit's typical-only view.
-     - Sign-off power figures of both levels, split by ``macro_power_mw``
-       (*Low-power derivative*).
+     - Sign-off power figures of both levels in release 1.3, split by
+       ``macro_power_mw`` (*Release 1.3*): the rest of the block fell by
+       42.4%.

@@ -1281,6 +1281,9 @@ Flow stand-in                          Change from the compact derivative
                                        no dummy loads, far leaf registers
                                        buffered, port registers moved
                                        towards the mean
+``lp/flow/eco/repair.tcl``             Slew repaired at SS on the routed
+                                       parasitics, with a 20% margin, before
+                                       the timing repair in func mode
 =====================================  ========================================
 
 Where the power goes
@@ -1347,6 +1350,13 @@ Hold buffers
    late clock domains (64% of them sit on scan inputs). The register gates
    add such hops, and the tree stage's hold buffers rose from 2,135 to 3,734
    with them. The stitching is left as it is.
+
+Slew after routing
+   No stage of revision A repairs slew after global route. In the
+   derivative, a 146 um net to ``u_config.z_active[3]_reg`` came to 246 ps
+   on its global route and to 354 ps at SS once routed, so the ECO stage
+   repairs slew on the routed parasitics before it repairs timing, with the
+   20% margin of the global-route repair.
 
 Recovery after routing (L4)
    Not taken. The logic between the flops draws 1.86 mW, so downsizing it

@@ -212,3 +212,36 @@ leaves in the rebuilt tree, and setup at the tree rose from -0.7 to +5.8 ps::
 
 The ``record`` error is the tool's way of asking for the level's first row
 in ``runs/signoff.csv``, which the release's ``--record`` run writes.
+
+Slew after routing
+------------------
+
+Release 1.3's first attempt, at commit ac678e9, built the derivative with the
+split leaves, and its sign-off run failed only ``electrical``::
+
+   FAIL  electrical   11 of 13 items passed, 176 s
+           fail slew/func/SS: 1 pins over; worst u_config.z_active[3]_reg/D 0.3535 ns (at most 0.32)
+   SIGNOFF FAIL ocg_lp (not signed off): 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The pin is the end of a 146 um net from an ``AND2x2`` at x = 28 um to the
+flop at x = 175 um, placed so since the placement stage. The flow's own
+timer on the same databases gave the pin 274 ps on placement estimates,
+246 ps on the global route and 354 ps on the routed extraction, so the
+global-route slew repair, with its 20% margin, saw nothing to do, and no
+later stage repairs slew. The ECO stage of the derivative
+(``lp/flow/eco/repair.tcl``) now repairs slew on the routed parasitics in
+func mode before the timing repair, with the same margin.
+
+A trial from the attempt's routed database inserted 13 buffers in 7 nets
+and routed them in the ECO stage's one pass:
+
+=======================================  ================  ================
+Figure at the ECO stage                  First attempt     With slew repair
+=======================================  ================  ================
+``u_config.z_active[3]_reg/D`` at SS     354 ps            53 ps
+Pins over 320 ps at SS (flow's timer)    1                 0
+Setup func SS, hold func FF              +4.2, +5.1 ps     +4.8, +5.0 ps
+Setup shift SS, hold shift FF            +5,926.7, +5.1    +5,939.8, +5.0
+Cells changed in func mode               30                53
+DRC markers after the ECO route          0                 0
+=======================================  ================  ================

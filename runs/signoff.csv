@@ -29,6 +29,21 @@ ocg_compact,setup_slack_ns,0.010235
 ocg_compact,synth_cells,49411
 ocg_compact,timed_endpoints,36497
 ocg_compact,wire_length_um,345408
+ocg_lp,bench_records_per_kcycle,927
+ocg_lp,bench_tile_latency_cycles,13
+ocg_lp,cell_area_um2,6892.58
+ocg_lp,core_area_um2,20844
+ocg_lp,die_area_um2,22156
+ocg_lp,excepted_endpoints,4
+ocg_lp,exceptions,6
+ocg_lp,hold_slack_ns,0.005047
+ocg_lp,max_delays_ns,0.943
+ocg_lp,period_ns,0.943
+ocg_lp,power_mw,57.9488
+ocg_lp,setup_slack_ns,0.00481
+ocg_lp,synth_cells,42475
+ocg_lp,timed_endpoints,31261
+ocg_lp,wire_length_um,315116
 ocg_revb,bench_records_per_kcycle,930
 ocg_revb,bench_tile_latency_cycles,13
 ocg_revb,cell_area_um2,7895.38

@@ -35,3 +35,8 @@ revb_flag_landing_held,eco,2.3,0.0,4.5,,0,
 release_1_1_a,final,2.4,0.0,4.4,,0,14325
 release_1_1_flag,eco,2.3,0.0,4.5,,0,
 release_1_1_both,eco,1.1,0.0,4.4,,0,
+release_1_3_lp,cts,5.8,0.0,9.3,,,
+release_1_3_lp,global,-5.1,-5.1,-10.7,0,,
+release_1_3_lp,eco,4.8,0.0,5.0,,0,
+release_1_3_lp,final,4.8,0.0,5.0,,0,13309
+release_1_3_compact,final,10.2,0.0,4.7,,0,14276
