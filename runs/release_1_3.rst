@@ -47,9 +47,35 @@ and its ``ocg_lp`` figures equal those of a trial build of the same commit.
 Release runs
 ------------
 
-``signoff run signoff/LEVEL.toml --release --out build/release/LEVEL -j 3``
-was started on all five configurations of this build after ``make signoff``
-exited. Their results are not part of this record yet.
+After ``make signoff`` exited, ``signoff run signoff/LEVEL.toml --release
+--out build/release/LEVEL`` ran on each configuration of the same build. Each
+compared the lock and wrote only to ``build/release``.
+
+=============  ==========================================================================
+Level          Last line of ``signoff run --release``
+=============  ==========================================================================
+A              ``SIGNOFF PASS ocg: 29 passed; not applicable: frozen, antenna, rebuilt,
+               levels, faults``
+Compact        ``SIGNOFF PASS ocg_compact: 29 passed; not applicable: frozen, antenna,
+               rebuilt, levels, faults``
+Low power      ``SIGNOFF PASS ocg_lp: 29 passed; not applicable: frozen, antenna, rebuilt,
+               levels, faults``
+B, flag        ``SIGNOFF FAIL ocg_revb_flag (not signed off): 29 passed; failed: frozen;
+               not applicable: antenna, rebuilt, levels, faults``
+B, both        ``SIGNOFF FAIL ocg_revb (not signed off): 29 passed; failed: frozen; not
+               applicable: antenna, rebuilt, levels, faults``
+=============  ==========================================================================
+
+A release run allows no open row, so both revision B configurations fail
+on the ``frozen`` check's ``layer/M1`` item, the row that ``signoff/pending``
+holds as the tool's reading (*Revision B VIA12 landings*). The ``record``
+check counts in these runs, so each level passes one check more than in
+``make signoff``.
+
+The five runs were first started side by side with three jobs each. The
+flag configuration's run was killed by the kernel when the machine ran out
+of memory, and it was run again alone with eight jobs. The line above is
+from that second run.
 
 Against release 1.2
 -------------------
@@ -229,4 +255,5 @@ Failed or unchecked
   throughput 927, configuration hold, and lock, design, bench, coverage and
   mutants of ``signoff/ocg_lp.toml``), and ``make config-hold`` passed on
   revision A's RTL.
-- The ``--release`` runs above had not ended when this record was written.
+- Both revision B configurations fail ``signoff run --release`` on their
+  ``frozen`` rows, as they are open in ``make signoff``.

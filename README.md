@@ -83,8 +83,10 @@ SIGNOFF OPEN ocg_revb_flag (not signed off): 28 passed; open: frozen; not applic
 SIGNOFF OPEN ocg_revb (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
-It exited with status 0 after 200 minutes. `signoff run --release` on each
-configuration of this build had not ended when this was written. Later commits change only documents, tests that
+It exited with status 0 after 200 minutes. `signoff run --release` on the
+same build then gave `SIGNOFF PASS` with 29 checks for `ocg`, `ocg_compact`
+and `ocg_lp`. It fails both revision B configurations on their frozen rows,
+since a release run allows no open row. Later commits change only documents, tests that
 `make signoff` does not run, and the figures that the run recorded in
 `runs/signoff.csv`.
 
