@@ -289,6 +289,7 @@ ci-function:
 	signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(FUNCTION_JOBS)
 	signoff validate signoff/ocg_compact.toml
 	$(MAKE) --no-print-directory lp-function
+	$(MAKE) --no-print-directory fast-function
 
 model-test:
 	python3 -m unittest discover -s tests/unit
@@ -391,3 +392,4 @@ include flow/compact.mk
 # Revision B layout and checks
 include flow/revb.mk
 include flow/lp.mk
+include flow/fast.mk
