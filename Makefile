@@ -321,8 +321,8 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow THREADS=$(CI_THREADS)
 
 # Full sign-off from a clean checkout
-# After synthesis, revision A and the compact-outline and low-power derivatives are
-# built side by side. Once revision A's GDS stands, its own checks and sign-off run go side by
+# After synthesis, revision A and the compact-outline, low-power and speed-grade
+# derivatives are built side by side. Once revision A's GDS stands, its own checks and sign-off run go side by
 # side with the two revision B configurations, each built from revision A's final
 # database into a folder of its own and judged by its own configuration, with the
 # base-layer XOR among its own checks. Own checks do not stop a sign-off run, and
@@ -338,8 +338,9 @@ record_lock = mkdir -p $(dir $(RECORD_LOCK)) && flock $(abspath $(RECORD_LOCK))
 signoff:
 	$(MAKE) --no-print-directory synth
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-revisions signoff-compact signoff-lp || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-revisions signoff-compact signoff-lp signoff-fast || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-fast || status=1; \
 	exit $$status
 
 signoff-revisions:

@@ -12,7 +12,7 @@
     "rtl/ocg_merge_node.sv",
     "rtl/ocg_slot_assigner.sv",
     "rtl/ocg_east_if.sv",
-    "rtl/ocg.sv"
+    "fast/rtl/ocg.sv"
   ],
   "inc": [],
   "clocks": [

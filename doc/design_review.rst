@@ -335,3 +335,59 @@ Derivative: low power.
      - Sign-off power figures of both levels in release 1.3, split by
        ``macro_power_mw`` (*Release 1.3*): the rest of the block fell by
        42.4%.
+
+Speed grade
+-----------
+
+The plan of the 1.25 GHz speed grade was read in the same way before any
+trial, with revision A's release figures and the kit's SRAM and cell views at
+hand. Findings F1 to F3 and their fixes are part of *Output coordinate
+generator specification*, section Derivative: faster speed grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - Revision A's worst path, ``west_data[22]`` to
+       ``u_west_if.entry0_in_range[0]``, keeps 943 - 380 - 28 = 535 ps and
+       closes by +2.4 ps. At 800 ps with a 322 ps budget it keeps 450 ps and
+       starts about 83 ps short, because the budget's cut of 58 ps is not
+       the whole loss, and the draft had dropped the west guard of D3.
+     - high
+     - The west paths are budgeted at 85 ps, close at placement with ideal
+       clocks by at least 15 ps, and their registers are clocked at or after
+       the mean. SLVT from synthesis was held in reserve for the compare
+       cone, and placement closed it on LVT.
+     - ``make fast-west-check``, which failed at -85.2 ps on revision A's
+       placed database under the speed grade's constraints and passes on
+       the speed grade's own (*Speed grade trials*), and sign-off ``slack``
+       on ``west_*``.
+   * - F2
+     - The port-register window is 5% of 800 ps, 40 ps. Revision A measured
+       35.9 ps and ``ocg_compact`` 41.6 ps, and the plan rebuilds the tree
+       with no target for the window.
+     - high
+     - The west and east port registers are clocked from ungated leaves of
+       their own, tapped from the tree by measured arrival, with a target
+       of 25 ps from the mean at SS. A tree change is kept only if the
+       window holds after the tree and after routing.
+     - The window of every tree trial (*Speed grade trials*) and sign-off
+       ``clocks``.
+   * - F3
+     - The latency table uses 13 of 14 edges, five of the six path classes
+       lie on the counted path, and the plan chose stages after placement,
+       so a second stage would give 15 edges.
+     - high
+     - A synthesis of revision A at 800 ps with every Vt allowed ranks the
+       classes, and the one spare edge went to the SRAM read before the
+       first placement trial. The other classes closed at placement without
+       a stage.
+     - The class run (*Speed grade: paths by class at 800 ps*), the bench's
+       ``test=latency`` on the speed grade's RTL (14 cycles) and
+       ``make fast-throughput`` at depth 4 (915 records per 1000 cycles).

@@ -319,6 +319,36 @@ The SRAMs are neither scanned nor reset, and their clocks stop in capture
 whenever the chip enable is low. The drop at the bump sites above is judged
 at the derivative's own power.
 
+Speed grade
+-----------
+
+``ocg_fast`` is the full instance for a chip whose sparse-convolution engines
+run ``core_clk`` at 800 ps (1.25 GHz). It has revision A's die, pins, edges,
+bump sites, modes and protocol, so it takes a full instance's slot and abuts
+the voxelizer in the same way. Its neighbours keep revision A's share of the
+cycle, so its port budgets are:
+
+==================================================  =====  =======  ======  =====
+Ports (mode func)                                   Edge   Outside  Inside  Load
+==================================================  =====  =======  ======  =====
+``west_valid``, ``west_type``, ``west_last``,       west   322 ps   450 ps
+``west_keep``, ``west_data`` (in)
+``west_ready`` (out)                                west   322 ps   450 ps  4 fF
+``east_ready`` (in)                                 east   399 ps   373 ps
+``east_valid``, ``east_type``, ``east_data`` (out)  east   399 ps   373 ps  12 fF
+``scan_in`` (in), ``scan_out`` (out)                N, S   240 ps   532 ps  4 fF
+==================================================  =====  =======  ======  =====
+
+The budgets count from the mean clock arrival at the block's registers, as
+in revision A, and the port registers lie within 40 ps of that mean.
+``rst_n`` is bounded to 800 ps from the pin to the synchronizer. Scan shift
+is revision A's, at 10 ns.
+
+Each reader registers its SRAM's read word once before its word buffer, so
+the tile latency is 14 cycles, one more than revision A's. With leaf FIFOs
+of five entries the block sustains 915 records per 1000 cycles on the
+workload.
+
 Building the views
 ------------------
 
@@ -330,11 +360,14 @@ B, both     ``build/revb/flow/final``       ``make revb``                    ``m
 B, flag     ``build/revb_flag/flow/final``  ``make revb REVB_CONFIG=flag``   ``make views-b_flag``
 Compact     ``build/compact/flow/final``    ``make compact-final``           ``make views-compact``
 Low power   ``build/lp/flow/final``         ``make lp-final``                ``make views-lp``
+Speed       ``build/fast/flow/final``       ``make fast-final``              ``make views-fast``
 ==========  ==============================  ===============================  =====================
 
 ``make views`` builds the views of every revision whose final database
 exists, and fails naming the database that is missing. It never starts a
-flow stage. ``FINAL_a``, ``FINAL_b``, ``FINAL_b_flag``, ``FINAL_compact`` and ``FINAL_lp`` point it at
+flow stage. ``make views-fast`` builds the speed grade's views in its own
+work tree, against its own constraints and budgets, into
+``build/fast/views/fast``. ``FINAL_a``, ``FINAL_b``, ``FINAL_b_flag``, ``FINAL_compact`` and ``FINAL_lp`` point it at
 other folders, and
 ``THREADS`` sets the thread count of each session. Each target also checks
 the views it wrote: it reads the abstract, the timing view and the netlist

@@ -1404,3 +1404,176 @@ Range of the plan check            ``ocg_compact``     ``ocg_lp``
 Utilization at the outline         60 to 63%           56 to 59%
 Utilization after placement        62 to 70%           58 to 66%
 =================================  ==================  ==================
+
+Derivative: faster speed grade
+------------------------------
+
+``ocg_fast`` is the full instance in a faster speed bin, for a chip whose
+sparse-convolution engines run ``core_clk`` at 800 ps (1.25 GHz). It is a
+level of its own with revision A's die (228.096 x 114.480 um), pins, edges,
+bump sites and floorplan, and every target of revision A: setup at SS with 5%
+OCV and 28 ps of uncertainty and hold at FF with 8 ps in ``func`` and
+``shift``, ``scan_clk`` at 10 ns in ``shift``, SLVT on at most 32% of cells,
+static drop within 3% a rail, spare groups within 20 um of every cell, eight
+balanced chains and clock gating on the readers, the tree and the loader. Its
+limits stand in ``signoff/ocg_fast.limits.toml``. Revision B's changes are
+not carried, so it holds no keep-stage reserve.
+
+Budgets
+~~~~~~~
+
+The neighbours run on the same clock and keep revision A's share of the
+cycle, each budget counted from the mean clock arrival of the registers:
+
+======================  ========  =======  ===================================
+Path                    Outside   Inside   Derivation
+======================  ========  =======  ===================================
+``west_*`` in and out   322 ps    450 ps   40.3% of the period, as 380 of 943
+``east_*`` in and out   399 ps    373 ps   49.8% of the period, as 470 of 943
+``scan_*`` in ``func``  240 ps    532 ps   30% of the period
+``rst_n``               800 ps             One period to the synchronizer
+======================  ========  =======  ===================================
+
+The west input path loses 85 ps against revision A (535 to 450 ps), not the
+budget's 58, because the period falls too. Revision A's placed database
+misses it by 85.2 ps under these constraints (``make fast-west-check`` on
+that database), so the west inputs must close at placement with ideal
+clocks by at least 15 ps, as in ``ocg_compact``.
+
+The port registers lie within the larger of 5% of the period and 30 ps of the
+mean, 40 ps. Because the tree is rebuilt, the ``west_*`` and ``east_*`` port
+registers are clocked from ungated leaves of their own with a target of 25 ps
+at SS after the tree, and the west input registers sit after the mean, since
+every picosecond early comes off the west input path.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Revision A's table uses 13 of its 14 edges, so the speed grade may add one
+register stage. A synthesis of revision A at 800 ps with ideal clocks and
+every Vt allowed ranked the path classes (*Speed grade: paths by class at
+800 ps*). The SRAM read was the class that Vt can't close, because the
+macro's derated clock-to-output takes 240 ps of the period and its pin wires
+come on top, so the stage went there. Each reader registers its macro's read
+word once and forms the row-neighbour flags from that register:
+
+======  ======================================================================
+Edge    Stage
+======  ======================================================================
+1       Loader write register holds the last word
+2       SRAM write, and the flush word when the filter left a key held
+3       SRAM write of the flush word, slot passes to the readers
+4       First useful word's address sampled by the SRAM
+5       Reader read register (``arriving_data``), added in the speed grade
+6       Reader word buffer
+7       Offsets, bounds and row neighbours into the candidate register
+8       Leaf FIFO head register
+9 - 12  Tree levels 1 to 4, each into the FIFO of the next, the root into the
+        slot assigner's input FIFO
+13      Slot assigner keep register
+14      Slot number and east output register
+======  ======================================================================
+
+That is 14 edges in the worst case and 13 without a flush, and the bench's
+``test=latency`` measures 14 on the speed grade's RTL. The read credit counts
+the word in the new register, so each reader still holds at most three words.
+The other classes close without a stage, by Vt and sizing at placement.
+
+RTL revision
+~~~~~~~~~~~~
+
+The design file ``designs/ocg_fast.json`` lists revision A's files with two
+stand-ins from ``fast/rtl/``, which keep their module names. The model and
+the testbench are unchanged, since no output changes.
+
+==========================  ==================================================
+File                        Change from revision A
+==========================  ==================================================
+``fast/rtl/ocg.sv``         ``FIFO_DEPTH`` 5
+``fast/rtl/ocg_reader.sv``  Read register ahead of the word buffer, read
+                            credit and end condition counting it
+==========================  ==================================================
+
+Flow
+~~~~
+
+The derivative runs revision A's Makefile and stage scripts in a work tree,
+``build/fast/tree``, which ``flow/tree.py`` lays out on every call, with the
+files under ``fast/`` standing in. Any target runs there as ``make
+fast-TARGET``, and ``make signoff-fast`` builds the level, runs its own checks
+and signs it off with ``signoff/ocg_fast.toml``. No input of a revision A,
+revision B, ``ocg_compact`` or ``ocg_lp`` stage changes.
+
+=======================================  =====================================
+Stand-in                                 Change from revision A
+=======================================  =====================================
+``fast/constraints/func/*.sdc``          800 ps clock, the budgets above, the
+                                         reset bound of one period
+``fast/flow/synth/synth.tcl``            Logic mapped to RVT and LVT against
+                                         800 ps, the west compare cone on SLVT
+``fast/flow/settings/floorplan.tcl``     Core held at revision A's core
+``fast/flow/settings/reserve.tcl``       No keep-stage reserve
+``fast/flow/place/scan_chains.py``       Each strip stitched one clock branch
+                                         after another, chain ends on the
+                                         ungated tree
+``fast/flow/settings/cts.tcl``           SLVT tree buffers, port-register
+                                         leaves
+``fast/flow/cts/cts.tcl``                Port registers clocked from leaves of
+                                         their own
+``fast/flow/eco/repair.tcl``             ``ocg_lp``'s, which repairs slew on
+                                         the routed parasitics
+``fast/flow/views/check.tcl``            The views judged at 800 ps against
+                                         the budgets above
+=======================================  =====================================
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+At SS a buffer stage of the kit is about 22% faster on LVT and about 34% on
+SLVT than on RVT. Synthesis maps logic to RVT and LVT against the 800 ps
+clock and flops to LVT. Placement repair swaps cells to LVT on the paths that
+need it, and SLVT comes from repair after the tree, on paths that LVT can't
+close, planned at no more than 20% of cells. The one exception is the west
+compare cone. Placement repair leaves every path near zero, and the west
+inputs kept only +3.5 ps at placement where they need 15 ps (*Speed grade
+trials*), so synthesis lists the cells on the timed paths from the west
+inputs to the in-range flags at SS and swaps them to their SLVT twins, 71
+cells. The tree buffers are SLVT, because a shorter insertion lowers the
+derate on every path whose branches part near the root. Standard cells leak about 35 uW of the
+block's 1.2 mW at TT, the rest being the SRAM view's, so the swap's leakage
+is small beside the macros'.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins are hung on the register tree as in revision A. The
+``west_*`` and ``east_*`` port registers that sit on the ungated tree are
+taken off it before it is built. Once it stands, each side's registers are
+halved across the longer side of their spread until a group holds at most
+24, each group gets an SLVT ``BUFx12`` at its centre, and each side's leaves
+hang on one driver. The driver's tap on the ungated tree and its size are
+chosen by the measured arrival at SS, so that the west side's earliest
+register lies 4 ps after the mean and the east side's mean at the mean. The
+west port registers, all in ``u_west_if``, are placed up to 104 um into the
+block, so leaves cut north to south alone would span that width.
+
+A scan chain's first and last flops are port registers too, since they meet
+``scan_in`` and ``scan_out``, so each chain starts and ends on a flop of the
+ungated tree that is not a spare, where its strip has one.
+
+Most hold buffers in revision A's flow protect scan inputs, where the chain
+hops between clock branches: on the speed grade's first tree, 671 of the
+1,045 hops between branches needed a buffer against 171 of 7,206 hops within
+one. Each strip is therefore stitched one branch after another, the branches
+north to south by their mean position, which cuts the hops between branches
+from 1,077 to 54 for 12% more flop-to-flop distance.
+
+Size
+~~~~
+
+This is the derivative's own size. With the read register, depth 8 gives
+52,460 cells and depth 5 gives 47,959 (44,078 of logic, 8,287 flops), the
+nearest to the 48,000-cell estimate, so ``ocg_fast`` uses ``FIFO_DEPTH`` 5.
+The throughput run gives 915 records per 1000 cycles at depth 4, and the
+bench gives 915 at depth 5. The netlist and the nine macros take 50.9% of
+revision A's core, which the derivative's floorplan settings size exactly.

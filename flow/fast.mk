@@ -56,3 +56,38 @@ signoff-fast: fast-tree
 	$(MAKE) --no-print-directory fast-west-check || status=1; \
 	$(call record_lock) signoff run $(FAST_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
+
+# Hand-off views of the derivative
+# The views are built in the tree, so they take the derivative's constraints and
+# its check of the 800 ps budgets, into build/fast/views/fast.
+.PHONY: views-fast
+views-fast: fast-tree
+	@test -f $(FAST)/flow/final/ocg.odb || { echo "views: ocg_fast has no final database, $(FAST)/flow/final/ocg.odb is missing"; exit 1; }
+	@test -f $(FAST)/flow/final/ocg.gds || { echo "views: ocg_fast has no stream, $(FAST)/flow/final/ocg.gds is missing"; exit 1; }
+	$(FAST_MAKE) view-files VIEW_REVISION=fast FINAL_fast=build/flow/final DIE_fast="$(DIE_a)"
+
+# Layout pictures of the derivative
+.PHONY: fast-pictures
+fast-pictures: fast-tree
+	@test -f $(FAST)/flow/final/ocg.png || { echo "pictures: $(FAST)/flow/final/ocg.png is missing"; exit 1; }
+	@mkdir -p $(IMAGES)
+	rm -f $(IMAGES)/ocg_fast_density.png $(IMAGES)/ocg_fast_congestion.png
+	cp $(FAST)/flow/final/ocg.png doc/images/ocg_fast_routed.png
+	cd $(FAST_TREE) && SOURCE=build/flow/final/ocg.odb DENSITY=$(CURDIR)/$(IMAGES)/ocg_fast_density.png \
+	    CONGESTION=$(CURDIR)/$(IMAGES)/ocg_fast_congestion.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/final/maps.tcl 2>&1 | tee build/flow/final/maps.log | { grep -E --line-buffered '^picture:|ERROR' || true; }
+	@test -s $(IMAGES)/ocg_fast_density.png && test -s $(IMAGES)/ocg_fast_congestion.png
+
+# Routing usage of the band
+.PHONY: fast-band
+fast-band: fast-tree
+	@mkdir -p $(FAST)/checks
+	cd $(FAST_TREE) && SOURCE=$(BAND_DB) REPORT=build/checks/band.rpt \
+	    $(OPENROAD) flow/check/band_usage.tcl 2>&1 | tee build/checks/band.log | grep -E '^band:|ERROR'
+
+# Worst path of each class of the speed grade's plan on a placed database
+.PHONY: fast-classes
+fast-classes: fast-tree
+	@test -f $(FAST)/flow/place/ocg.odb || { echo "classes: $(FAST)/flow/place/ocg.odb is missing"; exit 1; }
+	cd $(FAST_TREE) && DB=build/flow/place/ocg.odb SDC=$(SDC) REPORT=build/flow/place/classes.rpt \
+	    $(OPENROAD) flow/check/path_classes.tcl 2>&1 | tee build/flow/place/classes.log | grep -E '^classes:|^[a-zA-Z].*->'

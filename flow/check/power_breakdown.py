@@ -447,6 +447,41 @@ def main():
     table("Power by category", ["category", "cells", "internal mW", "switching mW", "leakage mW", "total mW", "share"],
           rows)
 
+    # Count threshold flavors by unit
+    by_flavor = collections.defaultdict(lambda: [collections.Counter(), 0.0])
+    left_out_w = {"macros": 0.0, "physical": 0.0}
+    for inst, (cell, internal, switching, leakage, total_w) in powers.items():
+        if inst in netlist.macros or inst in netlist.physical:
+            left_out_w["macros" if inst in netlist.macros else "physical"] += leakage
+            continue
+        match = re.search(r"_ASAP7_75t_(R|L|SL)$", netlist.master[inst])
+        flavor = {"R": "RVT", "L": "LVT", "SL": "SLVT"}[match.group(1)] if match else "other"
+        by_flavor[units[inst]][0][flavor] += 1
+        by_flavor[units[inst]][1] += leakage
+
+    def flavor_row(label, counts, leakage_w):
+        return [label, *(counts[flavor] for flavor in ("RVT", "LVT", "SLVT", "other")),
+                share(counts["SLVT"], sum(counts.values())), uw(leakage_w)]
+    rows = []
+    readers = [collections.Counter(), 0.0]
+    for unit in unit_order + sorted(set(by_flavor) - set(unit_order)):
+        if unit not in by_flavor:
+            continue
+        counts, leakage_w = by_flavor[unit]
+        if unit.endswith("u_reader"):
+            readers = [readers[0] + counts, readers[1] + leakage_w]
+        rows.append(flavor_row(unit, counts, leakage_w))
+        if unit == "gen_copy[8].u_reader":
+            rows.append(flavor_row("readers, all nine", *readers))
+    cells_w = sum(leakage_w for _, leakage_w in by_flavor.values())
+    rows.append(flavor_row("total", sum((counts for counts, _ in by_flavor.values()), collections.Counter()),
+                           cells_w))
+    table("Threshold voltage by unit", ["unit", "RVT", "LVT", "SLVT", "other", "SLVT share", "leakage uW"], rows,
+          f"Without the {len(netlist.macros)} macros and the {len(netlist.physical)} cells of the physical unit"
+          f" (fill, taps, tie cells). Other is any suffix but _R, _L and _SL.\nThe macros leak"
+          f" {uw(left_out_w['macros'])} uW and the physical cells {uw(left_out_w['physical'])} uW,"
+          f" for {uw(cells_w + sum(left_out_w.values()))} uW in all with the total.")
+
     # Measure each clock gate
     gated = collections.defaultdict(list)
     for flop, gate in domain.items():

@@ -83,6 +83,74 @@ check -assert -mapped
 
 # Write the netlist and the area report
 write_verilog -noattr -noexpr -nohex -nodec $out/$top.v
+
+# Put the west compare cone on SLVT
+# Placement repair leaves every path near zero, while the west input paths must
+# keep 15 ps at placement with ideal clocks. The cells on the timed paths from the
+# west inputs to the in-range flags are listed by the timer at SS and swapped to
+# their SLVT twins in the netlist, which keeps their footprints.
+set cone_script $out/west_cone.tcl
+set handle [open $cone_script w]
+puts $handle [string map [list @NLDM@ $nldm @NETLIST@ $out/$top.v @LIST@ $out/west_cone.txt] {
+    suppress_msg 1212
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            read_liberty [glob @NLDM@/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+        }
+    }
+    read_liberty @NLDM@/fakeram_256x64.lib
+    read_verilog @NETLIST@
+    link_design ocg
+    read_sdc constraints/func/ocg.sdc
+    set cells {}
+    set paths [find_timing_paths -from [get_ports {west_valid west_type west_last west_keep[*] west_data[*]}] \
+        -to [get_pins u_west_if.entry0_in_range*/D] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1000 -unique_paths_to_endpoint]
+    if {![llength $paths]} { error "west cone: no timed path from the west inputs to the in-range flags" }
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(DFF|SDF|ICG)} [get_property $cell ref_name]]} continue
+            if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $cell ref_name] -> stem]
+                && [llength [get_lib_cells -quiet */${stem}SL]]} {
+                dict set cells [get_full_name $cell] ${stem}SL
+            }
+        }
+    }
+    set handle [open @LIST@ w]
+    dict for {name master} $cells { puts $handle "$name $master" }
+    close $handle
+    puts "synth: [dict size $cells] cells on [llength $paths] west compare paths"
+}]
+close $handle
+puts [exec sta -no_init -no_splash -exit $cone_script]
+set swaps {}
+set handle [open $out/west_cone.txt]
+foreach line [split [string trim [read $handle]] "\n"] {
+    lassign $line name master
+    dict set swaps $name $master
+}
+close $handle
+set handle [open $out/$top.v]
+set lines [split [read $handle] "\n"]
+close $handle
+set swapped 0
+set handle [open $out/$top.v w]
+foreach line $lines {
+    if {[regexp {^(\s+)(\S+_ASAP7_75t_(R|L)) (\S+) \($} $line -> indent master vt name]
+        && [dict exists $swaps $name]} {
+        set line "$indent[dict get $swaps $name] $name ("
+        incr swapped
+    }
+    puts $handle $line
+}
+close $handle
+if {$swapped != [dict size $swaps]} {
+    error "synth: $swapped of [dict size $swaps] west cone cells found in the netlist"
+}
+puts "synth: $swapped west compare cells on SLVT"
 set area_args {}
 foreach lib [concat $logic_libs [list $flop_lib] $kit_libs [list $macro_lib]] {
     lappend area_args -liberty $lib

@@ -1,0 +1,1 @@
+../../../lp/flow/eco/repair.tcl

@@ -1,0 +1,28 @@
+# Clock tree settings, 1.25 GHz speed grade
+
+source base/flow/settings/cts.tcl
+
+# Tree buffers
+# SLVT buffers shorten the insertion, and with it the derate that every path
+# whose branches part near the root pays, for about a hundred cells.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+
+# Port-register leaves
+# The west and east port registers are taken off the tree and clocked from
+# compact leaves of their own, each side from one driver on the tap and of the
+# size that meet its aim at the slow corner. The west side's earliest register is
+# aimed just after the mean, since every picosecond early comes off the west
+# input paths, and the east side's mean at the mean.
+set port_leaf_ports {west_* east_*}
+set port_leaf_buffer BUFx12_ASAP7_75t_SL
+set port_leaf_drivers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+    BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set port_leaf_size 24
+set port_leaf_aim {west {low 4.0} east {mean 0.0}}
+
+# Chain ends
+# A chain's first or last flop further than port_move_bound from the mean after
+# the tree moves to a leaf within port_move_reach behind the same gate.
+set port_move_bound 15.0
+set port_move_reach 30.0

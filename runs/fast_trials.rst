@@ -1,0 +1,128 @@
+Speed grade trials
+==================
+
+Each trial below was built with ``make fast-final`` (or the same stages in a
+work tree and build folder of its own) at ``THREADS=4`` and
+``ROUTE_THREADS=8``, from the speed grade's netlist at ``FIFO_DEPTH`` 5 with
+its read register (*Speed grade: paths by class at 800 ps*). The figures
+are the flow's own stage reports unless a line names the sign-off command.
+
+Trial 1: revision A's tree
+--------------------------
+
+The first layout ran revision A's stage scripts unchanged under the speed
+grade's constraints. It closed timing on the first pass:
+
+=================================  ==================================
+Figure                             Trial 1
+=================================  ==================================
+Placement, ideal clocks            -3.8 ps WNS, -51.9 ps TNS
+West inputs at placement           +58.1 ps (LVT from placement repair)
+Tree, before repair                -203.3 ps WNS
+Tree, after repair                 +1.5 ps setup at SS, +8.1 ps hold at FF
+Insertion at SS after the tree     380.3 to 502.1 ps
+Port registers after the tree      26.7 ps from the mean at SS
+Hold buffers after the tree        2,265 (func) and 2 (shift)
+Global route after repair          -9.8 ps setup, -5.7 ps hold at FF
+Routed, before the ECO             -24.4 ps setup, -7.4 ps hold at FF
+Final                              +4.3 ps setup at SS, +4.7 ps hold at FF
+Port registers, sign-off           29.8 ps at SS (``u_east_if.skid_type``)
+=================================  ==================================
+
+The sign-off run on it passed 26 checks and failed three::
+
+   FAIL  rtl          5 of 6 items passed, 737 s
+           fail registers: 5187 of 8649 registers' next states differ from the RTL: ...
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail die_area_um2/min: 25568 (at least 26112)
+   ERROR record       0 of 1 items passed, 0 s
+
+The RTL top still set ``FIFO_DEPTH`` 8, while the netlist was synthesized at
+5, so the speed grade's own top now sets 5. The floorplan script sizes the
+core from a utilization, and the smaller netlist took the die to 223.344 um
+wide, so the speed grade's floorplan settings hold revision A's core at
+50.9%. The record row is written by the release run.
+
+Hold buffers by cause
+---------------------
+
+On trial 1's tree, the hold buffers were sorted by the pin they protect: 853
+of the 1,387 buffer chains end on a scan input, 680 on logic inputs and about
+100 on SRAM inputs. Of the 1,045 scan hops between two clock branches (a
+gate's output or the free clock), 671 needed a buffer, against 171 of the
+7,206 hops within one branch. The chains were therefore stitched one branch
+after another within each strip, which cuts the hops between branches from
+1,077 to 54 for 12% more flop-to-flop distance (23,216 to 26,032 um).
+
+Trial 2: stitching, SLVT tree and port-register leaves
+-------------------------------------------------------
+
+Trial 2 added the stitching by branch, SLVT tree buffers and the port-register
+leaves, on trial 1's placement inputs (the narrow die). At the tree:
+
+=================================  ==============  ==============
+Figure                             Trial 1         Trial 2
+=================================  ==============  ==============
+Insertion at SS                    380.3 to 502.1  340.1 to 449.2
+Mean insertion at SS               423.2           378.0
+Port registers from the mean       26.7 ps         16.7 ps
+Hold buffers (func)                2,265           820
+Scan-input hold chains             853             194
+Setup after repair                 +1.5 ps         +0.8 ps
+Hold at FF after repair            +8.1 ps         +10.0 ps
+=================================  ==============  ==============
+
+Its first attempt stopped at the tree's constraint check with 305 port
+registers unclocked. The leaves made through the database stay off the
+timer's clock network until the clock is set again, so the script now sets
+the clock propagated once the leaves stand.
+
+Trial 3: revision A's die
+-------------------------
+
+Trial 3 is trial 2 on revision A's die with the RTL top at depth 5. At
+placement the west inputs kept only +3.5 ps with ideal clocks, against the
+15 ps that finding F1 asks (``flow/check/west_margin.tcl``)::
+
+   check: FAIL west input paths at 3.5 ps with ideal clocks, at least 15.0 ps (u_west_if.entry0_in_range[0]_reg/D)
+
+Placement repair leaves every path near zero, and trial 1's +58 ps had been
+that placement's chance. The 71 cells on the timed paths from the west
+inputs to the in-range flags now go to SLVT in synthesis, as the plan
+allows for this cone. After the tree the port-register figure read 35.5 ps,
+set by ``gen_copy[2].u_reader.ring[112]``, a chain's last flop, which drives
+``scan_out[2]`` and sits on a reader's gated branch.
+
+Trial 4: the west cone on SLVT
+------------------------------
+
+With the west cone on SLVT, the west inputs keep +28.0 ps at placement::
+
+   check: pass west input paths at 28.0 ps with ideal clocks, at least 15.0 ps (u_west_if.entry0[4]_reg/D)
+
+Trial 4 also took each chain's first and last flop from the free tree. After
+the tree the port registers read 56.6 ps, set by a spare flop that had become
+a chain's end, and the west leaves spread from -0.2 to +21.3 ps. The west
+port registers reach from x = 2 to 104 um, and leaves cut north to south
+spanned that width. Trial 4 was stopped at its routing. Trial 5 cuts the
+leaves across the longer side of each group, aims the west side's earliest
+register at the mean plus 4 ps, and keeps spare flops off the chain ends.
+
+Trial 5: compact leaves and chain ends off the spares
+-----------------------------------------------------
+
+With leaves cut across the longer side of each group, the west side's
+registers spread over 8.1 ps where trial 4's spread over 21.5 ps, and the
+side was aimed by its earliest register::
+
+   cts: west port registers driven by BUFx6f_ASAP7_75t_SL, +4.4 to +12.5 ps from the mean at SS
+   cts: east port registers driven by BUFx8_ASAP7_75t_SL, -3.3 to -0.9 ps from the mean at SS
+
+The port-register figure after the tree still read 43.9 ps, now set by
+``u_config.offset_enable[28]``, a chain's end on the ungated tree, whose
+leaves range from 339 to 475 ps at SS. Trial 3's routed database confirms
+the hazard: its figure rose from 35.5 ps after the tree to 39.5 ps at the
+final stage, against the limit of 40 ps, on the same chain end. Trial 5 was
+stopped after the tree. In trial 6 each chain end further than 15 ps from
+the mean after the tree moves to the leaf within 30 um, behind the same
+gate, whose registers arrive nearest the mean.
