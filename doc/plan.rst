@@ -1559,7 +1559,17 @@ block, so leaves cut north to south alone would span that width.
 
 A scan chain's first and last flops are port registers too, since they meet
 ``scan_in`` and ``scan_out``, so each chain starts and ends on a flop of the
-ungated tree that is not a spare, where its strip has one.
+ungated tree that is not a spare, where its strip has one. After the tree,
+each chain end further than 15 ps from the mean at SS moves to the leaf
+within 30 um, behind the same gate, whose registers arrive nearest the mean.
+
+Hold at FF on the west inputs (minimum input delay 0) is fixed after the fork,
+on the branch to the data registers, so that no hold buffer lands on the
+compare. The tree script holds each net from a west input to its first fork
+against change, and the hold is stored in the database for the later stages.
+The tree's and global route's hold repair then leave a few data registers
+short, and the ECO stage's endpoint buffers close them at the registers'
+inputs.
 
 Most hold buffers in revision A's flow protect scan inputs, where the chain
 hops between clock branches: on the speed grade's first tree, 671 of the

@@ -126,3 +126,23 @@ final stage, against the limit of 40 ps, on the same chain end. Trial 5 was
 stopped after the tree. In trial 6 each chain end further than 15 ps from
 the mean after the tree moves to the leaf within 30 um, behind the same
 gate, whose registers arrive nearest the mean.
+
+Trials 6 and 7: chain ends and the west fork
+--------------------------------------------
+
+Trial 6 moved each chain end further than 15 ps from the mean after the tree
+to the nearest-to-mean leaf within 30 um behind the same gate. Twelve moved,
+``u_config.offset_enable[28]`` from +43.9 to +16.4 ps among them, and the
+figure after the tree fell from 43.9 to 25.1 ps. Its first run stopped in the
+tree's slew repair on EST-0104 (inconsistent parasitics state), because the
+moves changed nets after the last estimate, so the script estimates again
+after them.
+
+On trial 3's final database 108 hold buffers sat on west input nets ahead of
+the fork into the compare cone, for example on ``west_data[12]`` between the
+pin and its input buffer. Trial 7 holds each net from a west input to its
+first fork (138 nets), so that hold delay lands on the branches to the data
+registers. Hold repair at the tree then stopped 9.9 ps short on twelve
+``u_west_if.entry1`` registers (RSZ-0064), whose only other place for delay
+is the held fork, and the port-register figure after the tree read 29.6 ps
+(``u_slot_assigner.k_base_plus[13]``, a chain end with no nearer leaf).

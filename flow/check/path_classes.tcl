@@ -2,19 +2,28 @@
 #
 # Times a synthesized netlist (NETLIST, in sta) with every Vt flavor's views and
 # no wires, or a placed database (DB, in openroad) with placement parasitics, at
-# the slow corner with ideal clocks under the functional constraints in SDC. For
+# the slow corner with ideal clocks under the functional constraints in SDC. With
+# SPEF as well, the database is a routed one, timed with those parasitics and its
+# propagated clocks. For
 # each class it gives the worst setup path: slack, depth in cells, the Vt mix of
 # the path's cells, and the start and end points. A class that matches no path
 # fails the run, because a class left empty would read as a pass.
 #
-# Environment: NETLIST or DB, SDC, REPORT (the full paths, one per class)
+# Environment: NETLIST or DB (and SPEF), SDC, REPORT (the full paths, one per class)
 
 set report $::env(REPORT)
 if {[info exists ::env(DB)]} {
     set place_input $::env(DB)
-    puts "classes: $place_input at the slow corner, ideal clocks, placement parasitics, under $::env(SDC)"
-    source flow/place/load.tcl
-    estimate_parasitics -placement
+    if {[info exists ::env(SPEF)]} {
+        puts "classes: $place_input at the slow corner, propagated clocks, parasitics from $::env(SPEF), under $::env(SDC)"
+        set ::clock_tree_built 1
+        source flow/place/load.tcl
+        read_spef $::env(SPEF)
+    } else {
+        puts "classes: $place_input at the slow corner, ideal clocks, placement parasitics, under $::env(SDC)"
+        source flow/place/load.tcl
+        estimate_parasitics -placement
+    }
 } else {
     set netlist $::env(NETLIST)
     set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -427,6 +427,31 @@ report_clock_arrivals core_clk $reports/clock_tree.rpt
 # Repair slew and capacitance, then setup at SS and hold at FF
 # Case analysis holds the scan enable, and repair leaves a constant net alone, so the
 # hold is lifted while its fanout of every scan flop is buffered.
+# Keep hold delay off the west compare
+# Hold repair would put its delay on a west input's net ahead of the fork, which
+# the compare cone shares, so each net from a west input to its first fork is held
+# and the delay lands on the branches after it. The hold is stored in the
+# database, so the later stages keep it.
+set held_nets 0
+foreach port [get_ports -filter "direction == input" $west_compare_ports] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL"} { error "cts: [get_full_name $port] is not a port of the block" }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+        $net setDoNotTouch 1
+        incr held_nets
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1} { break }
+        set load [[lindex $loads 0] getInst]
+        if {![string match BUF* [[$load getMaster] getName]]} { break }
+        set net [[$load findITerm Y] getNet]
+    }
+}
+puts "cts: $held_nets west input nets held up to their first fork"
+
 unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]

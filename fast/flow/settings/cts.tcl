@@ -26,3 +26,6 @@ set port_leaf_aim {west {low 4.0} east {mean 0.0}}
 # the tree moves to a leaf within port_move_reach behind the same gate.
 set port_move_bound 15.0
 set port_move_reach 30.0
+
+# West inputs whose nets up to the first fork take no hold delay
+set west_compare_ports {west_valid west_type west_last west_keep[*] west_data[*]}

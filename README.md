@@ -170,7 +170,8 @@ configuration with both changes catches it.
   input of revision A's floorplan stage.
 - Continuous integration runs revision A's flow only. For `ocg_compact` it
   compares the locked limits and validates the configuration, and for
-  `ocg_lp` it runs the RTL checks (`make lp-function`) but no layout.
+  `ocg_lp` and `ocg_fast` it runs the RTL checks (`make lp-function`, `make
+  fast-function`) but no layout.
 - `ocg_lp`'s RTL repeats five revision A files in `lp/rtl/` with its
   changes, because revision A's RTL is frozen. Its tree script
   (`lp/flow/cts/cts.tcl`) repeats revision A's with the SRAM gates and the
@@ -204,6 +205,24 @@ configuration with both changes catches it.
   Their sign-off slew passes, but a net that routes slower than its global
   route can only be caught by the sign-off `electrical` check, as one was in
   `ocg_lp` before its ECO stage repaired slew.
+- `ocg_fast` repeats revision A files with its changes, because revision
+  A is frozen: its RTL top (`fast/rtl/ocg.sv`, depth 5 only) and reader, its
+  synthesis script, its tree script, its chain stitching and its views check,
+  and it takes `ocg_lp`'s ECO script through a link. `flow/tree.py` lays its
+  work tree, and `compact/tree.py` and `lp/tree.py`, which it repeats, stay as
+  the frozen derivatives' own.
+- `ocg_fast`'s synthesis puts the west compare cone on SLVT by a timer
+  session on the netlist, which reads the functional constraints. The
+  synthesis rule does not list those constraints among its inputs, so a
+  change to them alone does not synthesize again.
+- `ocg_fast`'s port-register leaves are tapped and sized by the arrival at
+  SS with placement parasitics after the tree, and its chain ends move only
+  to leaves within 30 um behind the same gate. Routing moves both, and the
+  figure is measured again on the routed database by sign-off.
+- `ocg_fast`'s west input nets are held up to their first fork, so that no
+  hold delay lands on the compare cone. Hold repair at the tree and at global
+  route then leaves the west data registers up to 10 ps short at FF, and the
+  ECO stage's endpoint buffers close them at the registers' inputs.
 - Revision A's spare pins are M1 only and carry no M2 stub, so every use of a
   spare gate adds a VIA12, which the sign-off `frozen` check counts as an M1
   change. A future base could land a VIA12 and an M2 stub on every spare
@@ -223,9 +242,11 @@ make ci
 
 It runs the model's unit tests, the four-state reset simulation, the
 throughput run at four FIFO entries, the configuration-hold run and `signoff run signoff/ocg.toml --only
-lock,design,bench,coverage,mutants`, and in parallel the flow through global
-placement and the scan chains with its gates, the IR estimate, and the plan,
-spare and Vt checks and `signoff run --early` on that database.
+lock,design,bench,coverage,mutants`, the same RTL checks on `ocg_lp`'s and
+`ocg_fast`'s RTL with `signoff run --early` on `ocg_fast`'s synthesized
+netlist, and in parallel the flow through global placement and the scan
+chains with its gates, the IR estimate, and the plan, spare and Vt checks and
+`signoff run --early` on that database.
 
 | Command | Result |
 |---|---|
@@ -251,12 +272,17 @@ spare and Vt checks and `signoff run --early` on that database.
 | `make lp-function` | bench, coverage and mutants of `signoff/ocg_lp.toml`, and the four-state and throughput runs, on the derivative's RTL |
 | `make lp-estimate` | the derivative's power estimate on the workload at `ESTIMATE_STAGE` (default `cts`) |
 | `make lp-west-check`, `make lp-band`, `make lp-pictures` | the west margin, band usage and pictures of `ocg_lp` |
+| `make fast-TARGET` | any target above for `ocg_fast`, run in its work tree `build/fast/tree` on the speed grade's RTL and constraints (for example `make fast-synth`, `make fast-cts`, `make fast-final`) |
+| `make fast-function` | bench, coverage and mutants of `signoff/ocg_fast.toml`, the four-state, throughput and configuration-hold runs on the speed grade's RTL, and `signoff run --early` on its netlist |
+| `make fast-west-check`, `make fast-band`, `make fast-classes`, `make fast-pictures` | the west margin and west-register lateness, band usage, the worst path of each path class at placement, and the pictures of `ocg_fast` |
+| `make views-fast` | the speed grade's views, built in its work tree against its own budgets |
 | `make layout-figures` | cell and buffer counts and standard-cell density by region of `DB=` |
-| `make signoff` | revision A, `ocg_compact` and `ocg_lp` to GDS side by side, then revision A's own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`) and the derivatives' (`signoff-compact`, `signoff-lp`), then the views of all five. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and the sign-off runs take turns on a lock so that each writes it alone |
+| `make signoff` | revision A, `ocg_compact`, `ocg_lp` and `ocg_fast` to GDS side by side, then revision A's own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`) and the derivatives' (`signoff-compact`, `signoff-lp`, `signoff-fast`), then the views of all six. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and the sign-off runs take turns on a lock so that each writes it alone |
 
 Each stage restarts only when the content of its inputs changes. `THREADS`
 (default 4) fixes the thread count so that runs repeat exactly.
-`FIFO_DEPTH` (default 8) is the only sizing parameter.
+`FIFO_DEPTH` (default 8, 4 in `ocg_lp` and 5 in `ocg_fast`) is the only
+sizing parameter.
 
 ## Contents
 
@@ -269,8 +295,9 @@ Each stage restarts only when the content of its inputs changes. `THREADS`
 | `flow/` | synthesis, floorplan, power grid, placement, scan and spare scripts, settings by stage, the plan check |
 | `compact/` | the files of `ocg_compact` that stand in for revision A's in its work tree, and the script that lays the tree |
 | `lp/` | the RTL and flow files of `ocg_lp` that stand in for revision A's and the compact derivative's in its work tree, and the script that lays the tree |
-| `designs/` | the design files of both revision B configurations and of `ocg_lp` |
+| `fast/` | the RTL, constraints and flow files of `ocg_fast` that stand in for revision A's in its work tree, which `flow/tree.py` lays |
+| `designs/` | the design files of both revision B configurations, of `ocg_lp` and of `ocg_fast` |
 | `eco/` | revision B: the patches of each change, the change scripts on OpenDB and the gate lists |
-| `signoff/` | sign-off configuration of revision A, of both revision B configurations, of `ocg_compact` and of `ocg_lp`, their bump sites and the locked limits |
+| `signoff/` | sign-off configuration of revision A, of both revision B configurations, of `ocg_compact`, `ocg_lp` and `ocg_fast`, their bump sites and the locked limits |
 | `doc/` | specification, interface, integration guide, verification plan and design review |
 | `runs/` | the run table and records |
