@@ -1521,7 +1521,9 @@ Stand-in                                 Change from revision A
 ``fast/flow/cts/cts.tcl``                Port registers clocked from leaves of
                                          their own
 ``fast/flow/eco/repair.tcl``             ``ocg_lp``'s, which repairs slew on
-                                         the routed parasitics
+                                         the routed parasitics, with each
+                                         leftover hold buffer on the pin of
+                                         its path with the most setup room
 ``fast/flow/views/check.tcl``            The views judged at 800 ps against
                                          the budgets above
 =======================================  =====================================
@@ -1568,8 +1570,11 @@ on the branch to the data registers, so that no hold buffer lands on the
 compare. The tree script holds each net from a west input to its first fork
 against change, and the hold is stored in the database for the later stages.
 The tree's and global route's hold repair then leave a few data registers
-short, and the ECO stage's endpoint buffers close them at the registers'
-inputs.
+short. The ECO stage puts each leftover hold buffer on the input pin of the
+endpoint's hold path whose setup path has the most slack, which for a west
+data register is its multiplexer's data pin after the fork. A buffer at the
+register's input would also delay the select path, and in trial 7 fifteen
+such buffers took setup after the ECO from +3.5 to -21.9 ps.
 
 Most hold buffers in revision A's flow protect scan inputs, where the chain
 hops between clock branches: on the speed grade's first tree, 671 of the

@@ -152,3 +152,35 @@ levels (reader 0). For the speed grade this points at the tree: fewer gated
 levels between the root and both ends of this class and a shorter insertion,
 with Vt on the cone, which placement repair now takes (LVT) in the table
 above.
+
+Revision A's routed classes at 943 ps
+-------------------------------------
+
+For comparison, ``flow/check/path_classes.tcl`` timed revision A's final
+database of release 1.3 with its sign-off parasitics at SS and propagated
+clocks, under revision A's constraints. The session reads the worst path
+5.1 ps below sign-off (-2.7 against +2.4 ps), so the figures rank classes
+rather than restate sign-off:
+
+=========================  ==========  ============
+Class                      Slack (ps)  Vt R/L/SL
+=========================  ==========  ============
+West compare               -2.7        10/1/2
+SRAM read                  +8.7        7/1/3
+Reader candidates          +23.6       14/2/0
+Leaf heads to level 2      +34.1       14/2/0
+Level 1 loop (leaf pop)    +24.7       14/2/0
+Level 2 loop               +22.6       15/2/2
+Level 2 to level 3         +22.8       14/2/1
+Level 3 loop               +54.1       13/2/1
+Level 3 to root            +35.9       12/2/1
+Root loop                  +40.5       12/2/1
+Root to slot assigner      +30.3       12/2/0
+Slot increment             +64.1       13/2/0
+Loader compaction          +44.7       12/2/0
+Clock-gate enables         +32.0       5/2/4
+=========================  ==========  ============
+
+At 943 ps the SRAM read (reader 5's ``word_gaps[7]`` from ``rd_out[13]``)
+sits next to the west compare at the bottom, which supports giving the
+spare edge to it.

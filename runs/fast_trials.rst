@@ -146,3 +146,109 @@ registers. Hold repair at the tree then stopped 9.9 ps short on twelve
 ``u_west_if.entry1`` registers (RSZ-0064), whose only other place for delay
 is the held fork, and the port-register figure after the tree read 29.6 ps
 (``u_slot_assigner.k_base_plus[13]``, a chain end with no nearer leaf).
+
+After routing, trial 7's ECO repaired setup to +3.5 ps, and its hold repair
+left fifteen ``u_west_if.entry1`` registers short at FF. The ECO's endpoint
+loop put a delay buffer at each register's input, which also delays the
+multiplexer's select path, and setup fell to -21.9 ps (TNS -260.4 ps). The
+speed grade's ECO now puts each such buffer on the input pin of the
+endpoint's hold path whose setup path has the most slack. Run again from the
+same routed database, the fifteen buffers landed on the multiplexers' data
+pins (``_49855_/A1`` and the like), hold closed and setup kept +3.5 ps::
+
+   eco: u_west_if.entry1[11]_reg/D hold 18.8 ps after 1 delay buffers at _49855_/A1
+   eco: 15 delay buffers on 15 endpoints that repair left
+   timing: repaired func, slow setup 3.5 ps (TNS 0.0), hold 27.2 ps (TNS 0.0), fast setup 171.3 ps (TNS 0.0), hold 5.2 ps (TNS 0.0)
+
+Once routed, though, the ECO stage's own check failed::
+
+   timing: eco func slow setup -21.1 ps (TNS -48.7), hold 27.1 ps (TNS 0.0)
+   eco: failed with status 1, see build/flow/eco/ocg.log
+
+The worst path runs from ``west_valid`` through the entry registers' select
+logic to ``u_west_if.entry1[43]`` and ends in three hold buffers at the
+register's input, one from each hold repair (tree, global route, ECO), 85 ps
+together. The repairs see enough setup each time on estimated wires, and
+routing the 425 changed nets takes 25 ps of that away. The west port
+registers themselves sit 11.3 to 23.1 ps after the mean at SS on that routed
+database (``flow/check/west_margin.tcl``). An ECO step that took the hold
+buffers off the west data registers' inputs with ``remove_buffers`` stopped
+on GRT-0703 (no segment at the pin position), as buffer removal does during
+the incremental global route, and was withdrawn. The committed flow
+therefore stops at the ECO check for ``ocg_fast``, which stays open.
+
+The next attempt is to place the west data registers' hold delay on the
+multiplexers' data pins at the tree, before any hold repair, so that no hold
+buffer reaches a register input whose select path is setup-critical.
+
+Against revision A
+------------------
+
+Trial 3 is the only speed-grade layout that reached sign-off. Its files were
+those of the flow between commits 7affdc3 and 058075a (stock chain ends,
+north-south port leaves, no SLVT west cone), so it is a development trial and
+not a release. Its sign-off run (``signoff run signoff/ocg_fast.toml``)
+passed 28 checks and failed only ``record``, since ``runs/signoff.csv`` has
+no ``ocg_fast`` row. Revision A's figures come from release 1.3's sign-off
+run and build.
+
+==================================  ========================  ========================
+Figure                              Revision A, release 1.3   ``ocg_fast``, trial 3
+==================================  ========================  ========================
+Period                              943 ps                    800 ps
+Setup at SS, func and shift         +2.4 ps, +6,027 ps        +3.4 ps, +6,125 ps
+Hold at FF, func and shift          +4.4 ps, +4.4 ps          +5.1 ps, +5.1 ps
+Hold at SS, func                    +21.6 ps                  +28.6 ps
+Fastest period, setup at SS         940.6 ps                  796.6 ps (``u_loader.slot_ready[0]`` to reader 0's ``inflight_pair``)
+Port registers from the mean, SS    35.9 ps (limit 47.2)      39.5 ps (limit 40)
+Clock slew at TT                    38.3 ps                   38.4 ps
+Insertion at SS                     352.1 to 480.9 ps         315.7 to 423.3 ps
+Synthesized cells, flops            49,411, 8,683             47,959, 8,287
+Placed cells                        54,953                    53,701
+Clock buffers, hold buffers         1,804, 2,453              1,690, 853
+Vt by cells, RVT/LVT/SLVT           79.9/19.6/0.5%            74.7/20.9/4.4%
+Vt by area, RVT/LVT/SLVT            55.0/44.7/0.3%            51.0/44.2/4.7%
+Power on the workload               89.23 mW                  100.46 mW
+Leakage at TT                       1.195 mW                  1.238 mW
+Macros                              63.01 mW                  67.53 mW
+IR drop, VDD and VSS                1.40%, 1.10%              1.26%, 1.35%
+Utilization, routed                 58.1%                     57.0%
+Band M2 at global route, hottest    89.3%                     91.1%
+Spare groups, area, reach           115, 2.52%, 20 um         102, 2.32%, 14.1 um
+Chain lengths                       1,099 to 1,100            1,048 to 1,049
+Wire length                         368,383 um                372,643 um
+DRC beyond a stock block            0                         0
+Throughput, bench                   930 (depth 8)             915 (depth 5)
+Tile latency                        13                        14
+==================================  ========================  ========================
+
+Endpoint setup slack at SS (``flow/check/slack_histogram.py func:SS``):
+
+===============  ===========  ============
+Setup slack, ps  Revision A   Trial 3
+===============  ===========  ============
+0 to 10          5            22
+10 to 20         11           122
+20 to 50         391          1,354
+50 to 100        2,066        2,666
+100 to 200       3,087        2,514
+200 to 400       3,106        2,046
+400 and over     9,495        8,632
+Endpoints        18,161       17,356
+Median           501.5        397.3
+===============  ===========  ============
+
+The worst path of each class on the routed databases, timed by
+``flow/check/path_classes.tcl`` with each run's sign-off parasitics at SS
+(the session reads revision A's worst path 5 ps below sign-off), is in the
+record *Speed grade: paths by class at 800 ps* for revision A. The class run
+on a speed-grade routed database was not made, because the committed flow
+did not reach its final stage.
+
+Not checked
+-----------
+
+The figures of trial 7's tree (west leaves, chain ends, held fork) come from
+the flow's own stage reports. No sign-off run was made on trial 7, and no
+``make signoff`` from a clean clone was made for release 1.4. The hand-off
+views of ``ocg_fast`` (``make views-fast``) were not built.

@@ -40,3 +40,17 @@ release_1_3_lp,global,-5.1,-5.1,-10.7,0,,
 release_1_3_lp,eco,4.8,0.0,5.0,,0,
 release_1_3_lp,final,4.8,0.0,5.0,,0,13309
 release_1_3_compact,final,10.2,0.0,4.7,,0,14276
+fast_trial1,place,-3.8,-51.9,14.8,,,
+fast_trial1,cts,1.5,0.0,8.1,,,
+fast_trial1,global,-9.8,-36.3,-5.7,0,,
+fast_trial1,final,4.3,0.0,4.7,,0,14212
+fast_trial2,cts,0.8,0.0,10.0,,,
+fast_trial3,cts,4.6,0.0,6.1,,,
+fast_trial3,global,-1.3,-3.1,2.3,0,,
+fast_trial3,final,3.4,0.0,5.1,,0,14062
+fast_trial4,place,-3.0,-42.3,21.1,,,
+fast_trial4,cts,3.6,0.0,9.3,,,
+fast_trial5,cts,3.8,0.0,9.2,,,
+fast_trial7,cts,1.5,0.0,-9.9,,,
+fast_trial7,global,-4.7,-5.0,-8.5,0,,
+fast_trial7,eco,-21.1,-48.7,5.2,,,

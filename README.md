@@ -9,7 +9,8 @@ once with its 27-bit kernel-offset mask, drops those outside the tile's core
 region and numbers the rest with dense 20-bit output slots on the east port.
 The chip carries four instances. It is one flat block in ASAP7 at 1.06 GHz
 (943 ps), about 49,000 standard cells and nine `fakeram_256x64` macros, with a
-metal-only revision B.
+metal-only revision B, a compact-outline and a low-power derivative, and a
+1.25 GHz speed grade that is still open.
 
 ![Routed ocg](doc/images/ocg_routed.png)
 
@@ -50,6 +51,28 @@ Its placement-density and routing-congestion maps are in `runs/images/`
 1.3's build drew.
 
 ![Routed ocg_compact](doc/images/ocg_compact_routed.png)
+
+**`ocg_fast` is not signed off.** It is the full instance in a 1.25 GHz speed
+bin (`core_clk` at 800 ps), on revision A's die, pins and floorplan, with
+an RTL revision of its own that registers each SRAM's read word once (tile
+latency 14 cycles) and `FIFO_DEPTH` 5 (47,959 cells). The west and east
+budgets are 322 and 399 ps (*Output coordinate generator integration*,
+section Speed grade). Development trial 3 reached sign-off with 28 checks
+passed, failing only `record` because `runs/signoff.csv` has no `ocg_fast`
+row: setup +3.4 ps at SS, hold +5.1 ps at FF, port registers 39.5 ps from
+the mean (limit 40), 100.46 mW on the workload. Its files lay between
+commits 7affdc3 and 058075a and are no commit. The flow as committed
+(trial 7, with the port-register leaves, the chain-end moves, the SLVT west
+cone and the held west fork) stops at its ECO check at -21.1 ps of setup
+at SS, on `west_valid` to `u_west_if.entry1[43]` through three hold buffers
+at the register input (*Speed grade trials*). Release 1.4 was not run, so
+the target table below has no `ocg_fast` column yet.
+
+![Routed ocg_fast, trial 3](doc/images/ocg_fast_routed.png)
+
+The layout of `ocg_fast`'s development trial 3, drawn by `make
+fast-pictures`, with its density and congestion maps in `runs/images/`
+(`ocg_fast_density.png`, `ocg_fast_congestion.png`).
 
 The RTL is frozen at commit 5c00f18, with the outline: die 228.096 x 114.480
 um, core 223.776 x 110.160 um (see *Output coordinate generator
@@ -207,8 +230,8 @@ configuration with both changes catches it.
   `ocg_lp` before its ECO stage repaired slew.
 - `ocg_fast` repeats revision A files with its changes, because revision
   A is frozen: its RTL top (`fast/rtl/ocg.sv`, depth 5 only) and reader, its
-  synthesis script, its tree script, its chain stitching and its views check,
-  and it takes `ocg_lp`'s ECO script through a link. `flow/tree.py` lays its
+  synthesis script, its tree script, its chain stitching, its views check
+  and `ocg_lp`'s ECO script with its own hold-buffer placement. `flow/tree.py` lays its
   work tree, and `compact/tree.py` and `lp/tree.py`, which it repeats, stay as
   the frozen derivatives' own.
 - `ocg_fast`'s synthesis puts the west compare cone on SLVT by a timer
@@ -221,8 +244,9 @@ configuration with both changes catches it.
   figure is measured again on the routed database by sign-off.
 - `ocg_fast`'s west input nets are held up to their first fork, so that no
   hold delay lands on the compare cone. Hold repair at the tree and at global
-  route then leaves the west data registers up to 10 ps short at FF, and the
-  ECO stage's endpoint buffers close them at the registers' inputs.
+  route then leaves some west data registers up to 10 ps short at FF, and the
+  ECO stage's delay buffers close them on the multiplexers' data pins after
+  the fork.
 - Revision A's spare pins are M1 only and carry no M2 stub, so every use of a
   spare gate adds a VIA12, which the sign-off `frozen` check counts as an M1
   change. A future base could land a VIA12 and an M2 stub on every spare
