@@ -1569,12 +1569,13 @@ Hold at FF on the west inputs (minimum input delay 0) is fixed after the fork,
 on the branch to the data registers, so that no hold buffer lands on the
 compare. The tree script holds each net from a west input to its first fork
 against change, and the hold is stored in the database for the later stages.
-The tree's and global route's hold repair then leave a few data registers
-short. The ECO stage puts each leftover hold buffer on the input pin of the
-endpoint's hold path whose setup path has the most slack, which for a west
-data register is its multiplexer's data pin after the fork. A buffer at the
-register's input would also delay the select path, and in trial 7 fifteen
-such buffers took setup after the ECO from +3.5 to -21.9 ps.
+Before the tree's hold repair, each west data register short of the hold
+margin gets its delay on the input pin of its hold path whose setup path has
+the most slack, which is its multiplexer's data pin after the fork. A buffer
+at the register's input would also delay the select path: in trial 7, where
+hold repair put them there, three of them took a ``west_valid`` path to
+-21.1 ps once routed. The ECO stage places its leftover hold buffers by the
+same rule.
 
 Most hold buffers in revision A's flow protect scan inputs, where the chain
 hops between clock branches: on the speed grade's first tree, 671 of the

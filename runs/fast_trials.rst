@@ -175,11 +175,28 @@ database (``flow/check/west_margin.tcl``). An ECO step that took the hold
 buffers off the west data registers' inputs with ``remove_buffers`` stopped
 on GRT-0703 (no segment at the pin position), as buffer removal does during
 the incremental global route, and was withdrawn. The committed flow
-therefore stops at the ECO check for ``ocg_fast``, which stays open.
+at that commit therefore stops at the ECO check for ``ocg_fast``.
 
-The next attempt is to place the west data registers' hold delay on the
-multiplexers' data pins at the tree, before any hold repair, so that no hold
-buffer reaches a register input whose select path is setup-critical.
+Trial 8: west hold delay at the tree
+------------------------------------
+
+Trial 8 is trial 7 with the west data registers' hold delay put on the
+multiplexers' data pins before the tree's hold repair, by the ECO's rule.
+From trial 7's placement:
+
+=================================  ==============  ==============
+Figure                             Trial 7         Trial 8
+=================================  ==============  ==============
+West delay buffers before repair   0               137
+Hold buffers of the tree's repair  987             922
+West data registers with a hold    52 of 138       0 of 138
+buffer at their input
+Setup and hold after the tree      +1.5, -9.9 ps   +3.8, +9.2 ps
+Global route after repair          -4.7, -8.5 ps   -8.5, -0.7 ps
+=================================  ==============  ==============
+
+Trial 8 was started in the last hour of the session and stopped in its
+detailed routing, so whether its ECO keeps setup is not known.
 
 Against revision A
 ------------------

@@ -54,3 +54,5 @@ fast_trial5,cts,3.8,0.0,9.2,,,
 fast_trial7,cts,1.5,0.0,-9.9,,,
 fast_trial7,global,-4.7,-5.0,-8.5,0,,
 fast_trial7,eco,-21.1,-48.7,5.2,,,
+fast_trial8,cts,3.8,0.0,9.2,,,
+fast_trial8,global,-8.5,-46.2,-0.7,0,,

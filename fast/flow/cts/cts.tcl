@@ -456,6 +456,64 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -verbose
+
+# Find where an endpoint's hold delay has setup room
+# The input pin of the endpoint's worst hold path whose worst setup path has the
+# most slack. A pin on a net held against change qualifies only where that net
+# forks, since a buffer there delays that pin alone.
+proc hold_delay_pin {endpoint} {
+    set best $endpoint
+    set best_slack [get_property $endpoint slack_max]
+    foreach path [find_timing_paths -to $endpoint -path_delay min] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "input" || [sta::is_clock $pin]} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL"} { continue }
+            if {[$net isDoNotTouch]} {
+                set loads 0
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} { incr loads }
+                }
+                if {$loads < 2} { continue }
+            }
+            set slack [get_property $pin slack_max]
+            if {$slack > $best_slack} {
+                set best $pin
+                set best_slack $slack
+            }
+        }
+    }
+    return $best
+}
+
+# Put the west data registers' hold delay after the fork
+# Hold repair would put it at a register's input, which the multiplexer's select
+# path shares, and in trial 7 three such buffers took a select path to -21.1 ps
+# once routed. Each west data register short of the hold margin gets its delay on
+# the pin found above, the multiplexer's data pin, before hold repair runs.
+set west_delays 0
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+foreach pin [get_pins -quiet u_west_if.entry*/D] {
+    if {[get_property $pin slack_min] >= $hold_margin} { continue }
+    set target [hold_delay_pin $pin]
+    lassign [[sta::sta_to_db_pin $target] getAvgXY] found x y
+    set count 0
+    while {[get_property $pin slack_min] < $hold_margin && $count < 10} {
+        set held [[sta::sta_to_db_pin $target] getNet]
+        set release [$held isDoNotTouch]
+        if {$release} { $held setDoNotTouch 0 }
+        insert_buffer -buffer_cell $west_hold_buffer -load_pins $target -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+            -buffer_name west_hold -net_name west_hold_net
+        if {$release} { $held setDoNotTouch 1 }
+        incr count
+    }
+    incr west_delays $count
+}
+puts "cts: $west_delays hold delay buffers on the west data registers' multiplexer pins"
+
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose

@@ -29,3 +29,4 @@ set port_move_reach 30.0
 
 # West inputs whose nets up to the first fork take no hold delay
 set west_compare_ports {west_valid west_type west_last west_keep[*] west_data[*]}
+set west_hold_buffer BUFx2_ASAP7_75t_R

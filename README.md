@@ -243,10 +243,11 @@ configuration with both changes catches it.
   to leaves within 30 um behind the same gate. Routing moves both, and the
   figure is measured again on the routed database by sign-off.
 - `ocg_fast`'s west input nets are held up to their first fork, so that no
-  hold delay lands on the compare cone. Hold repair at the tree and at global
-  route then leaves some west data registers up to 10 ps short at FF, and the
-  ECO stage's delay buffers close them on the multiplexers' data pins after
-  the fork.
+  hold delay lands on the compare cone. The tree script puts the west data
+  registers' hold delay on their multiplexers' data pins before hold repair,
+  and the ECO stage places its leftover hold buffers by the same rule. Hold
+  repair at global route and in the ECO may still add a buffer at a
+  register's input, where it also delays the select path.
 - Revision A's spare pins are M1 only and carry no M2 stub, so every use of a
   spare gate adds a VIA12, which the sign-off `frozen` check counts as an M1
   change. A future base could land a VIA12 and an M2 stub on every spare
