@@ -61,12 +61,15 @@ section Speed grade). Development trial 3 reached sign-off with 28 checks
 passed, failing only `record` because `runs/signoff.csv` has no `ocg_fast`
 row: setup +3.4 ps at SS, hold +5.1 ps at FF, port registers 39.5 ps from
 the mean (limit 40), 100.46 mW on the workload. Its files lay between
-commits 7affdc3 and 058075a and are no commit. The flow as committed
+commits 7affdc3 and 058075a and are no commit. The flow at commit ae6a775
 (trial 7, with the port-register leaves, the chain-end moves, the SLVT west
 cone and the held west fork) stops at its ECO check at -21.1 ps of setup
 at SS, on `west_valid` to `u_west_if.entry1[43]` through three hold buffers
-at the register input (*Speed grade trials*). Release 1.4 was not run, so
-the target table below has no `ocg_fast` column yet.
+at the register input (*Speed grade trials*). Commit 2c7b1c5 puts that hold
+delay on the multiplexers' data pins at the tree (trial 8: +3.8 ps setup and
++9.2 ps hold after the tree, -8.5 ps and -0.7 ps at global route), and its
+routing was not finished. Release 1.4 was not run, so the target table below
+has no `ocg_fast` column yet.
 
 ![Routed ocg_fast, trial 3](doc/images/ocg_fast_routed.png)
 
@@ -231,7 +234,8 @@ configuration with both changes catches it.
 - `ocg_fast` repeats revision A files with its changes, because revision
   A is frozen: its RTL top (`fast/rtl/ocg.sv`, depth 5 only) and reader, its
   synthesis script, its tree script, its chain stitching, its views check
-  and `ocg_lp`'s ECO script with its own hold-buffer placement. `flow/tree.py` lays its
+  and `ocg_lp`'s ECO script with its own hold-buffer placement, whose pin
+  search the tree script repeats. `flow/tree.py` lays its
   work tree, and `compact/tree.py` and `lp/tree.py`, which it repeats, stay as
   the frozen derivatives' own.
 - `ocg_fast`'s synthesis puts the west compare cone on SLVT by a timer
