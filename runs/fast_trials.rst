@@ -193,10 +193,21 @@ West data registers with a hold    52 of 138       0 of 138
 buffer at their input
 Setup and hold after the tree      +1.5, -9.9 ps   +3.8, +9.2 ps
 Global route after repair          -4.7, -8.5 ps   -8.5, -0.7 ps
+Routed, before the ECO             -10.5, -10.1    -16.9, -0.5 ps
+Nets the ECO routes again          425             216
+After the ECO, setup at SS         -21.1 ps        +4.7 ps
+After the ECO, hold at FF          +5.2 ps         +5.0 ps
+Shift after the ECO, hold at FF    +5.1 ps         +5.0 ps
 =================================  ==============  ==============
 
-Trial 8 was started in the last hour of the session and stopped in its
-detailed routing, so whether its ECO keeps setup is not known.
+Setup and hold are met after the ECO on the committed flow. The routed
+detail of trial 8 had 0 DRC markers. Its final stage, own checks and
+sign-off run were not made in this session::
+
+   timing: eco func slow setup 4.7 ps (TNS 0.0), hold 29.1 ps (TNS 0.0)
+   timing: eco func fast setup 169.3 ps (TNS 0.0), hold 5.0 ps (TNS 0.0)
+   timing: eco shift slow setup 6161.1 ps (TNS 0.0), hold 28.0 ps (TNS 0.0)
+   timing: eco shift fast setup 6507.7 ps (TNS 0.0), hold 5.0 ps (TNS 0.0)
 
 Against revision A
 ------------------

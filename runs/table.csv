@@ -56,3 +56,4 @@ fast_trial7,global,-4.7,-5.0,-8.5,0,,
 fast_trial7,eco,-21.1,-48.7,5.2,,,
 fast_trial8,cts,3.8,0.0,9.2,,,
 fast_trial8,global,-8.5,-46.2,-0.7,0,,
+fast_trial8,eco,4.7,0.0,5.0,,0,

@@ -66,10 +66,11 @@ commits 7affdc3 and 058075a and are no commit. The flow at commit ae6a775
 cone and the held west fork) stops at its ECO check at -21.1 ps of setup
 at SS, on `west_valid` to `u_west_if.entry1[43]` through three hold buffers
 at the register input (*Speed grade trials*). Commit 2c7b1c5 puts that hold
-delay on the multiplexers' data pins at the tree (trial 8: +3.8 ps setup and
-+9.2 ps hold after the tree, -8.5 ps and -0.7 ps at global route), and its
-routing was not finished. Release 1.4 was not run, so the target table below
-has no `ocg_fast` column yet.
+delay on the multiplexers' data pins at the tree. Its trial 8 meets setup
+by +4.7 ps at SS and hold by +5.0 ps at FF after the ECO, with 0 DRC
+markers after detailed routing, but its final stage and sign-off run were
+not made. Release 1.4 was not run, so the target table below has no
+`ocg_fast` column yet.
 
 ![Routed ocg_fast, trial 3](doc/images/ocg_fast_routed.png)
 
