@@ -114,11 +114,26 @@ def gated(inst):
 
 # Order each strip by branch, the branches north to south by their mean y, and
 # each branch north to south in bands, alternating direction
-# The chain then starts on the flop nearest its scan_in pin and ends on the
-# nearest flop to its scan_out pin that may drive the port. Both are port
-# registers, which must lie near the mean clock arrival, so they are taken from
-# the free tree where the strip has such flops, and neither from a gated branch
-# nor among the spare flops, which sit on leaves of their own.
+# The chain then starts on a flop near its scan_in pin and ends on a flop near
+# its scan_out pin that may drive the port. The plan holds each chain end within
+# 15 um of its pin (make plan-check), so both are taken within end_reach, which
+# leaves 3 um for legalisation. Both are port registers, which must lie near the
+# mean clock arrival, so within that reach a flop of the free tree comes first,
+# then any flop of a gated branch, whose end the tree moves to the leaf behind
+# the same gate that arrives nearest the mean, and the spare flops, which sit on
+# leaves of their own, only where the reach holds nothing else. Where the reach
+# holds no flop at all, the nearest one serves.
+end_reach = 12.0
+
+
+def chain_end(candidates, point):
+    """Pick the flop that ends a chain at a scan pin."""
+    near = [inst for inst in candidates if distance(inst, point) <= end_reach]
+    kept = [inst for inst in near if not inst.getName().startswith("spare_")]
+    free = [inst for inst in kept if not gated(inst)]
+    return min(free or kept or near or candidates, key=lambda inst: distance(inst, point))
+
+
 band = 4 * block.getRows()[0].getSite().getHeight() / dbu
 core_top = block.getCoreArea().yMax() / dbu
 orders = []
@@ -136,15 +151,13 @@ for index, strip in enumerate(strips):
         return rank[branch(inst)], level, x if level % 2 == 0 else -x
     order = sorted(strip, key=key)
 
-    free = [inst for inst in order if not gated(inst) and not inst.getName().startswith("spare_")] or order
-    start = min(free, key=lambda inst: distance(inst, pin_location(scan_in[index])))
+    start = chain_end(order, pin_location(scan_in[index]))
     order.remove(start)
     order.insert(0, start)
     fit = [inst for inst in order[1:] if not unfit(inst)]
     if not fit:
         sys.exit(f"scan: strip {index} has no flop that can end a chain")
-    fit = [inst for inst in fit if not gated(inst) and not inst.getName().startswith("spare_")] or fit
-    end = min(fit, key=lambda inst: distance(inst, pin_location(scan_out[index])))
+    end = chain_end(fit, pin_location(scan_out[index]))
     order.remove(end)
     order.append(end)
     orders.append(order)
