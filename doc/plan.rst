@@ -1514,8 +1514,8 @@ Stand-in                                 Change from revision A
 ``fast/flow/settings/floorplan.tcl``     Core held at revision A's core
 ``fast/flow/settings/reserve.tcl``       No keep-stage reserve
 ``fast/flow/place/scan_chains.py``       Each strip stitched one clock branch
-                                         after another, chain ends on the
-                                         ungated tree
+                                         after another, chain ends near their
+                                         pins, off the spare flops
 ``fast/flow/settings/cts.tcl``           SLVT tree buffers, port-register
                                          leaves
 ``fast/flow/cts/cts.tcl``                Port registers clocked from leaves of
@@ -1560,10 +1560,15 @@ west port registers, all in ``u_west_if``, are placed up to 104 um into the
 block, so leaves cut north to south alone would span that width.
 
 A scan chain's first and last flops are port registers too, since they meet
-``scan_in`` and ``scan_out``, so each chain starts and ends on a flop of the
-ungated tree that is not a spare, where its strip has one. After the tree,
-each chain end further than 15 ps from the mean at SS moves to the leaf
-within 30 um, behind the same gate, whose registers arrive nearest the mean.
+``scan_in`` and ``scan_out``. The floorplan holds each chain end within 15 um
+of its pin, and no flop of the ungated tree lies within 20 um of any scan
+pin: the flops there are the readers', behind their gates, and one or two
+spare flops, whose leaves arrive 29 to 54 ps after the mean. Each chain
+therefore starts and ends within 12 um of its pin, on a flop of the ungated
+tree where one lies that near, else on a gated flop, and on a spare flop only
+where nothing else does. After the tree, each chain end further than 15 ps
+from the mean at SS moves to the leaf within 30 um, behind the same gate,
+whose registers arrive nearest the mean.
 
 Hold at FF on the west inputs (minimum input delay 0) is fixed after the fork,
 on the branch to the data registers, so that no hold buffer lands on the

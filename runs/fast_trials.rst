@@ -200,14 +200,69 @@ After the ECO, hold at FF          +5.2 ps         +5.0 ps
 Shift after the ECO, hold at FF    +5.1 ps         +5.0 ps
 =================================  ==============  ==============
 
-Setup and hold are met after the ECO on the committed flow. The routed
-detail of trial 8 had 0 DRC markers. Its final stage, own checks and
-sign-off run were not made in this session::
+Setup and hold are met after the ECO on the committed flow, and the routed
+detail had 0 DRC markers::
 
    timing: eco func slow setup 4.7 ps (TNS 0.0), hold 29.1 ps (TNS 0.0)
    timing: eco func fast setup 169.3 ps (TNS 0.0), hold 5.0 ps (TNS 0.0)
    timing: eco shift slow setup 6161.1 ps (TNS 0.0), hold 28.0 ps (TNS 0.0)
    timing: eco shift fast setup 6507.7 ps (TNS 0.0), hold 5.0 ps (TNS 0.0)
+
+Its final stage (``make fast-final``) then kept the same slacks, with 0
+antenna violations and port registers within 32.1 ps of the mean at SS.
+``make signoff-fast`` ran the own checks and ``signoff run
+signoff/ocg_fast.toml`` on it. The sign-off run passed 27 checks, and its
+only failure was a pending row that nothing failed under any more::
+
+   FAIL  slack        36 of 37 items passed, 255 s
+           fail pending/setup/func/SS: nothing fails under the pending row ocg_fast:slack:setup/func/SS: remove the row
+   SIGNOFF FAIL ocg_fast (not signed off): 27 passed; failed: slack; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures: setup +4.7 ps at SS, hold +5.0 ps at FF, port registers
+32.1 ps from the mean at SS (``u_config.offset_enable[16]``), clock slew
+32.5 ps at TT, 100.36 mW, wire length 376,490 um. The ``ocg_fast`` rows
+were dropped from ``signoff/pending``. Among the own checks, ``make
+plan-check`` failed on all sixteen chain ends::
+
+   check: FAIL chain 0 u_west_if.ready_reg is 57.9 um from scan_in[0] (at most 15), pin x 9.7, strip x 2.9 to 38.5 um, clear of macros
+   check: FAIL chain 5 u_slot_assigner.k_key[26]_reg is 65.9 um from scan_in[5] (at most 15), pin x 182.2, strip x 161.9 to 187.6 um, clear of macros
+
+Trial 4 had taken the chain ends from the free tree, and no flop of the
+free tree lies within 20 um of any scan pin: the flops there are the
+readers', behind their clock gates, and one or two spare flops per pin.
+The ends had moved 27 to 66 um from their pins.
+
+Trial 9: chain ends at their pins
+---------------------------------
+
+On trial 8's routed database with its sign-off parasitics at SS, the gated
+reader flops within 12 um of each scan pin arrive as early as 49.4 ps
+before the mean, but the best of them lies within 17.6 ps of it at fifteen
+of the sixteen pins. The spare flops there arrive 28.7 to 53.8 ps after the mean, on leaves
+of their own. Trial 9 therefore takes each chain end within 12 um of its pin
+(the plan's 15 um less room for legalisation), from the free tree where it
+has a flop there, else from a gated branch, and from the spare flops only
+where nothing else lies within reach. On trial 8's placement the ends lie
+2.8 to 6.8 um from their pins, and the scan hops between branches fall from
+66 to 55. At the tree, five gated ends moved to a leaf of their own gate
+nearer the mean::
+
+   cts: gen_copy[2].u_reader.ring[118]_reg moved from -38.9 ps to a leaf at -30.6 ps from the mean
+   clock: core_clk at slow, insertion 338.4 to 474.5 ps, mean 378.9 ps, skew 136.2 ps, port registers within 27.7 ps of the mean (limit 40.0, gen_copy[2].u_reader.c_key[7]_reg/CLK)
+
+=================================  ==============  ==============
+Figure after the tree              Trial 8         Trial 9
+=================================  ==============  ==============
+Chain ends from their pins         27 to 66 um     2.8 to 6.8 um
+Scan hops between branches         66              55
+Chain ends moved to another leaf   12              5
+Port registers from the mean, SS   29.6 ps         27.7 ps
+Setup at SS, hold at FF            +3.8, +9.2 ps   +3.8, +9.2 ps
+Hold buffers of the tree's repair  922 and 3       923 and 3
+=================================  ==============  ==============
+
+Trial 9 is the flow of the release commit, and the release build carries it
+on (*Release 1.4*).
 
 Against revision A
 ------------------
