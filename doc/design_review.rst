@@ -362,12 +362,14 @@ generator specification*, section Derivative: faster speed grade.
      - high
      - The west paths are budgeted at 85 ps, close at placement with ideal
        clocks by at least 15 ps, and their registers are clocked at or after
-       the mean. SLVT from synthesis was held in reserve for the compare
-       cone, and placement closed it on LVT.
+       the mean. Placement left the compare cone at +3.5 ps on LVT, so
+       synthesis puts its 71 cells on SLVT.
      - ``make fast-west-check``, which failed at -85.2 ps on revision A's
        placed database under the speed grade's constraints and passes on
-       the speed grade's own (*Speed grade trials*), and sign-off ``slack``
-       on ``west_*``.
+       the speed grade's own (*Speed grade trials*): +28.0 ps at placement
+       and the west port registers +10.9 to +20.5 ps after the mean in
+       release 1.4, and sign-off ``slack`` on ``west_*`` (the class at
+       +22.7 ps, *Release 1.4*).
    * - F2
      - The port-register window is 5% of 800 ps, 40 ps. Revision A measured
        35.9 ps and ``ocg_compact`` 41.6 ps, and the plan rebuilds the tree
@@ -378,7 +380,12 @@ generator specification*, section Derivative: faster speed grade.
        of 25 ps from the mean at SS. A tree change is kept only if the
        window holds after the tree and after routing.
      - The window of every tree trial (*Speed grade trials*) and sign-off
-       ``clocks``.
+       ``clocks``. In release 1.4 the west and east port registers lay
+       +4.4 to +12.5 and -3.3 to -0.9 ps from the mean after the tree,
+       within the 25 ps target. The whole window, the chain ends included,
+       read 27.7 ps after the tree and 37.1 ps at sign-off, within the limit
+       of 40 ps, both set by a chain's first flop behind reader 2's clock
+       gate (*Release 1.4*), so for the whole window the target is not met.
    * - F3
      - The latency table uses 13 of 14 edges, five of the six path classes
        lie on the counted path, and the plan chose stages after placement,

@@ -261,13 +261,16 @@ Setup at SS, hold at FF            +3.8, +9.2 ps   +3.8, +9.2 ps
 Hold buffers of the tree's repair  922 and 3       923 and 3
 =================================  ==============  ==============
 
-Trial 9 is the flow of the release commit, and the release build carries it
-on (*Release 1.4*).
+Trial 9 is the flow of the release commit. The release build's tree, made
+from synthesis in a clean clone, printed the same moves, window and slacks,
+and its routed figures are in *Release 1.4*.
 
-Against revision A
-------------------
+Trial 3 against revision A
+--------------------------
 
-Trial 3 is the only speed-grade layout that reached sign-off. Its files were
+The release build of the committed flow is compared with revision A in
+*Release 1.4*, section ``ocg_fast`` against revision A. The table below is
+development trial 3's, the first speed-grade layout that reached sign-off. Its files were
 those of the flow between commits 7affdc3 and 058075a (stock chain ends,
 north-south port leaves, no SLVT west cone), so it is a development trial and
 not a release. Its sign-off run (``signoff run signoff/ocg_fast.toml``)
@@ -321,17 +324,13 @@ Endpoints        18,161       17,356
 Median           501.5        397.3
 ===============  ===========  ============
 
-The worst path of each class on the routed databases, timed by
-``flow/check/path_classes.tcl`` with each run's sign-off parasitics at SS
-(the session reads revision A's worst path 5 ps below sign-off), is in the
-record *Speed grade: paths by class at 800 ps* for revision A. The class run
-on a speed-grade routed database was not made, because the committed flow
-did not reach its final stage.
+The worst path of each class on the routed databases of revision A and of
+the release build is in *Release 1.4*.
 
 Not checked
 -----------
 
 The figures of trial 7's tree (west leaves, chain ends, held fork) come from
-the flow's own stage reports. No sign-off run was made on trial 7, and no
-``make signoff`` from a clean clone was made for release 1.4. The hand-off
-views of ``ocg_fast`` (``make views-fast``) were not built.
+the flow's own stage reports. No sign-off run was made on trials 4 to 7 or
+on trial 9, which was stopped after its tree, since the release build ran
+the same flow from synthesis.

@@ -29,6 +29,21 @@ ocg_compact,setup_slack_ns,0.010235
 ocg_compact,synth_cells,49411
 ocg_compact,timed_endpoints,36497
 ocg_compact,wire_length_um,345408
+ocg_fast,bench_records_per_kcycle,915
+ocg_fast,bench_tile_latency_cycles,14
+ocg_fast,cell_area_um2,7653.04
+ocg_fast,core_area_um2,24651.2
+ocg_fast,die_area_um2,26112.4
+ocg_fast,excepted_endpoints,4
+ocg_fast,exceptions,6
+ocg_fast,hold_slack_ns,0.004992
+ocg_fast,max_delays_ns,0.8
+ocg_fast,period_ns,0.8
+ocg_fast,power_mw,100.341
+ocg_fast,setup_slack_ns,0.001545
+ocg_fast,synth_cells,47959
+ocg_fast,timed_endpoints,34893
+ocg_fast,wire_length_um,375217
 ocg_lp,bench_records_per_kcycle,927
 ocg_lp,bench_tile_latency_cycles,13
 ocg_lp,cell_area_um2,6892.58

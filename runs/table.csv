@@ -57,3 +57,9 @@ fast_trial7,eco,-21.1,-48.7,5.2,,,
 fast_trial8,cts,3.8,0.0,9.2,,,
 fast_trial8,global,-8.5,-46.2,-0.7,0,,
 fast_trial8,eco,4.7,0.0,5.0,,0,
+fast_trial8,final,4.7,0.0,5.0,,0,14083
+fast_trial9,cts,3.8,0.0,9.2,,,
+release_1_4_fast,cts,3.8,0.0,9.2,,,
+release_1_4_fast,global,-8.8,-33.9,3.3,0,,
+release_1_4_fast,eco,1.5,0.0,5.0,,0,
+release_1_4_fast,final,1.5,0.0,5.0,,0,14082
