@@ -63,3 +63,7 @@ release_1_4_fast,cts,3.8,0.0,9.2,,,
 release_1_4_fast,global,-8.8,-33.9,3.3,0,,
 release_1_4_fast,eco,1.5,0.0,5.0,,0,
 release_1_4_fast,final,1.5,0.0,5.0,,0,14082
+release_1_4_second_fast,cts,3.8,0.0,9.2,,,
+release_1_4_second_fast,global,-8.8,-33.9,3.3,0,,
+release_1_4_second_fast,eco,1.5,0.0,5.0,,0,
+release_1_4_second_fast,final,1.5,0.0,5.0,,0,14082

@@ -10,7 +10,7 @@ region and numbers the rest with dense 20-bit output slots on the east port.
 The chip carries four instances. It is one flat block in ASAP7 at 1.06 GHz
 (943 ps), about 49,000 standard cells and nine `fakeram_256x64` macros, with a
 metal-only revision B, a compact-outline and a low-power derivative, and a
-1.25 GHz speed grade that is still open.
+1.25 GHz speed grade.
 
 ![Routed ocg](doc/images/ocg_routed.png)
 
@@ -20,12 +20,14 @@ routing-congestion maps of the same run are in `runs/images/`.
 
 ## Status
 
-**Release 1.3** (one `make signoff SIGNOFF_ARGS=--record` from a clean clone
-at commit 0930aa0, *Release 1.3*): `SIGNOFF PASS ocg`, `SIGNOFF PASS
-ocg_compact`, `SIGNOFF PASS ocg_lp`, and both revision B configurations
-`SIGNOFF OPEN` on their `frozen` rows only. Revision A, both revision B configurations and `ocg_compact`
-repeat release 1.2's verdicts and figures. Every figure in the table below
-comes from this release's build.
+**Release 1.4** (one `make signoff SIGNOFF_ARGS=--record` from a clean clone
+at commit e46f550, *Release 1.4*): `SIGNOFF PASS ocg`, `SIGNOFF PASS
+ocg_compact`, `SIGNOFF PASS ocg_lp`, `SIGNOFF PASS ocg_fast`, and both
+revision B configurations `SIGNOFF OPEN` on their `frozen` rows only.
+Revision A, both revision B configurations, `ocg_compact` and `ocg_lp`
+repeat release 1.3's verdicts and figures. Every figure in the tables below
+comes from this release's build (from the first of its two runs, whose
+recorded figures the second repeated).
 
 `ocg_compact` is revision A's netlist on a die of 193.536 x 114.480 um
 (22,156 um2, 15.2% smaller), with setup +10.2 ps at SS, hold +4.7 ps at FF
@@ -42,6 +44,48 @@ Setup is met by +4.8 ps at SS, hold by +5.0 ps at FF, and the port registers
 lie within 28.0 ps of the mean. The band's hottest M2 window at global route
 reads 92.1% in both derivatives, over the design review's 85%.
 
+`ocg_fast` is the full instance in a 1.25 GHz speed bin (`core_clk` at 800
+ps), on revision A's die, pins and floorplan, with an RTL revision of its
+own that registers each SRAM's read word once (tile latency 14 cycles) and
+`FIFO_DEPTH` 5 (47,959 cells). The west and east budgets are 322 and 399 ps
+(*Output coordinate generator integration*, section Speed grade). Setup is
+met by +1.5 ps at SS, hold by +5.0 ps at FF in both modes, and the port
+registers lie within 37.1 ps of the mean (limit 40). The fastest period at
+which the routed design meets setup at SS is 798.5 ps. It draws 100.34 mW
+on the workload, with 4.4% of its cells on SLVT and 976 hold buffers against
+revision A's 2,453 (*Release 1.4*, section `ocg_fast` against revision A).
+
+| Figure (release 1.4's build) | Revision A, 943 ps | `ocg_fast`, 800 ps |
+|---|---|---|
+| Setup, func, SS / TT / FF | +2.4 / +164.8 / +231.7 ps | +1.5 / +126.6 / +172.4 ps |
+| Setup, shift, SS / TT / FF | +6,027 / +6,288 / +6,439 ps | +6,165 / +6,388 / +6,520 ps |
+| Hold, func, SS / TT / FF | +21.6 / +11.9 / +4.4 ps | +26.6 / +13.9 / +5.0 ps |
+| Hold, shift, SS / TT / FF | +21.6 / +11.9 / +4.4 ps | +25.1 / +11.3 / +5.0 ps |
+| Worst path at SS | `west_data[22]` to `u_west_if.entry0_in_range[0]` | `u_config.field_max[12]` to reader 6's `y_above[10]` |
+| Fastest period, setup at SS | 940.6 ps | 798.5 ps |
+| Worst path by class, routed (revision A from release 1.3's build) | west compare -2.7, SRAM read +8.7, reader word buffer +8.7, candidates +23.6, leaf heads to level 2 +34.1, level 1 loop +24.7, level 2 loop +22.6, level 2 to 3 +22.8, level 3 loop +54.1, level 3 to root +35.9, root loop +40.5, root to slot assigner +30.3, slot keep +30.3, slot increment +64.1, loader +44.7, gate enables +32.0 ps | west compare +22.7, SRAM read +320.9, reader word buffer +19.2, candidates +12.2, leaf heads to level 2 +23.0, level 1 loop +12.1, level 2 loop +6.3, level 2 to 3 +5.4, level 3 loop +9.6, level 3 to root +40.2, root loop +48.9, root to slot assigner +31.5, slot keep +30.4, slot increment +61.6, loader +36.6, gate enables +8.8 ps |
+| West inputs at placement, ideal clocks | not run | +28.0 ps (at least 15) |
+| Port registers from the mean at SS | 35.9 ps (limit 47.2) | 37.1 ps (limit 40), 27.7 ps after the tree |
+| Clock slew at TT | 38.3 ps | 39.6 ps |
+| Insertion at SS, at FF | 352.1 to 480.9, 196.0 to 280.9 ps | 315.8 to 462.2, 186.6 to 287.8 ps |
+| Cells synthesized, final; flops | 49,411, 54,953; 8,683 | 47,959, 53,989; 8,287 |
+| Clock buffers, hold buffers | 1,804, 2,453 | 1,663, 976 |
+| Vt by cells, by area (RVT/LVT/SLVT) | 79.9/19.6/0.5%, 55.0/44.7/0.3% | 74.8/20.8/4.4%, 51.2/44.2/4.7% |
+| Leakage at TT, block and standard cells | 1.195 mW, 34.6 uW | 1.237 mW, 77.2 uW |
+| Power on the workload | 89.23 mW | 100.34 mW |
+| IR drop, VDD and VSS | 1.40%, 1.10% | 1.34%, 1.37% |
+| Utilization planned, placed, final | 52.0, 55.7, 57.7% | 50.9, 55.1, 56.7% |
+| Band at global route, hottest M2 and M3 window | 89.3%, 79.2% | 87.7%, 78.3% |
+| Spare groups, area, farthest cell | 115, 2.52%, 14.2 um | 102, 2.31%, 14.2 um |
+| Chain lengths | 1,099 to 1,100 | 1,048 to 1,049 |
+| Wire length | 368,383 um | 375,217 um |
+| DRC beyond a stock block | 0 | 0 |
+| Throughput at depth 4, bench; tile latency | 927, 930 (depth 8); 13 | 915, 915 (depth 5); 14 |
+
+*Release 1.4* names the script behind each row and gives the endpoint
+histogram: `ocg_fast` has 101 endpoints under 20 ps of setup slack at SS
+against revision A's 16, and a median of 372.9 ps against 501.5 ps.
+
 ![Routed ocg_lp](doc/images/ocg_lp_routed.png)
 
 The final layout of `ocg_lp` from release 1.3's build (commit 0930aa0).
@@ -52,30 +96,11 @@ Its placement-density and routing-congestion maps are in `runs/images/`
 
 ![Routed ocg_compact](doc/images/ocg_compact_routed.png)
 
-**`ocg_fast` is not signed off.** It is the full instance in a 1.25 GHz speed
-bin (`core_clk` at 800 ps), on revision A's die, pins and floorplan, with
-an RTL revision of its own that registers each SRAM's read word once (tile
-latency 14 cycles) and `FIFO_DEPTH` 5 (47,959 cells). The west and east
-budgets are 322 and 399 ps (*Output coordinate generator integration*,
-section Speed grade). Development trial 3 reached sign-off with 28 checks
-passed, failing only `record` because `runs/signoff.csv` has no `ocg_fast`
-row: setup +3.4 ps at SS, hold +5.1 ps at FF, port registers 39.5 ps from
-the mean (limit 40), 100.46 mW on the workload. Its files lay between
-commits 7affdc3 and 058075a and are no commit. The flow at commit ae6a775
-(trial 7, with the port-register leaves, the chain-end moves, the SLVT west
-cone and the held west fork) stops at its ECO check at -21.1 ps of setup
-at SS, on `west_valid` to `u_west_if.entry1[43]` through three hold buffers
-at the register input (*Speed grade trials*). Commit 2c7b1c5 puts that hold
-delay on the multiplexers' data pins at the tree. Its trial 8 meets setup
-by +4.7 ps at SS and hold by +5.0 ps at FF after the ECO, with 0 DRC
-markers after detailed routing, but its final stage and sign-off run were
-not made. Release 1.4 was not run, so the target table below has no
-`ocg_fast` column yet.
+![Routed ocg_fast](doc/images/ocg_fast_routed.png)
 
-![Routed ocg_fast, trial 3](doc/images/ocg_fast_routed.png)
-
-The layout of `ocg_fast`'s development trial 3, drawn by `make
-fast-pictures`, with its density and congestion maps in `runs/images/`
+The final layout of `ocg_fast` from release 1.4's build (commit e46f550),
+drawn by its final stage, with its density and congestion maps drawn by the
+commands of `make fast-pictures` from the same build in `runs/images/`
 (`ocg_fast_density.png`, `ocg_fast_congestion.png`).
 
 The RTL is frozen at commit 5c00f18, with the outline: die 228.096 x 114.480
@@ -86,7 +111,7 @@ specification*, section RTL freeze).
 from a clean clone at commit f353b71, whose GDS had SHA-256
 `5d0d9978c23f843f8955f3d5c51dcef9081891c7476e688294262097a7483dc0`
 (*Output coordinate generator specification*, section Frozen base). No input
-of its stages has changed since, and releases 1.1 to 1.3 rebuilt it with equal
+of its stages has changed since, and releases 1.1 to 1.4 rebuilt it with equal
 sign-off figures.
 
 **Revision B is not signed off** in either configuration that the next
@@ -100,46 +125,50 @@ spare pins carry no M2 stub, so no spare gate can be wired without one. The
 rows stand in `signoff/pending` as the tool's reading, and `make revb-xor`
 stands in for the item (*Revision B VIA12 landings*).
 
-The sign-off verdicts of release 1.3's `make signoff` were:
+The sign-off verdicts of release 1.4's `make signoff` were:
 
 ```
 SIGNOFF PASS ocg_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS ocg_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS ocg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS ocg_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF OPEN ocg_revb_flag (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
 SIGNOFF OPEN ocg_revb (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
-It exited with status 0 after 200 minutes. `signoff run --release` on the
-same build then gave `SIGNOFF PASS` with 29 checks for `ocg`, `ocg_compact`
-and `ocg_lp`. It fails both revision B configurations on their frozen rows,
-since a release run allows no open row. Later commits change only documents, tests that
+It exited with status 0 after 199 minutes, in the second of two such runs
+at that commit: the first, on a machine that was then replaced, printed the
+same verdicts and recorded the same figures (*Release 1.4*).
+`signoff run --release` on the second run's build gave `SIGNOFF PASS` with
+29 checks for `ocg`, `ocg_compact`, `ocg_lp` and `ocg_fast`. It fails both
+revision B configurations on their frozen rows, since a release run allows
+no open row. Later commits change only documents, tests that
 `make signoff` does not run, and the figures that the run recorded in
 `runs/signoff.csv`.
 
-| Target | Limit | Revision A | Revision B, flag | Revision B, both | `ocg_compact` | `ocg_lp` | Run |
-|---|---|---|---|---|---|---|---|
-| Sign-off verdict | PASS | PASS, 28 passed | OPEN on `frozen` only | OPEN on `frozen` only | PASS, 28 passed | PASS, 28 passed | `make signoff` |
-| Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 930 at 8 | 930 at 8 | 930 at 8 | 927 at 4, 930 at 8 | 927 at 4 | `make throughput`, sign-off `bench` |
-| Tile latency | at most 14 cycles | 13 | 13 | 13 | 13 | 13 | bench `test=latency` |
-| Setup at SS, 943 ps, 5% OCV | 0 | +2.4 ps | +2.3 ps | +1.1 ps | +10.2 ps | +4.8 ps | sign-off `slack` |
-| Hold at FF, both modes | 0 | +4.4 ps | +4.5 ps | +4.4 ps | +4.7 ps | +5.0 ps | sign-off `slack` |
-| Port registers against the mean | 47.2 ps | 35.9 ps at SS | 35.8 ps at SS | 35.8 ps at SS | 41.6 ps at SS | 28.0 ps at SS | sign-off `clocks` |
-| Clock slew at TT | 60 ps | 38.3 ps | 38.3 ps | 38.3 ps | 52.6 ps | 44.8 ps | sign-off `clocks` |
-| Standard cells | about 48,000 | 49,411 synthesized, 54,953 placed | 49,208 synthesized (patched RTL), same cells placed | 50,086 synthesized (patched RTL), same cells placed | 49,411 synthesized, 54,583 placed | 42,475 synthesized, 48,210 placed | *Cell count by leaf FIFO depth* |
-| Utilization | 52% at the outline | 52.0% planned, 55.7% placed | same cells | same cells | 61.5% planned, 65.6% placed | 57.5% planned, 61.0% placed | `make plan-check` |
-| SLVT share | at most 32% | 0.5% of cells | same cells | same cells | 0.4% of cells | 0.3% of cells | `make vt-check` |
-| Static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.10% at 89.2 mW | the same | the same | VDD 1.72%, VSS 1.17% at 89.1 mW | VDD 1.16%, VSS 0.79% at 57.9 mW | sign-off `ir` |
-| Spare cells | 2 to 3%, every cell within 20 um | 2.52% of logic area, 115 groups | 10 gates used | 37 gates used (27 and 10) | 2.45% of logic area, 112 groups, 11.3 um | 2.20% of logic area, 88 groups, 14.2 um | `make spare-check`, `make revb-gates` |
-| Scan | eight chains within one flop | 1,099 to 1,100 flops, shift passes | shift passes | shift passes | 1,099 to 1,100 flops, shift passes | 931 flops each, shift passes | `make scan-shift`, `make revb-scan` |
-| Coverage | 90% of lines and branches | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.4% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
-| Die area | at most 22,195 um2 for `ocg_compact` and `ocg_lp` | 26,112 um2 | the same | the same | 22,156 um2 | 22,156 um2 | sign-off `size` |
-| Power on the workload | at most 75.7 mW for `ocg_lp` | 89.2 mW | 89.2 mW | 89.2 mW | 89.05 mW | 57.95 mW (rest of the block 14.99 mW, -42.4% against `ocg_compact`) | sign-off `power` |
-| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
-| Base-layer XOR | zero differences through M1 | not applicable | 0 differences on 30 layers | 0 differences on 30 layers | not applicable | not applicable | `make revb-xor` |
-| VIA12 landings | none but on spare pins or pins that changed net | not applicable | 23 nets (20 to sign-off), 0 other | 86 nets (78 to sign-off), 0 other | not applicable | not applicable | `make revb-landings` |
-| Keep-stage reserve | 60 ps at SS before change 1 | +90.3 ps | +90.0 ps | +38.1 ps | not applicable | not applicable | `make revb-reserve` |
+| Target | Limit | Revision A | Revision B, flag | Revision B, both | `ocg_compact` | `ocg_lp` | `ocg_fast` | Run |
+|---|---|---|---|---|---|---|---|---|
+| Sign-off verdict | PASS | PASS, 28 passed | OPEN on `frozen` only | OPEN on `frozen` only | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed | `make signoff` |
+| Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 930 at 8 | 930 at 8 | 930 at 8 | 927 at 4, 930 at 8 | 927 at 4 | 915 at 4, 915 at 5 | `make throughput`, sign-off `bench` |
+| Tile latency | at most 14 cycles | 13 | 13 | 13 | 13 | 13 | 14 (one edge added to the SRAM read) | bench `test=latency` |
+| Setup at SS, 943 ps, 5% OCV | 0 | +2.4 ps | +2.3 ps | +1.1 ps | +10.2 ps | +4.8 ps | +1.5 ps at 800 ps | sign-off `slack` |
+| Hold at FF, both modes | 0 | +4.4 ps | +4.5 ps | +4.4 ps | +4.7 ps | +5.0 ps | +5.0 ps | sign-off `slack` |
+| Port registers against the mean | 47.2 ps | 35.9 ps at SS | 35.8 ps at SS | 35.8 ps at SS | 41.6 ps at SS | 28.0 ps at SS | 37.1 ps at SS (limit 40) | sign-off `clocks` |
+| Clock slew at TT | 60 ps | 38.3 ps | 38.3 ps | 38.3 ps | 52.6 ps | 44.8 ps | 39.6 ps | sign-off `clocks` |
+| Standard cells | about 48,000 | 49,411 synthesized, 54,953 placed | 49,208 synthesized (patched RTL), same cells placed | 50,086 synthesized (patched RTL), same cells placed | 49,411 synthesized, 54,583 placed | 42,475 synthesized, 48,210 placed | 47,959 synthesized (`FIFO_DEPTH` 5), 53,989 placed | *Cell count by leaf FIFO depth* |
+| Utilization | 52% at the outline | 52.0% planned, 55.7% placed | same cells | same cells | 61.5% planned, 65.6% placed | 57.5% planned, 61.0% placed | 50.9% planned, 55.1% placed | `make plan-check` |
+| SLVT share | at most 32% | 0.5% of cells | same cells | same cells | 0.4% of cells | 0.3% of cells | 4.4% of cells | `make vt-check` |
+| Static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.10% at 89.2 mW | the same | the same | VDD 1.72%, VSS 1.17% at 89.1 mW | VDD 1.16%, VSS 0.79% at 57.9 mW | VDD 1.34%, VSS 1.37% at 100.3 mW | sign-off `ir` |
+| Spare cells | 2 to 3%, every cell within 20 um | 2.52% of logic area, 115 groups | 10 gates used | 37 gates used (27 and 10) | 2.45% of logic area, 112 groups, 11.3 um | 2.20% of logic area, 88 groups, 14.2 um | 2.31% of logic area, 102 groups, 14.2 um | `make spare-check`, `make revb-gates` |
+| Scan | eight chains within one flop | 1,099 to 1,100 flops, shift passes | shift passes | shift passes | 1,099 to 1,100 flops, shift passes | 931 flops each, shift passes | 1,048 to 1,049 flops, shift passes | `make scan-shift`, `make revb-scan` |
+| Coverage | 90% of lines and branches | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.4% | 99.7%, 99.7% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
+| Die area | at most 22,195 um2 for `ocg_compact` and `ocg_lp` | 26,112 um2 | the same | the same | 22,156 um2 | 22,156 um2 | 26,112 um2, revision A's | sign-off `size` |
+| Power on the workload | at most 75.7 mW for `ocg_lp` | 89.2 mW | 89.2 mW | 89.2 mW | 89.05 mW | 57.95 mW (rest of the block 14.99 mW, -42.4% against `ocg_compact`) | 100.34 mW at 800 ps | sign-off `power` |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
+| Base-layer XOR | zero differences through M1 | not applicable | 0 differences on 30 layers | 0 differences on 30 layers | not applicable | not applicable | not applicable | `make revb-xor` |
+| VIA12 landings | none but on spare pins or pins that changed net | not applicable | 23 nets (20 to sign-off), 0 other | 86 nets (78 to sign-off), 0 other | not applicable | not applicable | not applicable | `make revb-landings` |
+| Keep-stage reserve | 60 ps at SS before change 1 | +90.3 ps | +90.0 ps | +38.1 ps | not applicable | not applicable | not applicable | `make revb-reserve` |
 
 Figures rest on the SRAM's typical-only Liberty view where a path passes
 through it, so they are estimates. The sign-off drop check adds the
@@ -246,7 +275,15 @@ configuration with both changes catches it.
 - `ocg_fast`'s port-register leaves are tapped and sized by the arrival at
   SS with placement parasitics after the tree, and its chain ends move only
   to leaves within 30 um behind the same gate. Routing moves both, and the
-  figure is measured again on the routed database by sign-off.
+  figure is measured again on the routed database by sign-off. Every flop
+  within 20 um of a scan pin sits behind a reader's clock gate or is a
+  spare, so the chain ends are gated flops, and those of reader 2 arrive
+  early: the whole window reads 27.7 ps after the tree, over the design
+  review's 25 ps target, and 37.1 ps at sign-off, 2.9 ps inside the limit.
+- Setup at SS is met by 1.5 ps in `ocg_fast`, on a path from
+  `u_config.field_max[12]` into reader 6's tile bound `y_above[10]`, which
+  no class of the speed grade's plan names. 101 endpoints keep less than
+  20 ps, against 16 in revision A.
 - `ocg_fast`'s west input nets are held up to their first fork, so that no
   hold delay lands on the compare cone. The tree script puts the west data
   registers' hold delay on their multiplexers' data pins before hold repair,
