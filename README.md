@@ -284,6 +284,13 @@ configuration with both changes catches it.
   `u_config.field_max[12]` into reader 6's tile bound `y_above[10]`, which
   no class of the speed grade's plan names. 101 endpoints keep less than
   20 ps, against 16 in revision A.
+- `ocg_fast`'s band uses 87.7% of M2 in its hottest window at global route
+  in release 1.4's build, over the design review's 85%, with no overflow and
+  no DRC marker after detailed routing.
+- The speed grade's analysis figures in *Release 1.4* (class paths, Vt by
+  unit, band, spare and layout figures) were read by hand on the release's
+  first build and are records, not checks of the release. Of them only the
+  endpoint histogram was read again on the second build, where it matched.
 - `ocg_fast`'s west input nets are held up to their first fork, so that no
   hold delay lands on the compare cone. The tree script puts the west data
   registers' hold delay on their multiplexers' data pins before hold repair,
