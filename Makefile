@@ -290,6 +290,7 @@ ci-function:
 	signoff validate signoff/ocg_compact.toml
 	$(MAKE) --no-print-directory lp-function
 	$(MAKE) --no-print-directory fast-function
+	$(MAKE) --no-print-directory ram32-function
 
 model-test:
 	python3 -m unittest discover -s tests/unit
@@ -394,3 +395,4 @@ include flow/compact.mk
 include flow/revb.mk
 include flow/lp.mk
 include flow/fast.mk
+include flow/ram32.mk

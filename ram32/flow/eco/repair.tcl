@@ -1,0 +1,1 @@
+../../../fast/flow/eco/repair.tcl

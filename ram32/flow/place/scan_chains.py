@@ -1,0 +1,1 @@
+../../../fast/flow/place/scan_chains.py
