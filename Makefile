@@ -35,7 +35,7 @@ endef
 
 # Run one step of a stage into the stage log
 define step
-	@echo "$(1): $(notdir $(word 1,$(filter %.tcl %.py,$(2))))"; set +e; \
+	@echo "$(1): $(notdir $(lastword $(filter %.tcl %.py,$(2))))"; set +e; \
 	$(STAGE_ENV) $(2) 2>&1 | tee -a $(FLOW)/$(1)/ocg.log | \
 	    { grep -E --line-buffered '^($(1)|ir|macros|pins|scan|spares|timing|check|picture):|ERROR' || true; }; \
 	status=$${PIPESTATUS[0]}; \
@@ -126,9 +126,14 @@ $(FLOW)/cts/ocg.odb: $(FLOW)/cts/inputs.sha
 cts: $(FLOW)/cts/ocg.odb
 
 # Routing
-# Detailed routing runs on its own thread count.
+# Detailed routing runs on its own thread count. A build of several layouts at
+# once names a folder of slot files in ROUTE_SLOTS, and each detailed route then
+# waits for a free slot, so that no more routes share the memory than there are
+# slots.
 ROUTE_THREADS ?= 8
-OPENROAD_ROUTE := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
+ROUTE_SLOTS ?=
+OPENROAD_ROUTE := $(if $(ROUTE_SLOTS),python3 flow/route_slot.py $(ROUTE_SLOTS) )openroad -no_init -no_splash \
+	-threads $(ROUTE_THREADS) -exit
 ROUTE_INPUTS := $(FLOW)/cts/ocg.odb $(SDC_FILES) flow/settings/common.tcl flow/settings/floorplan.tcl \
 	flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/place/checks.tcl \
 	$(wildcard flow/cts/*.tcl flow/route/*.tcl)
@@ -322,9 +327,12 @@ ci:
 	$(MAKE) --no-print-directory -j 2 ci-function ci-flow THREADS=$(CI_THREADS)
 
 # Full sign-off from a clean checkout
-# After synthesis, revision A and the compact-outline, low-power and speed-grade
-# derivatives are built side by side. Once revision A's GDS stands, its own checks and sign-off run go side by
-# side with the two revision B configurations, each built from revision A's final
+# After synthesis, revision A and the compact-outline, low-power, speed-grade
+# and 256x32-memory derivatives are built side by side, with at most
+# SIGNOFF_ROUTE_SLOTS detailed routes at once. A route of one level takes
+# about 10 GB, and four levels at once left 3.7 GB free in release 1.4, so a
+# fifth level's other stages need a route slot fewer. Once revision A's GDS stands, its own checks and sign-off run go side
+# by side with the two revision B configurations, each built from revision A's final
 # database into a folder of its own and judged by its own configuration, with the
 # base-layer XOR among its own checks. Own checks do not stop a sign-off run, and
 # the target fails if any part fails. The hand-off views of every level follow.
@@ -336,12 +344,18 @@ SIGNOFF_THREADS ?= 12
 RECORD_LOCK := build/signoff.lock
 record_lock = mkdir -p $(dir $(RECORD_LOCK)) && flock $(abspath $(RECORD_LOCK))
 
+SIGNOFF_ROUTE_SLOTS ?= 3
+
 signoff:
 	$(MAKE) --no-print-directory synth
+	rm -rf build/route_slots && mkdir -p build/route_slots && \
+	    for slot in $$(seq $(SIGNOFF_ROUTE_SLOTS)); do touch build/route_slots/slot$$slot; done
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 4 signoff-revisions signoff-compact signoff-lp signoff-fast || status=1; \
+	$(MAKE) --no-print-directory -k -j 5 signoff-revisions signoff-compact signoff-lp signoff-fast signoff-ram32 \
+	    ROUTE_SLOTS=$(CURDIR)/build/route_slots || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-fast || status=1; \
+	$(MAKE) --no-print-directory views-ram32 || status=1; \
 	exit $$status
 
 signoff-revisions:

@@ -35,3 +35,60 @@ ram32-function: ram32-tree
 	$(RAM32_MAKE) fourstate throughput config-hold synth
 	signoff run $(RAM32_SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI)/ram32_function -j $(FUNCTION_JOBS)
 	signoff run $(RAM32_SIGNOFF) --early $(RAM32)/flow/synth/ocg.v
+
+# West interface margin
+# The west input paths keep 15 ps at placement with ideal clocks. After the tree
+# the west port registers are clocked no earlier than the mean and within the
+# port-register limit of 47.2 ps.
+.PHONY: ram32-west-check
+ram32-west-check: ram32-tree
+	@mkdir -p $(RAM32)/checks
+	cd $(RAM32_TREE) && PLACED=1 DB=build/flow/place/ocg.odb $(WEST_ENV) \
+	    $(OPENROAD) flow/check/west_margin.tcl 2>&1 | tee build/checks/west_place.log | grep -E '^check:|ERROR'
+	cd $(RAM32_TREE) && DB=build/flow/final/ocg.odb FLOW=build/checks/west STAGE=final $(WEST_ENV) \
+	    $(OPENROAD) flow/check/west_margin.tcl 2>&1 | tee build/checks/west_final.log | grep -E '^check:|ERROR'
+
+# Layout, own checks and sign-off of the derivative
+signoff-ram32: ram32-tree
+	status=0; \
+	$(RAM32_MAKE) final || exit 1; \
+	$(RAM32_MAKE) -k -j 1 fourstate throughput config-hold plan-check spare-check vt-check scan-shift \
+	    DB=build/flow/final/ocg.odb || status=1; \
+	$(MAKE) --no-print-directory ram32-west-check || status=1; \
+	$(call record_lock) signoff run $(RAM32_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
+
+# Hand-off views of the derivative
+# The views are built in the tree, so they take the derivative's constraints,
+# into build/ram32/views/ram32.
+.PHONY: views-ram32
+views-ram32: ram32-tree
+	@test -f $(RAM32)/flow/final/ocg.odb || { echo "views: ocg_ram32 has no final database, $(RAM32)/flow/final/ocg.odb is missing"; exit 1; }
+	@test -f $(RAM32)/flow/final/ocg.gds || { echo "views: ocg_ram32 has no stream, $(RAM32)/flow/final/ocg.gds is missing"; exit 1; }
+	$(RAM32_MAKE) view-files VIEW_REVISION=ram32 FINAL_ram32=build/flow/final DIE_ram32="$(DIE_a)"
+
+# Layout pictures of the derivative
+.PHONY: ram32-pictures
+ram32-pictures: ram32-tree
+	@test -f $(RAM32)/flow/final/ocg.png || { echo "pictures: $(RAM32)/flow/final/ocg.png is missing"; exit 1; }
+	@mkdir -p $(IMAGES)
+	rm -f $(IMAGES)/ocg_ram32_density.png $(IMAGES)/ocg_ram32_congestion.png
+	cp $(RAM32)/flow/final/ocg.png doc/images/ocg_ram32_routed.png
+	cd $(RAM32_TREE) && SOURCE=build/flow/final/ocg.odb DENSITY=$(CURDIR)/$(IMAGES)/ocg_ram32_density.png \
+	    CONGESTION=$(CURDIR)/$(IMAGES)/ocg_ram32_congestion.png QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) flow/final/maps.tcl 2>&1 | tee build/flow/final/maps.log | { grep -E --line-buffered '^picture:|ERROR' || true; }
+	@test -s $(IMAGES)/ocg_ram32_density.png && test -s $(IMAGES)/ocg_ram32_congestion.png
+
+# Routing usage of the band
+.PHONY: ram32-band
+ram32-band: ram32-tree
+	@mkdir -p $(RAM32)/checks
+	cd $(RAM32_TREE) && SOURCE=$(BAND_DB) REPORT=build/checks/band.rpt \
+	    $(OPENROAD) flow/check/band_usage.tcl 2>&1 | tee build/checks/band.log | grep -E '^band:|ERROR'
+
+# Worst path of each class on a placed database, with ideal clocks
+.PHONY: ram32-classes
+ram32-classes: ram32-tree
+	@test -f $(RAM32)/flow/place/ocg.odb || { echo "classes: $(RAM32)/flow/place/ocg.odb is missing"; exit 1; }
+	cd $(RAM32_TREE) && DB=build/flow/place/ocg.odb SDC=$(SDC) REPORT=build/flow/place/classes.rpt \
+	    $(OPENROAD) flow/check/path_classes.tcl 2>&1 | tee build/flow/place/classes.log | grep -E '^classes:|^[a-zA-Z].*->'

@@ -1,8 +1,7 @@
 # Clock tree and post-tree repair, derivative on 256x32 memories
 #
 # The speed grade's tree script, with its port-register leaves and chain-end
-# moves, in which both halves of a copy hang on one leaf: the ungated net that
-# clocks their reader's clock gate, behind which the reader's word register sits.
+# moves, in which both halves of a copy hang on one leaf of the ungated tree.
 
 set handle [open base/fast/flow/cts/cts.tcl]
 set script [read $handle]
@@ -14,19 +13,41 @@ if {$start < 0 || $end < $start} {
 }
 
 set copy_leaves {
-# Hang both halves of each copy on their reader's gate leaf
+# Hang both halves of each copy on one leaf
+# The leaf is the ungated one nearest the midpoint of the two clock pins, which
+# lies in the channel with the copy's reader, so both halves of a word launch
+# together and near the reader's registers.
+set leaves [tree_leaves [$block findNet $macro_clock_net]]
+set copies {}
 foreach inst $srams {
-    set gate [regsub $macro_half_pattern [$inst getName] $reader_gate_suffix]
-    set gate_inst [$block findInst $gate]
-    if {$gate_inst eq "NULL"} {
-        error "cts: [$inst getName] has no reader clock gate $gate"
+    dict lappend copies [regsub $macro_half_pattern [$inst getName] {}] $inst
+}
+dict for {copy halves} $copies {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $halves {
+        lassign [[$inst findITerm $macro_clock_pin] getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
     }
-    set leaf [[$gate_inst findITerm $reader_gate_clock_pin] getNet]
-    if {$leaf eq "NULL"} {
-        error "cts: $gate has no clock"
+    set x [expr {$sum_x / [llength $halves]}]
+    set y [expr {$sum_y / [llength $halves]}]
+    set best ""
+    foreach net $leaves {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { continue }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
     }
-    [$inst findITerm $macro_clock_pin] connect $leaf
-    puts "cts: [$inst getName] on [$leaf getName], the leaf of $gate"
+    foreach inst $halves {
+        [$inst findITerm $macro_clock_pin] connect $best
+    }
+    puts [format "cts: %s halves on %s, %.1f um from the pins' midpoint" $copy [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 }

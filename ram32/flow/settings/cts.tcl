@@ -10,8 +10,5 @@ set port_leaf_buffer BUFx12_ASAP7_75t_L
 set port_leaf_drivers [string map {_SL _L} $port_leaf_drivers]
 
 # SRAM clock pins
-# Both halves of a copy hang on the leaf of their reader's clock gate.
 set macro_reader_map {u_sram.u_ram_low u_reader. u_sram.u_ram_high u_reader.}
-set macro_half_pattern {u_sram\.u_ram_(low|high)$}
-set reader_gate_suffix {u_reader_gate.u_icg}
-set reader_gate_clock_pin CLK
+set macro_half_pattern {\.u_sram\.u_ram_(low|high)$}
