@@ -349,6 +349,42 @@ the tile latency is 14 cycles, one more than revision A's. With leaf FIFOs
 of five entries the block sustains 915 records per 1000 cycles on the
 workload.
 
+256x32-memory derivative
+------------------------
+
+``ocg_ram32`` is the full instance for a chip whose memory set has the
+256-word by 32-bit macro and no 256 by 64. Each of the nine SRAM copies is two
+``fakeram7_256x32`` on one address, eighteen macros in all:
+
+=====================================  ========================================
+Macros                                 Word bits
+=====================================  ========================================
+``gen_copy[0..8].u_sram.u_ram_low``    31 to 0 of the copy's word
+``gen_copy[0..8].u_sram.u_ram_high``   63 to 32 of the copy's word
+=====================================  ========================================
+
+It has revision A's die, bump sites, ports, protocol, port budgets, modes,
+clocks, tile latency (13 cycles) and throughput, and its west and east edges
+keep revision A's pin order and offsets, so it takes a full instance's slot
+and abuts the voxelizer in the same way. The north and south pins keep their
+edges and order but move over the channels between the macros:
+
+=====  ============================================================  =====
+Edge   Pins and offsets (x in um from the die origin)                Layer
+=====  ============================================================  =====
+North  ``scan_in[0]`` to ``[7]`` at 9.708, 38.652, 75.372, 117.996,  M5
+       145.020, 155.004, 185.004, 216.780, and ``core_clk``,
+       ``scan_clk``, ``rst_n``, ``scan_mode``, ``scan_en`` from
+       111.756 at 0.384 um, as in revision A
+South  ``scan_out[0]`` to ``[7]`` at the offsets of ``scan_in``      M5
+=====  ============================================================  =====
+
+The committed pin order is ``ram32/flow/floorplan/pin_order.csv``. The
+sign-off power on the workload counts 4 mW for each of the eighteen macros
+on top of their own view, about 152 mW in all against revision A's 89.2 mW,
+an estimate on the kit's typical-only view that charges both halves of a copy
+the full clock-pin energy.
+
 Building the views
 ------------------
 
@@ -361,13 +397,15 @@ B, flag     ``build/revb_flag/flow/final``  ``make revb REVB_CONFIG=flag``   ``m
 Compact     ``build/compact/flow/final``    ``make compact-final``           ``make views-compact``
 Low power   ``build/lp/flow/final``         ``make lp-final``                ``make views-lp``
 Speed       ``build/fast/flow/final``       ``make fast-final``              ``make views-fast``
+256x32      ``build/ram32/flow/final``      ``make ram32-final``             ``make views-ram32``
 ==========  ==============================  ===============================  =====================
 
 ``make views`` builds the views of every revision whose final database
 exists, and fails naming the database that is missing. It never starts a
 flow stage. ``make views-fast`` builds the speed grade's views in its own
 work tree, against its own constraints and budgets, into
-``build/fast/views/fast``. ``FINAL_a``, ``FINAL_b``, ``FINAL_b_flag``, ``FINAL_compact`` and ``FINAL_lp`` point it at
+``build/fast/views/fast``. ``make views-ram32`` does the same for ``ocg_ram32`` into
+``build/ram32/views/ram32``. ``FINAL_a``, ``FINAL_b``, ``FINAL_b_flag``, ``FINAL_compact`` and ``FINAL_lp`` point it at
 other folders, and
 ``THREADS`` sets the thread count of each session. Each target also checks
 the views it wrote: it reads the abstract, the timing view and the netlist

@@ -1598,3 +1598,207 @@ nearest to the 48,000-cell estimate, so ``ocg_fast`` uses ``FIFO_DEPTH`` 5.
 The throughput run gives 915 records per 1000 cycles at depth 4, and the
 bench gives 915 at depth 5. The netlist and the nine macros take 50.9% of
 revision A's core, which the derivative's floorplan settings size exactly.
+
+Derivative: 256x32 memories
+---------------------------
+
+``ocg_ram32`` is the full instance for a chip whose memory set has a 256-word
+by 32-bit macro, ``fakeram7_256x32``, and no 256 by 64. It is a level of its
+own with revision A's die (228.096 x 114.480 um), bump sites, west and east
+pins, modes, clocks and targets: ``core_clk`` at 943 ps, the west and east
+budgets of 380 and 470 ps, port registers within 47.2 ps of the mean, clock
+slew of at most 60 ps, SLVT on at most 32% of cells, static drop within 3% a
+rail with 4 mW a macro, spare groups within 20 um of every cell, eight
+balanced chains and clock gating on the readers, the tree and the loader.
+Its limits stand in ``signoff/ocg_ram32.limits.toml``, and its configuration
+is ``signoff/ocg_ram32.toml``.
+
+Macro pairing
+~~~~~~~~~~~~~
+
+``fakeram7_256x32`` is 8.360 x 42.000 um, with its 77 pins on one vertical
+edge on M4. Its Liberty view equals the 64-bit macro's but for width and
+area: 218 ps from clock to output, 50 ps of setup, and 1.345 pJ on every
+clock edge. Each SRAM copy becomes two macros on one address, chip enable and
+write enable. The low half (``u_ram_low``) holds bits 31 to 0 of the word,
+key 0, and the high half (``u_ram_high``) bits 63 to 32, key 1. Only the SRAM
+wrapper changes:
+
+==============================  ==============================================
+File                            Change from revision A
+==============================  ==============================================
+``ram32/rtl/ocg_sram.sv``       Two ``fakeram7_256x32`` on the copy's address
+                                mux and chip enable, in place of one
+                                ``fakeram_256x64``
+==============================  ==============================================
+
+The address mux and the chip-enable OR serve both halves, so at
+``FIFO_DEPTH`` 8 the netlist has revision A's 49,411 cells, 8,683 flops and
+6,486.6 um2 (``ocg.count.txt`` of both syntheses), with eighteen macros of
+351.12 um2 that cover revision A's 6,320.2 um2. The
+project's model of the macro, ``ram32/rtl/models/fakeram7_256x32.sv``, writes
+as the Liberty view's ``memory_write`` does. The kit's own Verilog view ORs
+the new data into the old word, and the locked bench fails all twelve of its
+runs on a model that does so. Latency, throughput and the outputs are
+revision A's (tile latency 13 cycles, 930 records per 1000 cycles at depth
+8 and 927 at depth 4).
+
+Channels
+~~~~~~~~
+
+A macro's pins lie on one edge, and a channel face serves one macro. Revision
+A served nine macros with four and a half channels, each holding two readers
+and their level-1 node. Eighteen macros need eighteen faces, so each channel
+serves one copy: the low half stands on its west face (MY, pins east), the
+high half on its east face (R0, pins west), and the copy's reader between
+them, so both halves of a read word meet in the reader. Neighbouring copies
+stand back to back, blank edge to blank edge.
+
+Revision A's channel rule would ask about 40 um for each reader, which five
+copies in one row can't have on a 223.8 um core, so the channel width is set
+from the reader instead. ``flow/floorplan/macros.py`` (the derivative's
+stand-in) measures the reader at 513.6 um2 in the synthesized netlist, 590.6
+um2 after 15% of growth, and sizes a 42 um channel to hold it at 70%:
+
+.. math::
+
+   w = \frac{590.6\ \mu\mathrm{m}^2}{42\ \mu\mathrm{m} \times 0.70} = 20.1\ \mu\mathrm{m}
+
+within the plan's 18 to 22 um. A column, the two halves and the channel, is
+kept on the 0.432 um placement grid, which gives 36.72 um columns and 20.0 um
+channels.
+
+Floorplan
+~~~~~~~~~
+
+Four channel columns hold one copy in the north row and one in the south
+row, the two readers of one level-1 node, and the node sits where the column
+crosses the band. The ninth copy, the (0, 0) offset pair that feeds the root,
+takes a fifth column at the east end of the north row, facing the root:
+
+==============  =====================  ========  ========
+Region          x (um from the core)   Width     Copies
+==============  =====================  ========  ========
+West column     0 to 18.144            18.144
+Column 1        18.144 to 54.864       36.72     0 N, 1 S
+Column 2        54.864 to 91.584       36.72     2 N, 3 S
+Column 3        91.584 to 128.304      36.72     5 N, 6 S
+Column 4        128.304 to 165.024     36.72     7 N, 8 S
+Column 5        165.024 to 201.744     36.72     4 N
+East region     201.744 to 223.776     22.032    Root, slot assigner
+==============  =====================  ========  ========
+
+The north row holds five channels beside an 18.1 um west column and a 22.0 um
+east region, so the ninth copy does not split between the rows. The south
+row's fifth place, 58.8 um wide, belongs to the east region.
+
+The plan places each reader in its own channel, and what the channel's rows
+can't hold at the channel's mouth, in the band. That was not reached. The
+placer at revision A's target density spreads each reader beyond its channel
+along the rows, east of its own channel. Fences around the readers kept all
+other logic out of the channels and pushed it into the band, and fences held
+only during global placement stretched the readers so that their own paths
+missed by 114.5 ps at placement (*Trials of the 256x32-memory derivative*).
+The layout keeps the free placement, whose classes close at placement and
+whose band is no hotter than revision A's, and ``make ram32-plan-check``
+fails on the nine readers, which hold 0 to 59% of their registers in their
+channels and mouths against the plan's 90%.
+
+Write bus
+~~~~~~~~~
+
+The loader's address and controls reach eighteen macro pins each and every
+data bit nine, the low bits on each channel's west face and the high bits on
+its east face. Over a macro M1 to M4 are blocked, so a bus wire that crosses
+a macro row runs on M6 and drops into each channel from above.
+``ram32/flow/check/write_bus.py`` traces the bus back from every data and
+address pin through its buffers and sums its global-route guides by region
+and layer: 16.6% of its 36,011 um of guides lie in the band, and 83.4% in
+the macro rows, of them 53% on M6. The router chose that path. No constraint
+steers the bus, because OpenROAD sets a layer range for clock nets only.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The sign-off power adds 4 mW to each macro's own view, about 7.0 mW a macro
+in all, and the kit's typical-only view charges both halves the full
+clock-pin energy. Revision A's 89.2 mW is about 26 mW of logic and 63 mW of
+macros, so the derivative is about 26 mW and 126 mW, about 152 mW, an
+estimate on that view that carries no goal. The macro rows draw about
+20 W/mm2, twice revision A's.
+
+``flow/floorplan/ir.tcl`` runs the static drop at floorplan with the eighteen
+macros at 7.0 mW and the logic at 26.3 mW over the taps, on revision A's bump
+plan. It read 1.42% on VDD and 1.39% on VSS, under the 2.5% at which the
+plan falls back to M5 at 2.7 um over the macros with a tighter M7, so the
+macro rows keep revision A's M5 pitch of 5.4 um. Back-to-back macros share
+their halos, and pdngen drops a strap that falls in a neighbour's halo, so
+the straps over each macro start 1.4 um inside it. Every macro then takes
+two M5 pairs of each rail on its M4 rails, which the plan check counts.
+
+Pins
+~~~~
+
+The west and east pins keep revision A's order and offsets for the abutment.
+Revision A's north and south offsets put ``scan_in[2]``, ``[4]``, ``[6]`` and
+``scan_out[2]``, ``[4]``, ``[6]`` over macros, so the north and south pins
+keep their edges and order and take offsets over the west column, the
+channels and the east region. Each chain's strip holds a channel or a column
+under its pins (*Output coordinate generator integration*, section
+256x32-memory derivative).
+
+Clock
+~~~~~
+
+The tree script is the speed grade's, on revision A's LVT tree buffers. The
+west and east port registers are clocked from leaves of their own, the west
+side's earliest register aimed 4 ps after the mean. Both halves of a copy
+hang on one leaf of the ungated tree, the one nearest the midpoint of their
+clock pins, each through a buffer of its own beside its pin. Hung on their
+reader's clock-gate leaf instead, the halves were clocked 58 to 122 ps
+before the mean at SS, which the write bus into the 50 ps macro pins would
+pay.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+A uniform grid of spare groups leaves a 20 um channel between 8.36 um macros
+with no group, or with groups too near a macro to fit, so the derivative's
+``spares.py`` lays its grid region by region: each free strip between the
+macros takes columns of its own, every channel at least one. At 2.5% of cell
+area that is 110 groups on a 12.1 um pitch, every row within 12.1 um of one.
+The chains are stitched by location and clock branch as in the speed grade,
+each end within 12 um of its pin.
+
+Flow
+~~~~
+
+The derivative runs revision A's Makefile and stage scripts in a work tree,
+``build/ram32/tree``, with the files under ``ram32/`` standing in. Any target
+runs there as ``make ram32-TARGET``, ``make ram32-function`` runs its
+function checks and ``make signoff-ram32`` builds the level, runs its own
+checks and signs it off. A stand-in that amends revision A's or the speed
+grade's script reads that script and changes the named part.
+
+=======================================  =====================================
+Stand-in                                 Change
+=======================================  =====================================
+``ram32/constraints/*/ocg.sdc``,         Revision A's constraints, with the
+``derate.sdc``                           10% derate on the new macro
+``ram32/flow/synth/*.tcl``               Revision A's, on the new macro
+``ram32/flow/settings/common.tcl``       The new macro's LEF and Liberty
+``ram32/flow/settings/floorplan.tcl``    Slots, channel sizing, macro straps
+``ram32/flow/floorplan/macros.py``       Columns of two halves and a channel
+``ram32/flow/floorplan/pin_order.csv``   North and south offsets over
+                                         channels
+``ram32/flow/place/spares.py``           Spare grid laid region by region
+``ram32/flow/place/scan_chains.py``      The speed grade's
+``ram32/flow/settings/cts.tcl``,         The speed grade's port-register
+``ram32/flow/cts/cts.tcl``               leaves on LVT, both halves on one
+                                         leaf
+``ram32/flow/eco/repair.tcl``            The speed grade's, with slew repair
+                                         on the routed parasitics
+``ram32/flow/check/plan_check.py``       Halves, channels, straps and readers
+``ram32/flow/check/path_classes.tcl``    The write bus as a class
+``ram32/flow/final/stream.py``           The new macro streamed as a black box
+=======================================  =====================================

@@ -59,6 +59,21 @@ ocg_lp,setup_slack_ns,0.00481
 ocg_lp,synth_cells,42475
 ocg_lp,timed_endpoints,31261
 ocg_lp,wire_length_um,315116
+ocg_ram32,bench_records_per_kcycle,930
+ocg_ram32,bench_tile_latency_cycles,13
+ocg_ram32,cell_area_um2,7830.44
+ocg_ram32,core_area_um2,24651.2
+ocg_ram32,die_area_um2,26112.4
+ocg_ram32,excepted_endpoints,4
+ocg_ram32,exceptions,6
+ocg_ram32,hold_slack_ns,0.005112
+ocg_ram32,max_delays_ns,0.943
+ocg_ram32,period_ns,0.943
+ocg_ram32,power_mw,152.388
+ocg_ram32,setup_slack_ns,0.010857
+ocg_ram32,synth_cells,49411
+ocg_ram32,timed_endpoints,36673
+ocg_ram32,wire_length_um,376099
 ocg_revb,bench_records_per_kcycle,930
 ocg_revb,bench_tile_latency_cycles,13
 ocg_revb,cell_area_um2,7895.38

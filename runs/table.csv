@@ -67,3 +67,11 @@ release_1_4_second_fast,cts,3.8,0.0,9.2,,,
 release_1_4_second_fast,global,-8.8,-33.9,3.3,0,,
 release_1_4_second_fast,eco,1.5,0.0,5.0,,0,
 release_1_4_second_fast,final,1.5,0.0,5.0,,0,14082
+ram32_trial1,place,-0.5,-0.5,14.9,,,
+ram32_trial3,place,6.9,0.0,18.6,,,
+ram32_trial4,place,-114.5,-31745.0,15.2,,,
+ram32_trial1,cts,4.7,0.0,10.0,,,
+ram32_trial1,global,-9.5,-43.4,6.0,0,,
+ram32_trial1,route,10.8,0.0,-5.3,,0,
+ram32_trial1,eco,10.9,0.0,5.1,,0,
+ram32_trial1,final,10.9,0.0,5.1,,0,14151
