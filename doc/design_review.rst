@@ -398,3 +398,74 @@ generator specification*, section Derivative: faster speed grade.
      - The class run (*Speed grade: paths by class at 800 ps*), the bench's
        ``test=latency`` on the speed grade's RTL (14 cycles) and
        ``make fast-throughput`` at depth 4 (915 records per 1000 cycles).
+
+Other memories
+--------------
+
+The plan of the derivative on 256x32 memories was read in the same way before
+any trial, with revision A's release figures and the kit's views of both
+macros at hand. Findings M1 to M4 and their fixes are part of *Output
+coordinate generator specification*, section Derivative: 256x32 memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - With 20 um channels, revision A's north and south offsets put
+       ``scan_in[2]``, ``[4]``, ``[6]`` and ``scan_out[2]``, ``[4]``,
+       ``[6]`` over macros.
+     - high
+     - The west and east pins keep revision A's order and offsets. The north
+       and south pins keep their edges and order and take offsets over the
+       west column, the channels and the east region, given in the
+       integration guide.
+     - ``make ram32-plan-check``: every north and south pin clear of the
+       macro spans and every chain end within 15 um of its pin on the
+       derivative's placement. With ``scan_in[2]`` moved back to revision
+       A's offset by ``ram32/tests/plan/pin_over_macro.py``, the check fails
+       on that pin (*Trials of the 256x32-memory derivative*).
+   * - M2
+     - Revision A's channel rule asks about 40 um a channel, which five
+       copies in a row can't have, and a narrow channel spills its reader
+       into a band that already reads 89.3% on M2 in revision A.
+     - high
+     - Channels sized explicitly from the reader (20.0 um), the write bus
+       over the macro rows, and a gate of no overflow with the band's
+       hottest M2 window no worse than 89.3%. The readers' spill at the
+       channel mouths was planned but not reached.
+     - ``make ram32-band`` at global route: no overflow, M2 88.0% and M3
+       76.5% against revision A's 89.3% and 79.2%, M6 90.0% against 86.8%.
+       The level-1 loop and leaf-head classes at placement (+18.1 and
+       +7.6 ps) and routed (+26.5 and +10.9 ps), and no DRC marker after
+       routing. ``make ram32-plan-check`` fails on the nine readers, which
+       lie east of their channels in the kept layout. Of the three other
+       placement trials, one did not legalize, one held the readers but
+       missed the classes by up to 114.5 ps, and one held neither the
+       readers nor a lighter band, so the spill by plan is open.
+   * - M3
+     - The west input path draws its margin from the tree, and the
+       derivative builds a new tree with eighteen SRAM clock pins.
+     - medium
+     - The west inputs close at placement with ideal clocks by at least
+       15 ps, and the west port registers are clocked from leaves of their
+       own at or after the mean, reported on every tree run.
+     - ``make ram32-west-check``: +48.4 ps at placement, the west port
+       registers +4.7 to +10.1 ps after the mean after the tree and +13.0 to
+       +21.2 ps at the final stage, and the west compare class at +26.3 ps
+       routed.
+   * - M4
+     - The drop was estimated at 4 mW a macro, not 7.0 mW, so eighteen
+       macros would land near 2.8%.
+     - medium
+     - The floorplan drop runs with the macros at 7.0 mW and the logic at
+       26 mW, every macro takes two M5 strap pairs of each rail, and denser
+       straps are the fallback above 2.5%.
+     - The floorplan drop (1.42% on VDD, 1.39% on VSS), the plan check's
+       strap count (two pairs on every macro), and sign-off ``ir`` at
+       1.36% and 1.38% with 152.4 mW on the workload.

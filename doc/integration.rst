@@ -381,9 +381,11 @@ South  ``scan_out[0]`` to ``[7]`` at the offsets of ``scan_in``      M5
 
 The committed pin order is ``ram32/flow/floorplan/pin_order.csv``. The
 sign-off power on the workload counts 4 mW for each of the eighteen macros
-on top of their own view, about 152 mW in all against revision A's 89.2 mW,
-an estimate on the kit's typical-only view that charges both halves of a copy
-the full clock-pin energy.
+on top of their own view. It measured 152.4 mW against revision A's 89.2 mW,
+125.9 mW of it in the macros, an estimate on the kit's typical-only view that
+charges both halves of a copy the full clock-pin energy. The drop inside the
+block read 1.36% on ``VDD`` and 1.38% on ``VSS`` at the bump sites of
+revision A (*Trials of the 256x32-memory derivative*).
 
 Building the views
 ------------------

@@ -1725,7 +1725,9 @@ in all, and the kit's typical-only view charges both halves the full
 clock-pin energy. Revision A's 89.2 mW is about 26 mW of logic and 63 mW of
 macros, so the derivative is about 26 mW and 126 mW, about 152 mW, an
 estimate on that view that carries no goal. The macro rows draw about
-20 W/mm2, twice revision A's.
+20 W/mm2, twice revision A's. The first layout's sign-off run measured
+152.4 mW, 125.9 mW of it in the macros and 26.5 mW in the rest, and a drop
+of 1.36% on VDD and 1.38% on VSS (*Trials of the 256x32-memory derivative*).
 
 ``flow/floorplan/ir.tcl`` runs the static drop at floorplan with the eighteen
 macros at 7.0 mW and the logic at 26.3 mW over the taps, on revision A's bump

@@ -93,3 +93,191 @@ Any                         -0.5 ps   loader to ``u_config.tile_above[31]``
 ==========================  ========  =======================================================
 
 The west check (``WEST_MARGIN=15``) passed at +48.4 ps on the same database.
+
+Trial 1 to sign-off
+-------------------
+
+Trial 1 went on through ``make ram32-final THREADS=8 ROUTE_THREADS=8`` in
+``build/ram32`` with the stage inputs of commit ee3e9fd, and ``make
+signoff-ram32`` then ran the own checks and the sign-off command. The tree
+met setup after its repair, global routing had no overflow, and detailed
+routing ended with no DRC marker:
+
+=================================  ===========================================
+Stage                              Figure
+=================================  ===========================================
+Tree, before repair                -267.7 ps setup at SS, -82.8 ps hold at FF
+Tree, after repair                 +4.7 ps setup at SS, +10.0 ps hold at FF
+Port registers after the tree      16.5 ps from the mean at SS, the west ones
+                                   +4.7 to +10.1 ps after it
+Global route, after repair         -9.5 ps setup at SS, +6.0 ps hold at FF,
+                                   no overflow
+Routed, before the ECO             +10.8 ps setup at SS, -5.3 ps hold at FF
+ECO and final                      +10.9 ps setup at SS, +5.1 ps hold at FF,
+                                   76 cells changed in ``func``, 12 in
+                                   ``shift``
+=================================  ===========================================
+
+Before its repair the tree missed by -267.7 ps at the clock gates' enables,
+whose gates are clocked ahead of their branches, as in revision A. The own
+checks passed except ``make ram32-plan-check``, which fails on the nine
+reader items above. The sign-off run's first pass failed only ``record``,
+because ``runs/signoff.csv`` had no row for the level. ``signoff run
+signoff/ocg_ram32.toml -j 12 --record`` on the same build then ended::
+
+   PASS  slack        36 of 36 items passed, 150 s
+   PASS  clocks       10 of 10 items passed, 297 s
+   PASS  ir           2 of 2 items passed, 501 s
+   SIGNOFF PASS ocg_ram32: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The plan check was seen to fail on a bad input: ``ram32/tests/plan/pin_over_macro.py``
+moves ``scan_in[2]`` back to revision A's offset of 64.284 um, over copy 2's
+low half, and the check on that database reports::
+
+   check: FAIL 13 north pins clear of the 10 north macro spans (over a macro: scan_in[2])
+
+``ocg_ram32`` against revision A
+--------------------------------
+
+Revision A's figures are release 1.4's build (commit e46f550), its routed
+classes release 1.3's. Slack, port registers, slew, drop, power, wire length,
+coverage and mutants come from the sign-off runs of ``signoff/ocg.toml`` and
+``signoff/ocg_ram32.toml``. Cells, buffers and utilization come from ``make
+ram32-layout-figures`` (``flow/check/layout_figures.py`` and its stand-in),
+the Vt mix from ``make ram32-vt-check``, leakage from
+``flow/check/power_breakdown.py`` on the sign-off run, spare groups from
+``make ram32-spare-check``, the band from ``make ram32-band`` on each
+global-route database, the write bus from ``ram32/flow/check/write_bus.py``
+on the same database, insertion from the final stage's clock report, the
+west figures from ``make ram32-west-check``, and the classes from
+``flow/check/path_classes.tcl`` (the stand-in) with the sign-off
+parasitics at SS.
+
+====================================  ==========================  ==========================
+Figure                                Revision A                  ``ocg_ram32``
+====================================  ==========================  ==========================
+Setup, func, SS / TT / FF             +2.4 / +164.8 / +231.7 ps   +10.9 / +169.8 / +236.6 ps
+Setup, shift, SS / TT / FF            +6,027 / +6,288 / +6,439    +5,984 / +6,272 / +6,428
+Hold, func, SS / TT / FF              +21.6 / +11.9 / +4.4 ps     +27.4 / +13.6 / +5.1 ps
+Hold, shift, SS / TT / FF             +21.6 / +11.9 / +4.4 ps     +27.4 / +13.6 / +5.1 ps
+Worst setup path at SS                ``west_data[22]`` to the    Reader 2's ``leaf_head[31]``
+                                      west compare                to level 2 node 1
+Worst hold path at FF                                             ``u_loader.first_word[32]``
+                                                                  to copy 4's low half
+                                                                  ``addr_in[4]``
+Fastest period, setup at SS           940.6 ps                    932.1 ps
+West inputs, ideal clocks, placed     not run on revision A       +48.4 ps (at least 15)
+West compare class, routed            -2.7 ps (session)           +26.3 ps
+Port registers from the mean, SS      35.9 ps (limit 47.2)        21.2 ps
+West port registers after the mean    not run on revision A       +13.0 to +21.2 ps at SS
+Clock slew at TT                      38.3 ps                     56.0 ps (limit 60)
+Insertion at SS                       352.1 to 480.9 ps           324.2 to 456.0 ps
+Insertion at FF                       196.0 to 280.9 ps           182.4 to 268.2 ps
+Cells, synthesized and final          49,411, 54,953              49,411, 53,911
+Flops                                 8,683                       8,683
+Clock buffers, hold buffers           1,804, 2,453                1,830, 939
+Vt by cells, RVT/LVT/SLVT             79.9/19.6/0.5%              79.4/20.2/0.4%
+Vt by area, RVT/LVT/SLVT              55.0/44.7/0.3%              54.5/45.2/0.3%
+Leakage at TT, block and cells        1.195 mW, 34.6 uW           2.354 mW, 34.2 uW
+Power on the workload                 89.23 mW                    152.39 mW
+Macros (fixed budget and Liberty)     63.01 mW                    125.88 mW
+Rest of the block                     26.22 mW                    26.51 mW
+IR drop, VDD and VSS                  1.40%, 1.10%                1.36%, 1.38%
+Utilization planned, placed, final    52.0, 55.7, 57.7%           52.0, 55.3, 57.4%
+Channel density, final                not comparable              39.8 to 41.0%
+Band density, final                   not read                    45.1%
+Band at global route, M2 to M7        89.3, 79.2, 88.1, 50.9,     88.0, 76.5, 85.9, 49.3,
+hottest window                        86.8, 63.6%                 90.0, 63.6%
+Write bus guides in the band          not read                    16.6% of 36,011 um
+Spare groups, area, farthest cell     115, 2.52%, 14.2 um         110, 2.45%, 11.7 um
+Chain lengths                         1,099 to 1,100              1,099 to 1,100
+Wire length                           368,383 um                  376,099 um
+DRC beyond a stock block              0                           0
+Throughput at depth 4, bench          927, 930                    927, 930
+Tile latency                          13 cycles                   13 cycles
+Coverage lines, branches              99.7%, 99.7%               99.7%, 99.7%
+Mutants, control mutants              29 of 30, 20 of 20          29 of 30, 20 of 20
+====================================  ==========================  ==========================
+
+The derivative's power is the plan's estimate: its logic draws what revision
+A's does, and its macros twice as much, because the kit's typical-only view
+charges each half the full clock-pin energy and the fixed budget counts
+eighteen macros. The drop reads 1.36% and 1.38%, below the plan's 2.4 to
+2.8%, which scaled revision A's drop by the current alone, and close to the
+floorplan estimate of 1.42% and 1.39%. Its worst points lie at macros, at
+copy 3's high half on VDD and copy 2's low half on VSS. The hold buffers fall from 2,453 to 939 with the speed grade's stitching
+along the clock branches.
+
+Worst path of each class, routed
+--------------------------------
+
+=========================  ====================  ====================
+Class                      Revision A, ps        ``ocg_ram32``, ps
+=========================  ====================  ====================
+West compare               -2.7                  +26.3
+SRAM read                  +8.7                  +12.1
+Reader word buffer         +8.7                  +12.1
+Reader candidates          +23.6                 +21.2
+Leaf heads to level 2      +34.1                 +10.9
+Level 1 loop (leaf pop)    +24.7                 +26.5
+Level 2 loop               +22.6                 +22.8
+Level 2 to level 3         +22.8                 +55.6
+Level 3 loop               +54.1                 +31.6
+Level 3 to root            +35.9                 +36.6
+Root loop                  +40.5                 +74.5
+Root to slot assigner      +30.3                 +51.6
+Slot keep                  +30.3                 +30.2
+Slot increment             +64.1                 +35.8
+Loader compaction          +44.7                 +56.1
+Clock-gate enables         +32.0                 +43.3
+Write bus                  not a class           +76.0
+Any                        -2.7                  +10.9
+=========================  ====================  ====================
+
+The leaf heads into level 2 set the derivative's worst path, as the plan
+expected: each leaf head now crosses from its reader, which lies east of its
+channel, to a level-2 node in the band, and reader 2's head to level 2 node
+1 reads +10.9 ps. The SRAM read and the word buffer share one path, from
+copy 3's low half to its reader's ``word_gaps[6]``.
+
+Endpoint setup slack at SS
+--------------------------
+
+``python3 flow/check/slack_histogram.py func:SS`` on revision A's sign-off
+folder of release 1.4 and this build's:
+
+===============  ===========  ==============
+Setup slack, ps  Revision A   ``ocg_ram32``
+===============  ===========  ==============
+0 to 10          5            0
+10 to 20         11           15
+20 to 50         391          477
+50 to 100        2,066        2,506
+100 to 200       3,087        2,480
+200 to 400       3,106        3,396
+400 and over     9,495        9,372
+Endpoints        18,161       18,246
+Worst            2.4          10.9
+Median           501.5        479.8
+===============  ===========  ==============
+
+Not met, not checked
+--------------------
+
+- The readers do not lie in their own channels and mouths. ``make
+  ram32-plan-check`` fails on all nine (0 to 59% of each reader's registers
+  against 90%), after four placement trials, each with a different cause of
+  failure (above).
+- The band's hottest M2 window reads 88.0%, within revision A's 89.3% but
+  above the 85% of finding D2, and its M6 reads 90.0% against revision A's
+  86.8%, which the write bus over the rows adds.
+- The write bus is not steered to M6. The router put 83.4% of its guides in
+  the macro rows, and 16.6% in the band.
+- Clock slew at TT is 56.0 ps against the limit of 60, on a leaf of the
+  loader's gated branch (``clknet_leaf_41_loader_clock``, one BUFx8 driving
+  eight flops spread over 75 um of the band).
+- The throughput and latency figures are those of the RTL, which is revision
+  A's but for the wrapper, and gate-level simulation ran only as the sign-off
+  command's ``gatesim`` check.
+- The analysis figures above were read by hand on this build and are records,
+  not release checks.

@@ -9,8 +9,8 @@ once with its 27-bit kernel-offset mask, drops those outside the tile's core
 region and numbers the rest with dense 20-bit output slots on the east port.
 The chip carries four instances. It is one flat block in ASAP7 at 1.06 GHz
 (943 ps), about 49,000 standard cells and nine `fakeram_256x64` macros, with a
-metal-only revision B, a compact-outline and a low-power derivative, and a
-1.25 GHz speed grade.
+metal-only revision B, a compact-outline and a low-power derivative, a
+1.25 GHz speed grade, and a derivative on 256x32 memories.
 
 ![Routed ocg](doc/images/ocg_routed.png)
 
@@ -54,6 +54,21 @@ registers lie within 37.1 ps of the mean (limit 40). The fastest period at
 which the routed design meets setup at SS is 798.5 ps. It draws 100.34 mW
 on the workload, with 4.4% of its cells on SLVT and 976 hold buffers against
 revision A's 2,453 (*Release 1.4*, section `ocg_fast` against revision A).
+
+`ocg_ram32` is the full instance for a memory set whose macro is 256 words by
+32 bits: each SRAM copy is two `fakeram7_256x32` on one address, eighteen
+macros on revision A's die, bump plan and west and east pins, with an RTL
+revision of its own in which only the SRAM wrapper changes (*Output
+coordinate generator specification*, section Derivative: 256x32 memories).
+It is not yet part of a release. Its first layout, built by `make
+ram32-final` with the stage inputs of commit ee3e9fd, gave `SIGNOFF PASS
+ocg_ram32` with 28 checks (`signoff run signoff/ocg_ram32.toml --record`,
+figures in `runs/signoff.csv` from commit 3dd89b6): setup +10.9 ps at SS,
+hold +5.1 ps at FF, port registers 21.2 ps from the mean, 152.4 mW on the
+workload and a drop of 1.36% and 1.38%. Its own plan check fails on the
+readers, which lie east of their channels rather than in them and at their
+mouths as the plan asks (*Trials of the 256x32-memory derivative*). The
+`ocg_ram32` column of the target table below comes from that build.
 
 | Figure (release 1.4's build) | Revision A, 943 ps | `ocg_fast`, 800 ps |
 |---|---|---|
@@ -103,6 +118,14 @@ drawn by its final stage, with its density and congestion maps drawn by the
 commands of `make fast-pictures` from the same build in `runs/images/`
 (`ocg_fast_density.png`, `ocg_fast_congestion.png`).
 
+![Routed ocg_ram32](doc/images/ocg_ram32_routed.png)
+
+The final layout of `ocg_ram32` from its first build (stage inputs of commit
+ee3e9fd), drawn by its final stage, with its density and congestion maps
+drawn by `make ram32-pictures` from the same build in `runs/images/`
+(`ocg_ram32_density.png`, `ocg_ram32_congestion.png`). Each pair of joined
+outlines is two back-to-back halves of neighbouring copies.
+
 The RTL is frozen at commit 5c00f18, with the outline: die 228.096 x 114.480
 um, core 223.776 x 110.160 um (see *Output coordinate generator
 specification*, section RTL freeze).
@@ -146,29 +169,29 @@ no open row. Later commits change only documents, tests that
 `make signoff` does not run, and the figures that the run recorded in
 `runs/signoff.csv`.
 
-| Target | Limit | Revision A | Revision B, flag | Revision B, both | `ocg_compact` | `ocg_lp` | `ocg_fast` | Run |
-|---|---|---|---|---|---|---|---|---|
-| Sign-off verdict | PASS | PASS, 28 passed | OPEN on `frozen` only | OPEN on `frozen` only | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed | `make signoff` |
-| Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 930 at 8 | 930 at 8 | 930 at 8 | 927 at 4, 930 at 8 | 927 at 4 | 915 at 4, 915 at 5 | `make throughput`, sign-off `bench` |
-| Tile latency | at most 14 cycles | 13 | 13 | 13 | 13 | 13 | 14 (one edge added to the SRAM read) | bench `test=latency` |
-| Setup at SS, 943 ps, 5% OCV | 0 | +2.4 ps | +2.3 ps | +1.1 ps | +10.2 ps | +4.8 ps | +1.5 ps at 800 ps | sign-off `slack` |
-| Hold at FF, both modes | 0 | +4.4 ps | +4.5 ps | +4.4 ps | +4.7 ps | +5.0 ps | +5.0 ps | sign-off `slack` |
-| Port registers against the mean | 47.2 ps | 35.9 ps at SS | 35.8 ps at SS | 35.8 ps at SS | 41.6 ps at SS | 28.0 ps at SS | 37.1 ps at SS (limit 40) | sign-off `clocks` |
-| Clock slew at TT | 60 ps | 38.3 ps | 38.3 ps | 38.3 ps | 52.6 ps | 44.8 ps | 39.6 ps | sign-off `clocks` |
-| Standard cells | about 48,000 | 49,411 synthesized, 54,953 placed | 49,208 synthesized (patched RTL), same cells placed | 50,086 synthesized (patched RTL), same cells placed | 49,411 synthesized, 54,583 placed | 42,475 synthesized, 48,210 placed | 47,959 synthesized (`FIFO_DEPTH` 5), 53,989 placed | *Cell count by leaf FIFO depth* |
-| Utilization | 52% at the outline | 52.0% planned, 55.7% placed | same cells | same cells | 61.5% planned, 65.6% placed | 57.5% planned, 61.0% placed | 50.9% planned, 55.1% placed | `make plan-check` |
-| SLVT share | at most 32% | 0.5% of cells | same cells | same cells | 0.4% of cells | 0.3% of cells | 4.4% of cells | `make vt-check` |
-| Static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.10% at 89.2 mW | the same | the same | VDD 1.72%, VSS 1.17% at 89.1 mW | VDD 1.16%, VSS 0.79% at 57.9 mW | VDD 1.34%, VSS 1.37% at 100.3 mW | sign-off `ir` |
-| Spare cells | 2 to 3%, every cell within 20 um | 2.52% of logic area, 115 groups | 10 gates used | 37 gates used (27 and 10) | 2.45% of logic area, 112 groups, 11.3 um | 2.20% of logic area, 88 groups, 14.2 um | 2.31% of logic area, 102 groups, 14.2 um | `make spare-check`, `make revb-gates` |
-| Scan | eight chains within one flop | 1,099 to 1,100 flops, shift passes | shift passes | shift passes | 1,099 to 1,100 flops, shift passes | 931 flops each, shift passes | 1,048 to 1,049 flops, shift passes | `make scan-shift`, `make revb-scan` |
-| Coverage | 90% of lines and branches | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.4% | 99.7%, 99.7% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off `mutants` |
-| Die area | at most 22,195 um2 for `ocg_compact` and `ocg_lp` | 26,112 um2 | the same | the same | 22,156 um2 | 22,156 um2 | 26,112 um2, revision A's | sign-off `size` |
-| Power on the workload | at most 75.7 mW for `ocg_lp` | 89.2 mW | 89.2 mW | 89.2 mW | 89.05 mW | 57.95 mW (rest of the block 14.99 mW, -42.4% against `ocg_compact`) | 100.34 mW at 800 ps | sign-off `power` |
-| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
-| Base-layer XOR | zero differences through M1 | not applicable | 0 differences on 30 layers | 0 differences on 30 layers | not applicable | not applicable | not applicable | `make revb-xor` |
-| VIA12 landings | none but on spare pins or pins that changed net | not applicable | 23 nets (20 to sign-off), 0 other | 86 nets (78 to sign-off), 0 other | not applicable | not applicable | not applicable | `make revb-landings` |
-| Keep-stage reserve | 60 ps at SS before change 1 | +90.3 ps | +90.0 ps | +38.1 ps | not applicable | not applicable | not applicable | `make revb-reserve` |
+| Target | Limit | Revision A | Revision B, flag | Revision B, both | `ocg_compact` | `ocg_lp` | `ocg_fast` | `ocg_ram32` (first build, not released) | Run |
+|---|---|---|---|---|---|---|---|---|---|
+| Sign-off verdict | PASS | PASS, 28 passed | OPEN on `frozen` only | OPEN on `frozen` only | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed | `make signoff` |
+| Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 930 at 8 | 930 at 8 | 930 at 8 | 927 at 4, 930 at 8 | 927 at 4 | 915 at 4, 915 at 5 | 927 at 4, 930 at 8 | `make throughput`, sign-off `bench` |
+| Tile latency | at most 14 cycles | 13 | 13 | 13 | 13 | 13 | 14 (one edge added to the SRAM read) | 13 | bench `test=latency` |
+| Setup at SS, 943 ps, 5% OCV | 0 | +2.4 ps | +2.3 ps | +1.1 ps | +10.2 ps | +4.8 ps | +1.5 ps at 800 ps | +10.9 ps | sign-off `slack` |
+| Hold at FF, both modes | 0 | +4.4 ps | +4.5 ps | +4.4 ps | +4.7 ps | +5.0 ps | +5.0 ps | +5.1 ps | sign-off `slack` |
+| Port registers against the mean | 47.2 ps | 35.9 ps at SS | 35.8 ps at SS | 35.8 ps at SS | 41.6 ps at SS | 28.0 ps at SS | 37.1 ps at SS (limit 40) | 21.2 ps at SS | sign-off `clocks` |
+| Clock slew at TT | 60 ps | 38.3 ps | 38.3 ps | 38.3 ps | 52.6 ps | 44.8 ps | 39.6 ps | 56.0 ps | sign-off `clocks` |
+| Standard cells | about 48,000 | 49,411 synthesized, 54,953 placed | 49,208 synthesized (patched RTL), same cells placed | 50,086 synthesized (patched RTL), same cells placed | 49,411 synthesized, 54,583 placed | 42,475 synthesized, 48,210 placed | 47,959 synthesized (`FIFO_DEPTH` 5), 53,989 placed | 49,411 synthesized, 53,911 placed | *Cell count by leaf FIFO depth* |
+| Utilization | 52% at the outline | 52.0% planned, 55.7% placed | same cells | same cells | 61.5% planned, 65.6% placed | 57.5% planned, 61.0% placed | 50.9% planned, 55.1% placed | 52.0% planned, 55.3% placed | `make plan-check` |
+| SLVT share | at most 32% | 0.5% of cells | same cells | same cells | 0.4% of cells | 0.3% of cells | 4.4% of cells | 0.4% of cells | `make vt-check` |
+| Static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.10% at 89.2 mW | the same | the same | VDD 1.72%, VSS 1.17% at 89.1 mW | VDD 1.16%, VSS 0.79% at 57.9 mW | VDD 1.34%, VSS 1.37% at 100.3 mW | VDD 1.36%, VSS 1.38% at 152.4 mW | sign-off `ir` |
+| Spare cells | 2 to 3%, every cell within 20 um | 2.52% of logic area, 115 groups | 10 gates used | 37 gates used (27 and 10) | 2.45% of logic area, 112 groups, 11.3 um | 2.20% of logic area, 88 groups, 14.2 um | 2.31% of logic area, 102 groups, 14.2 um | 2.45% of logic area, 110 groups, 11.7 um | `make spare-check`, `make revb-gates` |
+| Scan | eight chains within one flop | 1,099 to 1,100 flops, shift passes | shift passes | shift passes | 1,099 to 1,100 flops, shift passes | 931 flops each, shift passes | 1,048 to 1,049 flops, shift passes | 1,099 to 1,100 flops, shift passes | `make scan-shift`, `make revb-scan` |
+| Coverage | 90% of lines and branches | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.4% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Die area | at most 22,195 um2 for `ocg_compact` and `ocg_lp` | 26,112 um2 | the same | the same | 22,156 um2 | 22,156 um2 | 26,112 um2, revision A's | 26,112 um2, revision A's | sign-off `size` |
+| Power on the workload | at most 75.7 mW for `ocg_lp` | 89.2 mW | 89.2 mW | 89.2 mW | 89.05 mW | 57.95 mW (rest of the block 14.99 mW, -42.4% against `ocg_compact`) | 100.34 mW at 800 ps | 152.4 mW (macros 125.9 mW) | sign-off `power` |
+| DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
+| Base-layer XOR | zero differences through M1 | not applicable | 0 differences on 30 layers | 0 differences on 30 layers | not applicable | not applicable | not applicable | not applicable | `make revb-xor` |
+| VIA12 landings | none but on spare pins or pins that changed net | not applicable | 23 nets (20 to sign-off), 0 other | 86 nets (78 to sign-off), 0 other | not applicable | not applicable | not applicable | not applicable | `make revb-landings` |
+| Keep-stage reserve | 60 ps at SS before change 1 | +90.3 ps | +90.0 ps | +38.1 ps | not applicable | not applicable | not applicable | not applicable | `make revb-reserve` |
 
 Figures rest on the SRAM's typical-only Liberty view where a path passes
 through it, so they are estimates. The sign-off drop check adds the
@@ -226,8 +249,8 @@ configuration with both changes catches it.
   input of revision A's floorplan stage.
 - Continuous integration runs revision A's flow only. For `ocg_compact` it
   compares the locked limits and validates the configuration, and for
-  `ocg_lp` and `ocg_fast` it runs the RTL checks (`make lp-function`, `make
-  fast-function`) but no layout.
+  `ocg_lp`, `ocg_fast` and `ocg_ram32` it runs the RTL checks (`make
+  lp-function`, `make fast-function`, `make ram32-function`) but no layout.
 - `ocg_lp`'s RTL repeats five revision A files in `lp/rtl/` with its
   changes, because revision A's RTL is frozen. Its tree script
   (`lp/flow/cts/cts.tcl`) repeats revision A's with the SRAM gates and the
@@ -297,6 +320,28 @@ configuration with both changes catches it.
   and the ECO stage places its leftover hold buffers by the same rule. Hold
   repair at global route and in the ECO may still add a buffer at a
   register's input, where it also delays the select path.
+- `ocg_ram32`'s readers lie east of their channels, not in them and at their
+  mouths as the plan asks, so `make ram32-plan-check` fails on all nine (0
+  to 59% of each reader's registers in its channel and mouth, against 90%).
+  Four placements were tried: the free placement that the layout keeps,
+  fences on the readers' registers (which kept all other logic out of the
+  channels and did not legalize), a target density of 0.70 (which packed
+  the die's middle), and fences on the readers' cones during global
+  placement only (setup -114.5 ps at placement) (*Trials of the
+  256x32-memory derivative*).
+- `ocg_ram32`'s band uses 88.0% of M2 in its hottest window at global route,
+  within revision A's 89.3% but over the design review's 85%, and 90.0% of
+  M6 against revision A's 86.8%. The write bus is not steered to M6 by any
+  setting: the router put 16.6% of its guide length in the band.
+- `ocg_ram32`'s clock slew at TT is 56.0 ps against the limit of 60, on a
+  leaf of the loader's gated branch whose eight flops spread over 75 um of
+  the band.
+- `ocg_ram32`'s stand-ins for revision A's and the speed grade's synthesis,
+  tree, spare, plan-check, layout-figure, stream and power scripts read the
+  original and change a named part of its text, so a change to the original
+  carries into the derivative, and a moved marker stops the stand-in.
+- `ocg_ram32` is signed off on its first build only, not in a release, and
+  its analysis figures were read by hand on that build.
 - Revision A's spare pins are M1 only and carry no M2 stub, so every use of a
   spare gate adds a VIA12, which the sign-off `frozen` check counts as an M1
   change. A future base could land a VIA12 and an M2 stub on every spare
@@ -316,9 +361,9 @@ make ci
 
 It runs the model's unit tests, the four-state reset simulation, the
 throughput run at four FIFO entries, the configuration-hold run and `signoff run signoff/ocg.toml --only
-lock,design,bench,coverage,mutants`, the same RTL checks on `ocg_lp`'s and
-`ocg_fast`'s RTL with `signoff run --early` on `ocg_fast`'s synthesized
-netlist, and in parallel the flow through global placement and the scan
+lock,design,bench,coverage,mutants`, the same RTL checks on `ocg_lp`'s,
+`ocg_fast`'s and `ocg_ram32`'s RTL with `signoff run --early` on the
+synthesized netlists of `ocg_fast` and `ocg_ram32`, and in parallel the flow through global placement and the scan
 chains with its gates, the IR estimate, and the plan, spare and Vt checks and
 `signoff run --early` on that database.
 
@@ -350,13 +395,16 @@ chains with its gates, the IR estimate, and the plan, spare and Vt checks and
 | `make fast-function` | bench, coverage and mutants of `signoff/ocg_fast.toml`, the four-state, throughput and configuration-hold runs on the speed grade's RTL, and `signoff run --early` on its netlist |
 | `make fast-west-check`, `make fast-band`, `make fast-classes`, `make fast-pictures` | the west margin and west-register lateness, band usage, the worst path of each path class at placement, and the pictures of `ocg_fast` |
 | `make views-fast` | the speed grade's views, built in its work tree against its own budgets |
+| `make ram32-TARGET` | any target above for `ocg_ram32`, run in its work tree `build/ram32/tree` on the derivative's RTL, macro and floorplan (for example `make ram32-place`, `make ram32-final`, `make ram32-plan-check`, `make ram32-layout-figures`) |
+| `make ram32-function` | bench, coverage and mutants of `signoff/ocg_ram32.toml`, the four-state, throughput and configuration-hold runs on the derivative's RTL, and `signoff run --early` on its netlist |
+| `make ram32-west-check`, `make ram32-band`, `make ram32-classes`, `make ram32-pictures`, `make views-ram32` | the west margin and west-register lateness, band usage, the worst path of each class at placement, the pictures and the views of `ocg_ram32` |
 | `make layout-figures` | cell and buffer counts and standard-cell density by region of `DB=` |
-| `make signoff` | revision A, `ocg_compact`, `ocg_lp` and `ocg_fast` to GDS side by side, then revision A's own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`) and the derivatives' (`signoff-compact`, `signoff-lp`, `signoff-fast`), then the views of all six. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and the sign-off runs take turns on a lock so that each writes it alone |
+| `make signoff` | revision A, `ocg_compact`, `ocg_lp`, `ocg_fast` and `ocg_ram32` to GDS side by side, with at most three detailed routes at once (`SIGNOFF_ROUTE_SLOTS`), then revision A's own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`) and the derivatives' (`signoff-compact`, `signoff-lp`, `signoff-fast`, `signoff-ram32`), then the views of all seven. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and the sign-off runs take turns on a lock so that each writes it alone |
 
 Each stage restarts only when the content of its inputs changes. `THREADS`
 (default 4) fixes the thread count so that runs repeat exactly.
-`FIFO_DEPTH` (default 8, 4 in `ocg_lp` and 5 in `ocg_fast`) is the only
-sizing parameter.
+`FIFO_DEPTH` (default 8, 4 in `ocg_lp`, 5 in `ocg_fast` and 8 in
+`ocg_ram32`) is the only sizing parameter.
 
 ## Contents
 
@@ -370,8 +418,9 @@ sizing parameter.
 | `compact/` | the files of `ocg_compact` that stand in for revision A's in its work tree, and the script that lays the tree |
 | `lp/` | the RTL and flow files of `ocg_lp` that stand in for revision A's and the compact derivative's in its work tree, and the script that lays the tree |
 | `fast/` | the RTL, constraints and flow files of `ocg_fast` that stand in for revision A's in its work tree, which `flow/tree.py` lays |
-| `designs/` | the design files of both revision B configurations, of `ocg_lp` and of `ocg_fast` |
+| `ram32/` | the RTL wrapper, macro model, constraints and flow files of `ocg_ram32` that stand in for revision A's in its work tree, and the plan check's bad-input probe |
+| `designs/` | the design files of both revision B configurations, of `ocg_lp`, of `ocg_fast` and of `ocg_ram32` |
 | `eco/` | revision B: the patches of each change, the change scripts on OpenDB and the gate lists |
-| `signoff/` | sign-off configuration of revision A, of both revision B configurations, of `ocg_compact`, `ocg_lp` and `ocg_fast`, their bump sites and the locked limits |
+| `signoff/` | sign-off configuration of revision A, of both revision B configurations, of `ocg_compact`, `ocg_lp`, `ocg_fast` and `ocg_ram32`, their bump sites and the locked limits |
 | `doc/` | specification, interface, integration guide, verification plan and design review |
 | `runs/` | the run table and records |
