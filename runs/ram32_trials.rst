@@ -136,6 +136,12 @@ low half, and the check on that database reports::
 
    check: FAIL 13 north pins clear of the 10 north macro spans (over a macro: scan_in[2])
 
+``make views-ram32`` then wrote the derivative's views into
+``build/ram32/views/ram32``. Its checks read them back, timed the block as a
+black box against the port budgets with no group missing at SS or FF, and
+timed the netlist flat with its SPEF: setup +10.9 ps at SS and hold +5.1 ps
+at FF in ``func``, as sign-off read.
+
 ``ocg_ram32`` against revision A
 --------------------------------
 

@@ -101,6 +101,24 @@ mouths as the plan asks (*Trials of the 256x32-memory derivative*). The
 histogram: `ocg_fast` has 101 endpoints under 20 ps of setup slack at SS
 against revision A's 16, and a median of 372.9 ps against 501.5 ps.
 
+| Figure (`ocg_ram32`'s first build) | Revision A (release 1.4) | `ocg_ram32` |
+|---|---|---|
+| Setup, func, SS / TT / FF | +2.4 / +164.8 / +231.7 ps | +10.9 / +169.8 / +236.6 ps |
+| Hold, func and shift, SS / TT / FF | +21.6 / +11.9 / +4.4 ps | +27.4 / +13.6 / +5.1 ps |
+| Worst path at SS | `west_data[22]` to the west compare | reader 2's leaf head to level 2 node 1 |
+| Worst hold path at FF | reader 8 to its SRAM's `ce_in` | loader to copy 4's low half `addr_in[4]` |
+| West inputs at placement, ideal clocks; routed class | not run; -2.7 ps | +48.4 ps; +26.3 ps |
+| Port registers from the mean at SS | 35.9 ps | 21.2 ps, west ones +13.0 to +21.2 ps after it |
+| Insertion at SS, at FF | 352.1 to 480.9, 196.0 to 280.9 ps | 324.2 to 456.0, 182.4 to 268.2 ps |
+| Cells final; clock and hold buffers | 54,953; 1,804, 2,453 | 53,911; 1,830, 939 |
+| Power on the workload, macros and rest | 89.23 mW, 63.01 and 26.22 mW | 152.39 mW, 125.88 and 26.51 mW |
+| Band at global route, hottest M2 / M3 / M4 / M5 / M6 / M7 window | 89.3 / 79.2 / 88.1 / 50.9 / 86.8 / 63.6% | 88.0 / 76.5 / 85.9 / 49.3 / 90.0 / 63.6% |
+| Write bus guide length in the band | not read | 16.6% of 36,011 um |
+| Wire length | 368,383 um | 376,099 um |
+
+*Trials of the 256x32-memory derivative* gives the whole table with the
+command behind each row, the routed classes and the endpoint histogram.
+
 ![Routed ocg_lp](doc/images/ocg_lp_routed.png)
 
 The final layout of `ocg_lp` from release 1.3's build (commit 0930aa0).
