@@ -1714,8 +1714,9 @@ a macro row runs on M6 and drops into each channel from above.
 ``ram32/flow/check/write_bus.py`` traces the bus back from every data and
 address pin through its buffers and sums its global-route guides by region
 and layer: 16.6% of its 36,011 um of guides lie in the band, and 83.4% in
-the macro rows, of them 53% on M6. The router chose that path. No constraint
-steers the bus, because OpenROAD sets a layer range for clock nets only.
+the macro rows, of them 53% on M6. The router chose that path. No setting
+steers the bus, because the router's layer ranges apply to all signal nets
+or all clock nets, not to a chosen few.
 
 Power and drop
 ~~~~~~~~~~~~~~
