@@ -142,6 +142,21 @@ black box against the port budgets with no group missing at SS or FF, and
 timed the netlist flat with its SPEF: setup +10.9 ps at SS and hold +5.1 ps
 at FF in ``func``, as sign-off read.
 
+Second build at the release's thread counts
+-------------------------------------------
+
+``make signoff-ram32 THREADS=4 ROUTE_THREADS=8`` from a clean clone at
+commit bb92d55, beside the lock folder, repeated every stage figure of the
+first build, from placement (-0.5 ps) through the tree (+4.7 ps), global
+route (-9.5 ps) and the routed database (+10.8 ps, -5.3 ps of hold before
+the ECO) to the final stage. Its sign-off run, without ``--record``, ended::
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS ocg_ram32: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+so its figures equal the row that the first build recorded. The target ended
+with status 2, because ``make ram32-plan-check`` fails on the nine readers.
+
 ``ocg_ram32`` against revision A
 --------------------------------
 

@@ -67,8 +67,12 @@ figures in `runs/signoff.csv` from commit 3dd89b6): setup +10.9 ps at SS,
 hold +5.1 ps at FF, port registers 21.2 ps from the mean, 152.4 mW on the
 workload and a drop of 1.36% and 1.38%. Its own plan check fails on the
 readers, which lie east of their channels rather than in them and at their
-mouths as the plan asks (*Trials of the 256x32-memory derivative*). The
-`ocg_ram32` column of the target table below comes from that build.
+mouths as the plan asks (*Trials of the 256x32-memory derivative*). A second
+build from a clean clone at commit bb92d55, at the release's thread counts,
+repeated every stage figure and gave `SIGNOFF PASS ocg_ram32: 29 passed`,
+its figures equal to the recorded row, while `make signoff-ram32` ended with
+status 2 on the plan check. The `ocg_ram32` column of the target table below
+comes from the first build.
 
 | Figure (release 1.4's build) | Revision A, 943 ps | `ocg_fast`, 800 ps |
 |---|---|---|
