@@ -187,9 +187,10 @@ same verdicts and recorded the same figures (*Release 1.4*).
 `signoff run --release` on the second run's build gave `SIGNOFF PASS` with
 29 checks for `ocg`, `ocg_compact`, `ocg_lp` and `ocg_fast`. It fails both
 revision B configurations on their frozen rows, since a release run allows
-no open row. Later commits change only documents, tests that
-`make signoff` does not run, and the figures that the run recorded in
-`runs/signoff.csv`.
+no open row. Later commits add `ocg_ram32` and its row in
+`runs/signoff.csv`, let `make signoff` build it beside the others with at
+most three detailed routes at once, and change documents, but no input of a
+stage of the six released levels.
 
 | Target | Limit | Revision A | Revision B, flag | Revision B, both | `ocg_compact` | `ocg_lp` | `ocg_fast` | `ocg_ram32` (first build, not released) | Run |
 |---|---|---|---|---|---|---|---|---|---|
