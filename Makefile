@@ -402,6 +402,15 @@ scan-shift:
 layout-figures:
 	$(OPENDB) flow/check/layout_figures.py $(DB)
 
+# Comparison figures of a built level
+# Reads revision A (figures-a), ocg_fast or ocg_ram32 with the project's checks
+# into build/figures/LEVEL.log and starts no stage (flow/check/figures.sh).
+.PHONY: figures-a figures-fast figures-ram32
+figures-a figures-fast figures-ram32: figures-%:
+	bash flow/check/figures.sh $* build/figures/$*.log
+figures-fast: fast-tree
+figures-ram32: ram32-tree
+
 include eco/revb.mk
 include flow/views.mk
 include flow/compact.mk
