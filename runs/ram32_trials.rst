@@ -160,6 +160,11 @@ with status 2, because ``make ram32-plan-check`` fails on the nine readers.
 ``ocg_ram32`` against revision A
 --------------------------------
 
+Release 1.5's build, from a clean clone at commit bf761a0, recorded equal
+sign-off figures for both levels, and ``make figures-ram32`` and ``make
+figures-a`` printed equal values for the rows below that they read, revision
+A's routed classes included (*Release 1.5*).
+
 Revision A's figures are release 1.4's build (commit e46f550), its routed
 classes release 1.3's. Slack, port registers, slew, drop, power, wire length,
 coverage and mutants come from the sign-off runs of ``signoff/ocg.toml`` and
@@ -216,7 +221,7 @@ Wire length                           368,383 um                  376,099 um
 DRC beyond a stock block              0                           0
 Throughput at depth 4, bench          927, 930                    927, 930
 Tile latency                          13 cycles                   13 cycles
-Coverage lines, branches              99.7%, 99.7%               99.7%, 99.7%
+Coverage lines, branches              99.7%, 99.7%                99.7%, 99.7%
 Mutants, control mutants              29 of 30, 20 of 20          29 of 30, 20 of 20
 ====================================  ==========================  ==========================
 

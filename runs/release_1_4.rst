@@ -184,7 +184,7 @@ Wire length                           368,383 um                  375,217 um
 DRC beyond a stock block              0                           0
 Throughput at depth 4, bench          927, 930 (depth 8)          915, 915 (depth 5)
 Tile latency                          13 cycles                   14 cycles
-Coverage lines, branches              99.7%, 99.7%               99.7%, 99.7%
+Coverage lines, branches              99.7%, 99.7%                99.7%, 99.7%
 Mutants, control mutants              29 of 30, 20 of 20          30 of 30, 19 of 20
 ====================================  ==========================  ==========================
 

@@ -15,19 +15,21 @@ metal-only revision B, a compact-outline and a low-power derivative, a
 ![Routed ocg](doc/images/ocg_routed.png)
 
 The final layout of revision A, drawn by `make pictures` from the build of
-commit f353b71 (RTL of commit 5c00f18). Placement-density and
+commit f353b71 (RTL of commit 5c00f18); release 1.5's build drew the same
+file byte for byte. Placement-density and
 routing-congestion maps of the same run are in `runs/images/`.
 
 ## Status
 
-**Release 1.4** (one `make signoff SIGNOFF_ARGS=--record` from a clean clone
-at commit e46f550, *Release 1.4*): `SIGNOFF PASS ocg`, `SIGNOFF PASS
-ocg_compact`, `SIGNOFF PASS ocg_lp`, `SIGNOFF PASS ocg_fast`, and both
-revision B configurations `SIGNOFF OPEN` on their `frozen` rows only.
-Revision A, both revision B configurations, `ocg_compact` and `ocg_lp`
-repeat release 1.3's verdicts and figures. Every figure in the tables below
-comes from this release's build (from the first of its two runs, whose
-recorded figures the second repeated).
+**Release 1.5** (one `make signoff SIGNOFF_ARGS=--record` from a clean clone
+at commit bf761a0, *Release 1.5*): `SIGNOFF PASS ocg`, `SIGNOFF PASS
+ocg_compact`, `SIGNOFF PASS ocg_lp`, `SIGNOFF PASS ocg_fast`, `SIGNOFF PASS
+ocg_ram32`, and both revision B configurations `SIGNOFF OPEN` on their
+`frozen` rows only. The command ended with status 1, because the project's
+own plan check fails on `ocg_ram32`'s readers (below). The six
+configurations of release 1.4 repeat its verdicts and every recorded figure,
+and `ocg_ram32` repeats its earlier builds'. Every figure in the tables below
+comes from this release's build, except where a row says otherwise.
 
 `ocg_compact` is revision A's netlist on a die of 193.536 x 114.480 um
 (22,156 um2, 15.2% smaller), with setup +10.2 ps at SS, hold +4.7 ps at FF
@@ -60,21 +62,16 @@ revision A's 2,453 (*Release 1.4*, section `ocg_fast` against revision A).
 macros on revision A's die, bump plan and west and east pins, with an RTL
 revision of its own in which only the SRAM wrapper changes (*Output
 coordinate generator specification*, section Derivative: 256x32 memories).
-It is not yet part of a release. Its first layout, built by `make
-ram32-final` with the stage inputs of commit ee3e9fd, gave `SIGNOFF PASS
-ocg_ram32` with 28 checks (`signoff run signoff/ocg_ram32.toml --record`,
-figures in `runs/signoff.csv` from commit 3dd89b6): setup +10.9 ps at SS,
-hold +5.1 ps at FF, port registers 21.2 ps from the mean, 152.4 mW on the
-workload and a drop of 1.36% and 1.38%. Its own plan check fails on the
-readers, which lie east of their channels rather than in them and at their
-mouths as the plan asks (*Trials of the 256x32-memory derivative*). A second
-build from a clean clone at commit bb92d55, at the release's thread counts,
-repeated every stage figure and gave `SIGNOFF PASS ocg_ram32: 29 passed`,
-its figures equal to the recorded row, while `make signoff-ram32` ended with
-status 2 on the plan check. The `ocg_ram32` column of the target table below
-comes from the first build.
+In release 1.5 it gave `SIGNOFF PASS ocg_ram32` with 28 checks, and 29 with
+`record` in its release run: setup +10.9 ps at SS, hold +5.1 ps at FF, port
+registers 21.2 ps from the mean, clock slew 56.0 ps at TT, 152.4 mW on the
+workload (125.9 mW in the macros) and a drop of 1.36% and 1.38%. Every stage
+figure equals those of its two earlier builds. Its own plan check fails on
+the readers, which lie east of their channels rather than in them and at
+their mouths as the plan asks (*Trials of the 256x32-memory derivative*), so
+`make signoff-ram32`, and with it `make signoff`, ends with an error.
 
-| Figure (release 1.4's build) | Revision A, 943 ps | `ocg_fast`, 800 ps |
+| Figure (release 1.5's build) | Revision A, 943 ps | `ocg_fast`, 800 ps |
 |---|---|---|
 | Setup, func, SS / TT / FF | +2.4 / +164.8 / +231.7 ps | +1.5 / +126.6 / +172.4 ps |
 | Setup, shift, SS / TT / FF | +6,027 / +6,288 / +6,439 ps | +6,165 / +6,388 / +6,520 ps |
@@ -82,7 +79,7 @@ comes from the first build.
 | Hold, shift, SS / TT / FF | +21.6 / +11.9 / +4.4 ps | +25.1 / +11.3 / +5.0 ps |
 | Worst path at SS | `west_data[22]` to `u_west_if.entry0_in_range[0]` | `u_config.field_max[12]` to reader 6's `y_above[10]` |
 | Fastest period, setup at SS | 940.6 ps | 798.5 ps |
-| Worst path by class, routed (revision A from release 1.3's build) | west compare -2.7, SRAM read +8.7, reader word buffer +8.7, candidates +23.6, leaf heads to level 2 +34.1, level 1 loop +24.7, level 2 loop +22.6, level 2 to 3 +22.8, level 3 loop +54.1, level 3 to root +35.9, root loop +40.5, root to slot assigner +30.3, slot keep +30.3, slot increment +64.1, loader +44.7, gate enables +32.0 ps | west compare +22.7, SRAM read +320.9, reader word buffer +19.2, candidates +12.2, leaf heads to level 2 +23.0, level 1 loop +12.1, level 2 loop +6.3, level 2 to 3 +5.4, level 3 loop +9.6, level 3 to root +40.2, root loop +48.9, root to slot assigner +31.5, slot keep +30.4, slot increment +61.6, loader +36.6, gate enables +8.8 ps |
+| Worst path by class, routed | west compare -2.7, SRAM read +8.7, reader word buffer +8.7, candidates +23.6, leaf heads to level 2 +34.1, level 1 loop +24.7, level 2 loop +22.6, level 2 to 3 +22.8, level 3 loop +54.1, level 3 to root +35.9, root loop +40.5, root to slot assigner +30.3, slot keep +30.3, slot increment +64.1, loader +44.7, gate enables +32.0 ps | west compare +22.7, SRAM read +320.9, reader word buffer +19.2, candidates +12.2, leaf heads to level 2 +23.0, level 1 loop +12.1, level 2 loop +6.3, level 2 to 3 +5.4, level 3 loop +9.6, level 3 to root +40.2, root loop +48.9, root to slot assigner +31.5, slot keep +30.4, slot increment +61.6, loader +36.6, gate enables +8.8 ps |
 | West inputs at placement, ideal clocks | not run | +28.0 ps (at least 15) |
 | Port registers from the mean at SS | 35.9 ps (limit 47.2) | 37.1 ps (limit 40), 27.7 ps after the tree |
 | Clock slew at TT | 38.3 ps | 39.6 ps |
@@ -102,10 +99,11 @@ comes from the first build.
 | Throughput at depth 4, bench; tile latency | 927, 930 (depth 8); 13 | 915, 915 (depth 5); 14 |
 
 *Release 1.4* names the script behind each row and gives the endpoint
-histogram: `ocg_fast` has 101 endpoints under 20 ps of setup slack at SS
+histogram, and `make figures-a` and `make figures-fast` read every row again
+on release 1.5's build with equal figures (*Release 1.5*): `ocg_fast` has 101 endpoints under 20 ps of setup slack at SS
 against revision A's 16, and a median of 372.9 ps against 501.5 ps.
 
-| Figure (`ocg_ram32`'s first build) | Revision A (release 1.4) | `ocg_ram32` |
+| Figure (release 1.5's build) | Revision A | `ocg_ram32` |
 |---|---|---|
 | Setup, func, SS / TT / FF | +2.4 / +164.8 / +231.7 ps | +10.9 / +169.8 / +236.6 ps |
 | Hold, func and shift, SS / TT / FF | +21.6 / +11.9 / +4.4 ps | +27.4 / +13.6 / +5.1 ps |
@@ -121,11 +119,14 @@ against revision A's 16, and a median of 372.9 ps against 501.5 ps.
 | Wire length | 368,383 um | 376,099 um |
 
 *Trials of the 256x32-memory derivative* gives the whole table with the
-command behind each row, the routed classes and the endpoint histogram.
+command behind each row, the routed classes and the endpoint histogram, read
+on its first build; `make figures-ram32` read them again on release 1.5's
+build with equal figures (*Release 1.5*).
 
 ![Routed ocg_lp](doc/images/ocg_lp_routed.png)
 
-The final layout of `ocg_lp` from release 1.3's build (commit 0930aa0).
+The final layout of `ocg_lp` from release 1.3's build (commit 0930aa0);
+release 1.5's build drew the same file.
 Its placement-density and routing-congestion maps are in `runs/images/`
 (`ocg_lp_density.png`, `ocg_lp_congestion.png`). The picture of
 `ocg_compact` below, from release 1.2's build, is the same file that release
@@ -136,14 +137,14 @@ Its placement-density and routing-congestion maps are in `runs/images/`
 ![Routed ocg_fast](doc/images/ocg_fast_routed.png)
 
 The final layout of `ocg_fast` from release 1.4's build (commit e46f550),
-drawn by its final stage, with its density and congestion maps drawn by the
+drawn by its final stage (release 1.5's drew the same file), with its density and congestion maps drawn by the
 commands of `make fast-pictures` from the same build in `runs/images/`
 (`ocg_fast_density.png`, `ocg_fast_congestion.png`).
 
 ![Routed ocg_ram32](doc/images/ocg_ram32_routed.png)
 
 The final layout of `ocg_ram32` from its first build (stage inputs of commit
-ee3e9fd), drawn by its final stage, with its density and congestion maps
+ee3e9fd), drawn by its final stage (release 1.5's drew the same file), with its density and congestion maps
 drawn by `make ram32-pictures` from the same build in `runs/images/`
 (`ocg_ram32_density.png`, `ocg_ram32_congestion.png`). Each pair of joined
 outlines is two back-to-back halves of neighbouring copies.
@@ -156,7 +157,7 @@ specification*, section RTL freeze).
 from a clean clone at commit f353b71, whose GDS had SHA-256
 `5d0d9978c23f843f8955f3d5c51dcef9081891c7476e688294262097a7483dc0`
 (*Output coordinate generator specification*, section Frozen base). No input
-of its stages has changed since, and releases 1.1 to 1.4 rebuilt it with equal
+of its stages has changed since, and releases 1.1 to 1.5 rebuilt it with equal
 sign-off figures.
 
 **Revision B is not signed off** in either configuration that the next
@@ -170,29 +171,28 @@ spare pins carry no M2 stub, so no spare gate can be wired without one. The
 rows stand in `signoff/pending` as the tool's reading, and `make revb-xor`
 stands in for the item (*Revision B VIA12 landings*).
 
-The sign-off verdicts of release 1.4's `make signoff` were:
+The sign-off verdicts of release 1.5's `make signoff` were:
 
 ```
 SIGNOFF PASS ocg_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS ocg_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS ocg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS ocg_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS ocg_ram32: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+SIGNOFF PASS ocg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF OPEN ocg_revb_flag (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
 SIGNOFF OPEN ocg_revb (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
 ```
 
-It exited with status 0 after 199 minutes, in the second of two such runs
-at that commit: the first, on a machine that was then replaced, printed the
-same verdicts and recorded the same figures (*Release 1.4*).
-`signoff run --release` on the second run's build gave `SIGNOFF PASS` with
-29 checks for `ocg`, `ocg_compact`, `ocg_lp` and `ocg_fast`. It fails both
+It ran for 217 minutes and ended with make's status 2, because `make
+ram32-plan-check` fails on the nine readers; every other own check passed
+and the views of all seven configurations were written (*Release 1.5*).
+`signoff run --release` on its build gave `SIGNOFF PASS` with 29 checks for
+`ocg`, `ocg_compact`, `ocg_lp`, `ocg_fast` and `ocg_ram32`. It fails both
 revision B configurations on their frozen rows, since a release run allows
-no open row. Later commits add `ocg_ram32` and its row in
-`runs/signoff.csv`, let `make signoff` build it beside the others with at
-most three detailed routes at once, and change documents, but no input of a
-stage of the six released levels.
+no open row. Later commits add `make figures-LEVEL` and change documents,
+but no input of a stage of the seven released configurations.
 
-| Target | Limit | Revision A | Revision B, flag | Revision B, both | `ocg_compact` | `ocg_lp` | `ocg_fast` | `ocg_ram32` (first build, not released) | Run |
+| Target | Limit | Revision A | Revision B, flag | Revision B, both | `ocg_compact` | `ocg_lp` | `ocg_fast` | `ocg_ram32` | Run |
 |---|---|---|---|---|---|---|---|---|---|
 | Sign-off verdict | PASS | PASS, 28 passed | OPEN on `frozen` only | OPEN on `frozen` only | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed | `make signoff` |
 | Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 930 at 8 | 930 at 8 | 930 at 8 | 927 at 4, 930 at 8 | 927 at 4 | 915 at 4, 915 at 5 | 927 at 4, 930 at 8 | `make throughput`, sign-off `bench` |
@@ -331,12 +331,13 @@ configuration with both changes catches it.
   no class of the speed grade's plan names. 101 endpoints keep less than
   20 ps, against 16 in revision A.
 - `ocg_fast`'s band uses 87.7% of M2 in its hottest window at global route
-  in release 1.4's build, over the design review's 85%, with no overflow and
+  in releases 1.4 and 1.5, over the design review's 85%, with no overflow and
   no DRC marker after detailed routing.
-- The speed grade's analysis figures in *Release 1.4* (class paths, Vt by
-  unit, band, spare and layout figures) were read by hand on the release's
-  first build and are records, not checks of the release. Of them only the
-  endpoint histogram was read again on the second build, where it matched.
+- The comparison figures of revision A, `ocg_fast` and `ocg_ram32` (class
+  paths, Vt, band, spare, layout figures, power breakdown and histogram)
+  were read by `make figures-a`, `figures-fast` and `figures-ram32` after
+  release 1.5's `make signoff` had ended, with a script of a later commit.
+  They are records, not checks of the release.
 - `ocg_fast`'s west input nets are held up to their first fork, so that no
   hold delay lands on the compare cone. The tree script puts the west data
   registers' hold delay on their multiplexers' data pins before hold repair,
@@ -363,8 +364,10 @@ configuration with both changes catches it.
   tree, spare, plan-check, layout-figure, stream and power scripts read the
   original and change a named part of its text, so a change to the original
   carries into the derivative, and a moved marker stops the stand-in.
-- `ocg_ram32` is signed off on its first build only, not in a release, and
-  its analysis figures were read by hand on that build.
+- Release 1.5's peak memory left 3.5 GB available, with three detailed
+  routes, a sign-off run and an ECO stage side by side (*Release 1.5*). A
+  further level, or more sign-off beside the routes, needs
+  `SIGNOFF_ROUTE_SLOTS=2`.
 - Revision A's spare pins are M1 only and carry no M2 stub, so every use of a
   spare gate adds a VIA12, which the sign-off `frozen` check counts as an M1
   change. A future base could land a VIA12 and an M2 stub on every spare
