@@ -1363,23 +1363,23 @@ Recovery after routing (L4)
    could not carry a lever's share, and it would spend the slew margin that
    keeps the electrical check clean.
 
-===============================================  =====  ======================  ======
-Gate                                             Flops  Enable                  Open
-===============================================  =====  ======================  ======
-``gen_copy[p].u_sram.u_gate``, nine              macro  chip enable             22%
-``gen_copy[p].u_reader.u_tile_gate``, nine       116    idle with a slot ready  0.3%
-``gen_copy[p].u_reader.gen_ring[i].u_ring_gate`` 36     head full, write
-                                                        pointer at entry i      25 to 39%
-``u_config.gen_shadow[s].u_shadow_gate``, two    168    slot free               3.2%,
-                                                                                0.6%
-``u_config.u_write_gate``                        183    write packet at the
-                                                        head, or reset          0.2%
-``u_config.u_queue_gate``                        148    queue not empty, or
-                                                        read packet at the head 0%
-``u_config.u_tile_gate``                         153    outside a tile, or
-                                                        last beat               82.5%
-``u_loader.gen_slot[s].u_range_gate``, two       126    write into the slot     5.6%
-===============================================  =====  ======================  ======
+=================================================  =====  ========================  ======
+Gate                                               Flops  Enable                    Open
+=================================================  =====  ========================  ======
+``gen_copy[p].u_sram.u_gate``, nine                macro  chip enable               22%
+``gen_copy[p].u_reader.u_tile_gate``, nine         116    idle with a slot ready    0.3%
+``gen_copy[p].u_reader.gen_ring[i].u_ring_gate``   36     head full, write
+                                                          pointer at entry i        25 to 39%
+``u_config.gen_shadow[s].u_shadow_gate``, two      168    slot free                 3.2%,
+                                                                                    0.6%
+``u_config.u_write_gate``                          183    write packet at the
+                                                          head, or reset            0.2%
+``u_config.u_queue_gate``                          148    queue not empty, or
+                                                          read packet at the head   0%
+``u_config.u_tile_gate``                           153    outside a tile, or
+                                                          last beat                 82.5%
+``u_loader.gen_slot[s].u_range_gate``, two         126    write into the slot       5.6%
+=================================================  =====  ========================  ======
 
 The readers' candidate keys and word buffers were left ungated, because the
 enables within two gates (``word_count != 0``, ``inflight || word_count !=

@@ -93,21 +93,21 @@ The 43 register gates took the rest of the block from 19.82 to 14.98 mW. The
 gates' own open share on the workload, read from the annotated activity of
 trial 2:
 
-===============================================  ======  ==============
-Gate                                             Count   Open
-===============================================  ======  ==============
-``gen_copy[p].u_sram.u_gate``                    9       22.2 to 22.5%
-``gen_copy[p].u_reader.u_tile_gate``             9       0.1 to 0.7%
-``gen_copy[p].u_reader.gen_ring[i].u_ring_gate`` 27      24.5 to 39.3%
-``u_config.gen_shadow[s].u_shadow_gate``         2       0.6 and 3.2%
-``u_config.u_write_gate``                        1       0.2%
-``u_config.u_queue_gate``                        1       0.0%
-``u_config.u_tile_gate``                         1       82.5%
-``u_loader.gen_slot[s].u_range_gate``            2       5.6%
-``gen_copy[p].u_reader_gate`` (revision A)       9       98.7 to 99.4%
-``u_loader_gate``, ``u_root_gate`` (revision A)  2       94.2, 94.1%
-``u_level2_gate``, ``u_level3_gate``             2       99.4%
-===============================================  ======  ==============
+=================================================  ======  ==============
+Gate                                               Count   Open
+=================================================  ======  ==============
+``gen_copy[p].u_sram.u_gate``                      9       22.2 to 22.5%
+``gen_copy[p].u_reader.u_tile_gate``               9       0.1 to 0.7%
+``gen_copy[p].u_reader.gen_ring[i].u_ring_gate``   27      24.5 to 39.3%
+``u_config.gen_shadow[s].u_shadow_gate``           2       0.6 and 3.2%
+``u_config.u_write_gate``                          1       0.2%
+``u_config.u_queue_gate``                          1       0.0%
+``u_config.u_tile_gate``                           1       82.5%
+``u_loader.gen_slot[s].u_range_gate``              2       5.6%
+``gen_copy[p].u_reader_gate`` (revision A)         9       98.7 to 99.4%
+``u_loader_gate``, ``u_root_gate`` (revision A)    2       94.2, 94.1%
+``u_level2_gate``, ``u_level3_gate``               2       99.4%
+=================================================  ======  ==============
 
 The gates inside the readers sit behind each reader's own gate, so their
 flops are clocked two gates deep. The insertion delay at SS rose by about

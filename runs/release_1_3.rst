@@ -151,7 +151,7 @@ Spare groups, area share, farthest cell     112, 2.45%, 11.3 um   88, 2.20%, 14.
 Scan chains                                 1,099 to 1,100        931 each
 Wire length at sign-off                     345,408 um            315,116 um
 DRC                                         0                     0
-Throughput at depth 4, bench throughput    927, 930 (depth 8)    927, 927 (depth 4)
+Throughput at depth 4, bench throughput     927, 930 (depth 8)    927, 927 (depth 4)
 Tile latency                                13 cycles             13 cycles
 Coverage lines, branches                    99.7%, 99.7%          99.7%, 99.4%
 Mutants, control mutants                    29 of 30, 20 of 20    30 of 30, 19 of 20

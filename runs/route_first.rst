@@ -1,5 +1,5 @@
 First clock tree and routing
-===========================
+============================
 
 This run took the placed database through the clock tree, global and detailed
 routing, fill and the GDS stream with ``make final``. Setup is read at the slow

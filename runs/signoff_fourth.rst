@@ -61,16 +61,16 @@ Sign-off verdict            FAIL, 27 passed       PASS, 28 passed
 
 The stages of this run, in the columns of ``runs/table.csv``:
 
-=========  ========  =======  ========  ========
-Stage      WNS (ps)  TNS (ps) Hold (ps) Overflow
-=========  ========  =======  ========  ========
-place      -3.4      -4.8     14.8 (SS)
-cts        +5.6      0.0      7.0
-global     -4.8      -8.3     6.9       0
-route      -11.5     -11.5    -2.2
-eco        +2.4      0.0      4.4
-final      +2.4      0.0      4.4
-=========  ========  =======  ========  ========
+=========  ========  ========  =========  ========
+Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow
+=========  ========  ========  =========  ========
+place      -3.4      -4.8      14.8 (SS)
+cts        +5.6      0.0       7.0
+global     -4.8      -8.3      6.9        0
+route      -11.5     -11.5     -2.2
+eco        +2.4      0.0       4.4
+final      +2.4      0.0       4.4
+=========  ========  ========  =========  ========
 
 The route row is the ECO stage's timing of the routed database before repair.
 The final stage's own four sessions agree with sign-off to the picosecond in
