@@ -25,7 +25,7 @@ routing-congestion maps of the same run are in `runs/images/`.
 at commit bf761a0, *Release 1.5*): `SIGNOFF PASS ocg`, `SIGNOFF PASS
 ocg_compact`, `SIGNOFF PASS ocg_lp`, `SIGNOFF PASS ocg_fast`, `SIGNOFF PASS
 ocg_ram32`, and both revision B configurations `SIGNOFF OPEN` on their
-`frozen` rows only. The command ended with status 1, because the project's
+`frozen` rows only. The command ended with make's status 2, because the project's
 own plan check fails on `ocg_ram32`'s readers (below). The six
 configurations of release 1.4 repeat its verdicts and every recorded figure,
 and `ocg_ram32` repeats its earlier builds'. Every figure in the tables below
