@@ -171,7 +171,7 @@ Wire length                        368,383 um          345,408 um          315,1
 Comparison figures
 ------------------
 
-After ``make signoff`` had ended, ``flow/check/figures.sh`` (``make
+Once each level was finished, ``flow/check/figures.sh`` (``make
 figures-a``, ``make figures-fast`` and ``make figures-ram32``, added at
 commit 96dd100, which changes no stage input) read the comparison figures of
 revision A, ``ocg_fast`` and ``ocg_ram32`` on this build, each into one log:
@@ -228,9 +228,9 @@ Not met, not checked
 - Both revision B configurations stay open on the ``frozen`` check's
   ``layer/M1`` item, a ``tool:`` row, and fail it in their release runs.
 - The least available memory, 3.5 GB, leaves little room (above).
-- The comparison figures were read after the release's ``make signoff``,
-  by a script of a later commit, and are records, not checks of the
-  release. The comparison of views with ``cmp`` and ``diff`` was made by
+- The comparison figures were read beside and after the release's ``make
+  signoff``, by a script of a later commit, and are records, not checks of
+  the release. The comparison of views with ``cmp`` and ``diff`` was made by
   hand.
 - Revision A's routed west compare class reads -2.7 ps in the script's
   session, where sign-off reads +2.4 ps on the same path; sign-off's figure

@@ -335,8 +335,9 @@ configuration with both changes catches it.
   no DRC marker after detailed routing.
 - The comparison figures of revision A, `ocg_fast` and `ocg_ram32` (class
   paths, Vt, band, spare, layout figures, power breakdown and histogram)
-  were read by `make figures-a`, `figures-fast` and `figures-ram32` after
-  release 1.5's `make signoff` had ended, with a script of a later commit.
+  were read by `make figures-a`, `figures-fast` and `figures-ram32` on
+  release 1.5's build once each level was finished, two of them while `make
+  signoff` still wrote views, with a script of a later commit.
   They are records, not checks of the release.
 - `ocg_fast`'s west input nets are held up to their first fork, so that no
   hold delay lands on the compare cone. The tree script puts the west data
