@@ -118,6 +118,13 @@ ECO and final                      +10.9 ps setup at SS, +5.1 ps hold at FF,
                                    ``shift``
 =================================  ===========================================
 
+The final stage's row in ``runs/table.csv`` held 14,151 um2 of design area,
+which equals the standard cells and macros that ``make ram32-layout-figures``
+counts on the final database (7,830.4 and 6,320.2 um2) without the 141.6 um2
+of the 4,857 well taps. It now reads 14,292 um2, the area that the final
+stage wrote into its summary with the taps counted (``Design area 14292
+um^2 58% utilization.`` in its log).
+
 Before its repair the tree missed by -267.7 ps at the clock gates' enables,
 whose gates are clocked ahead of their branches, as in revision A. The own
 checks passed except ``make ram32-plan-check``, which fails on the nine

@@ -74,7 +74,7 @@ ram32_trial1,cts,4.7,0.0,10.0,,,
 ram32_trial1,global,-9.5,-43.4,6.0,0,,
 ram32_trial1,route,10.8,0.0,-5.3,,0,
 ram32_trial1,eco,10.9,0.0,5.1,,0,
-ram32_trial1,final,10.9,0.0,5.1,,0,14151
+ram32_trial1,final,10.9,0.0,5.1,,0,14292
 release_1_5_ram32,place,-0.5,-0.5,14.9,,,
 release_1_5_ram32,cts,4.7,0.0,10.0,,,
 release_1_5_ram32,global,-9.5,-43.4,6.0,0,,
