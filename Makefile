@@ -335,7 +335,8 @@ ci:
 # by side with the two revision B configurations, each built from revision A's final
 # database into a folder of its own and judged by its own configuration, with the
 # base-layer XOR among its own checks. Own checks do not stop a sign-off run, and
-# the target fails if any part fails. The hand-off views of every level follow.
+# the target fails if any part fails. Each level writes its hand-off views afresh
+# just before its sign-off run, whose rebuilt check compares them with views/.
 # The sign-off runs take turns on one lock, so that each run that records its
 # figures in runs/signoff.csv writes it alone.
 .PHONY: signoff-a signoff-b signoff-flag signoff-revisions
@@ -353,9 +354,6 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 5 signoff-revisions signoff-compact signoff-lp signoff-fast signoff-ram32 \
 	    ROUTE_SLOTS=$(CURDIR)/build/route_slots || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views-fast || status=1; \
-	$(MAKE) --no-print-directory views-ram32 || status=1; \
 	exit $$status
 
 signoff-revisions:
@@ -365,12 +363,14 @@ signoff-revisions:
 signoff-a: final
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 1 fourstate throughput plan-check spare-check vt-check scan-shift DB=$(FLOW)/final/ocg.odb || status=1; \
+	$(call fresh_views,build/views/a,views-a) || status=1; \
 	$(call record_lock) signoff run signoff/ocg.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 signoff-b: revb revb-src
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 1 revb-checks revb-fourstate revb-bench revb-model-test || status=1; \
+	$(call fresh_views,build/views/$(REVB_VIEWS),views-$(REVB_VIEWS)) || status=1; \
 	$(call record_lock) signoff run $(REVB_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -12,12 +12,15 @@ REVB_FOLDER_both := build/revb
 REVB_FOLDER_flag := build/revb_flag
 REVB_SIGNOFF_both := signoff/ocg_revb.toml
 REVB_SIGNOFF_flag := signoff/ocg_revb_flag.toml
+REVB_VIEWS_both := b
+REVB_VIEWS_flag := b_flag
 REVB_EXTRA_both := overlap
 REVB_EXTRA_flag :=
 
 REVB := $(REVB_FOLDER_$(REVB_CONFIG))
 REVB_CHANGES := $(REVB_CHANGES_$(REVB_CONFIG))
 REVB_SIGNOFF := $(REVB_SIGNOFF_$(REVB_CONFIG))
+REVB_VIEWS := $(REVB_VIEWS_$(REVB_CONFIG))
 ifeq ($(REVB),)
 $(error REVB_CONFIG must be both or flag, not $(REVB_CONFIG))
 endif

@@ -47,6 +47,7 @@ signoff-compact: compact-tree $(NETLIST)
 	$(COMPACT_MAKE) -k -j 1 fourstate throughput plan-check spare-check vt-check scan-shift \
 	    DB=build/flow/final/ocg.odb || status=1; \
 	$(MAKE) --no-print-directory compact-west-check || status=1; \
+	$(call fresh_views,build/views/compact,views-compact) || status=1; \
 	$(call record_lock) signoff run $(COMPACT_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -54,6 +54,7 @@ signoff-fast: fast-tree
 	$(FAST_MAKE) -k -j 1 fourstate throughput config-hold plan-check spare-check vt-check scan-shift \
 	    DB=build/flow/final/ocg.odb || status=1; \
 	$(MAKE) --no-print-directory fast-west-check || status=1; \
+	$(call fresh_views,$(FAST)/views/fast,views-fast) || status=1; \
 	$(call record_lock) signoff run $(FAST_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -47,6 +47,7 @@ signoff-lp: lp-tree
 	$(LP_MAKE) -k -j 1 fourstate throughput plan-check spare-check vt-check scan-shift \
 	    DB=build/flow/final/ocg.odb || status=1; \
 	$(MAKE) --no-print-directory lp-west-check || status=1; \
+	$(call fresh_views,build/views/lp,views-lp) || status=1; \
 	$(call record_lock) signoff run $(LP_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -55,6 +55,7 @@ signoff-ram32: ram32-tree
 	$(RAM32_MAKE) -k -j 1 fourstate throughput config-hold plan-check spare-check vt-check scan-shift \
 	    DB=build/flow/final/ocg.odb || status=1; \
 	$(MAKE) --no-print-directory ram32-west-check || status=1; \
+	$(call fresh_views,$(RAM32)/views/ram32,views-ram32) || status=1; \
 	$(call record_lock) signoff run $(RAM32_SIGNOFF) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 

@@ -16,6 +16,12 @@ DIE_lp := $(DIE_compact)
 
 .PHONY: views view-files
 
+# Write one level's views afresh
+# The folder goes first, so that a sign-off run after it never reads an earlier
+# build's files. The sessions run one at a time, because each loads the whole
+# final database while other levels may still be routing.
+fresh_views = rm -rf $(1) && $(MAKE) --no-print-directory -j 1 $(2)
+
 # Build every level and revision whose final database exists
 # A missing database fails the target by name, after the others are built.
 views:

@@ -427,7 +427,7 @@ chains with its gates, the IR estimate, and the plan, spare and Vt checks and
 | `make ram32-west-check`, `make ram32-band`, `make ram32-classes`, `make ram32-pictures`, `make views-ram32` | the west margin and west-register lateness, band usage, the worst path of each class at placement, the pictures and the views of `ocg_ram32` |
 | `make layout-figures` | cell and buffer counts and standard-cell density by region of `DB=` |
 | `make figures-a`, `make figures-fast`, `make figures-ram32` | the comparison figures of a built level (layout, Vt, spare, band, west, write bus, routed classes, insertion, power breakdown, endpoint histogram) read with the checks above into `build/figures/LEVEL.log`; starts no stage |
-| `make signoff` | revision A, `ocg_compact`, `ocg_lp`, `ocg_fast` and `ocg_ram32` to GDS side by side, with at most three detailed routes at once (`SIGNOFF_ROUTE_SLOTS`), then revision A's own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`) and the derivatives' (`signoff-compact`, `signoff-lp`, `signoff-fast`, `signoff-ram32`), then the views of all seven. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and the sign-off runs take turns on a lock so that each writes it alone |
+| `make signoff` | revision A, `ocg_compact`, `ocg_lp`, `ocg_fast` and `ocg_ram32` to GDS side by side, with at most three detailed routes at once (`SIGNOFF_ROUTE_SLOTS`), then revision A's own checks and sign-off run beside both revision B configurations with theirs (`signoff-a`, `signoff-b`, `signoff-flag`) and the derivatives' (`signoff-compact`, `signoff-lp`, `signoff-fast`, `signoff-ram32`). Each of these removes its level's built views folder and writes the views again just before its sign-off run. `SIGNOFF_ARGS=--record` records the figures in `runs/signoff.csv`, and the sign-off runs take turns on a lock so that each writes it alone |
 
 Each stage restarts only when the content of its inputs changes. `THREADS`
 (default 4) fixes the thread count so that runs repeat exactly.
