@@ -51,3 +51,16 @@ from = ["rst_n"]
 modes = ["func"]
 stages = 2
 reason = "rst_n is asynchronous and is sampled only by the two-flop reset synchronizer"
+
+# hand-off views against this level's own build
+[[rebuilt]]
+committed = "views/ocg_compact/ocg.lef"
+built = "build/views/compact/ocg.lef"
+
+[[rebuilt]]
+committed = "views/ocg_compact/ocg_*.lib"
+built = "build/views/compact/ocg_*.lib"
+
+[[rebuilt]]
+committed = "views/ocg_compact/ocg_*.sdc"
+built = "build/views/compact/ocg_*.sdc"

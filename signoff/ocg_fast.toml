@@ -55,3 +55,16 @@ from = ["rst_n"]
 modes = ["func"]
 stages = 2
 reason = "rst_n is asynchronous and is sampled only by the two-flop reset synchronizer"
+
+# hand-off views against this level's own build
+[[rebuilt]]
+committed = "views/ocg_fast/ocg.lef"
+built = "build/fast/views/fast/ocg.lef"
+
+[[rebuilt]]
+committed = "views/ocg_fast/ocg_*.lib"
+built = "build/fast/views/fast/ocg_*.lib"
+
+[[rebuilt]]
+committed = "views/ocg_fast/ocg_*.sdc"
+built = "build/fast/views/fast/ocg_*.sdc"

@@ -55,3 +55,16 @@ from = ["rst_n"]
 modes = ["func"]
 stages = 2
 reason = "rst_n is asynchronous and is sampled only by the two-flop reset synchronizer"
+
+# hand-off views against this level's own build
+[[rebuilt]]
+committed = "views/ocg_lp/ocg.lef"
+built = "build/views/lp/ocg.lef"
+
+[[rebuilt]]
+committed = "views/ocg_lp/ocg_*.lib"
+built = "build/views/lp/ocg_*.lib"
+
+[[rebuilt]]
+committed = "views/ocg_lp/ocg_*.sdc"
+built = "build/views/lp/ocg_*.sdc"

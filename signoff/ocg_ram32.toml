@@ -55,3 +55,16 @@ from = ["rst_n"]
 modes = ["func"]
 stages = 2
 reason = "rst_n is asynchronous and is sampled only by the two-flop reset synchronizer"
+
+# hand-off views against this level's own build
+[[rebuilt]]
+committed = "views/ocg_ram32/ocg.lef"
+built = "build/ram32/views/ram32/ocg.lef"
+
+[[rebuilt]]
+committed = "views/ocg_ram32/ocg_*.lib"
+built = "build/ram32/views/ram32/ocg_*.lib"
+
+[[rebuilt]]
+committed = "views/ocg_ram32/ocg_*.sdc"
+built = "build/ram32/views/ram32/ocg_*.sdc"

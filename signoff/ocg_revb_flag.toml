@@ -73,3 +73,16 @@ from = ["rst_n"]
 modes = ["func"]
 stages = 2
 reason = "rst_n is asynchronous and is sampled only by the two-flop reset synchronizer"
+
+# hand-off views against this level's own build
+[[rebuilt]]
+committed = "views/ocg_revb_flag/ocg.lef"
+built = "build/views/b_flag/ocg.lef"
+
+[[rebuilt]]
+committed = "views/ocg_revb_flag/ocg_*.lib"
+built = "build/views/b_flag/ocg_*.lib"
+
+[[rebuilt]]
+committed = "views/ocg_revb_flag/ocg_*.sdc"
+built = "build/views/b_flag/ocg_*.sdc"
