@@ -294,6 +294,115 @@ Worst            2.4          10.9
 Median           501.5        479.8
 ===============  ===========  ==============
 
+Reader map of floorplan 1
+-------------------------
+
+``ram32/flow/check/reader_map.py`` reads a placed database and, for each
+reader, gives the share of each register group in its channel and mouth, the
+group's distance from the copy's read pins and from the reader's level-1
+node, and the units at the far end of the paths of the registers that lie
+outside. A level-1 node has no registers, so its position is the centre of
+the unnamed logic between its two readers' leaf heads and the level-2 FIFO
+that it fills (the root's registers for reader 4). It was run on release
+1.5's placed database of floorplan 1 (commit bf761a0):
+
+======  =====  =====  ====  =========  ====  =========  =============
+Reader  Row    Held   Word  Leaf FIFO  Tile  Candidate  FIFO centroid
+                      held  held       held  held       east of the
+                                                        channel, um
+======  =====  =====  ====  =========  ====  =========  =============
+0       north  45%    98%   0%         81%   0%         -30.1
+1       south  44%    99%   0%         77%   0%         -29.9
+2       north  57%    100%  7%         83%   100%       +25.5
+3       south  59%    99%   15%        80%   100%       +24.2
+4       north  46%    100%  0%         80%   12%        +29.6
+5       north  50%    100%  0%         91%   30%        +37.7
+6       south  37%    97%   0%         39%   2%         +41.0
+7       north  20%    61%   0%         4%    0%         +67.5
+8       south  0%     0%    0%         0%    0%         +64.7
+======  =====  =====  ====  =========  ====  =========  =============
+
+The groups are the word buffer (214 registers), the leaf FIFO with its head
+and pointers (298, 43% of a reader's registers), the tile settings (109 to
+130), the candidates (42 to 44) and the control flops (9). The map shows
+that the channel width is not what moves the readers:
+
+- The word buffer stays beside its read pins in seven readers (97 to 100%).
+  In the south row it sits 11 um from its read pins and so 26 to 42 um from
+  the band, because the read pins face the die edge.
+- The leaf FIFO leaves its channel in every reader. Its centroid lies 24 to
+  68 um along the band from its channel, towards its level-1 node. The nodes
+  themselves lie 37 to 68 um east of their columns, for example the node of
+  readers 0 and 1 at x 75.6 um against its column at 38.7 um, and the node
+  of readers 7 and 8 at (209.9, 25.7) um, in the empty fifth place of the
+  south row.
+- The candidates follow the FIFO, and the tile settings stay with the word
+  buffer where there is room.
+- Of the paths from the registers outside their channel, 87 to 97% end on
+  the reader's own registers and 1 to 5% on the loader, the configuration or
+  a neighbouring reader. A reader leaves as a group behind its FIFO, and no
+  other unit pulls it.
+- Readers 7 and 8 moved whole into the south row's empty fifth place.
+
+Floorplan 2 therefore holds the leaf FIFO at the mouth and turns the south
+row's read pins to the band. It keeps the channel width and the columns.
+
+Floorplan 2 at placement
+------------------------
+
+Each trial ran ``make ram32-place THREADS=8`` from the derivative's netlist
+in a build folder of its own, with the south row flipped (MX and R180) and
+every other floorplan setting as in floorplan 1. ``make ram32-plan-check``,
+``make ram32-classes`` and the reader map were run on each placed database.
+
+======  ===========================================  ===========  ==========  ========  ===========
+Trial   Reader registers                             Readers in   Channel     Band      Setup at
+                                                     place        density     density   placement
+======  ===========================================  ===========  ==========  ========  ===========
+5       Leaf FIFO fixed at the mouth, 3 um into the  45 to 85%    37.6 to     45.6%     -4.2 ps
+        channel and 7 um into the band                            39.1%
+6       Word buffer fixed beside its read pins,      100%         42.6 to     48.6%     -4.5 ps
+        leaf FIFO fixed in the band at the mouth,                 47.5%
+        the rest pulled into the channel after
+        global placement
+======  ===========================================  ===========  ==========  ========  ===========
+
+In trial 5 the FIFO stayed where it was fixed, but the word buffer left
+instead (0.5% held in readers 0, 1, 4 and 8) for the emptier west column
+(26.0% full) and east region, while other logic filled the channels to
+their 38% share. The fixed FIFO rows took the channel rows beside the read
+pins, and the placer spread the word buffer away from them.
+
+Trial 6 fixed each word bit's three entries in the row beside the bit's read
+pin, the low half's bits on the channel's west face and the high half's on
+its east face, and moved the FIFO wholly into the band, 9.2 to 9.5 um deep.
+After global placement 40 to 175 of each reader's other registers lay
+outside and were moved to the nearest point of the channel before detailed
+placement. Every reader item of the plan check passed, and the map read 100%
+of each reader's registers in its channel and mouth, with the level-1 nodes
+at their columns for columns 1 and 2 (x 40.9 and 81.2 um). The plan check
+failed on chain 3 only, whose flops now end at x 117.5 um, short of its scan
+pins at 118.0 um.
+
+========================  ==========  ==========  =========
+Class at placement, ps    Trial 1     Trial 5     Trial 6
+========================  ==========  ==========  =========
+SRAM read                 +37.3       +45.1       +80.0
+Reader word buffer        +21.5       -1.0        +0.6
+Reader candidates         +59.4       -0.9        +17.4
+Leaf heads to level 2     +7.6        +25.8       -2.8
+Level 1 loop (leaf pop)   +18.1       +0.2        +15.1
+Level 2 loop              +42.5       +31.5       -3.2
+Write bus                 +43.4       +89.4       +63.7
+Clock-gate enables        +45.9       +131.8      +153.2
+West compare              +48.4       +36.3       +36.9
+Any                       -0.5        -4.2        -4.5
+========================  ==========  ==========  =========
+
+With the readers held, each level-2 node joins the heads of two columns
+73 um apart (columns 1 and 3, 2 and 4), and its loop of 18 cells, 17 of them
+RVT before any repair, reads -3.2 ps.
+
 Not met, not checked
 --------------------
 
