@@ -196,3 +196,112 @@ Not checked
   optimistic. At SS the west inputs keep 95.4 ps as a black box and 7.0 ps in
   the flat sign-off run, which also counts the input drivers.
 - Revision B was not built in this first build.
+
+Views under the rebuilt check
+-----------------------------
+
+Until release 1.5 the views were build products only. ``make signoff`` wrote
+them after every level's sign-off run, nothing compared one build's views
+with another's, and every verdict listed ``rebuilt`` as not applicable. The
+abstract, both Liberty views and both SDC files of all seven configurations
+are now committed under ``views/``, copied unchanged from release 1.5's
+build. Each configuration names its five files in three ``[[rebuilt]]``
+entries against its own level's built folder. Each level's sign-off target
+removes that folder and writes the views again, one session at a time,
+just before its sign-off run.
+
+Release 1.5's final databases and streams of all seven levels were copied
+into a scratch build beside a clone of commit bf7f9c8, and no stage ran. For
+each level in turn, the command that its sign-off target now runs,
+``rm -rf FOLDER && make -j 1 views-LEVEL``, wrote the views, and then
+``signoff run signoff/LEVEL.toml --only rebuilt -j 4 --out
+build/signoff_rebuilt_LEVEL`` compared them with the committed files. Every
+target passed its own checks of the views.
+
+=================  ============================  ==============  ==============  =================
+Configuration      Built folder                  Views written   Largest         ``rebuilt``
+                                                                 session
+=================  ============================  ==============  ==============  =================
+``ocg``            ``build/views/a``             7 min 42 s      2.13 GiB        PASS, 5 of 5
+``ocg_revb``       ``build/views/b``             7 min 11 s      2.17 GiB        PASS, 5 of 5
+``ocg_revb_flag``  ``build/views/b_flag``        7 min 46 s      2.16 GiB        PASS, 5 of 5
+``ocg_compact``    ``build/views/compact``       8 min 11 s      2.05 GiB        PASS, 5 of 5
+``ocg_lp``         ``build/views/lp``            7 min 3 s       1.95 GiB        PASS, 5 of 5
+``ocg_fast``       ``build/fast/views/fast``     6 min 58 s      2.23 GiB        PASS, 5 of 5
+``ocg_ram32``      ``build/ram32/views/ram32``   7 min 43 s      2.11 GiB        PASS, 5 of 5
+=================  ============================  ==============  ==============  =================
+
+``ocg_compact``'s run, as the other six read with their own names::
+
+   PASS  rebuilt      5 of 5 items passed, 0 s
+           pass views/ocg_compact/ocg.lef: equals build/views/compact/ocg.lef
+           pass views/ocg_compact/ocg_ff.lib: 0 entries differ from build/views/compact/ocg_ff.lib
+           pass views/ocg_compact/ocg_ss.lib: 0 entries differ from build/views/compact/ocg_ss.lib
+           pass views/ocg_compact/ocg_func.sdc: equals build/views/compact/ocg_func.sdc
+           pass views/ocg_compact/ocg_shift.sdc: equals build/views/compact/ocg_shift.sdc
+   SIGNOFF PARTIAL ocg_compact (not signed off): 1 passed; not run: lock, design, ...
+
+Beside the check, ``cmp`` found all 18 files of each rewritten folder (GDS,
+LEF, netlists, Liberty, SDC and the check reports) equal to release 1.5's,
+and the SPEF files equal but for their ``*DATE`` line. The Liberty views
+therefore repeat exactly, and the check's 1% allowance is not used.
+
+Bad inputs
+~~~~~~~~~~
+
+Each bad input was run once in a second clone, on ``ocg_compact``'s
+rewritten folder, and each run ended with ``SIGNOFF FAIL ocg_compact`` and
+exit status 1.
+
+=====================================================  ==========================
+Input                                                  Items of ``rebuilt``
+=====================================================  ==========================
+Built folder removed, before the views were written    error, 0 of 1 passed
+Committed ``ocg_func.sdc`` with the ``east_ready``     fail, 4 of 5 passed
+maximum input delay at 480 ps instead of 470 ps
+Committed ``ocg_ss.lib`` with the maximum clock tree   fail, 4 of 5 passed
+rise at 412.27 ps instead of 402.27 ps
+=====================================================  ==========================
+
+The check's lines, in the order of the table::
+
+   error run: rebuilt.built: there is no file build/views/compact/ocg.lef
+   fail views/ocg_compact/ocg_func.sdc: differs from build/views/compact/ocg_func.sdc
+   fail views/ocg_compact/ocg_ss.lib: 1 entries differ from build/views/compact/ocg_ss.lib: ocg/core_clk/timing/cell_rise/values (412.26608 against 402.26608)
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+=================================  ==================================  ==================================
+                                   Release 1.5                         Now
+=================================  ==================================  ==================================
+Views in the repository            none                                LEF, Liberty at SS and FF, SDC of
+                                                                       both modes, for each of the seven
+When ``make signoff`` writes       after every sign-off run            in each level's sign-off target,
+the views                                                              into an emptied folder, before
+                                                                       its sign-off run
+``rebuilt`` in a full run          not applicable                      5 items for each configuration
+=================================  ==================================  ==================================
+
+The CI runs name their checks (``--only lock,design,bench,coverage,mutants``
+and ``--early``), so none of them reads the views. ``signoff run
+signoff/ocg.toml --only lock,design`` and ``signoff run
+signoff/ocg_ram32.toml --early`` on release 1.5's netlist both list
+``rebuilt`` as not run. ``signoff validate`` accepts all seven
+configurations, and ``signoff lock`` still passes.
+
+Not checked
+~~~~~~~~~~~
+
+- No ``make signoff`` ran, and no ``signoff-LEVEL`` target ran whole,
+  because each starts the level's final stage. Only the commands that their
+  new steps run were run, level by level.
+- ``make ci`` was not run, because it synthesizes and places. Its sign-off
+  runs were read in the Makefile, and two of them were run as above.
+- The views sessions now run beside other levels' routes in ``make
+  signoff``. One session took at most 2.23 GiB here, and the whole build's
+  least free memory with them was not measured.
+- The check compares the LEF, Liberty and SDC only. The GDS, the netlists
+  and the SPEF files stay build products.
+- ``ocg_ram32``'s committed views are those of its current floorplan and
+  must be written again if its floorplan changes.
