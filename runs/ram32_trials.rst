@@ -365,6 +365,9 @@ Trial   Reader registers                             Readers in   Channel     Ba
         leaf FIFO fixed in the band at the mouth,                 47.5%
         the rest pulled into the channel after
         global placement
+7       As trial 6, with the leaf head in the        100%         42.2 to     48.8%     -4.3 ps
+        FIFO's rows deepest in the band and chain                 47.9%
+        3's scan pins at 114.924 um
 ======  ===========================================  ===========  ==========  ========  ===========
 
 In trial 5 the FIFO stayed where it was fixed, but the word buffer left
@@ -384,24 +387,44 @@ at their columns for columns 1 and 2 (x 40.9 and 81.2 um). The plan check
 failed on chain 3 only, whose flops now end at x 117.5 um, short of its scan
 pins at 118.0 um.
 
-========================  ==========  ==========  =========
-Class at placement, ps    Trial 1     Trial 5     Trial 6
-========================  ==========  ==========  =========
-SRAM read                 +37.3       +45.1       +80.0
-Reader word buffer        +21.5       -1.0        +0.6
-Reader candidates         +59.4       -0.9        +17.4
-Leaf heads to level 2     +7.6        +25.8       -2.8
-Level 1 loop (leaf pop)   +18.1       +0.2        +15.1
-Level 2 loop              +42.5       +31.5       -3.2
-Write bus                 +43.4       +89.4       +63.7
-Clock-gate enables        +45.9       +131.8      +153.2
-West compare              +48.4       +36.3       +36.9
-Any                       -0.5        -4.2        -4.5
-========================  ==========  ==========  =========
+========================  ==========  ==========  =========  =========
+Class at placement, ps    Trial 1     Trial 5     Trial 6    Trial 7
+========================  ==========  ==========  =========  =========
+SRAM read                 +37.3       +45.1       +80.0      +86.9
+Reader word buffer        +21.5       -1.0        +0.6       -1.8
+Reader candidates         +59.4       -0.9        +17.4      +2.7
+Leaf heads to level 2     +7.6        +25.8       -2.8       -1.5
+Level 1 loop (leaf pop)   +18.1       +0.2        +15.1      -0.4
+Level 2 loop              +42.5       +31.5       -3.2       -1.7
+Slot keep                 +21.7       +5.6        +4.6       +2.4
+Write bus                 +43.4       +89.4       +63.7      +45.8
+Clock-gate enables        +45.9       +131.8      +153.2     +73.1
+West compare              +48.4       +36.3       +36.9      +35.5
+Any                       -0.5        -4.2        -4.5       -4.3
+========================  ==========  ==========  =========  =========
 
 With the readers held, each level-2 node joins the heads of two columns
 73 um apart (columns 1 and 3, 2 and 4), and its loop of 18 cells, 17 of them
-RVT before any repair, reads -3.2 ps.
+RVT before any repair, reads -3.2 ps in trial 6.
+
+Trial 7 put the 36 leaf-head registers in the FIFO's rows deepest in the
+band, nearest the level-1 node, and moved ``scan_in[3]`` and
+``scan_out[3]`` from 118.0 to 114.924 um, still over the channel of copies 5
+and 6, in order after ``scan_en`` and 2.6 um inside chain 3's strip. ``make
+ram32-plan-check`` then passed every item, the nine readers included, and
+the west inputs closed by +35.5 ps (at least 15). The reader's own classes
+and the level-1 and level-2 loops read -1.8 to +2.7 ps with ideal clocks and
+RVT logic, short of closing by class, where trial 1 had 7.6 to 59.4 ps. The
+worst path (-4.3 ps) runs from the loader to the west compare. Floorplan 1's
+worst path went from -0.5 ps at placement to +4.7 ps after the tree's
+repair, so trial 7 went on to routing with these classes open, as the best
+of three placements.
+
+The plan check's read-pin item was seen to fail on a bad input: run on
+floorplan 1's placed database of release 1.5, it fails on both halves of
+copies 1, 3, 6 and 8::
+
+   check: FAIL copy 1 u_ram_high read pins within 42.0 um of the band (at most 17.0)
 
 Not met, not checked
 --------------------
