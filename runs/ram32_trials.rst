@@ -368,6 +368,15 @@ Trial   Reader registers                             Readers in   Channel     Ba
 7       As trial 6, with the leaf head in the        100%         42.2 to     48.8%     -4.3 ps
         FIFO's rows deepest in the band and chain                 47.9%
         3's scan pins at 114.924 um
+8       As trial 7, the pulled registers fixed on    87.1 to      not read    not read  -83.6 ps
+        free sites and the rest placed again from    100%
+        where it stood
+9       As trial 7 without the pull, the tile        89.2 to      43.6 to     49.4%     -4.1 ps
+        settings fixed in every third channel row    100%         45.2%
+        17 to 40 um beyond the band
+10      As trial 9, the candidates fixed between     at least     not read    49.8%     -4.3 ps
+        the word buffer's faces 0.5 to 8.5 um        90%
+        beyond the band
 ======  ===========================================  ===========  ==========  ========  ===========
 
 In trial 5 the FIFO stayed where it was fixed, but the word buffer left
@@ -419,6 +428,77 @@ worst path (-4.3 ps) runs from the loader to the west compare. Floorplan 1's
 worst path went from -0.5 ps at placement to +4.7 ps after the tree's
 repair, so trial 7 went on to routing with these classes open, as the best
 of three placements.
+
+Global routing of trial 7's tree, with 50 congestion rounds, had not
+cleared its overflow after 39 rounds and was stopped. A global route of
+three rounds on each placed database, with the flow's layer adjustment,
+shows the cause:
+
+=========  ===========  ==============  ================  ===============
+Placement  HPWL, um     Global route    Usage, M2 to M7   Overflow after
+                        wire, um                          three rounds
+=========  ===========  ==============  ================  ===============
+Trial 1    291,170      453,558         19.7%             0
+Trial 7    430,678      668,370         31.2%             2,166
+Trial 8    407,024      619,273         28.6%             1,334
+Trial 9    398,610      595,129         27.2%             149
+Trial 10   405,594      603,653         27.6%             245
+=========  ===========  ==============  ================  ===============
+
+In trial 7 the overflow lay over the macro beside the south row's empty
+fifth place (743), in the band at the mouths of columns 1, 2 and 4 (716)
+and over the low halves of copies 0, 2 and 3 (639), all on horizontal
+layers.
+The nets over copy 8's high half run from reader 8's tile registers (for
+example ``x_max[9]`` at x 155 um), which the pull had moved into the channel,
+to their logic, which stayed 19 to 27 um east in the empty fifth place. The
+write bus is not the cause: its nets measure 25,487 um of HPWL on floorplan
+1 and 23,649 um on trial 7, and the read nets fall from 14,105 to 7,874 um.
+The growth lies in the nets of the readers' registers (43,872 to 122,175 um)
+and the rest of the logic (207,706 to 276,980 um).
+
+Trial 8 placed the whole design again from where it stood, with the pulled
+registers fixed, so that their logic would follow. That second round is not
+timing-driven in the spare script, and the classes fell to -64.2 ps (word
+buffer), -65.9 ps (leaf heads), -69.5 ps (level 2 loop) and -75.6 ps (slot
+keep), so it was dropped.
+
+Trial 9 dropped the pull and fixed the tile settings (109 to 130 registers a
+reader) before global placement instead, in every third channel row from 17
+to 40 um beyond the band, so that their logic is placed with them. Every
+class but one closed with ideal clocks: word buffer +29.6, candidates +33.2,
+leaf heads +18.1, level 1 loop +17.2, SRAM read +61.3, write bus +80.3 and
+west compare +52.1 ps, with the level 2 loop at -1.7 ps. The overflow after
+three rounds fell to 149. Readers 0 to 3 held 89.2 to 89.5% of their
+registers against 90%, so the tree was built (+4.5 ps of setup at SS and
++7.5 ps of hold at FF after its repair, port registers within 26.2 ps of
+the mean) but the run was stopped at global routing in favour of trial 10.
+
+Trial 10 also fixed each reader's candidates (42 to 44 registers) in every
+other row 0.5 to 8.5 um beyond the band, 4.4 um clear of each channel face.
+``make ram32-plan-check`` passed every item. With ideal clocks:
+
+========================  =========  =========
+Class at placement, ps    Trial 9    Trial 10
+========================  =========  =========
+SRAM read                 +61.3      +43.3
+Reader word buffer        +29.6      -2.9
+Reader candidates         +33.2      +10.6
+Leaf heads to level 2     +18.1      -3.5
+Level 1 loop (leaf pop)   +17.2      +6.7
+Level 2 loop              -1.7       -4.3
+Slot keep                 +16.1      +46.4
+Write bus                 +80.3      +28.3
+Clock-gate enables        +33.2      +78.3
+West compare              +52.1      +45.5
+Any                       -4.1       -4.3
+========================  =========  =========
+
+Holding the readers in their channels costs wire: every floorplan 2
+placement routes about 30% more wire than floorplan 1 (603,653 against
+453,558 um in trial 10), because the configuration's broadcast nets now
+reach into nine channels, up to 40 um from the band, where floorplan 1's
+readers lay together along the band.
 
 The plan check's read-pin item was seen to fail on a bad input: run on
 floorplan 1's placed database of release 1.5, it fails on both halves of
