@@ -469,3 +469,81 @@ coordinate generator specification*, section Derivative: 256x32 memories.
      - The floorplan drop (1.42% on VDD, 1.39% on VSS), the plan check's
        strap count (two pairs on every macro), and sign-off ``ir`` at
        1.36% and 1.38% with 152.4 mW on the workload.
+
+Floorplan 2 of the memory derivative, and views in sign-off
+-----------------------------------------------------------
+
+The plan for a second floorplan of ``ocg_ram32`` and for the hand-off views
+in sign-off was read in the same way, with release 1.5's records, the first
+floorplan's trials and the macro's pin list at hand. Findings M5 to M8 and
+V1 and their fixes are part of *Output coordinate generator specification*,
+section Derivative: 256x32 memories, and of the integration guide's views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M5
+     - A 20 um channel and its mouth hold 72 to 79% of a reader at the
+       placer's density, yet trial 1 placed 0 to 59% of each reader's
+       registers there, so width alone does not explain it.
+     - high
+     - Floorplan 1's placement is mapped reader by reader before any width
+       is set, and floorplan 2 changes only what the map explains.
+     - ``ram32/flow/check/reader_map.py`` on release 1.5's placement: the
+       word buffer stays at its read pins, while the leaf FIFO, 43% of the
+       registers, leaves every channel towards level-1 nodes 37 to 68 um
+       east of their columns (*Trials of the 256x32-memory derivative*,
+       section Reader map of floorplan 1).
+   * - M6
+     - A channel filled at the placer's density repeats trial 4's stretched
+       reader, and the south row's read pins lie 26 to 42 um from the band.
+     - high
+     - The south row is flipped (MX and R180), and each reader's word
+       buffer, leaf FIFO, candidates and tile settings are fixed before
+       global placement, so the reader stays between its read pins and its
+       mouth.
+     - ``make ram32-floorplan2-plan-check`` on trial 10: every item passes,
+       every read-pin group within 16.4 um of the band, the read-pin item
+       failing on floorplan 1 as a bad input. The SRAM read, word buffer and
+       leaf-head classes at placement: +43.3, -2.9 and -3.5 ps. Open: the
+       level 2 loop (-4.3 ps at placement), and the routed figures.
+   * - M7
+     - A split ninth copy puts reader 4's read pins far apart, on one leaf,
+       in an east region with no room.
+     - high
+     - The split is taken only if the widths need the room.
+     - Not taken: the channel rule gives 20.0 um, five copies fit the north
+       row beside an 18.1 um west column and a 22.0 um east region, and no
+       split was built.
+   * - M8
+     - Floorplan 1's routed margins are thin, and floorplan 2 moves pins, so
+       a floorplan that passes at placement and fails after routing would
+       leave no delivered layout.
+     - medium
+     - Floorplan 1's scripts, pins and offsets stay delivered until
+       floorplan 2 passes its own checks and a full sign-off run.
+       Floorplan 2 is built in a tree of its own,
+       ``build/ram32_floorplan2``, from ``ram32/floorplan2``.
+     - Floorplan 1 stays delivered. Trial 10's tree misses the
+       port-register limit (77.8 ps from the mean against 47.2), so no
+       sign-off run of floorplan 2 has been made.
+   * - V1
+     - The views check would run before the views are written, could read
+       another level's files, and would leave both revision B
+       configurations out.
+     - high
+     - Each level's sign-off target rewrites its own views from its final
+       database before its sign-off run, and each configuration, both
+       revision B configurations included, names its own folder in
+       ``[[rebuilt]]``.
+     - ``signoff run --only rebuilt`` on all seven configurations on copies
+       of release 1.5's final databases: PASS, 5 of 5 each. A missing built
+       folder, a changed SDC delay and a changed Liberty figure each fail it
+       (*Hand-off views*, section Views under the rebuilt check). The full
+       check in a release run is open until release 1.6.

@@ -93,3 +93,29 @@ ram32-classes: ram32-tree
 	@test -f $(RAM32)/flow/place/ocg.odb || { echo "classes: $(RAM32)/flow/place/ocg.odb is missing"; exit 1; }
 	cd $(RAM32_TREE) && DB=build/flow/place/ocg.odb SDC=$(SDC) REPORT=build/flow/place/classes.rpt \
 	    $(OPENROAD) flow/check/path_classes.tcl 2>&1 | tee build/flow/place/classes.log | grep -E '^classes:|^[a-zA-Z].*->'
+
+# Reader map of a placed database
+# MAP_DB names another database of the tree, for example build/flow/final/ocg.odb.
+MAP_DB ?= build/flow/place/ocg.odb
+.PHONY: ram32-reader-map
+ram32-reader-map: ram32-tree
+	cd $(RAM32_TREE) && $(OPENDB) flow/check/reader_map.py $(MAP_DB) 2>&1 | grep -E '^map:'
+
+# Floorplan 2 of the derivative
+# Floorplan 2 is built in a tree of its own, build/ram32_floorplan2, where the
+# files under ram32/floorplan2 stand in over the derivative's. Any target runs
+# there as ram32-floorplan2-TARGET, for example make ram32-floorplan2-place.
+# The delivered layout stays floorplan 1 until floorplan 2 passes sign-off.
+RAM32_FP2 := build/ram32_floorplan2
+RAM32_FP2_MAKE := $(MAKE) --no-print-directory -C $(RAM32_FP2)/tree RUN=ram32-floorplan2-$(RUN) \
+	FIFO_DEPTH=$(RAM32_DEPTH) BUMPS=$(RAM32_BUMPS) SIGNOFF_CONFIG=$(RAM32_SIGNOFF)
+
+.PHONY: ram32-floorplan2-tree ram32-floorplan2-reader-map
+ram32-floorplan2-tree:
+	@python3 flow/tree.py $(RAM32_FP2) designs/ocg_ram32.json ram32 ram32/floorplan2
+
+ram32-floorplan2-%: ram32-floorplan2-tree
+	$(RAM32_FP2_MAKE) $*
+
+ram32-floorplan2-reader-map: ram32-floorplan2-tree
+	cd $(RAM32_FP2)/tree && $(OPENDB) flow/check/reader_map.py $(MAP_DB) 2>&1 | grep -E '^map:'

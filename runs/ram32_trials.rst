@@ -374,8 +374,8 @@ Trial   Reader registers                             Readers in   Channel     Ba
 9       As trial 7 without the pull, the tile        89.2 to      43.6 to     49.4%     -4.1 ps
         settings fixed in every third channel row    100%         45.2%
         17 to 40 um beyond the band
-10      As trial 9, the candidates fixed between     at least     not read    49.8%     -4.3 ps
-        the word buffer's faces 0.5 to 8.5 um        90%
+10      As trial 9, the candidates fixed between     95.5 to      44.7 to     49.8%     -4.3 ps
+        the word buffer's faces 0.5 to 8.5 um        99.6%        46.5%
         beyond the band
 ======  ===========================================  ===========  ==========  ========  ===========
 
@@ -476,7 +476,15 @@ the mean) but the run was stopped at global routing in favour of trial 10.
 
 Trial 10 also fixed each reader's candidates (42 to 44 registers) in every
 other row 0.5 to 8.5 um beyond the band, 4.4 um clear of each channel face.
-``make ram32-plan-check`` passed every item. With ideal clocks:
+``make ram32-plan-check`` passed every item. Its scripts stand in
+``ram32/floorplan2``, and ``make ram32-floorplan2-place THREADS=6`` rebuilt
+trial 10's placed database byte for byte in a tree of its own, on which
+``make ram32-floorplan2-plan-check`` ended::
+
+   check: pass reader 0: 95.9% of its 254 um2 of named cells in its channel or within 10 um of its mouth (at least 90%)
+   check: PASS
+
+With ideal clocks:
 
 ========================  =========  =========
 Class at placement, ps    Trial 9    Trial 10
@@ -493,6 +501,24 @@ Clock-gate enables        +33.2      +78.3
 West compare              +52.1      +45.5
 Any                       -4.1       -4.3
 ========================  =========  =========
+
+Trial 10 went on through the tree (``make ram32-final THREADS=8
+ROUTE_THREADS=8``). The tree's repair met setup at SS by +2.8 ps but left
+hold at FF at -12.2 ps for the later stages, and it missed the port
+registers. The west column holds only 11% of its area in cells, so the tree
+offered the west port registers no tap between 303.9 ps (a leaf-split net,
+-30.0 to -9.7 ps from the mean) and 334.9 ps (``clknet_2_3_0``, +37.2 to
++57.4 ps), and the script took the later one with its fastest driver. The
+first flop of chain 1, ``u_config.offset_enable[33]``, which takes
+``scan_in[1]`` through 11 hold buffers, stayed on a leaf 77.8 ps after the
+mean at SS and 65.1 ps at FF::
+
+   cts: west port registers driven by BUFx16f_ASAP7_75t_L, +37.2 to +57.4 ps from the mean at SS
+   clock: core_clk at slow, insertion 353.1 to 509.1 ps, mean 389.1 ps, skew 156.0 ps, port registers within 77.8 ps of the mean (limit 47.2, u_config.offset_enable[33]_reg/CLK)
+
+Both miss the port-register limit of 47.2 ps, which no later stage changes,
+so trial 10 cannot pass sign-off as built. Trial 9's tree had put the west
+port registers at -0.8 to +25.7 ps from the mean with the earlier tap.
 
 Holding the readers in their channels costs wire: every floorplan 2
 placement routes about 30% more wire than floorplan 1 (603,653 against

@@ -191,8 +191,12 @@ and the views of all seven configurations were written (*Release 1.5*).
 revision B configurations on their frozen rows, since a release run allows
 no open row. Later commits add `make figures-LEVEL`, commit the views of
 all seven configurations under `views/` with a `rebuilt` check in each
-configuration, and change documents, but no input of a stage of the seven
-released configurations.
+configuration, add `ocg_ram32`'s floorplan 2 as a tree of its own
+(`ram32/floorplan2`, `make ram32-floorplan2-TARGET`), and change documents,
+but no input of a stage of the seven released configurations. The `rebuilt`
+check has passed on copies of release 1.5's final databases for all seven
+(*Hand-off views*, section Views under the rebuilt check), and has not yet
+run inside a release.
 
 | Target | Limit | Revision A | Revision B, flag | Revision B, both | `ocg_compact` | `ocg_lp` | `ocg_fast` | `ocg_ram32` | Run |
 |---|---|---|---|---|---|---|---|---|---|
@@ -350,12 +354,17 @@ configuration with both changes catches it.
 - `ocg_ram32`'s readers lie east of their channels, not in them and at their
   mouths as the plan asks, so `make ram32-plan-check` fails on all nine (0
   to 59% of each reader's registers in its channel and mouth, against 90%).
-  Four placements were tried: the free placement that the layout keeps,
-  fences on the readers' registers (which kept all other logic out of the
-  channels and did not legalize), a target density of 0.70 (which packed
-  the die's middle), and fences on the readers' cones during global
-  placement only (setup -114.5 ps at placement) (*Trials of the
-  256x32-memory derivative*).
+  Four placements were tried on floorplan 1. The reader map of floorplan 1
+  shows the leaf FIFO, 43% of a reader's registers, leaving every channel
+  towards its level-1 node. Floorplan 2 flips the south row and fixes each
+  reader's word buffer, leaf FIFO, candidates and tile settings before
+  global placement. Its trial 10 passes every plan-check item at placement,
+  but its tree leaves the west port registers 37.2 to 57.4 ps and a chain
+  end 77.8 ps from the mean at SS, against the port-register limit of 47.2,
+  and hold at FF at -12.2 ps before routing, and it routes about 30% more
+  wire than floorplan 1. Floorplan 1 stays the delivered layout until
+  floorplan 2 passes a full sign-off run (*Trials of the 256x32-memory
+  derivative*).
 - `ocg_ram32`'s band uses 88.0% of M2 in its hottest window at global route,
   within revision A's 89.3% but over the design review's 85%, and 90.0% of
   M6 against revision A's 86.8%. The write bus is not steered to M6 by any
