@@ -511,8 +511,10 @@ section Derivative: 256x32 memories, and of the integration guide's views.
      - ``make ram32-floorplan2-plan-check`` on trial 10: every item passes,
        every read-pin group within 16.4 um of the band, the read-pin item
        failing on floorplan 1 as a bad input. The SRAM read, word buffer and
-       leaf-head classes at placement: +43.3, -2.9 and -3.5 ps. Open: the
-       level 2 loop (-4.3 ps at placement), and the routed figures.
+       leaf-head classes at placement: +43.3, -2.9 and -3.5 ps. Not met:
+       global routing ends with 517 overflow after 50 rounds, 407 of it in
+       the band beside the fixed leaf FIFOs, so floorplan 2 is dropped as
+       built and the readers stay open.
    * - M7
      - A split ninth copy puts reader 4's read pins far apart, on one leaf,
        in an east region with no room.
@@ -530,9 +532,10 @@ section Derivative: 256x32 memories, and of the integration guide's views.
        floorplan 2 passes its own checks and a full sign-off run.
        Floorplan 2 is built in a tree of its own,
        ``build/ram32_floorplan2``, from ``ram32/floorplan2``.
-     - Floorplan 1 stays delivered. Trial 10's tree misses the
-       port-register limit (77.8 ps from the mean against 47.2), so no
-       sign-off run of floorplan 2 has been made.
+     - Floorplan 1 stays delivered. Trial 10 did not route (517 overflow
+       after 50 rounds) and its trees miss the port-register limit on chain
+       ends (70.2 to 77.8 ps against 47.2), so no sign-off run of floorplan
+       2 has been made.
    * - V1
      - The views check would run before the views are written, could read
        another level's files, and would leave both revision B

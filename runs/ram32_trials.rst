@@ -520,6 +520,28 @@ Both miss the port-register limit of 47.2 ps, which no later stage changes,
 so trial 10 cannot pass sign-off as built. Trial 9's tree had put the west
 port registers at -0.8 to +25.7 ps from the mean with the earlier tap.
 
+Global routing of trial 10's tree ran all 50 congestion rounds and stopped
+with the overflow left::
+
+   M4              524402        160306           30.57%             7 /  0 / 192
+   Total          3120877        984989           31.56%            20 / 13 / 517
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Of the 517, 407 are horizontal overflow in the band, 189 at x 60 to 70 um
+and 205 at x 150 to 160 um, over the whole band height, at the mouths of
+columns 2 and 4. There each column's two leaf FIFOs take 19 of the band's
+26.2 um, and the band's east-west wires, among them each level-2 node's
+wires between columns 2 and 4, pass through the 7 um between them. Floorplan
+2 as built in trial 10 is therefore not routable, and it is not adopted.
+
+The split that put chain 1's first flop late was one of seven, and it hung
+on a root delay net (``delaynet_3_core_clk``), not a leaf. With the split
+held to leaf nets (``ram32/floorplan2``), the tree on trial 10's placement
+split two leaves only and tapped the west port registers at +7.3 to
++27.5 ps from the mean, but chain 1's last flop,
+``u_config.offset_enable[32]``, then read 70.2 ps from the mean at SS, so the
+chain ends remain open as well.
+
 Holding the readers in their channels costs wire: every floorplan 2
 placement routes about 30% more wire than floorplan 1 (603,653 against
 453,558 um in trial 10), because the configuration's broadcast nets now
@@ -535,10 +557,23 @@ copies 1, 3, 6 and 8::
 Not met, not checked
 --------------------
 
-- The readers do not lie in their own channels and mouths. ``make
-  ram32-plan-check`` fails on all nine (0 to 59% of each reader's registers
-  against 90%), after four placement trials, each with a different cause of
-  failure (above).
+- The readers do not lie in their own channels and mouths in the delivered
+  layout. ``make ram32-plan-check`` fails on all nine (0 to 59% of each
+  reader's registers against 90%), after four placement trials of floorplan
+  1, each with a different cause of failure (above).
+- Floorplan 2, the first attempt at the cause, holds every reader at 95.5 to
+  99.6% at placement (trial 10) but does not route: 517 overflow after 50
+  rounds, 407 of it in the band at the mouths of columns 2 and 4, where the
+  fixed leaf FIFOs leave the band's traffic 7 um. It is dropped as built.
+  Two more attempts are open. The next follows from that overflow, with the
+  leaf FIFO in the channel's rows beside the band rather than in the band.
+- Floorplan 2's tree misses the port-register limit on chain ends (70.2 to
+  77.8 ps from the mean against 47.2) in both trees built on it, and its
+  hold at FF after the tree's repair read -12.2 ps. No floorplan 2 layout
+  was routed in detail, so no routed figure, DRC or sign-off run of it
+  exists.
+- Holding the readers costs about 30% more global-route wire than floorplan
+  1, which the next attempt must also carry.
 - The band's hottest M2 window reads 88.0%, within revision A's 89.3% but
   above the 85% of finding D2, and its M6 reads 90.0% against revision A's
   86.8%, which the write bus over the rows adds.

@@ -358,13 +358,15 @@ configuration with both changes catches it.
   shows the leaf FIFO, 43% of a reader's registers, leaving every channel
   towards its level-1 node. Floorplan 2 flips the south row and fixes each
   reader's word buffer, leaf FIFO, candidates and tile settings before
-  global placement. Its trial 10 passes every plan-check item at placement,
-  but its tree leaves the west port registers 37.2 to 57.4 ps and a chain
-  end 77.8 ps from the mean at SS, against the port-register limit of 47.2,
-  and hold at FF at -12.2 ps before routing, and it routes about 30% more
-  wire than floorplan 1. Floorplan 1 stays the delivered layout until
-  floorplan 2 passes a full sign-off run (*Trials of the 256x32-memory
-  derivative*).
+  global placement. Its trial 10 holds every reader at 95.5 to 99.6% and
+  passes every plan-check item at placement, but global routing ends with
+  517 overflow after 50 rounds, 407 of it in the band where the fixed leaf
+  FIFOs leave the east-west traffic 7 um, and its trees put a chain end
+  70.2 to 77.8 ps from the mean against the port-register limit of 47.2.
+  Floorplan 2 as built is dropped, the first of up to three attempts at the
+  cause, and floorplan 1 stays the delivered layout. The next attempt puts
+  the leaf FIFO in the channel's rows beside the band (*Trials of the
+  256x32-memory derivative*).
 - `ocg_ram32`'s band uses 88.0% of M2 in its hottest window at global route,
   within revision A's 89.3% but over the design review's 85%, and 90.0% of
   M6 against revision A's 86.8%. The write bus is not steered to M6 by any
