@@ -514,7 +514,9 @@ section Derivative: 256x32 memories, and of the integration guide's views.
        leaf-head classes at placement: +43.3, -2.9 and -3.5 ps. Not met:
        global routing ends with 517 overflow after 50 rounds, 407 of it in
        the band beside the fixed leaf FIFOs, so floorplan 2 is dropped as
-       built and the readers stay open.
+       built. The second attempt (trial 11, the whole reader in its channel)
+       routes globally with no overflow but misses setup by 81.2 ps and the
+       band gate (M2 95.7% against 88.0%), so the readers stay open.
    * - M7
      - A split ninth copy puts reader 4's read pins far apart, on one leaf,
        in an east region with no room.
@@ -533,9 +535,9 @@ section Derivative: 256x32 memories, and of the integration guide's views.
        Floorplan 2 is built in a tree of its own,
        ``build/ram32_floorplan2``, from ``ram32/floorplan2``.
      - Floorplan 1 stays delivered. Trial 10 did not route (517 overflow
-       after 50 rounds) and its trees miss the port-register limit on chain
-       ends (70.2 to 77.8 ps against 47.2), so no sign-off run of floorplan
-       2 has been made.
+       after 50 rounds), trial 11 missed setup by 81.2 ps at global route,
+       and their trees miss the port-register limit (53.5 to 77.8 ps
+       against 47.2), so no sign-off run of floorplan 2 has been made.
    * - V1
      - The views check would run before the views are written, could read
        another level's files, and would leave both revision B

@@ -377,6 +377,11 @@ Trial   Reader registers                             Readers in   Channel     Ba
 10      As trial 9, the candidates fixed between     95.5 to      44.7 to     49.8%     -4.3 ps
         the word buffer's faces 0.5 to 8.5 um        99.6%        46.5%
         beyond the band
+11      As trial 10, with the leaf FIFO in the       100%         52.9 to     40.6%     -1.8 ps
+        channel 0 to 16.5 um from the band between   (plan        53.5%
+        the word buffer's faces, the candidates      check PASS)
+        16.5 to 21.5 um and the tile settings 22 to
+        40 um from the band
 ======  ===========================================  ===========  ==========  ========  ===========
 
 In trial 5 the FIFO stayed where it was fixed, but the word buffer left
@@ -542,6 +547,67 @@ split two leaves only and tapped the west port registers at +7.3 to
 ``u_config.offset_enable[32]``, then read 70.2 ps from the mean at SS, so the
 chain ends remain open as well.
 
+Trial 11 is the second attempt. It keeps the band for the level-1 nodes and
+the east-west wires and puts the whole reader in its channel: the word
+buffer beside its read pins as before, the leaf FIFO with its head nearest
+the band in the channel's rows 0 to 16.5 um from the band, between the word
+buffer's two faces (4.4 um clear of each), the candidates beyond it (16.5
+to 21.5 um) and the tile settings in every third row from 22 to 40 um.
+``make ram32-plan-check`` passed every item, the channels fill to 52.9 to
+53.5% and the band falls to 40.6%, and the global route of three rounds on
+its placed database left 4 overflow (639,653 um of wire), against 245 for
+trial 10. With ideal clocks every class closes but the leaf heads:
+
+========================  =========  =========
+Class at placement, ps    Trial 10   Trial 11
+========================  =========  =========
+SRAM read                 +43.3      +47.5
+Reader word buffer        -2.9       +8.2
+Reader candidates         +10.6      +28.3
+Leaf heads to level 2     -3.5       -1.7
+Level 1 loop (leaf pop)   +6.7       +2.2
+Level 2 loop              -4.3       +31.5
+Slot keep                 +46.4      +24.8
+Write bus                 +28.3      +131.0
+Clock-gate enables        +78.3      +89.7
+West compare              +45.5      +43.7
+Any                       -4.3       -1.8
+========================  =========  =========
+
+Its placement measures 454,162 um of HPWL, more than trial 10's 405,594
+um, because the read nets and the reader's own nets grow (14,389 and
+140,382 um) while the band empties. ``ram32/floorplan2`` now holds trial
+11's scripts. Its reserve step, run on trial 11's scan database in the
+tree of ``make ram32-floorplan2-tree``, wrote trial 11's database byte for
+byte. The trial was placed at ``THREADS=6``, and its tree and routing were
+started from that placement with the tree script of trial 10, at
+``THREADS=8``.
+
+The first global route cleared its overflow (0 after 11 rounds, 667,212 um),
+but the rest did not hold:
+
+===================================  ====================================
+Stage of trial 11                    Figure
+===================================  ====================================
+Tree, after repair                   -33.9 ps setup at SS, -17.1 ps hold
+                                     at FF
+Port registers after the tree        53.5 ps from the mean at SS (limit
+                                     47.2), the west ones +39.3 to +53.9 ps
+Global route, before repair          -145.5 ps setup at SS
+Global route, after repair           -81.2 ps setup at SS (TNS -4,252 ps),
+                                     -15.3 ps hold at FF, no overflow
+Band, hottest 5.4 um window          M2 95.7%, M3 94.9%, M6 94.8%
+                                     (floorplan 1: 88.0%, 76.5%, 90.0%)
+===================================  ====================================
+
+The worst paths after repair run from reader 8's ``c_mid[2]`` to its
+``word_data[191]`` (-81.2 ps) and from ``u_config.field_max[30]`` to reader
+3's ``x_above[10]`` (-75.5 ps): the candidates now sit 16.5 to 21.5 um from
+the band, above the word buffer's rows, and the tile settings 22 to 40 um
+deep, far from the configuration's broadcast. With setup 81 ps short and the
+band's hottest M2 window at 95.7% against the gate of 88.0%, detailed routing
+was not started, and the second attempt is dropped at global route.
+
 Holding the readers in their channels costs wire: every floorplan 2
 placement routes about 30% more wire than floorplan 1 (603,653 against
 453,558 um in trial 10), because the configuration's broadcast nets now
@@ -565,8 +631,15 @@ Not met, not checked
   99.6% at placement (trial 10) but does not route: 517 overflow after 50
   rounds, 407 of it in the band at the mouths of columns 2 and 4, where the
   fixed leaf FIFOs leave the band's traffic 7 um. It is dropped as built.
-  Two more attempts are open. The next follows from that overflow, with the
-  leaf FIFO in the channel's rows beside the band rather than in the band.
+- The second attempt (trial 11) puts the whole reader in its channel. It
+  passes the plan check and routes globally with no overflow, but misses
+  setup by 81.2 ps after repair at global route, reads 95.7% in the band's
+  hottest M2 window against 88.0%, and its tree leaves the west port
+  registers up to 53.9 ps after the mean (limit 47.2). It is dropped at
+  global route. One attempt remains. Its causes to meet are the wire that
+  holding the readers adds (about 30% more than floorplan 1), the
+  broadcast paths into the tile settings, and a west column so empty (11%)
+  that the tree has no tap for the west port registers near the mean.
 - Floorplan 2's tree misses the port-register limit on chain ends (70.2 to
   77.8 ps from the mean against 47.2) in both trees built on it, and its
   hold at FF after the tree's repair read -12.2 ps. No floorplan 2 layout

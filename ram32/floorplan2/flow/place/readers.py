@@ -1,4 +1,4 @@
-# Reader registers at the read pins and the channel mouths
+# Reader registers in the channels
 #
 # Run by the spare script's reserve step, with its map of taken sites.
 
@@ -7,7 +7,6 @@ import math
 import re
 
 halo = round(float(setting("macro_halo")) * dbu)
-mouth = round(float(setting("channel_mouth_depth")) * dbu)
 register_pattern = re.compile(r"gen_copy\[(\d+)\]\.u_reader\.(\w+?)(?:\[(\d+)\])?_reg$")
 
 
@@ -119,35 +118,6 @@ def fix_word_buffer(copy, groups):
     return placed
 
 
-def fix_leaf_fifo(copy, groups):
-    """Fix the leaf FIFO in the band at the mouth, the ring bit by bit and the head last."""
-    x0, x1, edge, north = channels[copy][:4]
-    head = groups["leaf_head"]
-    width = len(head)
-    queue = [groups["ring"][entry * width + bit] for bit in range(width) for entry in range(len(groups["ring"]) // width)]
-    queue += [inst for name in setting("reader_fifo_control").split() for _, inst in sorted(groups[name].items())]
-
-    # Put the head deepest in the band, nearest the level-1 node
-    queue += [head[bit] for bit in range(width)]
-    if north:
-        lines = [row_y for row_y in row_ys if row_y + row_height <= edge and row_y >= edge - mouth][::-1]
-    else:
-        lines = [row_y for row_y in row_ys if row_y >= edge and row_y + row_height <= edge + mouth]
-    total = len(queue)
-    used = 0
-    for index, line in enumerate(lines):
-        if not queue:
-            break
-        used += 1
-        spread_in_row(queue, line, x0, x1, math.ceil(len(queue) / max(1, len(lines) - index - 2)))
-    for line in lines:
-        if queue:
-            spread_in_row(queue, line, x0, x1, len(queue))
-    if queue:
-        sys.exit(f"readers: reader {copy}'s mouth has no room for {len(queue)} of its {total} FIFO registers")
-    return total, used
-
-
 def fix_in_channel(copy, groups, names, span, step, margin, label):
     """Fix named registers in every step-th channel row of a span from the band, margin clear of each face."""
     x0, x1, edge, north = channels[copy][:4]
@@ -168,12 +138,12 @@ def fix_in_channel(copy, groups, names, span, step, margin, label):
 
 
 if mode == "reserve":
+    faces = round(float(setting("reader_face_margin")) * dbu)
     for copy, groups in sorted(registers.items()):
-        fifo, lines = fix_leaf_fifo(copy, groups)
         words = fix_word_buffer(copy, groups)
+        fifo = fix_in_channel(copy, groups, "reader_fifo_registers", "reader_fifo_span", 1, faces, "leaf FIFO")
+        candidates = fix_in_channel(copy, groups, "reader_candidate_registers", "reader_candidate_span", 2, faces,
+                                    "candidate")
         tile = fix_in_channel(copy, groups, "reader_tile_registers", "reader_tile_span", 3, 0, "tile")
-        candidates = fix_in_channel(copy, groups, "reader_candidate_registers", "reader_candidate_span", 2,
-                                    round(float(setting("reader_candidate_margin")) * dbu), "candidate")
-        print(f"readers: reader {copy} word buffer, {words} registers beside its read pins, leaf FIFO, "
-              f"{fifo} registers in {lines} rows of its mouth, tile settings, {tile}, and candidates, "
-              f"{candidates} registers in its channel")
+        print(f"readers: reader {copy}, word buffer {words} registers beside its read pins, leaf FIFO {fifo}, "
+              f"candidates {candidates} and tile settings {tile} in its channel")

@@ -364,9 +364,14 @@ configuration with both changes catches it.
   FIFOs leave the east-west traffic 7 um, and its trees put a chain end
   70.2 to 77.8 ps from the mean against the port-register limit of 47.2.
   Floorplan 2 as built is dropped, the first of up to three attempts at the
-  cause, and floorplan 1 stays the delivered layout. The next attempt puts
-  the leaf FIFO in the channel's rows beside the band (*Trials of the
-  256x32-memory derivative*).
+  cause. The second attempt puts the whole reader in its channel (trial 11,
+  the scripts now in `ram32/floorplan2`): it passes the plan check and
+  routes globally with no overflow, but misses setup by 81.2 ps after
+  repair, reads 95.7% in the band's hottest M2 window against 88.0%, and
+  leaves the west port registers up to 53.9 ps after the mean (limit
+  47.2), so it is dropped at global route. One attempt remains, and
+  floorplan 1 stays the delivered layout (*Trials of the 256x32-memory
+  derivative*).
 - `ocg_ram32`'s band uses 88.0% of M2 in its hottest window at global route,
   within revision A's 89.3% but over the design review's 85%, and 90.0% of
   M6 against revision A's 86.8%. The write bus is not steered to M6 by any
