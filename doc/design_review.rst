@@ -516,7 +516,12 @@ section Derivative: 256x32 memories, and of the integration guide's views.
        the band beside the fixed leaf FIFOs, so floorplan 2 is dropped as
        built. The second attempt (trial 11, the whole reader in its channel)
        routes globally with no overflow but misses setup by 81.2 ps and the
-       band gate (M2 95.7% against 88.0%), so the readers stay open.
+       band gate (M2 95.7% against 88.0%). The third (trials 12 to 16, the
+       placer's density at 0.60 and the west interface held beside its
+       pins) passes the plan check, every class and the port-register limit
+       and routes globally with -2.5 ps of setup after repair, but its best
+       trial reads 89.2% against 88.0% in the band, so the readers stay a
+       listed miss.
    * - M7
      - A split ninth copy puts reader 4's read pins far apart, on one leaf,
        in an east region with no room.
@@ -536,8 +541,9 @@ section Derivative: 256x32 memories, and of the integration guide's views.
        ``build/ram32_floorplan2``, from ``ram32/floorplan2``.
      - Floorplan 1 stays delivered. Trial 10 did not route (517 overflow
        after 50 rounds), trial 11 missed setup by 81.2 ps at global route,
-       and their trees miss the port-register limit (53.5 to 77.8 ps
-       against 47.2), so no sign-off run of floorplan 2 has been made.
+       and the third attempt's best trial (15) reads 89.2% in the band's
+       hottest M2 window against 88.0%, so no floorplan 2 layout was routed
+       in detail and no sign-off run of it has been made.
    * - V1
      - The views check would run before the views are written, could read
        another level's files, and would leave both revision B

@@ -609,10 +609,147 @@ band's hottest M2 window at 95.7% against the gate of 88.0%, detailed routing
 was not started, and the second attempt is dropped at global route.
 
 Holding the readers in their channels costs wire: every floorplan 2
-placement routes about 30% more wire than floorplan 1 (603,653 against
+placement up to trial 11 routes about 30% more wire than floorplan 1 (603,653 against
 453,558 um in trial 10), because the configuration's broadcast nets now
 reach into nine channels, up to 40 um from the band, where floorplan 1's
 readers lay together along the band.
+
+Trials 12 to 16 are the third attempt. They keep trial 11's holds and meet
+what the first two attempts left: the channel held the reader's registers
+but not its logic. A reader takes 590.6 um2 after growth, and its channel
+and 10 um mouth 1,040 um2, so it fits there only at a density of 0.57 or
+more, while global placement spread at revision A's 0.45. Trial 11's
+placement, rebuilt with ``make ram32-floorplan2-place THREADS=4`` (setup
+-1.8 ps at placement, as recorded), was measured for the cells on a net with
+one of a reader's registers (its first-level logic): 14 to 23% of each
+reader's lay outside its channel and mouth, 22.4% of reader 8's in the south
+row's empty fifth place. Its tree and a global route of it showed the cost.
+The worst path at global route, -118.1 ps before repair, ran from reader 8's
+``c_mid[2]`` to its ``word_data[122]``, whose multiplexer stood 17 um from
+the register, across the high half, and whose clock arrived 69.5 ps before
+the launching register's. The tree measured the west port registers at
++12.3 to +26.9 ps from the mean on one tap, then ended its search on another
+at +41.3 to +55.9 ps, past the limit of 47.2 ps, because the search keeps
+the last tap that it tried.
+
+Each trial ran ``make ram32-floorplan2-place THREADS=4`` in a build folder of
+its own, from the derivative's netlist, and then ``make
+ram32-floorplan2-route THREADS=4 ROUTE_THREADS=8``, stopped once its global
+route stood; trial 12's tree stage stopped on the port-register limit, so
+its global route was run by hand, with ``flow/route/global.tcl``, on the
+tree's repaired database. ``make ram32-floorplan2-plan-check``, the class
+script (``flow/check/path_classes.tcl``) and the band script
+(``flow/check/band_usage.tcl``) were run on its databases:
+
+=====  ==========================================  ==========  =========  ==========  ==========  ===========
+Trial  Change                                      Plan check  Any class  Tree, after  Global     Band M2,
+                                                               at         repair,     route,      hottest
+                                                               placement  setup/hold  after       window
+                                                                          ps          repair, ps
+=====  ==========================================  ==========  =========  ==========  ==========  ===========
+12     Target density 0.70, the channel's; the     4 chains    -1.2       +3.1/+2.1,  -7.9/-2.6   94.7%
+       tree keeps the tap that measured best       fail,                  chain 0's
+                                                   west                   ends +75.3
+                                                   compare                (47.2)
+                                                   +5.7
+13     As 12, the west interface's registers       4 chains    not read   +3.9/+7.7   -2.6/-1.6   93.0%
+       fixed beside its pins, chain ends may       fail
+       move to a port leaf (reach 60 um), scan
+       pins moved to trial 12's strips
+14     Target density 0.60, scan pins moved to     PASS        +6.4       +5.3/+7.0   -12.9/+1.8  90.1%
+       trial 13's strips (the clock and scan
+       control pins 7.6 um west)
+15     As 14, the leaf FIFO spread over 0 to 22    PASS        +4.1       +0.2/+3.8   -2.5/+0.6   89.2%
+       um from the band, candidates 22 to 27 um,
+       tile settings 28 to 42 um
+16     As 15, each level-2 node's registers fixed  PASS        -1.8       +5.2/+9.9   -15.9/+3.4  92.5%
+       in the band between the crossings of
+       columns 2 and 3 (node 0) and 3 and 4
+       (node 1)
+=====  ==========================================  ==========  =========  ==========  ==========  ===========
+
+Trial 12 held 96.0 to 99.5% of each reader's first-level logic in its
+channel and mouth, and its tree's repair met setup at SS by +3.1 ps and hold
+at FF by +2.1 ps, where trial 11's had missed by -33.9 and -17.1 ps. At 0.70,
+though, the west interface followed its loads from the nearly empty west
+column to x 92 um, 80 um from its pins, and the west compare fell to +5.7 ps
+with ideal clocks (at least 15). The chains' strips, which split the flops
+into equal counts from west to east, moved, so that four chains' scan pins
+lay outside their strips. The tree stopped on the port-register limit:
+chain 0's end flops, spares at the west column's corners, found no leaf
+within the 30 um reach and stayed +64.5 and +75.1 ps from the mean. The
+global route (0 overflow, 512,269 um of wire, against trial 11's 667,212)
+left setup at -7.9 ps after repair, but the band's hottest M2 window read
+94.7%, at the north mouth of column 3. Of the nets with guides in that
+window on M2 and M3, 403 reached unnamed cells only, and of the 256 that
+reached a named register, 193 were the leaf FIFO ring's.
+
+Trial 13 fixed the west interface's 141 registers in every other row of the
+west column beside the west pins before global placement, and its tree let
+a chain end move to a port leaf within 60 um: chain 0's ends then hung on
+the west port leaves at +4.4 ps, and the port registers lay within 18.3 ps
+of the mean. Its global route left setup at -2.6 ps after repair, with the
+band's hottest M2 window at 93.0%. Its chain strips had moved again, by the
+141 fixed flops, and the scan pins were moved for trial 14.
+
+Trial 14 took the density down to 0.60, the first step of 0.05 above the
+reader's bound of 0.57. The plan check passed every item, nine readers at
+97.7 to 100% and eight chains, every class closed with ideal clocks (the
+west compare +29.7 ps, the leaf heads +8.8 ps), the tree's repair met setup
+by +5.3 ps and hold by +7.0 ps with the port registers within 13.6 ps of the
+mean, and the global route had no overflow (537,691 um) and -12.9 ps of
+setup after repair (TNS -37.4 ps), near floorplan 1's -9.5 ps (TNS -43.4 ps)
+in release 1.5. The band's hottest M2 window read 90.1%, at the south mouth
+of column 3, where 109 of the 134 nets on M2 that reached a named register
+were the FIFO ring's. Between the word buffer's faces the FIFO's rows 0 to
+16.5 um from the band were 89 to 91% full, against 46 to 52% in the mouths,
+so trial 15 spread the FIFO over 0 to 22 um, where its rows stood at about
+80%.
+
+Trial 15's global route left setup at -2.5 ps after repair (TNS -5.3 ps)
+and hold at +0.6 ps at FF, with no overflow and 524,649 um of wire (16% more
+than floorplan 1's 453,558 um, where trials 10 and 11 routed about 30%
+more, since the reader's logic now stays with its registers), and the
+band's hottest M2 window fell to 89.2%, now at the crossing of column 3
+(115.6, 59.1 um), away from the mouths. The window's cells were unnamed
+logic and ten of level-2 node 0's registers; its nets with a named register
+were leaf heads (45) and node 0's (26). Global placement had put node 0,
+which joins the heads of columns 1 and 3, on column 3's crossing (its
+registers' centre at 119.3, 56.1 um), beside that column's level-1 node and
+both mouths, 81 um from column 1.
+
+Trial 16 fixed each level-2 node's 160 registers before global placement in
+every other band row between two crossings, node 0 between those of columns
+2 and 3 (x 85.4 to 102.1 um) and node 1 between those of columns 3 and 4
+(x 122.1 to 138.8 um), off any crossing and 55 um from the farther of its
+columns. The plan check passed every item (readers 97.1 to 99.7%), and the
+classes closed with ideal clocks: leaf heads to level 2 +33.1 ps (trial 15:
++4.1), level-2 loop +69.0 ps, west compare +32.7 ps, write bus +51.5 ps,
+clock-gate enables +54.9 ps. The worst path, -1.8 ps, ran from the loader's
+``busy[0]`` to the west interface's ``entry0_in_range[0]``, which no class
+names. But the node's logic gathered round its fixed registers: the global
+route left setup at -15.9 ps after repair (TNS -121.9 ps), and the band's
+hottest M2 window read 92.5%, at 130.9, 59.1 um, between the crossings of
+columns 3 and 4, where node 1's registers stood. The band readings of trials
+12 to 16 (94.7, 93.0, 90.1, 89.2 and 92.5%) had stopped converging, and the
+attempt ended there.
+
+The third attempt therefore misses the band gate too. Its best trial, 15,
+passes every placement item of the plan (the plan check, the classes and the
+west inputs), builds a tree within the port-register limit and routes
+globally with no overflow and -2.5 ps of setup after repair, but its band's
+hottest M2 window reads 89.2% against floorplan 1's 88.0%, the gate that
+floorplan 2 must meet (85% the aim). Floorplan 2 is not adopted. The route
+target went on into detailed routing in trials 13 and 14, and both routes
+were stopped once the band gate had failed, so no routed figure of
+floorplan 2 exists. ``ram32/floorplan2`` holds trial 15's scripts as the
+record of the attempt: ``make ram32-floorplan2-place THREADS=4`` in its own
+tree rebuilt trial 15's floorplan and every placement database byte for
+byte. The cause that stays is the band crossing of each
+column: with the readers held, the leaf heads of both rows, the level-1 node
+and the level-2 node's east-west buses meet there, in 20 um of a 26.2 um
+band, and every trial moved the hottest window from one crossing to the
+next rather than below 88%.
 
 The plan check's read-pin item was seen to fail on a bad input: run on
 floorplan 1's placed database of release 1.5, it fails on both halves of
@@ -627,26 +764,23 @@ Not met, not checked
   layout. ``make ram32-plan-check`` fails on all nine (0 to 59% of each
   reader's registers against 90%), after four placement trials of floorplan
   1, each with a different cause of failure (above).
-- Floorplan 2, the first attempt at the cause, holds every reader at 95.5 to
-  99.6% at placement (trial 10) but does not route: 517 overflow after 50
-  rounds, 407 of it in the band at the mouths of columns 2 and 4, where the
-  fixed leaf FIFOs leave the band's traffic 7 um. It is dropped as built.
-- The second attempt (trial 11) puts the whole reader in its channel. It
-  passes the plan check and routes globally with no overflow, but misses
-  setup by 81.2 ps after repair at global route, reads 95.7% in the band's
-  hottest M2 window against 88.0%, and its tree leaves the west port
-  registers up to 53.9 ps after the mean (limit 47.2). It is dropped at
-  global route. One attempt remains. Its causes to meet are the wire that
-  holding the readers adds (about 30% more than floorplan 1), the
-  broadcast paths into the tile settings, and a west column so empty (11%)
-  that the tree has no tap for the west port registers near the mean.
-- Floorplan 2's tree misses the port-register limit on chain ends (70.2 to
-  77.8 ps from the mean against 47.2) in both trees built on it, and its
-  hold at FF after the tree's repair read -12.2 ps. No floorplan 2 layout
-  was routed in detail, so no routed figure, DRC or sign-off run of it
-  exists.
-- Holding the readers costs about 30% more global-route wire than floorplan
-  1, which the next attempt must also carry.
+- Three attempts at the cause were made on floorplan 2, the south row
+  flipped, and each missed a gate that keeps a floorplan. The first (trial
+  10) held every reader at 95.5 to 99.6% at placement but did not route: 517
+  overflow after 50 rounds, 407 of it in the band at the mouths of columns 2
+  and 4, beside the fixed leaf FIFOs. The second (trial 11) put the whole
+  reader in its channel and routed globally with no overflow, but missed
+  setup by 81.2 ps after repair at global route and read 95.7% in the band's
+  hottest M2 window. The third (trials 12 to 16) set the placer's density to
+  0.60, just above the reader's bound of 0.57, and held the west interface
+  beside its pins; its best trial, 15, passes every placement item, meets
+  the port-register limit and routes globally with no overflow and -2.5 ps
+  of setup after repair, but reads 89.2% in the band's hottest M2 window
+  against the gate of 88.0%. So floorplan 1 stays delivered, and the reader
+  item stays a listed miss with that best figure and its cause, the band
+  crossings where each column's leaf heads and nodes meet.
+- No floorplan 2 layout was routed in detail, so no routed figure, DRC or
+  sign-off run of it exists.
 - The band's hottest M2 window reads 88.0%, within revision A's 89.3% but
   above the 85% of finding D2, and its M6 reads 90.0% against revision A's
   86.8%, which the write bus over the rows adds.

@@ -1,4 +1,4 @@
-# Reader registers in the channels
+# Reader registers in the channels, and the west interface's beside its pins
 #
 # Run by the spare script's reserve step, with its map of taken sites.
 
@@ -137,7 +137,32 @@ def fix_in_channel(copy, groups, names, span, step, margin, label):
     return len(cells)
 
 
+def fix_west_interface():
+    """Fix the west interface's registers in the west column, in every other row beside the west pins."""
+    pattern = re.compile(setting("west_register_pattern"))
+    cells = sorted((inst for inst in block.getInsts() if pattern.match(inst.getName().replace("\\", ""))),
+                   key=lambda inst: inst.getName())
+    pins = [bterm.getBBox() for bterm in block.getBTerms() if bterm.getName().startswith("west_")]
+    if not cells or not pins:
+        sys.exit(f"readers: {len(cells)} west interface registers and {len(pins)} west pins found")
+    x0 = core.xMin()
+    x1 = min(pair["low"].getBBox().xMin() for pair in halves.values()) - halo
+    low = min(pin.yMin() for pin in pins)
+    high = max(pin.yMax() for pin in pins)
+    lines = [row_y for row_y in row_ys if low <= row_y and row_y + row_height <= high][::2]
+    queue = list(cells)
+    for index, line in enumerate(lines):
+        if queue:
+            spread_in_row(queue, line, x0, x1, math.ceil(len(queue) / (len(lines) - index)))
+    if queue:
+        sys.exit(f"readers: the west column has no room for {len(queue)} of {len(cells)} west interface registers")
+    return len(cells), (x1 - x0) / dbu, low / dbu, high / dbu
+
+
 if mode == "reserve":
+    count, width, low, high = fix_west_interface()
+    print(f"readers: {count} west interface registers in the west column's {width:.1f} um, "
+          f"every other row from {low:.1f} to {high:.1f} um beside the west pins")
     faces = round(float(setting("reader_face_margin")) * dbu)
     for copy, groups in sorted(registers.items()):
         words = fix_word_buffer(copy, groups)

@@ -363,13 +363,19 @@ configuration with both changes catches it.
   517 overflow after 50 rounds, 407 of it in the band where the fixed leaf
   FIFOs leave the east-west traffic 7 um, and its trees put a chain end
   70.2 to 77.8 ps from the mean against the port-register limit of 47.2.
-  Floorplan 2 as built is dropped, the first of up to three attempts at the
-  cause. The second attempt puts the whole reader in its channel (trial 11,
-  the scripts now in `ram32/floorplan2`): it passes the plan check and
-  routes globally with no overflow, but misses setup by 81.2 ps after
-  repair, reads 95.7% in the band's hottest M2 window against 88.0%, and
-  leaves the west port registers up to 53.9 ps after the mean (limit
-  47.2), so it is dropped at global route. One attempt remains, and
+  Floorplan 2 as built is dropped, the first of three attempts at the
+  cause. The second puts the whole reader in its channel (trial 11): it
+  passes the plan check and routes globally with no overflow, but misses
+  setup by 81.2 ps after repair and reads 95.7% in the band's hottest M2
+  window against 88.0%. The third (trials 12 to 16) sets the placer's
+  density to 0.60, above the 0.57 at which a reader fits its channel and
+  mouth, holds the west interface beside its pins, and lets the tree keep
+  its best port tap and move chain ends to port leaves. Its best trial, 15
+  (the scripts now in `ram32/floorplan2`), passes every plan-check item and
+  every class at placement, meets the port-register limit, and routes
+  globally with no overflow and -2.5 ps of setup after repair, but reads
+  89.2% in the band's hottest M2 window against the gate of 88.0%. The
+  reader item therefore stays a listed miss after three attempts, and
   floorplan 1 stays the delivered layout (*Trials of the 256x32-memory
   derivative*).
 - `ocg_ram32`'s band uses 88.0% of M2 in its hottest window at global route,
