@@ -556,5 +556,6 @@ section Derivative: 256x32 memories, and of the integration guide's views.
      - ``signoff run --only rebuilt`` on all seven configurations on copies
        of release 1.5's final databases: PASS, 5 of 5 each. A missing built
        folder, a changed SDC delay and a changed Liberty figure each fail it
-       (*Hand-off views*, section Views under the rebuilt check). The full
-       check in a release run is open until release 1.6.
+       (*Hand-off views*, section Views under the rebuilt check). In release
+       1.6's ``make signoff`` it passed 5 of 5 in all seven sign-off runs,
+       each after its level's views were written again (*Release 1.6*).

@@ -180,7 +180,8 @@ Views
 ``make views`` writes the views of each revision into
 ``build/views/<revision>/``. The abstract, both timing views and both SDC
 files of every configuration are also committed under ``views/``, in a
-folder named after the configuration, as release 1.5's build wrote them.
+folder named after the configuration, as the builds of releases 1.5 and 1.6
+wrote them.
 You take those for the top level. Each level's sign-off target writes its
 views again before the sign-off run, whose ``rebuilt`` check fails if a
 committed file no longer matches.

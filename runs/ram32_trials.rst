@@ -639,34 +639,38 @@ route stood; trial 12's tree stage stopped on the port-register limit, so
 its global route was run by hand, with ``flow/route/global.tcl``, on the
 tree's repaired database. ``make ram32-floorplan2-plan-check``, the class
 script (``flow/check/path_classes.tcl``) and the band script
-(``flow/check/band_usage.tcl``) were run on its databases:
+(``flow/check/band_usage.tcl``) were run on its databases, except the class
+script on trial 13, whose column gives the placement stage's worst path,
+the same figure with ideal clocks:
 
-=====  ==========================================  ==========  =========  ==========  ==========  ===========
-Trial  Change                                      Plan check  Any class  Tree, after  Global     Band M2,
-                                                               at         repair,     route,      hottest
-                                                               placement  setup/hold  after       window
-                                                                          ps          repair, ps
-=====  ==========================================  ==========  =========  ==========  ==========  ===========
-12     Target density 0.70, the channel's; the     4 chains    -1.2       +3.1/+2.1,  -7.9/-2.6   94.7%
-       tree keeps the tap that measured best       fail,                  chain 0's
-                                                   west                   ends +75.3
-                                                   compare                (47.2)
-                                                   +5.7
-13     As 12, the west interface's registers       4 chains    not read   +3.9/+7.7   -2.6/-1.6   93.0%
+=====  ==========================================  ==========  =========  ===========  ==========  =========
+Trial  Change                                      Plan check  Any class  Tree, after  Global      Band M2,
+                                                               at         repair,      route,      hottest
+                                                               placement  setup/hold,  after       window
+                                                                          ps           repair, ps
+=====  ==========================================  ==========  =========  ===========  ==========  =========
+12     Target density 0.70, the channel's; the     4 chains    -1.2;      +3.1/+2.1,   -7.9/-2.6   94.7%
+       tree keeps the tap that measured best       fail        west       chain 0's
+                                                               compare    ends +75.3
+                                                               +5.7       (47.2)
+13     As 12, the west interface's registers       4 chains    +1.8       +3.9/+7.7    -2.6/-1.6   93.0%
        fixed beside its pins, chain ends may       fail
        move to a port leaf (reach 60 um), scan
        pins moved to trial 12's strips
-14     Target density 0.60, scan pins moved to     PASS        +6.4       +5.3/+7.0   -12.9/+1.8  90.1%
+14     Target density 0.60, scan pins moved to     PASS        +6.4       +5.3/+7.0    -12.9/+1.8  90.1%
        trial 13's strips (the clock and scan
        control pins 7.6 um west)
-15     As 14, the leaf FIFO spread over 0 to 22    PASS        +4.1       +0.2/+3.8   -2.5/+0.6   89.2%
+15     As 14, the leaf FIFO spread over 0 to 22    PASS        +4.1       +0.2/+3.8    -2.5/+0.6   89.2%
        um from the band, candidates 22 to 27 um,
        tile settings 28 to 42 um
-16     As 15, each level-2 node's registers fixed  PASS        -1.8       +5.2/+9.9   -15.9/+3.4  92.5%
+16     As 15, each level-2 node's registers fixed  PASS        -1.8       +5.2/+9.9    -15.9/+3.4  92.5%
        in the band between the crossings of
        columns 2 and 3 (node 0) and 3 and 4
        (node 1)
-=====  ==========================================  ==========  =========  ==========  ==========  ===========
+=====  ==========================================  ==========  =========  ===========  ==========  =========
+
+``runs/table.csv`` holds the trials' stage figures, rows ``ram32_trial12``
+to ``ram32_trial16``.
 
 Trial 12 held 96.0 to 99.5% of each reader's first-level logic in its
 channel and mouth, and its tree's repair met setup at SS by +3.1 ps and hold

@@ -81,3 +81,18 @@ release_1_5_ram32,global,-9.5,-43.4,6.0,0,,
 release_1_5_ram32,route,10.8,0.0,-5.3,,0,
 release_1_5_ram32,eco,10.9,0.0,5.1,,0,
 release_1_5_ram32,final,10.9,0.0,5.1,,0,14292
+ram32_trial12,place,-1.2,-1.2,15.4,,,
+ram32_trial12,cts,3.1,0.0,2.1,,,
+ram32_trial12,global,-7.9,-40.1,-2.6,0,,
+ram32_trial13,place,1.8,0.0,15.8,,,
+ram32_trial13,cts,3.9,0.0,7.7,,,
+ram32_trial13,global,-2.6,-5.3,-1.6,0,,
+ram32_trial14,place,6.4,0.0,15.2,,,
+ram32_trial14,cts,5.3,0.0,7.0,,,
+ram32_trial14,global,-12.9,-37.4,1.8,0,,
+ram32_trial15,place,4.1,0.0,15.1,,,
+ram32_trial15,cts,0.2,0.0,3.8,,,
+ram32_trial15,global,-2.5,-5.3,0.6,0,,
+ram32_trial16,place,-1.8,-1.8,15.0,,,
+ram32_trial16,cts,5.2,0.0,9.9,,,
+ram32_trial16,global,-15.9,-121.9,3.4,0,,

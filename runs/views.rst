@@ -246,6 +246,15 @@ LEF, netlists, Liberty, SDC and the check reports) equal to release 1.5's,
 and the SPEF files equal but for their ``*DATE`` line. The Liberty views
 therefore repeat exactly, and the check's 1% allowance is not used.
 
+In release 1.6
+~~~~~~~~~~~~~~
+
+Release 1.6's ``make signoff`` ran the check inside each level's sign-off
+target, after the target had deleted and rewritten the level's views from
+its final database, and it passed 5 of 5 items in all seven sign-off runs
+(*Release 1.6*). Compared afterwards with ``cmp``, the 35 committed files
+under ``views/`` equal the files that the release wrote, byte for byte.
+
 Bad inputs
 ~~~~~~~~~~
 

@@ -15,21 +15,25 @@ metal-only revision B, a compact-outline and a low-power derivative, a
 ![Routed ocg](doc/images/ocg_routed.png)
 
 The final layout of revision A, drawn by `make pictures` from the build of
-commit f353b71 (RTL of commit 5c00f18); release 1.5's build drew the same
-file byte for byte. Placement-density and
+commit f353b71 (RTL of commit 5c00f18); the builds of releases 1.5 and 1.6
+drew the same file byte for byte. Placement-density and
 routing-congestion maps of the same run are in `runs/images/`.
 
 ## Status
 
-**Release 1.5** (one `make signoff SIGNOFF_ARGS=--record` from a clean clone
-at commit bf761a0, *Release 1.5*): `SIGNOFF PASS ocg`, `SIGNOFF PASS
+**Release 1.6** (one `make signoff SIGNOFF_ARGS=--record` from a clean clone
+at commit 9c07bb0, *Release 1.6*): `SIGNOFF PASS ocg`, `SIGNOFF PASS
 ocg_compact`, `SIGNOFF PASS ocg_lp`, `SIGNOFF PASS ocg_fast`, `SIGNOFF PASS
 ocg_ram32`, and both revision B configurations `SIGNOFF OPEN` on their
-`frozen` rows only. The command ended with make's status 2, because the project's
-own plan check fails on `ocg_ram32`'s readers (below). The six
-configurations of release 1.4 repeat its verdicts and every recorded figure,
-and `ocg_ram32` repeats its earlier builds'. Every figure in the tables below
-comes from this release's build, except where a row says otherwise.
+`frozen` rows only, each with 29 checks passed: the `rebuilt` check now
+compares each configuration's committed views under `views/` with the views
+that its sign-off target writes afresh from its final database, and passed
+in all seven. The command ended with make's status 2, because the project's
+own plan check fails on `ocg_ram32`'s readers (below). All seven
+configurations repeat release 1.5's verdicts and every recorded figure, so
+the tables below, read on release 1.5's build, stand for this release too;
+`make figures-ram32` read `ocg_ram32`'s table again on this release's build
+with equal figures.
 
 `ocg_compact` is revision A's netlist on a die of 193.536 x 114.480 um
 (22,156 um2, 15.2% smaller), with setup +10.2 ps at SS, hold +4.7 ps at FF
@@ -62,14 +66,16 @@ revision A's 2,453 (*Release 1.4*, section `ocg_fast` against revision A).
 macros on revision A's die, bump plan and west and east pins, with an RTL
 revision of its own in which only the SRAM wrapper changes (*Output
 coordinate generator specification*, section Derivative: 256x32 memories).
-In release 1.5 it gave `SIGNOFF PASS ocg_ram32` with 28 checks, and 29 with
-`record` in its release run: setup +10.9 ps at SS, hold +5.1 ps at FF, port
-registers 21.2 ps from the mean, clock slew 56.0 ps at TT, 152.4 mW on the
-workload (125.9 mW in the macros) and a drop of 1.36% and 1.38%. Every stage
-figure equals those of its two earlier builds. Its own plan check fails on
-the readers, which lie east of their channels rather than in them and at
-their mouths as the plan asks (*Trials of the 256x32-memory derivative*), so
-`make signoff-ram32`, and with it `make signoff`, ends with an error.
+In release 1.6 it gave `SIGNOFF PASS ocg_ram32` with 29 checks, and 30 with
+`record` in its release run, repeating release 1.5's figures: setup +10.9 ps
+at SS, hold +5.1 ps at FF, port registers 21.2 ps from the mean, clock slew
+56.0 ps at TT, 152.4 mW on the workload (125.9 mW in the macros) and a drop
+of 1.36% and 1.38%. Every stage figure equals those of its earlier builds.
+Its own plan check fails on the readers, which lie east of their channels
+rather than in them and at their mouths as the plan asks, so `make
+signoff-ram32`, and with it `make signoff`, ends with an error. Three
+attempts at a second floorplan missed its gates, the best by 1.2 points of
+the band's M2 (*Trials of the 256x32-memory derivative*, and below).
 
 | Figure (release 1.5's build) | Revision A, 943 ps | `ocg_fast`, 800 ps |
 |---|---|---|
@@ -126,7 +132,7 @@ build with equal figures (*Release 1.5*).
 ![Routed ocg_lp](doc/images/ocg_lp_routed.png)
 
 The final layout of `ocg_lp` from release 1.3's build (commit 0930aa0);
-release 1.5's build drew the same file.
+the builds of releases 1.5 and 1.6 drew the same file.
 Its placement-density and routing-congestion maps are in `runs/images/`
 (`ocg_lp_density.png`, `ocg_lp_congestion.png`). The picture of
 `ocg_compact` below, from release 1.2's build, is the same file that release
@@ -137,14 +143,14 @@ Its placement-density and routing-congestion maps are in `runs/images/`
 ![Routed ocg_fast](doc/images/ocg_fast_routed.png)
 
 The final layout of `ocg_fast` from release 1.4's build (commit e46f550),
-drawn by its final stage (release 1.5's drew the same file), with its density and congestion maps drawn by the
+drawn by its final stage (releases 1.5 and 1.6 drew the same file), with its density and congestion maps drawn by the
 commands of `make fast-pictures` from the same build in `runs/images/`
 (`ocg_fast_density.png`, `ocg_fast_congestion.png`).
 
 ![Routed ocg_ram32](doc/images/ocg_ram32_routed.png)
 
 The final layout of `ocg_ram32` from its first build (stage inputs of commit
-ee3e9fd), drawn by its final stage (release 1.5's drew the same file), with its density and congestion maps
+ee3e9fd), drawn by its final stage (releases 1.5 and 1.6 drew the same file), with its density and congestion maps
 drawn by `make ram32-pictures` from the same build in `runs/images/`
 (`ocg_ram32_density.png`, `ocg_ram32_congestion.png`). Each pair of joined
 outlines is two back-to-back halves of neighbouring copies.
@@ -157,7 +163,7 @@ specification*, section RTL freeze).
 from a clean clone at commit f353b71, whose GDS had SHA-256
 `5d0d9978c23f843f8955f3d5c51dcef9081891c7476e688294262097a7483dc0`
 (*Output coordinate generator specification*, section Frozen base). No input
-of its stages has changed since, and releases 1.1 to 1.5 rebuilt it with equal
+of its stages has changed since, and releases 1.1 to 1.6 rebuilt it with equal
 sign-off figures.
 
 **Revision B is not signed off** in either configuration that the next
@@ -171,36 +177,30 @@ spare pins carry no M2 stub, so no spare gate can be wired without one. The
 rows stand in `signoff/pending` as the tool's reading, and `make revb-xor`
 stands in for the item (*Revision B VIA12 landings*).
 
-The sign-off verdicts of release 1.5's `make signoff` were:
+The sign-off verdicts of release 1.6's `make signoff` were:
 
 ```
-SIGNOFF PASS ocg_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS ocg_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS ocg_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS ocg_ram32: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF PASS ocg: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF OPEN ocg_revb_flag (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF OPEN ocg_revb (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+SIGNOFF PASS ocg: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS ocg_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS ocg_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS ocg_ram32: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS ocg_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF OPEN ocg_revb_flag (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record
+SIGNOFF OPEN ocg_revb (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record
 ```
 
-It ran for 217 minutes and ended with make's status 2, because `make
+It ran for 182 minutes and ended with make's status 2, because `make
 ram32-plan-check` fails on the nine readers; every other own check passed
-and the views of all seven configurations were written (*Release 1.5*).
-`signoff run --release` on its build gave `SIGNOFF PASS` with 29 checks for
-`ocg`, `ocg_compact`, `ocg_lp`, `ocg_fast` and `ocg_ram32`. It fails both
-revision B configurations on their frozen rows, since a release run allows
-no open row. Later commits add `make figures-LEVEL`, commit the views of
-all seven configurations under `views/` with a `rebuilt` check in each
-configuration, add `ocg_ram32`'s floorplan 2 as a tree of its own
-(`ram32/floorplan2`, `make ram32-floorplan2-TARGET`), and change documents,
-but no input of a stage of the seven released configurations. The `rebuilt`
-check has passed on copies of release 1.5's final databases for all seven
-(*Hand-off views*, section Views under the rebuilt check), and has not yet
-run inside a release.
+(*Release 1.6*). `signoff run --release` on its build gave `SIGNOFF PASS`
+with 30 checks for `ocg`, `ocg_compact`, `ocg_lp`, `ocg_fast` and
+`ocg_ram32`. It fails both revision B configurations on their frozen rows,
+since a release run allows no open row. Later commits add the third attempt
+at `ocg_ram32`'s readers to `ram32/floorplan2`, a tree of its own that no
+stage of the seven released configurations reads, and change documents.
 
 | Target | Limit | Revision A | Revision B, flag | Revision B, both | `ocg_compact` | `ocg_lp` | `ocg_fast` | `ocg_ram32` | Run |
 |---|---|---|---|---|---|---|---|---|---|
-| Sign-off verdict | PASS | PASS, 28 passed | OPEN on `frozen` only | OPEN on `frozen` only | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed | PASS, 28 passed | `make signoff` |
+| Sign-off verdict | PASS | PASS, 29 passed | OPEN on `frozen` only | OPEN on `frozen` only | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed | `make signoff` |
 | Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 930 at 8 | 930 at 8 | 930 at 8 | 927 at 4, 930 at 8 | 927 at 4 | 915 at 4, 915 at 5 | 927 at 4, 930 at 8 | `make throughput`, sign-off `bench` |
 | Tile latency | at most 14 cycles | 13 | 13 | 13 | 13 | 13 | 14 (one edge added to the SRAM read) | 13 | bench `test=latency` |
 | Setup at SS, 943 ps, 5% OCV | 0 | +2.4 ps | +2.3 ps | +1.1 ps | +10.2 ps | +4.8 ps | +1.5 ps at 800 ps | +10.9 ps | sign-off `slack` |
@@ -389,9 +389,10 @@ configuration with both changes catches it.
   tree, spare, plan-check, layout-figure, stream and power scripts read the
   original and change a named part of its text, so a change to the original
   carries into the derivative, and a moved marker stops the stand-in.
-- Release 1.5's peak memory left 3.5 GB available, with three detailed
-  routes, a sign-off run and an ECO stage side by side (*Release 1.5*). A
-  further level, or more sign-off beside the routes, needs
+- Release 1.6's least available memory was 2.9 GB, with two detailed
+  routes, a 5.4 GB process and, beside the release, a floorplan trial of
+  about 2 GB; release 1.5 had left 3.5 GB with nothing beside it (*Release
+  1.6*). A further level, or more sign-off beside the routes, needs
   `SIGNOFF_ROUTE_SLOTS=2`.
 - Revision A's spare pins are M1 only and carry no M2 stub, so every use of a
   spare gate adds a VIA12, which the sign-off `frozen` check counts as an M1
