@@ -31,9 +31,9 @@ that its sign-off target writes afresh from its final database, and passed
 in all seven. The command ended with make's status 2, because the project's
 own plan check fails on `ocg_ram32`'s readers (below). All seven
 configurations repeat release 1.5's verdicts and every recorded figure, so
-the tables below, read on release 1.5's build, stand for this release too;
-`make figures-ram32` read `ocg_ram32`'s table again on this release's build
-with equal figures.
+the first table below, read on release 1.5's build, stands for this release
+too, and `make figures-a` and `make figures-ram32` read the second again on
+this release's build with equal figures.
 
 `ocg_compact` is revision A's netlist on a die of 193.536 x 114.480 um
 (22,156 um2, 15.2% smaller), with setup +10.2 ps at SS, hold +4.7 ps at FF
@@ -109,7 +109,7 @@ histogram, and `make figures-a` and `make figures-fast` read every row again
 on release 1.5's build with equal figures (*Release 1.5*): `ocg_fast` has 101 endpoints under 20 ps of setup slack at SS
 against revision A's 16, and a median of 372.9 ps against 501.5 ps.
 
-| Figure (release 1.5's build) | Revision A | `ocg_ram32` |
+| Figure (release 1.6's build) | Revision A | `ocg_ram32` |
 |---|---|---|
 | Setup, func, SS / TT / FF | +2.4 / +164.8 / +231.7 ps | +10.9 / +169.8 / +236.6 ps |
 | Hold, func and shift, SS / TT / FF | +21.6 / +11.9 / +4.4 ps | +27.4 / +13.6 / +5.1 ps |
@@ -126,8 +126,9 @@ against revision A's 16, and a median of 372.9 ps against 501.5 ps.
 
 *Trials of the 256x32-memory derivative* gives the whole table with the
 command behind each row, the routed classes and the endpoint histogram, read
-on its first build; `make figures-ram32` read them again on release 1.5's
-build with equal figures (*Release 1.5*).
+on its first build; `make figures-a` and `make figures-ram32` read both
+columns again on the builds of releases 1.5 and 1.6 with equal figures
+(*Release 1.6*).
 
 ![Routed ocg_lp](doc/images/ocg_lp_routed.png)
 
@@ -343,8 +344,9 @@ configuration with both changes catches it.
   paths, Vt, band, spare, layout figures, power breakdown and histogram)
   were read by `make figures-a`, `figures-fast` and `figures-ram32` on
   release 1.5's build once each level was finished, two of them while `make
-  signoff` still wrote views, with a script of a later commit.
-  They are records, not checks of the release.
+  signoff` still wrote views, with a script of a later commit, and
+  `figures-a` and `figures-ram32` again after release 1.6's `make signoff`.
+  They are records, not checks of the releases.
 - `ocg_fast`'s west input nets are held up to their first fork, so that no
   hold delay lands on the compare cone. The tree script puts the west data
   registers' hold delay on their multiplexers' data pins before hold repair,
