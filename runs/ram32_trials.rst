@@ -632,16 +632,19 @@ the launching register's. The tree measured the west port registers at
 at +41.3 to +55.9 ps, past the limit of 47.2 ps, because the search keeps
 the last tap that it tried.
 
-Each trial ran ``make ram32-floorplan2-place THREADS=4`` in a build folder of
-its own, from the derivative's netlist, and then ``make
-ram32-floorplan2-route THREADS=4 ROUTE_THREADS=8``, stopped once its global
-route stood; trial 12's tree stage stopped on the port-register limit, so
-its global route was run by hand, with ``flow/route/global.tcl``, on the
-tree's repaired database. ``make ram32-floorplan2-plan-check``, the class
-script (``flow/check/path_classes.tcl``) and the band script
+Each trial ran ``make ram32-floorplan2-place THREADS=4`` in a build folder
+of its own (``build/ram32_floorplan2`` for trial 12, then
+``RAM32_FP2=build/ram32_fp2b`` and so on), from the derivative's netlist,
+and then ``make ram32-floorplan2-route THREADS=4 ROUTE_THREADS=8``, stopped
+once its global route stood. Each ran on ``ram32/floorplan2`` as it stood
+then, with the change that its row names; only trial 15's scripts are
+committed. Trial 12's tree stage stopped on the port-register limit, so its
+global route was run by hand, with ``flow/route/global.tcl``, on the tree's
+repaired database. ``make ram32-floorplan2-plan-check``, the class script
+(``flow/check/path_classes.tcl``) and the band script
 (``flow/check/band_usage.tcl``) were run on its databases, except the class
-script on trial 13, whose column gives the placement stage's worst path,
-the same figure with ideal clocks:
+script on trial 13, whose column gives the placement stage's worst path, the
+same figure with ideal clocks:
 
 =====  ==========================================  ==========  =========  ===========  ==========  =========
 Trial  Change                                      Plan check  Any class  Tree, after  Global      Band M2,
