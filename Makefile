@@ -319,6 +319,18 @@ throughput:
 config-hold:
 	bash tests/config_hold/run.sh
 
+# First record within the latency limit in each configuration
+# Revision B is patched and its cases regenerated inside the run's own folder.
+LATENCY_CONFIGS ?= a fast lp ram32 revb
+
+.PHONY: latency
+latency:
+	status=0; \
+	for config in $(LATENCY_CONFIGS); do \
+	    bash tests/latency/run.sh $$config build/verif/latency/$$config || status=1; \
+	done; \
+	exit $$status
+
 # The test command of the README
 # The flow part runs on its own pinned thread count beside the function part.
 CI_THREADS ?= 10

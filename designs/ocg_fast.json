@@ -1,6 +1,7 @@
 {
   "top": "ocg",
   "files": [
+    "rtl/ocg_keys.sv",
     "rtl/ocg_sync.sv",
     "rtl/ocg_clock_mux.sv",
     "rtl/ocg_clock_gate.sv",

@@ -1,6 +1,7 @@
 {
   "top": "ocg",
   "files": [
+    "build/revb/src/rtl/ocg_keys.sv",
     "build/revb/src/rtl/ocg_sync.sv",
     "build/revb/src/rtl/ocg_clock_mux.sv",
     "build/revb/src/rtl/ocg_clock_gate.sv",

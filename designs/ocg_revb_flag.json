@@ -1,6 +1,7 @@
 {
   "top": "ocg",
   "files": [
+    "build/revb_flag/src/rtl/ocg_keys.sv",
     "build/revb_flag/src/rtl/ocg_sync.sv",
     "build/revb_flag/src/rtl/ocg_clock_mux.sv",
     "build/revb_flag/src/rtl/ocg_clock_gate.sv",

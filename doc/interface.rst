@@ -68,12 +68,12 @@ asynchronous, and the scan ports, which are used in scan shift only.
      - out
      - 1
      - east
-     - 0 for a record, 1 for a read-back packet.
+     - 0 for a record, 1 for a read-back packet. Driven by flops.
    * - ``east_data``
      - out
      - 80
      - east
-     - Record or read-back packet.
+     - Record or read-back packet. Driven by flops.
    * - ``core_clk``
      - in
      - 1
@@ -172,8 +172,8 @@ Configuration packets may come between the key beats of a tile.
 - Keys whose z lies outside the configured z range (``Z_RANGE``) are removed on
   entry, before any other processing.
 - At most 256 keys of a tile are kept after the z-range filter. Further keys of
-  that tile are discarded, and ``STATUS.oversize`` is set when the beat that
-  holds the first discarded key is accepted.
+  that tile are discarded, and each accepted beat that holds a discarded key
+  sets ``STATUS.oversize``.
 - A tile may hold any number of keys from 0 to 256, odd or even.
 
 Records
@@ -246,8 +246,8 @@ Register map
 ~~~~~~~~~~~~
 
 Boxes (field and core) use the key's field positions: z in [29:22], y in
-[21:11] and x in [10:0]. Bits [31:30] of a box register are ignored on write
-and read as zero.
+[21:11] and x in [10:0]. Bits outside a register's listed bits are ignored on
+write and read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +295,9 @@ and read as zero.
      - Writing loads the slot counter with this value at the start of the next tile.
    * - 7
      - ``STATUS``
-     - [31:0]
+     - [1:0]
      - 0x0000_0000
-     - Read only. Bit 0 ``oversize``, set when a tile had more than 256 keys. Bit 1 ``wrap`` (revision B only), set when the slot counter wraps. The remaining bits are reserved and read as zero. In revision A bits [31:1] are reserved.
+     - Read only. Bit 0 ``oversize``, set when a key is discarded because its tile already holds 256 keys. Bit 1 ``wrap`` (revision B only), set when the slot counter wraps. In revision A bit 1 is reserved and reads as zero.
    * - 8 to 15
      - reserved
      -
@@ -306,7 +306,8 @@ and read as zero.
 
 A minimum above its maximum is legal and leaves no key in bounds for that
 field. ``STATUS.oversize`` is sticky and is cleared by the read-back of
-``STATUS`` that returns it set. A later oversized tile sets it again.
+``STATUS`` that returns it set. A later discarded key sets it again, also one
+of the same tile.
 
 ``STATUS.wrap`` (revision B only) is sticky in the same way. It is set when a
 record takes slot 1048575 and the counter increments to 0, and it is cleared
@@ -416,7 +417,7 @@ the timing at the ports differs.
    * - Read-back of a register written by an earlier packet
      - Returns the written value, also for a ``Z_RANGE`` write that is still pending.
    * - Oversized tile (more than 256 keys after the filter)
-     - The first 256 keys are processed. Later keys of that tile are discarded, ``STATUS.oversize`` is set, and the tile ends normally.
+     - The first 256 keys are processed and the tile ends normally. Later keys of that tile are discarded, and each accepted beat that holds a discarded key sets ``STATUS.oversize``.
    * - Odd key count
      - The last key is processed like any other.
    * - Empty tile, all keys filtered or all records dropped
@@ -462,6 +463,6 @@ is not held to this limit. A clipped record costs the slot assigner no cycle,
 so it delays the next record exactly as a record dropped by the core region
 does.
 
-On the sustained workload of the specification, with ``east_ready`` held high,
-the block produces at least 850 merged records, dropped ones included, per 1000
-cycles.
+On the sustained workload of *Output coordinate generator verification*,
+section Sustained workload, with ``east_ready`` held high, the block produces
+at least 850 merged records, dropped ones included, per 1000 cycles.

@@ -37,7 +37,7 @@ Unit                   Instances  Function
                                   queue of four entries.
 ``ocg_loader``         1          Two-key compaction, the write port of all
                                   nine copies, slot ownership and the
-                                  useful-word records.
+                                  useful-word and start-key records.
 ``ocg_sram``           9          Wrapper of ``fakeram_256x64``. Address is
                                   {slot, word[6:0]}, two keys a word.
 ``ocg_reader``         9          Reads its copy, forms the dx = -1, 0, +1
@@ -51,14 +51,15 @@ Unit                   Instances  Function
 =====================  =========  ==============================================
 
 The clock mux, the clock gates and the reset synchronizer are wrappers
-(``ocg_clock_mux``, ``ocg_clock_gate``, ``ocg_sync``) around kit cells.
+(``ocg_clock_mux``, ``ocg_clock_gate``, ``ocg_sync``) around kit cells. The
+package ``ocg_keys`` holds the field-bound and row-neighbour checks that the
+loader and the readers share.
 
 The leaf FIFO depth is the parameter ``FIFO_DEPTH`` (2 to 8), and it is set to
-8. It was chosen as the depth that brings the cell count nearest the
-48,000-cell estimate. On the RTL with the timing changes, depth 8 synthesizes
-to 49,361 cells and depth 6 to 46,407 (*Cell count by leaf FIFO depth*,
-section After the timing changes). The depth hardly moves the throughput, as
-section Throughput shows.
+7. It is the depth that brings the cell count nearest the 48,000-cell
+estimate: depth 7 synthesizes to 48,572 cells and depth 8 to 50,136 (*Cell
+count by leaf FIFO depth*, section After the first-entry change). The depth
+hardly moves the throughput, as section Throughput shows.
 
 Entries inside the block carry a kind as well as a key. A real entry stands for
 an output key. A bound entry has a zero mask and only tells the next node how
@@ -135,20 +136,59 @@ Useful words
 ~~~~~~~~~~~~
 
 While a tile is loaded, the loader records, for each slot and each of the nine
-readers, three items:
+readers, these items:
 
 - the first word that holds a key with an enabled, in-bound candidate for that
   reader,
 - the last such word,
-- whether any such word exists.
+- whether any such word exists,
+- the key at which the reader starts, with the row-neighbour flags of that key
+  (section First entry).
 
-The checks use the loader's copy of the tile settings in ``ocg_config``. That
-copy follows the live registers outside a tile, holds from the tile's first
-key beat to its last, and keeps each field's bounds one step outside already
-formed. The records take 9 x (7 + 7 + 1) = 135 bits per slot.
+The loader checks each key as its beat arrives, with its copy of the tile
+settings in ``ocg_config``. That copy follows the live registers outside a
+tile, holds from the tile's first key beat to its last, and keeps each field's
+bounds one step outside already formed. A key's nine flags (z, y and x, each
+shifted by -1, 0 and +1, inside the field) travel with it into the write
+register, and at the write each reader combines them with its offset enables
+from the slot's shadow. The records take 9 x (7 + 7 + 1 + 5) = 180 bits per
+slot.
 
-A reader reads from its first useful word to its last useful word and then
-writes its end entry. A reader with no useful word writes only its end entry.
+First entry
+~~~~~~~~~~~
+
+A useful key does not always give its reader an entry. The other key of its
+word can give nothing, and a key whose only in-bound candidate is written by a
+row neighbour gives nothing either. Each reader therefore starts at the first
+key that gives it an entry, which is one of three:
+
+- the first key of the first useful word,
+- the second key of that word,
+- the first key of the next word, when both keys of the first useful word leave
+  their entries to it.
+
+The loader decides at the write of the first useful word, and when the word's
+first key gives nothing, at the next write, which shows the next row neighbour.
+It hands each reader these items with the slot:
+
+=====================  ======================================================
+Item                   Content
+=====================  ======================================================
+``start_half``         The reader starts at the second key of its first word.
+``start_previous``     The previous key lies one or two x steps below the
+                       start key in the same row.
+``start_next``         The next key lies one or two x steps above the second
+                       key of the first word, for a start at that key.
+=====================  ======================================================
+
+The reader loads these flags where it would otherwise have them from the keys
+that it skips, so the start key forms exactly the entries that it would form
+after them. When the reader moves on to the next word, that word becomes its
+first word, and also its last word if no later word is useful. The skipped keys give only
+bound entries, which have nothing to let pass ahead of a reader's first entry.
+
+A reader reads from its first word to its last word and then writes its end
+entry. A reader with no useful word writes only its end entry.
 This covers a reader with all three offsets disabled, a tile at a field edge,
 and keys of a later batch after keys at the field's z maximum. An empty slot
 (no word written) has no useful word for any reader.
@@ -248,9 +288,10 @@ Edge    Stage
 1       Loader write register holds the last word
 2       SRAM write, and the flush word when the filter left a key held
 3       SRAM write of the flush word, slot passes to the readers
-4       First useful word's address sampled by the SRAM
+4       Address of the reader's first word sampled by the SRAM
 5       Reader word buffer
-6       Offsets, bounds and row neighbours into the candidate register
+6       Start key's offsets, bounds and row neighbours into the candidate
+        register
 7       Leaf FIFO head register
 8 - 11  Tree levels 1 to 4, each into the FIFO of the next, the root into the
         slot assigner's input FIFO
@@ -259,12 +300,14 @@ Edge    Stage
 ======  ======================================================================
 
 That is 13 edges in the worst case and 12 without a flush, against the
-specification's limit of 14 in both revisions. The testbench run
-``test=latency`` at commit 5c00f18 measures 13. If you add a register stage
-anywhere on this path, enter it in this table first. Because every reader
-starts at its first useful word, edge 4 holds for tiles at the field edges too.
-No record is held back to mark the end of a tile, so dropped records behind the
-first one do not delay it.
+specification's limit of 14 in both revisions. If you add a register stage
+anywhere on this path, enter it in this table first. Edges 4 and 6 hold for
+every tile, those at the field edges included, because each reader reads first
+the word of its start key and loads that key first (section First entry), so
+its first entry is in its leaf FIFO at edge 7. ``make latency`` measures 13
+over 317 tiles in revision A, revision B with both changes, ``ocg_lp`` and
+``ocg_ram32``. No record is held back to mark the end of a tile, so dropped
+records behind the first one do not delay it.
 
 Throughput
 ----------
@@ -1463,10 +1506,11 @@ Edge    Stage
 1       Loader write register holds the last word
 2       SRAM write, and the flush word when the filter left a key held
 3       SRAM write of the flush word, slot passes to the readers
-4       First useful word's address sampled by the SRAM
+4       Address of the reader's first word sampled by the SRAM
 5       Reader read register (``arriving_data``), added in the speed grade
 6       Reader word buffer
-7       Offsets, bounds and row neighbours into the candidate register
+7       Start key's offsets, bounds and row neighbours into the candidate
+        register
 8       Leaf FIFO head register
 9 - 12  Tree levels 1 to 4, each into the FIFO of the next, the root into the
         slot assigner's input FIFO
@@ -1474,8 +1518,8 @@ Edge    Stage
 14      Slot number and east output register
 ======  ======================================================================
 
-That is 14 edges in the worst case and 13 without a flush, and the bench's
-``test=latency`` measures 14 on the speed grade's RTL. The read credit counts
+That is 14 edges in the worst case and 13 without a flush, and ``make latency``
+measures 14 on the speed grade's RTL. The read credit counts
 the word in the new register, so each reader still holds at most three words.
 The other classes close without a stage, by Vt and sizing at placement.
 

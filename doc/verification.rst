@@ -238,19 +238,39 @@ would cut it. The scene covers x from 0 to 255, y from 0 to 63 and z from 0 to
 - three building walls one voxel thick: y = 3 for x from 20 to 119 (20 voxels
   high), x = 160 for y from 0 to 39 (16 high), and y = 36 for x from 180 to 249
   (24 high),
-- eight cars as open box shells of 4 by 9 voxels in y and x and 3 voxels high,
-- five poles 14 voxels high.
+- eight cars as open box shells of 4 by 9 voxels in y and x and 3 voxels
+  high, with a roof and no floor, whose lowest (y, x) corners are (8, 30),
+  (9, 52), (14, 90), (10, 130), (17, 200), (8, 228), (28, 60) and (30, 110),
+- five poles 14 voxels high at (y, x) = (22, 15), (22, 75), (22, 140),
+  (22, 190) and (26, 240).
 
-Each surface voxel is left empty with a chance of 8% (seed 7), as a lidar
-return is missed. A tile's core region is a box that spans every z and a range
-of rows and columns. Its keys are every scene voxel inside the core box grown
-by one voxel on each side, which is the halo. Core boxes are laid left to
-right along rows that start 14 voxels apart. Each box starts at the next free
-column, and its height (14 rows, or the nearest of 13, 15, 12, 16 and so on up
-to 10 and 18) and width are chosen so that the tile holds exactly 256 keys. A
-start column where no such box exists is skipped. The first 32 tiles form the
-workload, sent back to back, each after two configuration writes that set its
-core region.
+Walls and poles start one voxel above the ground of their own column. A car
+starts one voxel above the ground at its lowest corner. The scene then holds
+21,657 distinct voxels, and each is left empty with a chance of 8%, as a lidar
+return is missed. A voxel takes one value of Python's
+``random.Random(7).random()`` and is left empty when the value is below 0.08,
+so 19,962 voxels remain. The values are drawn in the iteration order of the
+CPython set that holds the scene. That order is not sorted. It follows from
+CPython's tuple hashing and from the order in which ``lidar_scene`` in
+``model/gen_cases.py`` adds the voxels (ground, curb, walls, cars and poles,
+each in the order listed), so that function defines which voxels remain.
+
+A tile's core region is a box that spans every z and a range of rows and
+columns. Its keys are every scene voxel inside the core box grown by one voxel
+on each side, which is the halo. Core boxes are laid left to right along rows
+that start at y = 1, 15, 29 and so on. In each row the first box starts at
+x = 1 and each further box at the next free column. Box heights are tried in
+the order 14, 13, 15, 12, 16, 11, 17, 10 and 18 rows. For each height the box
+takes the narrowest width, ending at x = 254 at most, at which its tile holds
+at least 256 keys, and the first height at which the tile holds exactly 256
+keys is used. A start column where no height gives 256 is skipped. The first
+32 tiles form the workload, 23 from the row at y = 1 and 9 from the row at
+y = 15. They are sent back to back, each after two configuration writes that
+set its core region.
+
+``lidar_tiles`` in the same file cuts the tiles, and ``workload_case`` builds
+the run, which the command in section Case files writes as
+``tests/cases/workload.stim`` and ``tests/cases/workload.exp``.
 
 The figure is N = 1000 x M / C, rounded down, where M is the sum of the
 model's merged record counts (33,771 for the 32 tiles, dropped records
@@ -290,6 +310,55 @@ second batch near the z maximum, the bound tie, a full two-batch tile and,
 for each reader in turn, a tile with only that reader's three offsets
 enabled, sent twice so that it lands in both slots. The run fails on a latency
 above 14 cycles, and the sign-off goal checks the printed figure.
+
+After a second reset the run sends three tiles in which a reader's first
+useful word gives it no entry at once, each twice so that it lands in both
+slots, and then a search over small tiles at the field bounds:
+
+- 13 keys in seven beats, the fifth with lane 0 alone, under a field minimum
+  of (127, 250, 3), whose first record is (127, 1272, 3) with mask bits 0, 1,
+  2 and 10,
+- registers at their reset values, a batch 3 key alone in lane 1 of the first
+  beat and two more in the last,
+- four keys in two beats under a field minimum of (10, 0, 3),
+- 300 tiles of 1 to 12 keys in one or two rows and one to three z planes,
+  each placed at a field bound or one step inside or outside it on every axis,
+  with a random field box, offset enables, batch and lane pattern (seed 61).
+
+In the run's log these are tiles 0 and 1, 2 and 3, 4 and 5, and 6 to 305 of
+the section after the second reset. They add about 13,400 cycles, and the run
+takes about 0.13 s on Verilator.
+
+``tests/latency/run.sh`` builds the bench on Verilator for one configuration,
+runs the latency test and prints each tile's latency as it is measured. The
+configurations are ``a`` (revision A), ``fast``, ``lp``, ``ram32`` and
+``revb``, for which the script patches a copy of the sources with both changes
+and regenerates its cases inside the output folder. The bench stops at the
+first tile over its limit, so the script builds a copy whose limit no tile
+reaches and holds every tile to the bench's limit itself. It fails when a tile
+is over the limit, when the run fails or ends without a result, and when a
+tool or file is missing. The output folder is the second argument or
+``LATENCY_OUT``, else a new temporary folder, and ``LATENCY_THREADS`` (4 unless
+set) gives the build's threads::
+
+    make latency                        # every configuration, in build/verif/latency
+    make latency LATENCY_CONFIGS=fast
+    bash tests/latency/run.sh revb build/verif/latency/revb
+
+On the RTL of commit 2edb4ea the script failed in every configuration. The
+first of the three tiles took 15 cycles, and 16 in ``ocg_fast``. The other two
+took 14, and 15 in ``ocg_fast``. Two of the 280 search tiles that qualify took
+15 cycles in revision A, ``ocg_lp``, ``ocg_ram32`` and revision B, and 16 of
+them took 15 or 16 in ``ocg_fast``. The tiles before the second reset took at
+most 13 cycles, and 14 in ``ocg_fast``.
+
+On the RTL with the first-entry records (*Output coordinate generator
+specification*, section First entry) the script passes in every
+configuration. The worst tile takes 13 cycles in revision A, ``ocg_lp``,
+``ocg_ram32`` and revision B and 14 in ``ocg_fast``, which is the worst case
+of the specification's pipeline tables (a tile that ends with a flush). The
+first tile above takes 13 and 14, the second 13 and 14, and the third, which
+needs no flush, 12 and 13.
 
 Four-state reset check
 ----------------------

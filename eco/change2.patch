@@ -2,23 +2,23 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
 
 --- a/rtl/ocg.sv
 +++ b/rtl/ocg.sv
-@@ -89,6 +89,7 @@
+@@ -88,6 +88,7 @@
      logic             tile_start;
      logic [1:0]       slot_busy;
      logic             oversize;
 +    logic             slot_wrap;
      logic             tile_hold;
-     logic [26:0]      tile_enable;
      logic [29:0]      tile_min;
-@@ -120,6 +121,7 @@
+     logic [29:0]      tile_max;
+@@ -117,6 +118,7 @@
          .tile_start      (tile_start),
          .slot_busy       (slot_busy),
          .oversize        (oversize),
 +        .slot_wrap       (slot_wrap),
          .tile_hold       (tile_hold),
-         .tile_enable     (tile_enable),
          .tile_min        (tile_min),
-@@ -432,7 +434,8 @@
+         .tile_max        (tile_max),
+@@ -442,7 +444,8 @@
          .record_valid  (record_valid),
          .record_data   (record_data),
          .record_end    (record_end),
@@ -30,17 +30,17 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
      // Drive the east port
 --- a/rtl/ocg_config.sv
 +++ b/rtl/ocg_config.sv
-@@ -20,6 +20,9 @@
+@@ -18,6 +18,9 @@
+     input  logic             tile_start,
      input  logic [1:0]       slot_busy,
      input  logic             oversize,
- 
++
 +    // slot counter wrap from the slot assigner
 +    input  logic             slot_wrap,
-+
+ 
      // settings of the tile in the loader
      input  logic             tile_hold,
-     output logic [26:0]      tile_enable,
-@@ -67,6 +70,7 @@
+@@ -65,6 +68,7 @@
      logic [19:0] base_register;
      logic        base_waiting;
      logic        oversize_flag;
@@ -48,7 +48,7 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
      logic [2:0]  started;
  
      // Decode the packet
-@@ -101,7 +105,7 @@
+@@ -99,7 +103,7 @@
              ADDRESS_CORE_MAX: read_value = {2'd0, core_max_register};
              ADDRESS_Z_RANGE: read_value = {16'd0, z_written};
              ADDRESS_SLOT_BASE: read_value = {12'd0, base_register};
@@ -57,7 +57,7 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
              default: read_value = 32'd0;
          endcase
      end
-@@ -161,6 +165,7 @@
+@@ -158,6 +162,7 @@
              base_register <= 20'd0;
              base_waiting <= 1'b0;
              oversize_flag <= 1'b0;
@@ -65,7 +65,7 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
              started <= 3'd0;
          end else begin
              if (z_apply) begin
-@@ -173,10 +178,14 @@
+@@ -170,9 +175,13 @@
              end
              if (read && address == ADDRESS_STATUS) begin
                  oversize_flag <= 1'b0;
@@ -73,16 +73,15 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
              end
              if (oversize) begin
                  oversize_flag <= 1'b1;
-             end
++            end
 +            if (slot_wrap) begin
 +                wrap_flag <= 1'b1;
-+            end
+             end
              if (write) begin
                  case (address)
-                     ADDRESS_CORE_MIN: core_min_register <= value[29:0];
 --- a/rtl/ocg_slot_assigner.sv
 +++ b/rtl/ocg_slot_assigner.sv
-@@ -24,7 +24,10 @@
+@@ -23,7 +23,10 @@
      output logic             record_valid,
      output logic [79:0]      record_data,
      output logic             record_end,
@@ -94,7 +93,7 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
  );
  
      // Queue the root output, head in entry 0
-@@ -198,4 +201,9 @@
+@@ -189,4 +192,9 @@
      assign record_end = k_end;
      assign record_data = {k_end, k_end ? 27'd0 : k_mask, slot, k_end ? 32'd0 : k_key};
  
@@ -126,7 +125,7 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
              return value
          return self.registers.get(address, 0)
  
-@@ -224,6 +227,9 @@
+@@ -222,6 +225,9 @@
                  continue
              word = record_word(out_key, self.slot, masks[out_key])
              self.east.append(EastWord(0, word, index, qualifies and sent == 0))
@@ -138,7 +137,7 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
          self.east.append(EastWord(0, end_word(self.slot), index))
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -52,6 +52,7 @@
+@@ -56,6 +56,7 @@
          self.section_sizes = []
          self.merged = 0
          self.tile_count = 0
@@ -146,7 +145,7 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
  
      def op(self, code, arg=0, beat=None, data=0):
          if beat is not None:
-@@ -64,6 +65,7 @@
+@@ -68,6 +69,7 @@
      def reset(self, cycles=RESET_CYCLES):
          self.close_section()
          self.model = m.OcgModel()
@@ -154,7 +153,7 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
          self.reset_ops.append(len(self.ops))
          self.op(OP_RESET, cycles)
  
-@@ -87,11 +89,18 @@
+@@ -91,11 +93,18 @@
  
      def drain(self, extra_idle=4):
          self.op(OP_WAIT_EAST, len(self.expected) + len(self.model.east))
@@ -173,7 +172,7 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
          self.model.west(beat)
          self.op(OP_BEAT, beat=beat)
          if beat.kind == 0 and beat.last:
-@@ -416,6 +425,11 @@
+@@ -500,6 +509,11 @@
      case.tile(patch(0, 8, 9, 9, 4, 6))
      case.drain(0)
  
@@ -185,10 +184,11 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
      # Oversize and a pending load, then reset with a tile and requests queued
      case.tile(patch(0, 3, 3, 3, 17, 16))
      case.write(m.SLOT_BASE, 0x77)
-@@ -680,6 +694,35 @@
+@@ -763,6 +777,35 @@
+     case.write(m.SLOT_BASE, 0xFFFF0)
      case.tile(patch(0, 40, 40, 40, 2, 2))
      case.tile(small)
- 
++
 +    # Wrap flag read back, then cleared, with the base a few below the top
 +    one = [make_key(0, 40, 40, 40)]
 +    case.read(m.STATUS)
@@ -217,13 +217,12 @@ Revision B change 2, slot counter wrap flag in STATUS bit 1
 +    case.drain(0)
 +    case.read(m.STATUS)
 +    case.read(m.STATUS)
-+
+ 
      # Status clear-on-read
      case.tile(patch(0, 50, 50, 50, 10, 30))
-     case.read(m.STATUS)
 --- a/tests/unit/test_model.py
 +++ b/tests/unit/test_model.py
-@@ -185,5 +185,41 @@
+@@ -157,5 +157,41 @@
          self.assertEqual([w.data & 0xFFFF_FFFF for w in east], [0, 0, 0x3FFF_FFFF])
  
  

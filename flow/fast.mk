@@ -8,7 +8,7 @@
 
 FAST := build/fast
 FAST_TREE := $(FAST)/tree
-FAST_DEPTH := 5
+FAST_DEPTH := 4
 FAST_SIGNOFF := signoff/ocg_fast.toml
 FAST_BUMPS := signoff/ocg.bumps.toml
 FAST_MAKE := $(MAKE) --no-print-directory -C $(FAST_TREE) RUN=fast-$(RUN) FIFO_DEPTH=$(FAST_DEPTH) BUMPS=$(FAST_BUMPS) \

@@ -10,7 +10,7 @@
 
 RAM32 := build/ram32
 RAM32_TREE := $(RAM32)/tree
-RAM32_DEPTH := 8
+RAM32_DEPTH := 7
 RAM32_SIGNOFF := signoff/ocg_ram32.toml
 RAM32_BUMPS := signoff/ocg.bumps.toml
 RAM32_MAKE := $(MAKE) --no-print-directory -C $(RAM32_TREE) RUN=ram32-$(RUN) FIFO_DEPTH=$(RAM32_DEPTH) \

@@ -1,6 +1,6 @@
 # Synthesis
 
-FIFO_DEPTH ?= 8
+FIFO_DEPTH ?= 7
 SYNTH_DIR ?= build/flow/synth
 SYNTH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_PERIOD_PS := $(shell python3 -c 'import json; print(round(1000 * json.load(open("design.json"))["clocks"][0]["target_ns"]))')

@@ -38,6 +38,10 @@ RESET_CYCLES = 4
 FULL_KERNEL = 0x07FF_FFFF
 FULL_BOX = 0x3FFF_FFFF
 
+# Search over small tiles at the field bounds
+BOUND_SEED = 61
+BOUND_TILES = 300
+
 
 class Case:
     """West stimulus and the expected east stream of one bench run"""
@@ -283,6 +287,51 @@ def box_around(keys, rng, margin):
     return make_box(*low), make_box(*high)
 
 
+def key_beat(lane0, lane1, last=0):
+    """Key beat from (batch, z, y, x) lanes, None for a lane left empty"""
+    keep = (lane0 is not None) | (lane1 is not None) << 1
+    data = (make_key(*lane0) if lane0 else 0) | (make_key(*lane1) << 32 if lane1 else 0)
+    return Beat(0, last, keep, data)
+
+
+def bound_tile(rng):
+    """Field box, offset enables and beats of a small tile at the field bounds"""
+    limits = (255, 2047, 2047)
+    size = (rng.randint(1, 3), rng.randint(1, 2), rng.randint(1, 6))
+    field_low, field_high, start = [], [], []
+    for axis in range(3):
+        low = rng.randrange(1, limits[axis] - 40)
+        high = low + rng.choice((rng.randrange(0, 8), rng.randrange(8, 40)))
+
+        # Put the keys at one bound or one step either side of it
+        step = rng.choice((-1, 0, 1))
+        if rng.random() < 0.5:
+            first = low + step
+        else:
+            first = high + step - size[axis] + 1
+        field_low.append(low)
+        field_high.append(high)
+        start.append(max(0, min(first, limits[axis] - size[axis] + 1)))
+    cells = [(dz, dy, dx) for dz in range(size[0]) for dy in range(size[1]) for dx in range(size[2])]
+    batch = rng.randrange(4)
+    keys = sorted(make_key(batch, start[0] + dz, start[1] + dy, start[2] + dx)
+                  for dz, dy, dx in rng.sample(cells, rng.randint(min(2, len(cells)), min(12, len(cells)))))
+    enables = rng.choice((FULL_KERNEL, FULL_KERNEL, rng.getrandbits(27), 7 << 3 * rng.randrange(9),
+                          sum(7 << 3 * reader for reader in range(9) if rng.random() < 0.5)))
+
+    # Pack the keys with random lane patterns
+    beats = []
+    while keys:
+        keep = rng.choice((3, 3, 3, 1, 2)) if len(keys) > 1 else rng.choice((1, 2))
+        if keep == 3:
+            data = keys.pop(0) | keys.pop(0) << 32
+        else:
+            data = keys.pop(0) << (32 if keep == 2 else 0)
+        beats.append(Beat(0, 0, keep, data))
+    beats[-1].last = 1
+    return make_box(*field_low), make_box(*field_high), enables, beats
+
+
 def restore_defaults(case):
     case.write(m.OFFSET_ENABLE, FULL_KERNEL)
     case.write(m.FIELD_MIN, 0)
@@ -381,6 +430,42 @@ def latency_case():
         case.write(m.OFFSET_ENABLE, 7 << 3 * reader)
         one(patch(0, 70, 70, 70, 4, 8))
         one(patch(0, 70, 70, 70, 4, 8))
+    restore_defaults(case)
+
+    # First useful word with no entry at once, from reset and in the other slot
+    case.reset()
+    case.write(m.FIELD_MIN, make_box(127, 250, 3))
+    beats = [key_beat((0, 127, 1273, 3), (0, 127, 1275, 2)),
+             key_beat((0, 127, 1275, 5), (0, 128, 1273, 2)),
+             key_beat((0, 128, 1273, 3), (0, 128, 1273, 4)),
+             key_beat((0, 128, 1273, 5), (0, 128, 1274, 2)),
+             key_beat((0, 128, 1274, 4), None),
+             key_beat((0, 129, 1274, 2), (0, 129, 1274, 4)),
+             key_beat((0, 129, 1274, 5), (0, 129, 1275, 3), last=1)]
+    one(None, beats)
+    one(None, beats)
+    restore_defaults(case)
+
+    # First key alone in lane 1, registers at reset
+    beats = [key_beat(None, (3, 0, 0, 2)), key_beat((3, 1, 1, 3), (3, 2, 2, 2), last=1)]
+    one(None, beats)
+    one(None, beats)
+
+    # Four keys in two beats above a raised field minimum
+    case.write(m.FIELD_MIN, make_box(10, 0, 3))
+    keys = [make_key(0, 10, 102, 3), make_key(0, 11, 100, 2), make_key(0, 11, 100, 3), make_key(0, 11, 100, 4)]
+    one(keys)
+    one(keys)
+    restore_defaults(case)
+
+    # Small tiles at or one step across the field bounds
+    rng = random.Random(BOUND_SEED)
+    for _ in range(BOUND_TILES):
+        field_min, field_max, enables, beats = bound_tile(rng)
+        case.write(m.FIELD_MIN, field_min)
+        case.write(m.FIELD_MAX, field_max)
+        case.write(m.OFFSET_ENABLE, enables)
+        one(None, beats)
     restore_defaults(case)
     return case
 

@@ -21,7 +21,6 @@ module ocg_config (
 
     // settings of the tile in the loader
     input  logic             tile_hold,
-    output logic [26:0]      tile_enable,
     output logic [29:0]      tile_min,
     output logic [29:0]      tile_max,
     output logic [2:0][11:0] tile_below,
@@ -138,7 +137,6 @@ module ocg_config (
     // no adder. The fields are x, y and z from index 0.
     always_ff @(posedge clock) begin
         if (!tile_hold) begin
-            tile_enable <= enable_next;
             tile_min <= field_min_next;
             tile_max <= field_max_next;
             tile_below[0] <= {1'b0, field_min_next[10:0]} - 12'd1;

@@ -95,3 +95,49 @@ stays at 8. The throughput figure hardly moves with the depth: the workload
 run gives 930 at depth 8, 927 at depth 4 and 924 at depth 2 (depths 4 and 2
 were run on a copy of the RTL with the default changed, since the bench does
 not override parameters).
+
+After the first-entry change
+----------------------------
+
+The loader's start-key records (*Output coordinate generator specification*,
+section First entry) added 141 flops and about 700 cells, so the depth was
+chosen again with the same command, over every depth near the estimate, for
+revision A and for the speed grade (whose synthesis runs in its own work tree,
+``make fast-synth FIFO_DEPTH=N``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, ``FIFO_DEPTH``
+     - All cells
+     - Logic cells
+     - Flops
+     - Cell area (um2)
+   * - Revision A, 7
+     - 48,572
+     - 44,646
+     - 8,491
+     - 6,399.5
+   * - Revision A, 8
+     - 50,136
+     - 45,981
+     - 8,824
+     - 6,594.5
+   * - ``ocg_fast``, 4
+     - 46,819
+     - 43,038
+     - 8,104
+     - 6,111.9
+   * - ``ocg_fast``, 5
+     - 49,262
+     - 45,295
+     - 8,428
+     - 6,376.5
+
+Revision A at depth 7 is 572 cells above 48,000 and at depth 8 is 2,136 above,
+so revision A, its revision B configurations, ``ocg_compact`` and
+``ocg_ram32`` (whose RTL differs only in the SRAM wrapper) go to depth 7. The
+speed grade at depth 4 is 1,181 below and at depth 5 1,262 above, so it goes
+to depth 4. The outlines stay as they were: each level's floorplan settings
+hold its core fixed, so a smaller netlist lowers the utilization and does not
+move a die edge, a pin or a bump.

@@ -20,6 +20,9 @@ module ocg_reader #(
     input  logic [1:0][6:0]  last_word,
     input  logic [1:0]       useful,
     input  logic [1:0][8:0]  key_count,
+    input  logic [1:0]       start_half,
+    input  logic [1:0][1:0]  start_previous,
+    input  logic [1:0][1:0]  start_next,
 
     // tile settings by slot
     input  logic [1:0][2:0]  offset_enable,
@@ -41,6 +44,8 @@ module ocg_reader #(
     output logic             clock_enable
 );
 
+    import ocg_keys::*;
+
     localparam int COUNT_WIDTH = $clog2(FIFO_DEPTH + 1);
 
     // Track the stream
@@ -52,7 +57,7 @@ module ocg_reader #(
     logic       arriving;
     logic [1:0] word_count;
     logic       half;
-    logic       prev_valid;
+    logic       next_given;
     logic       end_loaded;
     logic       word_emitted;
 
@@ -109,6 +114,15 @@ module ocg_reader #(
 
     assign start = !active && slot_ready[current_slot] && !done[current_slot];
 
+    // Take the start key's row-neighbour flags of the slot
+    // The loader finds the first key that gives this reader an entry, with the flags that the keys
+    // skipped ahead of it would have left, so the first entry reaches the leaf FIFO at once.
+    logic [1:0] slot_previous;
+    logic [1:0] slot_next;
+
+    assign slot_previous = start_previous[current_slot];
+    assign slot_next = start_next[current_slot];
+
     // Issue reads
     logic       want_read;
     logic [6:0] address_word;
@@ -146,49 +160,12 @@ module ocg_reader #(
         end else begin
             load_key = word_data[0][63:32];
             near_valid = !word_last[0];
-            load_ready = (word_count != 2'd0) && (word_last[0] || word_count >= 2'd2);
+            load_ready = (word_count != 2'd0) && (word_last[0] || word_count >= 2'd2 || next_given);
             word_done = 1'b1;
         end
     end
 
     assign end_ready = active && !end_loaded && !reads_left && !inflight && !arriving && (word_count == 2'd0);
-
-    // Check a field plus offset against its bounds
-    // Compare the field itself against the bounds, so no adder sits in front of a comparator. The
-    // bounds one step outside the field are registered at the tile start.
-    function automatic logic shifted_in(input logic [10:0] value, input int offset,
-                                        input logic [10:0] low, input logic [10:0] high,
-                                        input logic [11:0] below, input logic [11:0] above);
-        logic [11:0] value_wide;
-        logic [11:0] low_wide;
-        logic [11:0] high_wide;
-        value_wide = {1'b0, value};
-        low_wide = {1'b0, low};
-        high_wide = {1'b0, high};
-        if (offset < 0) begin
-            return (value_wide > low_wide) && ((value_wide <= high_wide) || (value_wide == above));
-        end else if (offset > 0) begin
-            return ((value_wide >= low_wide) || (value_wide == below)) && (value_wide < high_wide);
-        end else begin
-            return (value_wide >= low_wide) && (value_wide <= high_wide);
-        end
-    endfunction
-
-    // Check that addend + step equals total
-    // Each bit only needs the carry that its own sum implies, so the check has no carry chain.
-    function automatic logic sum_matches(input logic [11:0] addend, input logic [11:0] step,
-                                         input logic [11:0] total);
-        logic [11:0] carry;
-        logic        match;
-        carry = addend ^ step ^ total;
-        match = !carry[0];
-        for (int position = 0; position < 11; position++) begin
-            match = match && (carry[position+1] == ((addend[position] && step[position]) ||
-                                                    (addend[position] && carry[position]) ||
-                                                    (step[position] && carry[position])));
-        end
-        return match;
-    endfunction
 
     // Apply the offsets and check the field bounds
     // Check both key positions of the head word and select afterwards, to keep the position
@@ -243,8 +220,8 @@ module ocg_reader #(
 
     assign next_gap1 = near_valid && position_gap1[half];
     assign next_gap2 = near_valid && position_gap2[half];
-    assign prev_gap1 = prev_valid && gap1_held;
-    assign prev_gap2 = prev_valid && gap2_held;
+    assign prev_gap1 = gap1_held;
+    assign prev_gap2 = gap2_held;
 
     // Form the candidate masks
     // Output key v is produced by key v if present, else by key v-1, else by key v+1, so every
@@ -369,14 +346,15 @@ module ocg_reader #(
             arriving <= 1'b0;
             word_count <= 2'd0;
             half <= 1'b0;
-            prev_valid <= 1'b0;
+            next_given <= 1'b0;
             end_loaded <= 1'b0;
             word_emitted <= 1'b0;
         end else begin
             if (start) begin
                 active <= 1'b1;
                 reads_left <= useful[current_slot];
-                prev_valid <= 1'b0;
+                half <= start_half[current_slot];
+                next_given <= start_half[current_slot];
                 end_loaded <= 1'b0;
             end
             if (read_request) begin
@@ -387,7 +365,7 @@ module ocg_reader #(
             word_count <= word_count + {1'b0, arriving} - {1'b0, word_pop};
             if (load_word) begin
                 half <= !word_done;
-                prev_valid <= 1'b1;
+                next_given <= 1'b0;
                 word_emitted <= load_any;
             end
             if (load_end) begin
@@ -440,6 +418,9 @@ module ocg_reader #(
             arriving_last <= inflight_last;
             arriving_pair <= inflight_pair;
         end
+        if (start) begin
+            {gap2_held, gap1_held} <= slot_previous;
+        end
         if (load_word) begin
             gap1_held <= next_gap1;
             gap2_held <= next_gap2;
@@ -448,15 +429,9 @@ module ocg_reader #(
 
     // Find the row neighbours of an arriving word
     // Its second key is checked against its first, and its first against the last key of the word
-    // ahead of it, so the head stage reads every gap from a flop. A word that arrives into an empty
-    // buffer never reaches entry 1, where the second pair of flags is used.
-    function automatic logic [1:0] gaps_between(input logic [31:0] key, input logic [31:0] near);
-        logic same_row;
-        same_row = (near[31:11] == key[31:11]);
-        return {same_row && sum_matches({1'b0, key[10:0]}, 12'd2, {1'b0, near[10:0]}),
-                same_row && sum_matches({1'b0, key[10:0]}, 12'd1, {1'b0, near[10:0]})};
-    endfunction
-
+    // ahead of it, so the head stage reads every gap from a flop. A tile start presets the second
+    // pair of entry 1 from the loader, so a reader that starts at the second key of its first word
+    // can load it before the next word arrives.
     logic [31:0] previous_key;
     logic [3:0]  arriving_gaps;
 
@@ -508,6 +483,8 @@ module ocg_reader #(
                 word_last[i] <= arriving_last;
                 word_pair[i] <= arriving_pair;
                 word_gaps[i] <= arriving_gaps;
+            end else if (start && i == 1) begin
+                word_gaps[i][3:2] <= slot_next;
             end
         end
     end

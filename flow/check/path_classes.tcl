@@ -17,8 +17,11 @@ if {[info exists ::env(DB)]} {
     if {[info exists ::env(SPEF)]} {
         puts "classes: $place_input at the slow corner, propagated clocks, parasitics from $::env(SPEF), under $::env(SDC)"
         set ::clock_tree_built 1
+        set ::routed_spef $::env(SPEF)
+
+        # Leave out the keep-stage reserve, a bound of the flow alone, as the sign-off reports do
+        set ::skip_reserve 1
         source flow/place/load.tcl
-        read_spef $::env(SPEF)
     } else {
         puts "classes: $place_input at the slow corner, ideal clocks, placement parasitics, under $::env(SDC)"
         source flow/place/load.tcl

@@ -33,6 +33,14 @@ puts [format "floorplan: %d cells %.1f um2, %d macros %.1f um2" \
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_height [expr {$core_grid_y * round(sqrt($core_area * $core_aspect) / $core_grid_y)}]
 set core_width [expr {$core_grid_x * round($core_area / $core_height / $core_grid_x)}]
+
+# Keep a frozen outline
+# A netlist of a later RTL change must not move the die, its pins or its bumps, so
+# a level that sets a fixed core keeps it whatever its cell area.
+if {[info exists core_fixed_width]} {
+    set core_width $core_fixed_width
+    set core_height $core_fixed_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \

@@ -9,6 +9,13 @@ foreach lef [concat $cell_lefs $macro_lefs] { read_lef $lef }
 source $platform_dir/liberty_suppressions.tcl
 foreach lib $slow_libs { read_liberty $lib }
 read_db $place_input
+
+# Read routed parasitics ahead of the constraints
+# Port delays count from the register nearest the mean clock arrival, which the
+# constraints pick from the parasitics loaded when they are read.
+if {[info exists ::routed_spef]} {
+    read_spef $::routed_spef
+}
 read_sdc $::env(SDC)
 source flow/settings/reserve.tcl
 

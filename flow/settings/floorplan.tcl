@@ -1,8 +1,11 @@
 # Floorplan, pin and power grid settings
 
 # Outline
+# The outline was sized at 52% from the netlist of the RTL freeze and is held since.
 set core_utilization 0.52
 set core_aspect 0.5
+set core_fixed_width 223.776
+set core_fixed_height 110.160
 set core_margin 2.16
 # Rows (0.27 um) and M4 tracks (0.048 um) coincide every 2.16 um, so the core edges
 # and the macros flush with them sit on both.

@@ -90,7 +90,6 @@ module ocg #(
     logic             oversize;
     logic             tile_hold;
     logic             tile_follow;
-    logic [26:0]      tile_enable;
     logic [29:0]      tile_min;
     logic [29:0]      tile_max;
     logic [2:0][11:0] tile_below;
@@ -123,7 +122,6 @@ module ocg #(
         .slot_busy       (slot_busy),
         .oversize        (oversize),
         .tile_hold       (tile_hold),
-        .tile_enable     (tile_enable),
         .tile_min        (tile_min),
         .tile_max        (tile_max),
         .tile_below      (tile_below),
@@ -155,6 +153,9 @@ module ocg #(
     logic [1:0][8:0][6:0] first_word;
     logic [1:0][8:0][6:0] last_word;
     logic [1:0][8:0]      useful;
+    logic [1:0][8:0]      start_half;
+    logic [1:0][8:0][1:0] start_previous;
+    logic [1:0][8:0][1:0] start_next;
 
     ocg_clock_gate u_loader_gate (
         .clock       (clock),
@@ -174,11 +175,11 @@ module ocg #(
         .beat_ready     (key_ready),
         .z_pending      (z_pending),
         .z_apply        (z_apply),
-        .tile_enable    (tile_enable),
         .tile_min       (tile_min),
         .tile_max       (tile_max),
         .tile_below     (tile_below),
         .tile_above     (tile_above),
+        .slot_enable    (offset_enable),
         .tile_hold      (tile_hold),
         .tile_follow    (tile_follow),
         .tile_start     (tile_start),
@@ -195,6 +196,9 @@ module ocg #(
         .first_word     (first_word),
         .last_word      (last_word),
         .useful         (useful),
+        .start_half     (start_half),
+        .start_previous (start_previous),
+        .start_next     (start_next),
         .clock_enable   (loader_enable)
     );
 
@@ -215,12 +219,18 @@ module ocg #(
         logic [1:0][6:0]  reader_first_word;
         logic [1:0][6:0]  reader_last_word;
         logic [1:0]       reader_useful;
+        logic [1:0]       reader_start_half;
+        logic [1:0][1:0]  reader_start_previous;
+        logic [1:0][1:0]  reader_start_next;
 
         for (genvar s = 0; s < 2; s++) begin : gen_slot
             assign reader_offset_enable[s] = offset_enable[s][3*p +: 3];
             assign reader_first_word[s] = first_word[s][p];
             assign reader_last_word[s] = last_word[s][p];
             assign reader_useful[s] = useful[s][p];
+            assign reader_start_half[s] = start_half[s][p];
+            assign reader_start_previous[s] = start_previous[s][p];
+            assign reader_start_next[s] = start_next[s][p];
         end
 
         ocg_sram u_sram (
@@ -255,6 +265,9 @@ module ocg #(
             .first_word    (reader_first_word),
             .last_word     (reader_last_word),
             .useful        (reader_useful),
+            .start_half    (reader_start_half),
+            .start_previous (reader_start_previous),
+            .start_next    (reader_start_next),
             .key_count     (key_count),
             .offset_enable (reader_offset_enable),
             .field_min     (field_min),

@@ -54,13 +54,14 @@ module ocg_config_hold_tb;
 
   // Count last beats held back while a newer setting waits outside the tile copy
   // The probe reads the loader's and configuration's own nets, because the ports do not show
-  // which beat the loader holds. A run that never makes this stall proves nothing, so it fails.
+  // which beat the loader holds. The offset enables of a tile are held in its slot's shadow. A
+  // run that never makes this stall proves nothing, so it fails.
   logic last_held;
   logic setting_changed;
 
   assign last_held = dut.u_loader.in_tile && dut.u_loader.beat_valid && dut.u_loader.beat_last &&
                      !dut.u_loader.take;
-  assign setting_changed = dut.u_config.enable_next != dut.u_config.tile_enable ||
+  assign setting_changed = dut.u_config.enable_next != dut.u_config.offset_enable[dut.u_loader.load_slot] ||
                            dut.u_config.field_min_next != dut.u_config.tile_min ||
                            dut.u_config.field_max_next != dut.u_config.tile_max;
 

@@ -5,11 +5,13 @@
 source base/flow/settings/floorplan.tcl
 
 # Outline
-# The same netlist at 61.45% gives a core of 189.216 x 110.160 um and a die of
-# 193.536 x 114.480 um (22,155.7 um2). The die keeps revision A's height, so the
-# west and east pins keep their offsets.
+# Revision A's netlist of the RTL freeze at 61.45% gave a core of 189.216 x
+# 110.160 um and a die of 193.536 x 114.480 um (22,155.7 um2), which is held fixed.
+# The die keeps revision A's height, so the west and east pins keep their offsets.
 set core_utilization 0.6145
 set core_aspect 0.582
+set core_fixed_width 189.216
+set core_fixed_height 110.160
 
 # Channels
 # Revision A's channel rule asks for about 58 um for channels A to D at this width,
