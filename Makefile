@@ -291,6 +291,7 @@ ci-function:
 	bash tests/fourstate/run.sh
 	bash tests/throughput/run.sh $(THROUGHPUT_DEPTH) $(THROUGHPUT_MIN)
 	bash tests/config_hold/run.sh
+	$(MAKE) --no-print-directory latency
 	signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(FUNCTION_JOBS)
 	signoff validate signoff/ocg_compact.toml
 	$(MAKE) --no-print-directory lp-function
