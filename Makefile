@@ -291,6 +291,7 @@ ci-function:
 	bash tests/fourstate/run.sh
 	bash tests/throughput/run.sh $(THROUGHPUT_DEPTH) $(THROUGHPUT_MIN)
 	bash tests/config_hold/run.sh
+	$(MAKE) --no-print-directory leaf-fill
 	$(MAKE) --no-print-directory latency
 	signoff run signoff/ocg.toml --only lock,design,bench,coverage,mutants --out $(CI)/function -j $(FUNCTION_JOBS)
 	signoff validate signoff/ocg_compact.toml
@@ -319,6 +320,17 @@ throughput:
 .PHONY: config-hold
 config-hold:
 	bash tests/config_hold/run.sh
+
+# Fill every leaf FIFO to its depth and no further
+LEAF_FILL_DESIGNS ?= design.json designs/ocg_lp.json designs/ocg_fast.json designs/ocg_ram32.json
+
+.PHONY: leaf-fill
+leaf-fill:
+	status=0; \
+	for design in $(LEAF_FILL_DESIGNS); do \
+	    bash tests/leaf_fill/run.sh $$design || status=1; \
+	done; \
+	exit $$status
 
 # First record within the latency limit in each configuration
 # Revision B is patched and its cases regenerated inside the run's own folder.

@@ -800,7 +800,8 @@ a tile of 16 keys and right behind it a tile of key beats with a configuration
 write before its last beat. The readers of the first tile start with empty leaf
 FIFOs and take the SRAM port, which holds the loader's write register full. The
 last beat of the second tile then waits two cycles at the head of the input
-buffer while the written value differs from the tile copy. The three rounds
+buffer while the written value differs from the tile copy, or for the offset
+enables from the slot's shadow. The three rounds
 write ``OFFSET_ENABLE`` (the center offset only), ``FIELD_MAX`` and
 ``FIELD_MIN``, and each leaves the last beat's keys useful to fewer readers
 than the tile's own settings do. A round repeats the try with one to five
@@ -825,6 +826,33 @@ Reader (-1, -1) had skipped the last word under the center-only enable, so key
 the work tree: the four-state and throughput runs, the plan check with the
 derivative's ranges, the spare, Vt and scan-shift checks and ``make
 lp-west-check``, which holds the same margins as ``make compact-west-check``.
+
+Leaf FIFO fill
+--------------
+
+The bench compares east words, not the cycles in which they leave, so a fault
+that narrows a leaf FIFO changes no run. The mutation run of the RTL with the
+first-entry records left one such survivor in revision A: bit 1 of
+``leaf_count`` inverted in reader 1's free-space compare, which stops that
+reader at 5 of its 7 entries. The project's own test in ``tests/leaf_fill``
+answers it. It builds the bench in Icarus with a probe as a second top, runs
+``test=backpressure`` from the configuration's design file and watches every
+reader's ``leaf_count``. It passes when the bench run passes, every reader was
+built with the block's ``FIFO_DEPTH``, and every leaf FIFO held exactly
+``FIFO_DEPTH`` entries at least once and never more or an unknown count.
+
+``make leaf-fill``, which ``make ci`` runs, tests revision A, ``ocg_lp``,
+``ocg_fast`` and ``ocg_ram32`` in about 5 s each. Every leaf FIFO of every
+one of the twelve bench runs of revision A fills, and back-pressure fills all
+nine by cycle 161. On a scratch copy of the RTL with that mutation in reader 1
+alone, the bench passed and the test failed with ``LEAF FILL FAIL: reader 1
+held at most 5 of 7 entries`` after this line::
+
+    [leaf_fill] reader 1 (dz -1, dy 0): highest 5 of FIFO_DEPTH 7, never full
+
+A copy with one reader built one entry shorter failed on the reader's
+``FIFO_DEPTH``, and the test fails when a tool or file is missing, on a
+compile error, a crash or its time-out of 300 s.
 
 Review findings
 ---------------
