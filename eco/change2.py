@@ -66,18 +66,21 @@ clear = literal(signals.status_read(query), "status read", status_point)
 reset = literal(signals.reset(query), "reset", status_point)
 
 # Find the read-back bit 1 where it is made
-# Every reader of the bit, inverted copies included, hangs off that net.
+# Every reader of the bit, inverted copies included, hangs off that net. Synthesis
+# may make the bit in either polarity.
 read_value = signals.read_value(query, 1)
 same, opposite = logic.nets(read_value)
 cluster = {net.getId() for net in same + opposite}
 made = [net for net in same + opposite
         if not any(iterm.isInputSignal() and iterm.getNet() is not None and iterm.getNet().getId() in cluster
                    for iterm in driver(net).getInst().getITerms())]
-if len(made) != 1 or made[0].getId() not in {net.getId() for net in same}:
-    fail(f"read-back bit 1 is made on {len(made)} nets, or only inverted")
+if len(made) != 1:
+    fail(f"read-back bit 1 is made on {len(made)} nets")
 read_value_net = made[0]
+read_inverted = read_value_net.getId() not in {net.getId() for net in same}
 read_point = query.center(driver(read_value_net).getInst())
-print(f"eco: read-back bit 1 is made on {read_value_net.getName()} with {len(signal_loads(read_value_net))} loads")
+print(f"eco: read-back bit 1 is made {'inverted ' if read_inverted else ''}on {read_value_net.getName()} "
+      f"with {len(signal_loads(read_value_net))} loads")
 
 # Detect the wrap next to the counter
 wrap_point = midpoint(counter_point, query.center(end_flop))
@@ -126,10 +129,19 @@ change.wire(gate, {"A": flag_inverted, "Y": flag})
 
 read_loads = signal_loads(read_value_net)
 read_with_flag = change.new_net("eco2_read_value_1")
-gate = change.take("AO22x1", read_point, "read-back bit 1")
-change.move_loads(read_loads, read_with_flag)
-change.wire(gate, {"A1": flag, "A2": status_address, "B1": read_value_net, "B2": read_value_net,
-                   "Y": read_with_flag})
+if read_inverted:
+    # Invert the made bit on a spare of its own, whose input stays on the old net
+    read_true = change.new_net("eco2_read_value_1_true")
+    inverter = change.take("INVx1", read_point, "read-back bit 1 true")
+    change.wire(inverter, {"A": read_value_net, "Y": read_true})
+    gate = change.take("AOI21x1", read_point, "read-back bit 1, inverted")
+    change.move_loads(read_loads, read_with_flag)
+    change.wire(gate, {"A1": flag, "A2": status_address, "B": read_true, "Y": read_with_flag})
+else:
+    gate = change.take("AO22x1", read_point, "read-back bit 1")
+    change.move_loads(read_loads, read_with_flag)
+    change.wire(gate, {"A1": flag, "A2": status_address, "B1": read_value_net, "B2": read_value_net,
+                       "Y": read_with_flag})
 
 # Check the new logic against the RTL by simulation
 logic.refresh()
@@ -140,13 +152,15 @@ status_read = signals.status_read(query)
 checks = [
     ("wrap flag D", logic.value(flag_data),
      signals.inverse(signals.reset(query)) & (slot_wrap | (wrap_flag & signals.inverse(status_read)))),
-    ("read-back bit 1", logic.value(read_with_flag), read_value | (wrap_flag & signals.decode(query, 7))),
+    ("read-back bit 1", logic.value(read_with_flag) if not read_inverted
+     else signals.inverse(logic.value(read_with_flag)), read_value | (wrap_flag & signals.decode(query, 7))),
 ]
 for title, found, expected in checks:
     if found != expected:
         fail(f"the {title} logic differs from the RTL")
     print(f"eco: {title} matches the RTL on {WIDTH} random patterns")
-stale = [iterm for iterm in signal_loads(read_value_net) if iterm.getInst().getName() != gate.getName()]
+own = {gate.getName()} | ({inverter.getName()} if read_inverted else set())
+stale = [iterm for iterm in signal_loads(read_value_net) if iterm.getInst().getName() not in own]
 if stale:
     fail(f"{len(stale)} loads still read revision A's read-back bit 1")
 
