@@ -57,7 +57,7 @@ loader and the readers share.
 
 The leaf FIFO depth is the parameter ``FIFO_DEPTH`` (2 to 8), and it is set to
 7. It is the depth that brings the cell count nearest the 48,000-cell
-estimate: depth 7 synthesizes to 48,572 cells and depth 8 to 50,136 (*Cell
+estimate: depth 7 synthesizes to 48,494 cells and depth 8 to 50,073 (*Cell
 count by leaf FIFO depth*, section After the first-entry change). The depth
 hardly moves the throughput, as section Throughput shows.
 
@@ -328,13 +328,16 @@ cycles therefore leave the port free, and the writes mostly fall into them.
 =============  =======================  ==========================================
 Depth          Records per 1000 cycles  Run
 =============  =======================  ==========================================
-8              930                      ``test=workload``, commit 5c00f18
-4              927                      The same run on a copy of the RTL with
-                                        the default depth changed
+8              930                      ``make throughput`` at depth 8, commit
+                                        b1bbc12
+7              929                      ``test=workload`` of the bench, and
+                                        ``make throughput`` at depth 7
+4              927                      ``make throughput``, the same commit
 2              924                      As for depth 4
 =============  =======================  ==========================================
 
-The depth copies are recorded in *Cell count by leaf FIFO depth*. The
+The first-entry records of commit b1bbc12 left every figure as it was at
+commit 5c00f18 (930, 927 and 924 at depths 8, 4 and 2). The
 registered starve flag costs a little, because a stall takes effect one cycle
 late. Before the timing changes of commit 5c00f18, which added it, the workload
 figure was 942.
@@ -368,15 +371,23 @@ Utilization at the outline      52.0%
 Utilization after placement     56% (13,708 um2)
 ==============================  ==========================
 
+The settings hold that core since the RTL freeze (``core_fixed_width`` and
+``core_fixed_height``). On the RTL of commit b1bbc12 at depth 7 ``make
+floorplan`` reads 48,494 cells of 6,394.6 um2, which fill the core at 51.6%.
+
 Placement adds the scan flops, the spare groups and the repair buffers, which
 is why the placed figure is higher.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 5c00f18, and the outline with it. From then on an
+The RTL was frozen at commit 5c00f18, and the outline with it. From then on an
 RTL change needs a reason from a report, a review finding or a failing test,
-and revision B changes only metal. The frozen outline is:
+and revision B changes only metal. One change has been made since: commit
+b1bbc12 lets each reader start at the first key that gives it an entry
+(section First entry), because a tile's first record could miss the latency
+limit (*First entry at once*). Each level's floorplan settings hold its core
+fixed, so the outline stays as frozen:
 
 ==============================  ==========================
 Item                            Value
@@ -1117,12 +1128,14 @@ Die                             193.536 x 114.480 um, 22,155.7 um2
 Core                            189.216 x 110.160 um, 20,843.8 um2
 Core margin                     2.16 um on each side
 Aspect of the core              1.72:1
-Utilization at the outline      61.5%
+Utilization at the outline      61.0% (61.5% at the RTL freeze)
 ==============================  ====================================
 
 The floorplan script sizes the core from a utilization and an aspect, so the
-derivative sets 0.6145 and 0.582, which give exactly this outline for the
-netlist of 6,488.6 um2 and the nine macros of 6,320.2 um2.
+derivative set 0.6145 and 0.582, which gave exactly this outline for the
+netlist of the RTL freeze (6,488.6 um2) and the nine macros of 6,320.2 um2.
+The settings now hold the core fixed, and the netlist of commit b1bbc12
+(6,394.6 um2) fills it at 61.0%.
 
 Channels and columns
 ~~~~~~~~~~~~~~~~~~~~
@@ -1432,12 +1445,10 @@ Size and outline
 ~~~~~~~~~~~~~~~~
 
 The derivative is smaller than the 48,000 cells of the full instance, and
-this is its own size: 42,475 cells synthesized (39,112 of logic), 7,360
-flops and 65 clock gates, against 49,411 cells and 8,683 flops of
-``ocg_compact``. Its netlist and the nine macros take 57.3% of the compact
-core. The floorplan script sizes the core from utilization, which would
-shrink the die, so the derivative's settings hold both sides of the core at
-the compact core whenever the script sets them. The channels, columns, pins,
+this is its own size: 43,783 cells synthesized (40,226 of logic), 7,501
+flops and 65 clock gates, against 48,494 cells and 8,491 flops of
+``ocg_compact`` (commit 1b053ba). Its netlist and the nine macros fill 58.0%
+of the compact core, which the compact settings hold fixed. The channels, columns, pins,
 bump phase, grid, west input margin and placement density are the compact
 derivative's.
 
@@ -1636,12 +1647,13 @@ from 1,077 to 54 for 12% more flop-to-flop distance.
 Size
 ~~~~
 
-This is the derivative's own size. With the read register, depth 8 gives
-52,460 cells and depth 5 gives 47,959 (44,078 of logic, 8,287 flops), the
-nearest to the 48,000-cell estimate, so ``ocg_fast`` uses ``FIFO_DEPTH`` 5.
-The throughput run gives 915 records per 1000 cycles at depth 4, and the
-bench gives 915 at depth 5. The netlist and the nine macros take 50.9% of
-revision A's core, which the derivative's floorplan settings size exactly.
+This is the derivative's own size. With the read register and the
+first-entry records, depth 4 gives 46,805 cells (42,990 of logic, 8,104
+flops) and depth 5 gives 49,356, so depth 4 is the nearest to the
+48,000-cell estimate and ``ocg_fast`` uses ``FIFO_DEPTH`` 4 (*Cell count by
+leaf FIFO depth*, section After the first-entry change). The bench gives 915
+records per 1000 cycles at depth 4. The netlist and the nine macros fill
+50.5% of revision A's core, which revision A's floorplan settings hold.
 
 Derivative: 256x32 memories
 ---------------------------
@@ -1677,15 +1689,16 @@ File                            Change from revision A
 ==============================  ==============================================
 
 The address mux and the chip-enable OR serve both halves, so at
-``FIFO_DEPTH`` 8 the netlist has revision A's 49,411 cells, 8,683 flops and
-6,486.6 um2 (``ocg.count.txt`` of both syntheses), with eighteen macros of
-351.12 um2 that cover revision A's 6,320.2 um2. The
+``FIFO_DEPTH`` 7 the netlist has 48,633 cells and 8,491 flops against
+revision A's 48,494 cells and 8,491 flops (``ocg.count.txt`` of both
+syntheses at commit 1b053ba), with eighteen macros of 351.12 um2 that cover
+revision A's 6,320.2 um2. The
 project's model of the macro, ``ram32/rtl/models/fakeram7_256x32.sv``, writes
 as the Liberty view's ``memory_write`` does. The kit's own Verilog view ORs
 the new data into the old word, and the locked bench fails all twelve of its
 runs on a model that does so. Latency, throughput and the outputs are
-revision A's (tile latency 13 cycles, 930 records per 1000 cycles at depth
-8 and 927 at depth 4).
+revision A's (tile latency 13 cycles, 929 records per 1000 cycles at depth
+7 and 927 at depth 4).
 
 Channels
 ~~~~~~~~

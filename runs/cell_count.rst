@@ -100,10 +100,11 @@ After the first-entry change
 ----------------------------
 
 The loader's start-key records (*Output coordinate generator specification*,
-section First entry) added 141 flops and about 700 cells, so the depth was
-chosen again with the same command, over every depth near the estimate, for
-revision A and for the speed grade (whose synthesis runs in its own work tree,
-``make fast-synth FIFO_DEPTH=N``):
+section First entry) added 141 flops and about 660 cells at depth 8, so the
+depth was chosen again with the same command, over every depth near the
+estimate, for revision A and for the speed grade, whose synthesis runs in its
+own work tree (``make fast-synth FAST_DEPTH=N``). The counts are those of the
+RTL of commit 1b053ba, from a clone of it:
 
 .. list-table::
    :header-rows: 1
@@ -114,30 +115,30 @@ revision A and for the speed grade (whose synthesis runs in its own work tree,
      - Flops
      - Cell area (um2)
    * - Revision A, 7
-     - 48,572
-     - 44,646
+     - 48,494
+     - 44,560
      - 8,491
-     - 6,399.5
+     - 6,398.6
    * - Revision A, 8
-     - 50,136
-     - 45,981
+     - 50,073
+     - 46,018
      - 8,824
-     - 6,594.5
+     - 6,587.3
    * - ``ocg_fast``, 4
-     - 46,819
-     - 43,038
+     - 46,805
+     - 42,990
      - 8,104
-     - 6,111.9
+     - 6,117.6
    * - ``ocg_fast``, 5
-     - 49,262
-     - 45,295
+     - 49,356
+     - 45,334
      - 8,428
-     - 6,376.5
+     - 6,380.4
 
-Revision A at depth 7 is 572 cells above 48,000 and at depth 8 is 2,136 above,
+Revision A at depth 7 is 494 cells above 48,000 and at depth 8 is 2,073 above,
 so revision A, its revision B configurations, ``ocg_compact`` and
 ``ocg_ram32`` (whose RTL differs only in the SRAM wrapper) go to depth 7. The
-speed grade at depth 4 is 1,181 below and at depth 5 1,262 above, so it goes
+speed grade at depth 4 is 1,195 below and at depth 5 1,356 above, so it goes
 to depth 4. The outlines stay as they were: each level's floorplan settings
 hold its core fixed, so a smaller netlist lowers the utilization and does not
 move a die edge, a pin or a bump.

@@ -8,7 +8,7 @@ a tree of eight compare-select nodes so that every output coordinate appears
 once with its 27-bit kernel-offset mask, drops those outside the tile's core
 region and numbers the rest with dense 20-bit output slots on the east port.
 The chip carries four instances. It is one flat block in ASAP7 at 1.06 GHz
-(943 ps), about 49,000 standard cells and nine `fakeram_256x64` macros, with a
+(943 ps), about 48,500 standard cells and nine `fakeram_256x64` macros, with a
 metal-only revision B, a compact-outline and a low-power derivative, a
 1.25 GHz speed grade, and a derivative on 256x32 memories.
 
@@ -245,8 +245,17 @@ configuration with both changes catches it.
   and the tool's proof stays undecided.
 - Inside a scan strip that reaches past a macro, some scan nets between
   neighbouring flops cross it (up to 46 um).
-- The RTL repeats code in the two input FIFOs of `ocg_merge_node` and in the
-  bound function of the loader and the reader, and stays as frozen.
+- The RTL repeats code in the two input FIFOs of `ocg_merge_node`. The
+  loader and the readers share their field and row-neighbour checks through
+  the package `ocg_keys`.
+- The loader's start-key records, which let each reader begin at the key
+  that gives its first entry, have no proof. The bench, the latency run's
+  300 tiles at the field bounds and 5,600 more tiles per configuration outside
+  the committed runs are their checks (*First entry at once*).
+- The sustained workload's scene leaves a voxel empty by a value of Python's
+  `random.Random(7)` drawn in the iteration order of a CPython set, so the
+  case files depend on CPython's tuple hashing as well as on the seed. Python
+  3.11 and 3.13 write the same files.
 - The SRAMs are streamed as outline-only black boxes, so the DRC deck sees no
   metal of their own.
 - The ECO route can stop on DRT-1231 on a pin of an untouched net. `make eco`
@@ -315,7 +324,7 @@ configuration with both changes catches it.
   route can only be caught by the sign-off `electrical` check, as one was in
   `ocg_lp` before its ECO stage repaired slew.
 - `ocg_fast` repeats revision A files with its changes, because revision
-  A is frozen: its RTL top (`fast/rtl/ocg.sv`, depth 5 only) and reader, its
+  A is frozen: its RTL top (`fast/rtl/ocg.sv`, depth 4 only) and reader, its
   synthesis script, its tree script, its chain stitching, its views check
   and `ocg_lp`'s ECO script with its own hold-buffer placement, whose pin
   search the tree script repeats. `flow/tree.py` lays its
@@ -414,7 +423,8 @@ make ci
 ```
 
 It runs the model's unit tests, the four-state reset simulation, the
-throughput run at four FIFO entries, the configuration-hold run and `signoff run signoff/ocg.toml --only
+throughput run at four FIFO entries, the configuration-hold run, the leaf
+FIFO fill and latency runs of every configuration and `signoff run signoff/ocg.toml --only
 lock,design,bench,coverage,mutants`, the same RTL checks on `ocg_lp`'s,
 `ocg_fast`'s and `ocg_ram32`'s RTL with `signoff run --early` on the
 synthesized netlists of `ocg_fast` and `ocg_ram32`, and in parallel the flow through global placement and the scan
@@ -433,6 +443,8 @@ chains with its gates, the IR estimate, and the plan, spare and Vt checks and
 | `make final` | fill, views and GDS |
 | `make throughput` | the workload run at `FIFO_DEPTH` 4 on the unchanged RTL |
 | `make config-hold` | configuration writes that meet a stalled last key beat, against the model |
+| `make leaf-fill` | every leaf FIFO filled to `FIFO_DEPTH` and no further under back-pressure, in revision A, `ocg_lp`, `ocg_fast` and `ocg_ram32` |
+| `make latency` | every tile of the latency run within 14 cycles in revision A, `ocg_fast`, `ocg_lp`, `ocg_ram32` and revision B with both changes (`LATENCY_CONFIGS` selects) |
 | `make pictures` | the layout, density and congestion pictures of the final run |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC by mode of each revision; `make views-LEVEL` writes one level's |
 | `make revb-src`, `make revb-synth` | the revision B sources with the patches in `eco/` applied, and their synthesis |
@@ -458,7 +470,7 @@ chains with its gates, the IR estimate, and the plan, spare and Vt checks and
 
 Each stage restarts only when the content of its inputs changes. `THREADS`
 (default 4) fixes the thread count so that runs repeat exactly.
-`FIFO_DEPTH` (default 8, 4 in `ocg_lp`, 5 in `ocg_fast` and 8 in
+`FIFO_DEPTH` (default 7, 4 in `ocg_lp`, 4 in `ocg_fast` and 7 in
 `ocg_ram32`) is the only sizing parameter.
 
 ## Contents
