@@ -311,9 +311,12 @@ for each reader in turn, a tile with only that reader's three offsets
 enabled, sent twice so that it lands in both slots. The run fails on a latency
 above 14 cycles, and the sign-off goal checks the printed figure.
 
-After a second reset the run sends three tiles in which a reader's first
-useful word gives it no entry at once, each twice so that it lands in both
-slots, and then a search over small tiles at the field bounds:
+The case files of that run are locked, so the project's own latency run,
+``make latency``, writes the same run with more tiles into a case folder of
+its own (``python3 model/gen_cases.py --latency-bounds FOLDER``). After a
+second reset it sends three tiles in which a reader's first useful word gives
+it no entry at once, each twice so that it lands in both slots, and then a
+search over small tiles at the field bounds:
 
 - 13 keys in seven beats, the fifth with lane 0 alone, under a field minimum
   of (127, 250, 3), whose first record is (127, 1272, 3) with mask bits 0, 1,
@@ -330,10 +333,10 @@ the section after the second reset. They add about 13,400 cycles, and the run
 takes about 0.13 s on Verilator.
 
 ``tests/latency/run.sh`` builds the bench on Verilator for one configuration,
-runs the latency test and prints each tile's latency as it is measured. The
-configurations are ``a`` (revision A), ``fast``, ``lp``, ``ram32`` and
-``revb``, for which the script patches a copy of the sources with both changes
-and regenerates its cases inside the output folder. The bench stops at the
+writes that case folder, runs the latency test in it and prints each tile's
+latency as it is measured. The configurations are ``a`` (revision A),
+``fast``, ``lp``, ``ram32`` and ``revb``, for which the script patches a copy
+of the sources with both changes and takes the patched generator. The bench stops at the
 first tile over its limit, so the script builds a copy whose limit no tile
 reaches and holds every tile to the bench's limit itself. It fails when a tile
 is over the limit, when the run fails or ends without a result, and when a
@@ -345,7 +348,9 @@ set) gives the build's threads::
     make latency LATENCY_CONFIGS=fast
     bash tests/latency/run.sh revb build/verif/latency/revb
 
-On the RTL of commit 2edb4ea the script failed in every configuration. The
+On the RTL of commit 2edb4ea the script failed in every configuration (with
+the case folder written by this generator, ``LATENCY FAIL: 4 of 317 tiles
+over 14 cycles in configuration a, worst 15`` and 22 tiles in ``fast``). The
 first of the three tiles took 15 cycles, and 16 in ``ocg_fast``. The other two
 took 14, and 15 in ``ocg_fast``. Two of the 280 search tiles that qualify took
 15 cycles in revision A, ``ocg_lp``, ``ocg_ram32`` and revision B, and 16 of

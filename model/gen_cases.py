@@ -123,7 +123,7 @@ class Case:
         self.expected.extend(self.model.east)
         self.model.east = []
 
-    def write_files(self):
+    def write_files(self, folder=CASE_DIR):
         self.close_section()
         self.op(OP_END)
 
@@ -138,12 +138,12 @@ class Case:
             self.ops[position] |= (start + size) << 32 | start
             start += size
 
-        stim = os.path.join(CASE_DIR, self.name + ".stim")
+        stim = os.path.join(folder, self.name + ".stim")
         with open(stim, "w") as handle:
             handle.write("// made by model/gen_cases.py, west stimulus of run %s\n" % self.name)
             for word in self.ops:
                 handle.write("%024x\n" % word)
-        exp = os.path.join(CASE_DIR, self.name + ".exp")
+        exp = os.path.join(folder, self.name + ".exp")
         with open(exp, "w") as handle:
             handle.write("// made by model/gen_cases.py, expected east words of run %s\n" % self.name)
             for word in self.expected:
@@ -356,7 +356,7 @@ def workload_case():
     return case
 
 
-def latency_case():
+def latency_case(bounds=False):
     case = Case("latency")
     case.reset()
     case.east_mode(READY_HIGH)
@@ -431,8 +431,12 @@ def latency_case():
         one(patch(0, 70, 70, 70, 4, 8))
         one(patch(0, 70, 70, 70, 4, 8))
     restore_defaults(case)
+    if not bounds:
+        return case
 
     # First useful word with no entry at once, from reset and in the other slot
+    # These tiles are not in the locked case files. The project's latency run
+    # writes them into a case folder of its own.
     case.reset()
     case.write(m.FIELD_MIN, make_box(127, 250, 3))
     beats = [key_beat((0, 127, 1273, 3), (0, 127, 1275, 2)),
@@ -1012,6 +1016,11 @@ def overlap_case():
 
 
 def main():
+    # Write the latency run with the field-bound tiles into another folder
+    if len(sys.argv) == 3 and sys.argv[1] == "--latency-bounds":
+        os.makedirs(sys.argv[2], exist_ok=True)
+        latency_case(bounds=True).write_files(sys.argv[2])
+        return
     os.makedirs(CASE_DIR, exist_ok=True)
     cases = [workload_case(), latency_case(), reset_case(), config_case(), limits_case(),
              backpressure_case(), random_case(1), random_case(2), random_case(3), scan_case(), slots_case(),

@@ -54,11 +54,14 @@ Runs
 ----
 
 ``make latency`` builds the bench on Verilator for one configuration, runs
-``test=latency`` and holds every tile to 14 cycles. The latency run gains
-the three tiles of the first report and a search over 300 small tiles at the
-field bounds (*Output coordinate generator verification*, section Latency
-measurement). The columns give the worst tile over the 317 tiles that
-produce a first record.
+``test=latency`` on a case folder of its own and holds every tile to 14
+cycles. That folder holds the locked latency run followed by the three tiles
+of the first report and a search over 300 small tiles at the field bounds
+(*Output coordinate generator verification*, section Latency measurement).
+The locked case files of the sign-off bench are unchanged: they were written
+into ``tests/cases`` once, the sign-off lock check failed on them, and they
+went back to their locked content. The columns give the worst tile over the
+317 tiles that produce a first record.
 
 .. list-table::
    :header-rows: 1

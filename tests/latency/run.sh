@@ -28,6 +28,7 @@ if [ -z "$out" ]; then
     out=$(mktemp -d -t ocg-latency.XXXXXX) || fail "cannot make an output folder"
 fi
 mkdir -p "$out" || fail "cannot make $out"
+out=$(cd "$out" && pwd) || fail "cannot enter $out"
 echo "latency: configuration $config from $design, output in $out"
 
 # Gather the sources
@@ -44,25 +45,29 @@ if [ "$config" = revb ]; then
         patch -d "$source" -p1 --forward --force --fuzz=0 --no-backup-if-mismatch -s < "$patch" ||
             fail "$patch does not apply"
     done
-    echo "latency: regenerating the cases in $source/tests/cases"
-    (cd "$source" && python3 model/gen_cases.py) > "$out/cases.log" 2>&1 ||
-        { cat "$out/cases.log"; fail "the case generator stopped"; }
+    generator=$source/model/gen_cases.py
     files=$(python3 eco/revb_files.py "$source") || fail "cannot read $source/design.json"
     bench=$source/tb/ocg_tb.sv
     include=$source/tb
     models=$(ls "$source"/rtl/models/*.sv)
-    cases=$source/tests/cases
-    case_args="+cases=$cases"
 else
     files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
         fail "cannot read $design"
     bench=tb/ocg_tb.sv
     include=tb
     models=$(ls rtl/models/*.sv "$config"/rtl/models/*.sv 2> /dev/null)
-    cases=tests/cases
-    case_args=
+    generator=model/gen_cases.py
 fi
-for file in $files $models "$bench" "$cases/latency.stim" "$cases/latency.exp"; do
+
+# Write the latency run with the field-bound tiles
+# The bench reads its cases from tests/cases below the folder that it runs in, and the
+# committed case files are locked, so the run gets a folder of its own.
+run=$out/run
+rm -rf "$run"
+echo "latency: writing the latency run with the field-bound tiles into $run/tests/cases"
+python3 "$generator" --latency-bounds "$run/tests/cases" > "$out/cases.log" 2>&1 ||
+    { cat "$out/cases.log"; fail "the case generator stopped"; }
+for file in $files $models "$bench" "$run/tests/cases/latency.stim" "$run/tests/cases/latency.exp"; do
     [ -f "$file" ] || fail "missing $file"
 done
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") ||
@@ -87,7 +92,7 @@ verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --top-
 
 # Run the latency test and show each tile as it is measured
 echo "latency: running +test=latency at $period ns, limit $limit cycles"
-timeout 300 "$out/obj/ocg_tb" +test=latency $case_args +period_ns="$period" < /dev/null 2>&1 |
+(cd "$run" && timeout 300 "$out/obj/ocg_tb" +test=latency +period_ns="$period" < /dev/null) 2>&1 |
     tee "$out/latency.log" |
     awk -v limit="$limit" '
         /reset [0-9]+ done/ { section = $5 }
