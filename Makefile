@@ -156,7 +156,7 @@ route: $(FLOW)/route/ocg.odb
 ECO_INPUTS := $(FLOW)/route/ocg.odb $(SDC_FILES) $(wildcard constraints/shift/*.sdc) flow/settings/common.tcl \
 	flow/settings/floorplan.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/reserve.tcl \
 	flow/settings/route.tcl flow/settings/final.tcl flow/settings/eco.tcl flow/cts/wires.tcl $(wildcard flow/eco/*.tcl)
-ECO_ENV := FLOW=$(FLOW)
+ECO_ENV := FLOW=$(FLOW) $(if $(ECO_ROUND_INPUT),ECO_ROUND_INPUT=$(ECO_ROUND_INPUT))
 
 # A pin left without access (DRT-1231) costs one more route with its net unrouted.
 ECO_ROUTE_PASSES := 3
@@ -164,22 +164,40 @@ ECO_ROUTE_PASSES := 3
 $(FLOW)/eco/inputs.sha: FORCE $(FLOW)/route/ocg.odb
 	$(call stamp,$(ECO_INPUTS))
 
-$(FLOW)/eco/ocg.odb: $(FLOW)/eco/inputs.sha
-	$(call started)
+# Repair both modes and route the repaired nets, from the database in ECO_ENV
+define eco_round
 	$(call step,eco,$(ECO_ENV) MODE=func $(OPENROAD) flow/eco/extract.tcl)
 	$(call step,eco,$(ECO_ENV) MODE=func $(OPENROAD) flow/eco/repair.tcl)
 	$(call step,eco,$(ECO_ENV) MODE=shift $(OPENROAD) flow/eco/extract.tcl)
 	$(call step,eco,$(ECO_ENV) MODE=shift $(OPENROAD) flow/eco/repair.tcl)
-	@rm -f $(@D)/unroute.txt
+	@rm -f $(FLOW)/eco/unroute.txt
 	@for pass in $$(seq $(ECO_ROUTE_PASSES)); do \
 	    echo "eco: route.tcl, pass $$pass"; set +e; \
-	    $(STAGE_ENV) $(ECO_ENV) $(OPENROAD_ROUTE) flow/eco/route.tcl 2>&1 | tee -a $(@D)/ocg.log | \
+	    $(STAGE_ENV) $(ECO_ENV) $(OPENROAD_ROUTE) flow/eco/route.tcl 2>&1 | tee -a $(FLOW)/eco/ocg.log | \
 	        { grep -E --line-buffered '^eco:|ERROR' || true; }; \
 	    status=$${PIPESTATUS[0]}; \
 	    [ $$status -eq 0 ] && break; \
-	    if [ $$pass -eq $(ECO_ROUTE_PASSES) ] || ! tail -n 5 $(@D)/ocg.log | grep -q 'stopped on DRT-1231'; then \
-	        echo "eco: failed with status $$status, see $(@D)/ocg.log"; exit 1; fi; \
+	    if [ $$pass -eq $(ECO_ROUTE_PASSES) ] || ! tail -n 5 $(FLOW)/eco/ocg.log | grep -q 'stopped on DRT-1231'; then \
+	        echo "eco: failed with status $$status, see $(FLOW)/eco/ocg.log"; exit 1; fi; \
 	done
+endef
+
+# Rounds of the ECO stage
+# Repair times the nets that it changes on estimates, and routing them can lose more
+# than the repair margin. A level that sets ECO_ROUNDS to 2 then repairs and routes once
+# more, from the first round's routed database with every net extracted.
+ECO_ROUNDS ?= 1
+
+$(FLOW)/eco/ocg.odb: $(FLOW)/eco/inputs.sha
+	$(call started)
+	@rm -f $(@D)/round1.odb
+	$(eco_round)
+	@if [ $(ECO_ROUNDS) -gt 1 ] && ! $(STAGE_ENV) $(ECO_ENV) MODE=func CORNER=slow $(OPENROAD) flow/eco/check.tcl \
+	        >> $(@D)/ocg.log 2>&1; then \
+	    echo "eco: $$(grep '^timing: eco func slow' $(@D)/ocg.log | tail -n 1), so a second round follows"; \
+	    cp $(@D)/3_route.odb $(@D)/round1.odb; \
+	    $(MAKE) --no-print-directory eco-round ECO_ROUND_INPUT=$(@D)/round1.odb; \
+	fi
 	$(call step,eco,$(ECO_ENV) MODE=func CORNER=slow $(OPENROAD) flow/eco/check.tcl)
 	$(call step,eco,$(ECO_ENV) MODE=func CORNER=fast $(OPENROAD) flow/eco/check.tcl)
 	$(call step,eco,$(ECO_ENV) MODE=shift CORNER=slow $(OPENROAD) flow/eco/check.tcl)
@@ -187,8 +205,13 @@ $(FLOW)/eco/ocg.odb: $(FLOW)/eco/inputs.sha
 	@cp $(@D)/3_route.odb $@
 	$(call finished,eco)
 
-.PHONY: eco
+.PHONY: eco eco-round
 eco: $(FLOW)/eco/ocg.odb
+
+# A further round, which only the ECO stage's own recipe starts
+eco-round:
+	@test -f "$(ECO_ROUND_INPUT)" || { echo "eco: no routed database $(ECO_ROUND_INPUT) for a further round"; exit 1; }
+	$(eco_round)
 
 # Fill, views and stream
 # The filled database is extracted once, and each mode is timed at each corner

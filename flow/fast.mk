@@ -12,7 +12,7 @@ FAST_DEPTH := 4
 FAST_SIGNOFF := signoff/ocg_fast.toml
 FAST_BUMPS := signoff/ocg.bumps.toml
 FAST_MAKE := $(MAKE) --no-print-directory -C $(FAST_TREE) RUN=fast-$(RUN) FIFO_DEPTH=$(FAST_DEPTH) BUMPS=$(FAST_BUMPS) \
-	SIGNOFF_CONFIG=$(FAST_SIGNOFF)
+	SIGNOFF_CONFIG=$(FAST_SIGNOFF) ECO_ROUNDS=2
 
 .PHONY: fast-tree signoff-fast fast-function
 

@@ -12,7 +12,7 @@ LP_DEPTH := 4
 LP_SIGNOFF := signoff/ocg_lp.toml
 LP_BUMPS := signoff/ocg_lp.bumps.toml
 LP_MAKE := $(MAKE) --no-print-directory -C $(LP_TREE) RUN=lp-$(RUN) FIFO_DEPTH=$(LP_DEPTH) BUMPS=$(LP_BUMPS) \
-	SIGNOFF_CONFIG=$(LP_SIGNOFF)
+	SIGNOFF_CONFIG=$(LP_SIGNOFF) ECO_ROUNDS=2
 
 .PHONY: lp-tree signoff-lp lp-function
 

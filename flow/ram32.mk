@@ -14,7 +14,7 @@ RAM32_DEPTH := 7
 RAM32_SIGNOFF := signoff/ocg_ram32.toml
 RAM32_BUMPS := signoff/ocg.bumps.toml
 RAM32_MAKE := $(MAKE) --no-print-directory -C $(RAM32_TREE) RUN=ram32-$(RUN) FIFO_DEPTH=$(RAM32_DEPTH) \
-	BUMPS=$(RAM32_BUMPS) SIGNOFF_CONFIG=$(RAM32_SIGNOFF)
+	BUMPS=$(RAM32_BUMPS) SIGNOFF_CONFIG=$(RAM32_SIGNOFF) ECO_ROUNDS=2
 
 .PHONY: ram32-tree signoff-ram32 ram32-function
 

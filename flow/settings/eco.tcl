@@ -13,7 +13,11 @@ set timed_databases [list eco $flow_dir/eco/3_route.odb final $flow_dir/final/oc
 set timed_parasitics [list eco $flow_dir/eco/3_route.spef final $flow_dir/final/ocg.spef]
 
 # Databases before and after the repair in each mode
+# A further round starts from the routed database of the round before.
 set mode_inputs [list func $flow_dir/route/ocg.odb shift $flow_dir/eco/1_func.odb]
+if {[info exists ::env(ECO_ROUND_INPUT)]} {
+    dict set mode_inputs func $::env(ECO_ROUND_INPUT)
+}
 set mode_outputs [list func $flow_dir/eco/1_func.odb shift $flow_dir/eco/2_shift.odb]
 
 # Constraints of each mode
