@@ -1005,8 +1005,11 @@ for the sender.
 In the gates, one spare flop beside the slot counter holds the flag, and no
 flop keeps the previous bit 19. Two gates detect the wrap from ``fire``,
 ``k_end``, ``slot[19]`` and ``slot_plus[19]``, three set, keep and reset the
-flag, and four beside the read-back mux decode ``ADDRESS_STATUS`` and enter
-the flag into bit 1, 10 gates in all (*Revision B change 2 gate list*). With
+flag, and gates beside the read-back mux decode ``ADDRESS_STATUS`` and enter
+the flag into bit 1. On the base of the first-entry RTL, whose netlist makes
+``slot_plus[19]`` and the read-back bit only in inverted form, that takes 12
+gates, where the base of commit 1ba2835 took 10 (*Revision B change 2 gate
+list*). With
 both changes routed on the database of commit 1ba2835, the flag register had
 125.7 ps of setup slack at SS. On the frozen base it has 7.9 ps with both
 changes and 9.6 ps with change 2 alone, which is also the worst setup slack

@@ -42,31 +42,31 @@ Nets found in revision A
 ``eco/change2.py`` finds every net by its function. It simulates the netlist
 on random values of the flops and ports, computes each signal below from the
 register bits by the RTL, and takes the net whose values match. Where only
-the inverse exists, the script adds a spare inverter. On the database of
-commit 1ba2835 every signal exists in true form:
+the inverse exists, the script adds a spare inverter.
 
-=====================  ===================================  ===============
-Signal                 Function from registers              Net at 1ba2835
-=====================  ===================================  ===============
-``fire``               keep-valid and ``record_ready``      ``net4459``
-``k_end`` inverted     QN of ``u_slot_assigner.k_end_reg``  ``_01698_``
-``slot[19]``           ``k_load ? k_base : counter``        ``_30059_``
-``slot_plus[19]``      ``k_load ? k_base_plus :             ``_48509_``
+=====================  ===================================
+Signal                 Function from registers
+=====================  ===================================
+``fire``               keep-valid and ``record_ready``
+``k_end`` inverted     QN of ``u_slot_assigner.k_end_reg``
+``slot[19]``           ``k_load ? k_base : counter``
+``slot_plus[19]``      ``k_load ? k_base_plus :
                        counter_plus``
-``status_read``        accepted read at address 7           ``_48901_``
-address 0, 1           ``u_west_if.entry0[32]``, ``[33]``   ``net5061``,
-                                                            ``net5940``
-address 2 and not 3    from ``entry0[34]``, ``[35]``,       ``_19386_``
+``status_read``        accepted read at address 7
+address 0, 1           ``u_west_if.entry0[32]``, ``[33]``
+address 2 and not 3    from ``entry0[34]``, ``[35]``,
                        inverted
-``reset``              synchronizer output, bypassed in     ``net5918``
+``reset``              synchronizer output, bypassed in
                        scan mode
-``read_value_a[1]``    register bit 1 by address            ``_44570_``
-=====================  ===================================  ===============
+``read_value_a[1]``    register bit 1 by address
+=====================  ===================================
 
 ``read_value_a[1]`` is taken where it is made, on the net whose driver reads
-no other copy of it. Its two loads (an AO21 and the inverter that feeds the
-other queue entries) move to the new read-back net, so every reader sees the
-flag.
+no other copy of it, and its loads move to the new read-back net, so every
+reader sees the flag. The base of the first-entry RTL makes it in inverted
+form (``eco: read-back bit 1 is made inverted on _43393_ with 4 loads``), so
+the flag enters it through an inverter and an AOI21 on that net, where a base
+that makes it in true form takes one AO22.
 
 Gates
 -----
@@ -74,36 +74,36 @@ Gates
 =====  ==========================  ========  ==============================  ==========
 Gate   Function                    Cell      Inputs, output                  Group
 =====  ==========================  ========  ==============================  ==========
-1      Fire and not end, inverted  NAND2x1   ``fire``, ``k_end`` inverted;   spare_048
-                                             a
-2      Slot plus bit 19 low        NOR2x1    a, ``slot_plus[19]``; b         spare_035
-3      Wrap flag register          SDFHx1    D from gate 6, scan and clock   spare_035
+1      Slot plus bit 19            INVx1     ``slot_plus[19]`` inverted; a   spare_030
+2      Fire and not end, inverted  NAND2x1   ``fire``, ``k_end`` inverted;   spare_030
+                                             b
+3      Slot plus bit 19 low        NOR2x1    b, a; c                         spare_030
+4      Wrap flag register          SDFHx1    D from gate 7, scan and clock   spare_030
                                              pins as stocked; ``wrap_flag``
                                              inverted on QN
-4      Flag kept                   NOR2x1    QN of gate 3, ``status_read``;  spare_063
+5      Flag kept                   NOR2x1    QN of gate 4, ``status_read``;  spare_055
                                              kept
-5      Set or kept, inverted       AOI21x1   b and ``slot[19]``, kept;       spare_035
+6      Set or kept, inverted       AOI21x1   c and ``slot[19]``, kept;       spare_030
                                              next state inverted
-6      Reset                       NOR2x1    gate 5, ``reset``; D of gate 3  spare_036
-7      Address 0 and 1, inverted   NAND2x1   address 0, address 1; c         spare_063
-8      Status address              NOR2x1    c, address 2 and not 3          spare_063
+7      Reset                       NOR2x1    gate 6, ``reset``; D of gate 4  spare_030
+8      Address 0 and 1, inverted   NAND2x1   address 0, address 1; d         spare_055
+9      Status address              NOR2x1    d, address 2 and not 3          spare_055
                                              inverted; address 7
-9      Flag true                   INVx1     QN of gate 3; ``wrap_flag``     spare_063
-10     Read-back bit 1             AO22x1    ``wrap_flag`` and address 7,    spare_063
-                                             ``read_value_a[1]`` twice; new
-                                             ``read_value`` bit 1
+10     Flag true                   INVx1     QN of gate 4; ``wrap_flag``     spare_055
+11     Read-back bit 1 true        INVx1     ``read_value_a[1]`` inverted;   spare_055
+                                             ``read_value_a[1]``
+12     Read-back bit 1, inverted   AOI21x1   ``wrap_flag`` and address 7,    spare_055
+                                             gate 11; new ``read_value``
+                                             bit 1 inverted
 =====  ==========================  ========  ==============================  ==========
 
-That is 10 gates from 4 groups against the limit of 30. Gates 1 to 3, 5 and
-6 stand beside the slot counter (x = 185 to 198 um, y = 33 to 45 um). Gates
-4 and 7 to 10 stand beside the read-back mux at (138 to 142, 57) um, so only
-``wrap_flag`` and the kept term cross between the two places. The spare flop
-keeps its scan input and enable, so the scan chains are unchanged.
-
-With change 1 in, gate 1 takes ``spare_048_nand2x1_0``, which change 1 leaves
-free. With change 2 alone the script picks the nearest free cells and the
-groups can differ. The figures above come from the run after change 1 on the
-database of commit 1ba2835.
+That is 12 gates from 2 groups against the limit of 30, with change 2 alone
+and after change 1 alike (``make revb`` on the development build of commit
+7309a59). Gates 1 to 4, 6 and 7 stand beside the slot counter (x = 193 to 197
+um, y = 32.5 to 33 um). Gates 5 and 8 to 12 stand beside the read-back mux
+at (145 to 147, 57) um, so only ``wrap_flag`` and the kept term cross between
+the two places. The spare flop keeps its scan input and enable, so the scan
+chains are unchanged.
 
 Equivalence
 -----------

@@ -108,9 +108,89 @@ records per 1000 cycles, the figures of the RTL before the change at depths
 2, 4 and 8. The four-state run, the configuration-hold run (whose probe now
 reads the enables from the slot shadow) and the model's unit tests passed.
 
+Layouts
+-------
+
+Every level was laid out again in a development build, one ``make signoff
+THREADS=4 ROUTE_THREADS=8`` in the working tree at commit 6147fdb, started at
+18:43 on 2026-12-26. Revision A and ``ocg_compact`` went through every stage
+as before. Revision A's synthesis makes ``slot_plus[19]`` and the read-back
+bit 1 of the configuration only in inverted form, and change 2's script
+stopped on the second (``read-back bit 1 is made on 1 nets, or only
+inverted``). Commit 7309a59 lets it enter the wrap flag through an inverter
+and an AOI21 on the inverted net, 12 spare gates where the old base took 10,
+and its random-pattern check matches the RTL.
+
+The ECO stage of three derivatives stopped on its own timing check at SS
+after it routed the nets that it had repaired:
+
+=============  ==============================  ==========================  ============================
+Level          First round, margin 3 ps        First round, margin 12 ps   Second round
+=============  ==============================  ==========================  ============================
+``ocg_fast``   repaired +3.6, routed -6.6 ps   repaired +12.1, routed      not needed
+                                               +8.7 ps
+``ocg_lp``     repaired +3.4, routed -0.4 ps   repaired +12.2, routed      +12.5 ps
+                                               -0.4 ps
+``ocg_ram32``  repaired +3.0, routed -3.6 ps   repaired +12.6, routed      +14.2 ps
+                                               -3.6 ps
+=============  ==============================  ==========================  ============================
+
+In ``ocg_ram32`` the same path, from ``u_west_if.entry0[34]`` into
+``u_loader.wr_flags[0]``, ended at -3.6 ps with either margin and the same
+arrival, so the loss came from nets that repair had timed on estimates and
+not from wires that a margin covers. ``ocg_fast``'s misses lay on the reset
+synchronizer's fanout into ``u_config.z_active`` and on the west interface
+into ``u_loader.wr_flags``. Commit 2b9280f gives the three derivatives a
+second ECO round (``ECO_ROUNDS=2``), which repairs and routes again from the
+first round's routed database with every net extracted, and a 12 ps setup
+margin. Revision A and ``ocg_compact`` keep one round and 3 ps. Two of the
+ECO routes and one revision B route were stopped by the kernel for memory,
+with three routes and two sign-off runs side by side, and ran again.
+
+The development build then gave these sign-off results. ``rebuilt`` failed
+everywhere, because the committed views were the old RTL's, and ``record``
+failed, because ``runs/signoff.csv`` holds the old RTL's figures and the
+build did not record. Revision A's first run also failed ``lock``, because
+the latency cases had been written into ``tests/cases``, which the lock
+holds (section Runs).
+
+==================  ===========================================================
+Level               Other checks
+==================  ===========================================================
+Revision A          pass: setup +3.6 ps at SS, hold +2.2 ps at FF, clock slew
+                    36.1 ps at TT, 88.60 mW
+``ocg_compact``     pass: setup +2.7 ps, hold +5.0 ps
+Revision B, flag    pass, ``frozen`` open on its ``tool:`` row (20 VIA12 nets,
+                    24 in ``make revb-landings``, 0 XOR differences)
+Revision B, both    not run: the ECO route leaves one M1 shape outside
+                    revision A's M1 (``eco: M1 differs from revision A in 1
+                    shapes``), on net ``_00017_`` at (195.52, 57.28) um beside
+                    ``spare_059_nor2x1_3/A``, so ``make revb`` stops
+``ocg_lp``          ``clocks`` fails: slew 65.4 ps at TT on
+                    ``u_sync.stage1_reg/CLK`` (limit 60). Its leaf buffer
+                    ``clkbuf_3_3__f_clock_regs`` drives 10 flops over 53 x 87
+                    um, from the routed database on.
+``ocg_fast``        ``clocks`` fails: port registers 41.5 ps from the mean at
+                    SS (limit 40, the chain end ``spare_092_sdfhx1_13``, 41.2
+                    ps already after the tree), and slew 78.3 ps at TT on
+                    ``gen_level2[0].u_node.gen_fifo_a.entry0[28]_reg/CLK``,
+                    whose BUFx12 leaf drives 10 flops over 30 x 25 um
+``ocg_ram32``       pass: setup +14.2 ps, hold +5.2 ps, port registers 37.5
+                    ps, clock slew 35.4 ps at TT (56.0 in release 1.6). Its
+                    own plan check fails on the nine readers (8.0 to 58.3%,
+                    the listed miss) and on four items of chains 5 and 6,
+                    whose strips (160.0 to 186.6 and 186.7 to 209.1 um) no
+                    longer hold their scan pins (x 155 and 185 um)
+==================  ===========================================================
+
+The views of revision A, ``ocg_compact``, revision B's flag configuration and
+``ocg_ram32`` from this build are committed under ``views/``. Those of
+``ocg_lp``, ``ocg_fast`` and revision B with both changes wait for their
+open items.
+
 Not checked here
 ----------------
 
-The layouts, the sign-off runs, the coverage and the mutants of the mended
-RTL come from the release that follows (*Release 1.7*). No proof covers the
-start-key logic; the bench and the search above are its only checks.
+No release has run on the mended RTL, so no sign-off result above is a
+release figure. No proof covers the start-key logic; the bench and the search
+above are its only checks.

@@ -14,12 +14,46 @@ metal-only revision B, a compact-outline and a low-power derivative, a
 
 ![Routed ocg](doc/images/ocg_routed.png)
 
-The final layout of revision A, drawn by `make pictures` from the build of
-commit f353b71 (RTL of commit 5c00f18); the builds of releases 1.5 and 1.6
-drew the same file byte for byte. Placement-density and
-routing-congestion maps of the same run are in `runs/images/`.
+The final layout of revision A on the RTL with the first-entry records, drawn
+by the final stage of the development build of commit 6147fdb (below). The
+placement-density and routing-congestion maps in `runs/images/` are still
+those of the RTL before that change (build of commit f353b71).
 
 ## Status
+
+**The RTL changed after release 1.6, and release 1.7 is not cut yet.**
+Commit b1bbc12 lets each reader start at the first key that gives it an
+entry, because a tile's first record could leave 15 cycles after the last
+beat (16 in `ocg_fast`) against the limit of 14 (*First entry at once*).
+`make latency` now measures at most 13 cycles in revision A, revision B,
+`ocg_lp` and `ocg_ram32` and 14 in `ocg_fast` over 317 tiles, which include
+the failing tiles and a search at the field bounds. The change moved the leaf
+FIFO depth that comes nearest 48,000 cells to 7 for revision A and the
+derivatives on its RTL (48,494 cells) and to 4 for `ocg_fast` (46,805), with
+every outline held as frozen.
+
+Every level was laid out again in a development build: one `make signoff
+THREADS=4 ROUTE_THREADS=8` in the working tree at commit 6147fdb, then the
+ECO and later stages of `ocg_fast`, `ocg_lp` and `ocg_ram32` and both
+revision B configurations again on the fixes that it called for (*First
+entry at once*, section Layouts). Its verdicts leave `rebuilt` and `record`
+aside, because the committed views and `runs/signoff.csv` were those of the
+old RTL when it ran:
+
+| Level | Development build | Open |
+|---|---|---|
+| Revision A | every other check passes; setup +3.6 ps at SS, hold +2.2 ps at FF, clock slew 36.1 ps | none |
+| `ocg_compact` | every other check passes; setup +2.7 ps, hold +5.0 ps | none |
+| Revision B, flag | every other check passes; `frozen` open on its `tool:` row (20 VIA12 nets) | the `tool:` row |
+| Revision B, both | the ECO route leaves one M1 shape outside revision A's M1 (net `_00017_` at 195.52, 57.28 um, beside change 1's spare NOR2), so the build stops | the ECO route |
+| `ocg_lp` | `clocks` fails: slew 65.4 ps at TT (limit 60) on `u_sync.stage1_reg/CLK`, whose leaf buffer drives 10 flops spread over 53 x 87 um | the clock tree |
+| `ocg_fast` | `clocks` fails: port registers 41.5 ps from the mean (limit 40, chain end `spare_092_sdfhx1_13`) and slew 78.3 ps at TT on a level-2 node's leaf | the clock tree |
+| `ocg_ram32` | every other sign-off check passes; setup +14.2 ps, hold +5.2 ps, port registers 37.5 ps, clock slew 35.4 ps. Its own plan check fails on the nine readers (8.0 to 58.3% in their channels, as before) and now also on chains 5 and 6, whose strips no longer hold their scan pins | the readers (a listed miss) and the two chains |
+
+Release 1.7 will be one `make signoff SIGNOFF_ARGS=--record` from a clean
+clone once these are closed. Until then the last release is 1.6, on the RTL
+before the first-entry change, and the rest of this section gives its
+figures.
 
 **Release 1.6** (one `make signoff SIGNOFF_ARGS=--record` from a clean clone
 at commit 9c07bb0, *Release 1.6*): `SIGNOFF PASS ocg`, `SIGNOFF PASS
@@ -136,8 +170,8 @@ The final layout of `ocg_lp` from release 1.3's build (commit 0930aa0);
 the builds of releases 1.5 and 1.6 drew the same file.
 Its placement-density and routing-congestion maps are in `runs/images/`
 (`ocg_lp_density.png`, `ocg_lp_congestion.png`). The picture of
-`ocg_compact` below, from release 1.2's build, is the same file that release
-1.3's build drew.
+`ocg_compact` below is that of the development build of the RTL with the
+first-entry records.
 
 ![Routed ocg_compact](doc/images/ocg_compact_routed.png)
 
@@ -150,26 +184,29 @@ commands of `make fast-pictures` from the same build in `runs/images/`
 
 ![Routed ocg_ram32](doc/images/ocg_ram32_routed.png)
 
-The final layout of `ocg_ram32` from its first build (stage inputs of commit
-ee3e9fd), drawn by its final stage (releases 1.5 and 1.6 drew the same file), with its density and congestion maps
+The final layout of `ocg_ram32` on the RTL with the first-entry records, drawn
+by the final stage of the development build (the maps below are still those
+of its first build, stage inputs of commit ee3e9fd), with its density and congestion maps
 drawn by `make ram32-pictures` from the same build in `runs/images/`
 (`ocg_ram32_density.png`, `ocg_ram32_congestion.png`). Each pair of joined
 outlines is two back-to-back halves of neighbouring copies.
 
-The RTL is frozen at commit 5c00f18, with the outline: die 228.096 x 114.480
-um, core 223.776 x 110.160 um (see *Output coordinate generator
-specification*, section RTL freeze).
+The RTL was frozen at commit 5c00f18 and changed once since, at commit
+b1bbc12, with the outline held: die 228.096 x 114.480 um, core 223.776 x
+110.160 um (see *Output coordinate generator specification*, section RTL
+freeze).
 
-**Revision A is signed off.** It is the frozen base of revision B, built
-from a clean clone at commit f353b71, whose GDS had SHA-256
+**Revision A of release 1.6 is signed off.** It was the frozen base of
+revision B, built from a clean clone at commit f353b71, whose GDS had SHA-256
 `5d0d9978c23f843f8955f3d5c51dcef9081891c7476e688294262097a7483dc0`
-(*Output coordinate generator specification*, section Frozen base). No input
-of its stages has changed since, and releases 1.1 to 1.6 rebuilt it with equal
-sign-off figures.
+(*Output coordinate generator specification*, section Frozen base), and
+releases 1.1 to 1.6 rebuilt it with equal sign-off figures. The first-entry
+change makes a new base, which release 1.7 will build and record.
 
 **Revision B is not signed off** in either configuration that the next
-stepping can take: change 2 alone (the flag configuration, 10 spare gates) or
-both changes (37 spare gates). Neither adds, removes, moves or resizes a cell.
+stepping can take: change 2 alone (the flag configuration, 12 spare gates on
+the new base, 10 on the base of release 1.6) or both changes (37 spare gates
+in release 1.6). Neither adds, removes, moves or resizes a cell.
 Each sign-off run is open only on the `frozen` check's `layer/M1` item, which
 counts a VIA12 as an M1 change. Every such VIA12 sits on a pin that changed
 net or is new on a spare pin that had none, with its pad inside an unchanged
