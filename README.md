@@ -289,6 +289,12 @@ configuration with both changes catches it.
   that gives its first entry, have no proof. The bench, the latency run's
   300 tiles at the field bounds and 5,600 more tiles per configuration outside
   the committed runs are their checks (*First entry at once*).
+- The ECO stage repairs the nets that it changes on estimates. On the
+  first-entry RTL routing them lost up to 16 ps in `ocg_fast`, `ocg_lp` and
+  `ocg_ram32`, so these derivatives repair 12 ps inside the period and take
+  a second round from the first round's routed database when the first
+  misses setup at SS (`ECO_ROUNDS=2`). Revision A and `ocg_compact` keep one
+  round at 3 ps.
 - The sustained workload's scene leaves a voxel empty by a value of Python's
   `random.Random(7)` drawn in the iteration order of a CPython set, so the
   case files depend on CPython's tuple hashing as well as on the seed. Python
