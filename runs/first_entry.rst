@@ -188,6 +188,44 @@ The views of revision A, ``ocg_compact``, revision B's flag configuration and
 ``ocg_lp``, ``ocg_fast`` and revision B with both changes wait for their
 open items.
 
+Routed path classes
+-------------------
+
+``flow/check/path_classes.tcl`` on a routed database now reads the sign-off
+SPEF before the constraints, so that the port delays count from the register
+that sign-off picks, and leaves out the keep-stage reserve, a bound of the
+flow alone. ``make figures-a`` and ``make figures-ram32`` read the classes on
+the development build with the sign-off runs' SPEF at SS (23:31 to 23:39 on
+2026-12-26). The class ``any`` equals the sign-off setup slack of each level
+(+3.6 and +14.2 ps). The earlier script had read the constraints first and
+held the keep stage to its reserve, so release 1.5's table gave the west
+compare -2.7 ps where sign-off read +2.4 ps, and the slot keep 60 ps short.
+
+==============================  ==============  ==============
+Class, slack at SS (ps)         Revision A      ``ocg_ram32``
+==============================  ==============  ==============
+west compare                    17.0            28.1
+sram read                       7.6             21.1
+reader word buffer              7.6             21.1
+reader candidates               25.9            39.4
+leaf heads to level 2           14.6            14.2
+level 1 loop (leaf pop)         41.4            34.5
+level 2 loop                    7.7             36.3
+level 2 to level 3              7.1             53.2
+level 3 loop                    44.2            68.9
+level 3 to root                 73.1            81.2
+root loop                       67.2            46.7
+root to slot assigner           134.3           85.4
+slot keep                       134.3           85.4
+slot increment                  166.1           114.7
+loader compaction               21.0            15.4
+clock-gate enables              18.9            24.0
+any                             3.6             14.2
+write bus                       not a class     51.6
+==============================  ==============  ==============
+
+``ocg_fast``'s classes wait for its layout.
+
 Not checked here
 ----------------
 

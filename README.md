@@ -50,6 +50,15 @@ old RTL when it ran:
 | `ocg_fast` | `clocks` fails: port registers 41.5 ps from the mean (limit 40, chain end `spare_092_sdfhx1_13`) and slew 78.3 ps at TT on a level-2 node's leaf | the clock tree |
 | `ocg_ram32` | every other sign-off check passes; setup +14.2 ps, hold +5.2 ps, port registers 37.5 ps, clock slew 35.4 ps. Its own plan check fails on the nine readers (8.0 to 58.3% in their channels, as before) and now also on chains 5 and 6, whose strips no longer hold their scan pins | the readers (a listed miss) and the two chains |
 
+The path-class script now reads the sign-off parasitics before the
+constraints and leaves out the keep-stage reserve, so its worst class equals
+the sign-off setup slack (+3.6 ps in revision A, +14.2 ps in `ocg_ram32` on
+the development build, *First entry at once*, section Routed path classes).
+The routed class rows of the release tables below were read with the older
+script, which put the constraints first and held the keep stage to its
+reserve: their west compare and slot keep figures are low by about 5 and 60
+ps and are kept only as that release's record.
+
 Release 1.7 will be one `make signoff SIGNOFF_ARGS=--record` from a clean
 clone once these are closed. Until then the last release is 1.6, on the RTL
 before the first-entry change, and the rest of this section gives its
