@@ -183,6 +183,13 @@ Revision B, both    not run: the ECO route leaves one M1 shape outside
                     longer hold their scan pins (x 155 and 185 um)
 ==================  ===========================================================
 
+Revision A was run again at commit 2b9280f, whose ECO settings changed: its
+ECO stage ran again in one round, wrote the same five views byte for byte,
+and its sign-off run gave ``SIGNOFF FAIL ocg (not signed off): 29 passed;
+failed: record``, the record failing only on the new RTL's figures
+(``bench_tile_latency_cycles: 12, recorded as 13``, ``timed_endpoints:
+35709, recorded as 36503``).
+
 The views of revision A, ``ocg_compact``, revision B's flag configuration and
 ``ocg_ram32`` from this build are committed under ``views/``. Those of
 ``ocg_lp``, ``ocg_fast`` and revision B with both changes wait for their
