@@ -190,6 +190,11 @@ failed: record``, the record failing only on the new RTL's figures
 (``bench_tile_latency_cycles: 12, recorded as 13``, ``timed_endpoints:
 35709, recorded as 36503``).
 
+``ocg_compact``'s ECO stage and revision B's flag configuration from change 2
+on were also run again at that commit, and both wrote their five views byte
+for byte as before. Their sign-off runs were not finished when this record
+was written.
+
 The views of revision A, ``ocg_compact``, revision B's flag configuration and
 ``ocg_ram32`` from this build are committed under ``views/``. Those of
 ``ocg_lp``, ``ocg_fast`` and revision B with both changes wait for their
