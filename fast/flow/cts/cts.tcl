@@ -99,6 +99,9 @@ proc tree_leaves {net} {
     return $leaves
 }
 
+# Move registers off the inner tree nets
+source flow/cts/inner_registers.tcl
+
 # Hang each SRAM on the nearest leaf of the ungated tree
 set leaves [tree_leaves [$block findNet $macro_clock_net]]
 foreach inst $srams {
@@ -369,7 +372,8 @@ proc clock_domain {net} {
 # A chain's first and last flops meet scan_in and scan_out, so they are port
 # registers too. Each one further than port_move_bound from the mean at SS moves
 # to the leaf net within port_move_reach, behind the same clock gate, whose
-# registers arrive nearest the mean.
+# registers arrive nearest the mean. One that would still be more than
+# port_move_far_bound off the mean looks again out to port_move_far_reach.
 estimate_parasitics -placement
 sta::worst_slack -max
 set arrivals [clock_pin_arrivals core_clk]
@@ -402,21 +406,26 @@ dict for {inst name} [port_registers_of {scan_in* scan_out*}] {
     if {abs($arrival - $mean) <= $port_move_bound} { continue }
     set domain [clock_domain [$iterm getNet]]
     lassign [$inst getLocation] x y
-    set best ""
-    dict for {net figures} $leaf_times {
-        lassign $figures time net_x net_y net_domain
-        if {$net_domain ne $domain || (abs($net_x - $x) + abs($net_y - $y)) / $dbu > $port_move_reach} { continue }
-        if {$best eq "" || abs($time - $mean) < $best_off} {
-            set best $net
-            set best_off [expr {abs($time - $mean)}]
+    foreach reach [list $port_move_reach $port_move_far_reach] {
+        set best ""
+        dict for {net figures} $leaf_times {
+            lassign $figures time net_x net_y net_domain
+            if {$net_domain ne $domain || (abs($net_x - $x) + abs($net_y - $y)) / $dbu > $reach} { continue }
+            if {$best eq "" || abs($time - $mean) < $best_off} {
+                set best $net
+                set best_off [expr {abs($time - $mean)}]
+            }
         }
+        if {$best ne "" && $best_off <= $port_move_far_bound} { break }
     }
     if {$best eq "" || $best_off >= abs($arrival - $mean)} { continue }
     $iterm disconnect
     $iterm connect $best
     incr moved
-    puts [format "cts: %s moved from %+.1f ps to a leaf at %+.1f ps from the mean" $name \
-        [expr {$arrival - $mean}] [expr {[lindex [dict get $leaf_times $best] 0] - $mean}]]
+    lassign [dict get $leaf_times $best] time net_x net_y
+    puts [format "cts: %s moved from %+.1f ps to %s at %+.1f ps from the mean, %.1f um away" $name \
+        [expr {$arrival - $mean}] [$best getName] [expr {$time - $mean}] \
+        [expr {(abs($net_x - $x) + abs($net_y - $y)) / $dbu}]]
 }
 puts "cts: $moved chain ends moved nearer the mean"
 estimate_parasitics -placement

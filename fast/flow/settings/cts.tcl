@@ -27,6 +27,14 @@ set port_leaf_aim {west {low 4.0} east {mean 0.0}}
 set port_move_bound 15.0
 set port_move_reach 30.0
 
+# Far chain ends
+# spare_092_sdfhx1_13 in the west corner reaches only the leaves at the far end of
+# clknet_4_5_0_clock_regs, 90 um from their driver, at +41 to +47 ps at SS. The
+# nearest leaf near the mean, clknet_leaf_2_clock_regs at +5.8 ps, is 57.5 um away.
+# A chain end left more than port_move_far_bound off the mean looks that far.
+set port_move_far_bound 30.0
+set port_move_far_reach 60.0
+
 # West inputs whose nets up to the first fork take no hold delay
 set west_compare_ports {west_valid west_type west_last west_keep[*] west_data[*]}
 set west_hold_buffer BUFx2_ASAP7_75t_R

@@ -65,6 +65,9 @@ proc tree_leaves {net} {
     return $leaves
 }
 
+# Move registers off the inner tree nets
+source flow/cts/inner_registers.tcl
+
 # Hang each SRAM clock gate on the nearest leaf of the ungated tree
 set leaves [tree_leaves [$block findNet $macro_clock_net]]
 foreach gate $sram_gates {
