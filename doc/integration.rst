@@ -381,7 +381,7 @@ edges and order but move over the channels between the macros:
 Edge   Pins and offsets (x in um from the die origin)                Layer
 =====  ============================================================  =====
 North  ``scan_in[0]`` to ``[7]`` at 9.708, 38.652, 75.372, 117.996,  M5
-       145.020, 155.004, 185.004, 216.780, and ``core_clk``,
+       145.020, 178.044, 204.492, 216.780, and ``core_clk``,
        ``scan_clk``, ``rst_n``, ``scan_mode``, ``scan_en`` from
        111.756 at 0.384 um, as in revision A
 South  ``scan_out[0]`` to ``[7]`` at the offsets of ``scan_in``      M5
