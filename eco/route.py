@@ -244,6 +244,22 @@ class Access:
     def gcell(self, point):
         return bisect.bisect_right(self.columns, point[0]) - 1, bisect.bisect_right(self.rows, point[1]) - 1
 
+    def guide(self, net, site):
+        """Add M1 and M2 guides over the GCell of a site next to the net's guides, and tell whether it did."""
+        column, row = self.gcell(site)
+        if not (0 <= column < len(self.columns) - 1 and 0 <= row < len(self.rows) - 1):
+            return False
+        box = (self.columns[column], self.rows[row], self.columns[column + 1], self.rows[row + 1])
+        guides = [guide.getBox() for guide in net.getGuides()]
+        if not any(other.xMin() <= box[2] and other.xMax() >= box[0] and other.yMin() <= box[3] and other.yMax() >= box[1]
+                   for other in guides):
+            return False
+        tech = self.block.getTech()
+        first, second = self.layer, tech.findLayer("M2")
+        odb.dbGuide_create(net, first, second, odb.Rect(*box), False)
+        odb.dbGuide_create(net, second, first, odb.Rect(*box), False)
+        return True
+
     def classes(self, insts, path):
         """Return the points of each access class of the instances, keyed by master, index, pin name and order."""
         # Clear the classes in a scratch copy and see which points go
@@ -320,11 +336,14 @@ class Access:
         # Pins with M2 metal are reached on M2 and keep all their points. On M1 the sites
         # inside the pin are added. The router seems to take a pin's points from inside its
         # routing window only, and a pin arm left without points stopped it (DRT-1231), so an
-        # old M1 point stays in each GCell that the sites miss. The old preferred point stays preferred if it is kept, otherwise the
-        # nearest site takes its place.
+        # old M1 point stays in each GCell that the sites miss. On a net routed here the
+        # router would land on that point and put half a pad beside the pin, so the net's
+        # guides reach the GCell of the nearest site instead. The old preferred point stays
+        # preferred if it is kept, otherwise the nearest site takes its place.
         routed = {net.getName() for net in nets}
         count = 0
         spare = []
+        widened = []
         held = 0
         moved = 0
         for name in sorted(insts):
@@ -377,10 +396,15 @@ class Access:
                         kept.setdefault((site, self.layer.getName()), None)
                     reached = {self.gcell(site) for site, _ in kept}
                     for site, layer, access in beside:
-                        if self.gcell(site) not in reached:
-                            kept[(site, layer)] = access
-                            if iterm.getNet() is not None and iterm.getNet().getName() in routed:
-                                spare.append(f"{name}/{term} at {site[0] / 1000:.3f} {site[1] / 1000:.3f}")
+                        if self.gcell(site) in reached:
+                            continue
+                        if iterm.getNet() is not None and iterm.getNet().getName() in routed:
+                            nearest = min(sites, key=lambda other: (abs(other[0] - site[0]) + abs(other[1] - site[1]), other))
+                            if self.guide(iterm.getNet(), nearest):
+                                widened.append(f"{name}/{term} at {nearest[0] / 1000:.3f} {nearest[1] / 1000:.3f}")
+                                continue
+                            spare.append(f"{name}/{term} at {site[0] / 1000:.3f} {site[1] / 1000:.3f}")
+                        kept[(site, layer)] = access
                     if not kept:
                         continue
                     source = preferred.get(mpin.getId())
@@ -399,6 +423,8 @@ class Access:
                     iterm.setAccessPoint(mpin, created[0])
                     count += len(created)
             inst.setPinAccessIdx(top[master])
+        for point in widened:
+            print(f"eco: guide widened to the site on {point}")
         for point in spare:
             print(f"eco: old access point kept on {point}")
         return len(insts), count, len(spare), held, moved
