@@ -54,7 +54,7 @@ MACRO ocg
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.992 0 155.016 0.084 ;
+        RECT  178.032 0 178.056 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -62,7 +62,7 @@ MACRO ocg
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  184.992 0 185.016 0.084 ;
+        RECT  204.48 0 204.504 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -174,7 +174,7 @@ MACRO ocg
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  154.992 114.396 155.016 114.48 ;
+        RECT  178.032 114.396 178.056 114.48 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -182,7 +182,7 @@ MACRO ocg
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  184.992 114.396 185.016 114.48 ;
+        RECT  204.48 114.396 204.504 114.48 ;
     END
   END scan_in[6]
   PIN scan_in[7]
