@@ -200,43 +200,139 @@ The views of revision A, ``ocg_compact``, revision B's flag configuration and
 ``ocg_lp``, ``ocg_fast`` and revision B with both changes wait for their
 open items.
 
+Second development build
+------------------------
+
+Four faults of the first development build were mended and the affected
+levels built again in the same working tree.
+
+The tree builder of ``ocg_lp`` and ``ocg_fast`` hung a few registers on a
+net that also drives leaf buffers. ``u_sync.stage1_reg`` sat 44 um from the
+BUFx12 of ``clknet_3_3__leaf_clock_regs``, whose net runs on to nine leaf
+buffers between x 105 and 148 um, and a level-2 FIFO entry of ``ocg_fast``
+sat on ``clknet_2_1_0_gen_level2[0].u_node.clock`` beside eight leaf
+buffers. Both tree scripts now source ``flow/cts/inner_registers.tcl`` as
+soon as the tree stands, which moves every such register to the nearest leaf
+below its net, so a gated register stays behind its gate. It moved three
+registers in ``ocg_lp`` and one in ``ocg_fast``.
+
+``ocg_fast``'s chain end ``spare_092_sdfhx1_13`` lies in the west corner, at
+(6.7, 106.0) um. Every leaf within the 30 um reach of the chain-end step hangs
+on the far end of ``clknet_4_5_0_clock_regs``, about 115 um of wire from its
+BUFx12, and arrives 41 to 47 ps after the mean at SS. A chain end still more
+than 30 ps from the mean now looks out to 60 um, and this one moves to
+``clknet_leaf_2_clock_regs``, 57.5 um away at +5.8 ps.
+
+With both changes of revision B, the pin ``spare_059_nor2x1_3/A`` has its
+in-pin sites on an 18 nm bar west of a GCell column boundary at x 195.510 um,
+while the net's M1 guide covers only the GCell east of it. The ECO route
+kept the old access point there, and the router landed on it, so half of a
+VIA12 pad stood outside revision A's M1. For a net that the ECO routes,
+``eco/route.py`` now adds M1 and M2 guides over the GCell of the nearest
+site and drops the old point.
+
+``ocg_ram32``'s equal-count scan strips moved east with the new flop count.
+``scan_in[5]`` and ``scan_out[5]`` move from 155.004 to 178.044 um, over copy
+4's channel, and chain 6's pins from 185.004 to 204.492 um.
+
+The levels ran again with ``make signoff-lp``, ``signoff-fast``,
+``signoff-ram32``, ``signoff-b`` and ``signoff-flag`` at ``THREADS=4
+ROUTE_THREADS=5`` in the working tree, from 01:50 to 05:00 on 2026-12-27,
+with the tree and pin changes of commits 39f98be and 7c3a7cd and the route
+change of commit 311b0dd. The kernel stopped the detailed routes of
+``ocg_ram32`` and ``ocg_fast`` for memory while three routes, an ECO route
+and a sign-off run shared the machine, and both ran again from their global
+routes. ``rebuilt`` failed on every level but the flag configuration,
+because the committed views were the first build's or release 1.6's, and
+``record`` failed on the new RTL's figures, as in the first build.
+
+=========================  ===================================  ===================================
+Level                      First development build              Second development build
+=========================  ===================================  ===================================
+``ocg_lp``                 ``clocks`` failed: slew 65.4 ps at   every check but ``rebuilt`` and
+                           TT on ``u_sync.stage1_reg/CLK``      ``record`` passes: slew 36.4 ps,
+                                                                setup +10.3 ps, hold +0.5 ps,
+                                                                58.2 mW
+``ocg_fast``               ``clocks`` failed: port registers    every check but ``rebuilt`` and
+                           41.5 ps from the mean, slew 78.3 ps  ``record`` passes: port registers
+                                                                29.2 ps, slew 32.3 ps, setup +7.2
+                                                                ps, hold +2.4 ps, 99.5 mW
+``ocg_ram32``              plan check failed on chains 5 and 6  every check but ``rebuilt`` and
+                           and the nine readers                 ``record`` passes: setup +13.1 ps,
+                                                                hold +5.1 ps, slew 27.9 ps, 151.7
+                                                                mW; plan check fails on the nine
+                                                                readers only (9.0 to 57.7%)
+Revision B, both           ``make revb`` stopped on one M1      every check but ``rebuilt`` and
+                           shape outside revision A's M1        ``record`` passes; ``frozen`` open
+                                                                on its ``tool:`` row, 79 VIA12
+                                                                nets, 0 XOR differences
+Revision B, flag           every check but ``rebuilt`` and      the same, and ``rebuilt`` passes:
+                           ``record`` passed                    the route fix wrote the same views
+                                                                byte for byte
+=========================  ===================================  ===================================
+
 Routed path classes
 -------------------
 
 ``flow/check/path_classes.tcl`` on a routed database now reads the sign-off
 SPEF before the constraints, so that the port delays count from the register
 that sign-off picks, and leaves out the keep-stage reserve, a bound of the
-flow alone. ``make figures-a`` and ``make figures-ram32`` read the classes on
-the development build with the sign-off runs' SPEF at SS (23:31 to 23:39 on
-2026-12-26). The class ``any`` equals the sign-off setup slack of each level
-(+3.6 and +14.2 ps). The earlier script had read the constraints first and
+flow alone. ``make figures-a`` read revision A's classes on the first development build
+with its sign-off run's SPEF at SS (23:31 on 2026-12-26), and ``make
+figures-ram32`` read ``ocg_ram32``'s on the second (04:42 to 04:46 on 2026-12-27). The
+class ``any`` equals the sign-off setup slack of each level (+3.6 and +13.1
+ps). The earlier script had read the constraints first and
 held the keep stage to its reserve, so release 1.5's table gave the west
 compare -2.7 ps where sign-off read +2.4 ps, and the slot keep 60 ps short.
 
 ==============================  ==============  ==============
 Class, slack at SS (ps)         Revision A      ``ocg_ram32``
 ==============================  ==============  ==============
-west compare                    17.0            28.1
-sram read                       7.6             21.1
-reader word buffer              7.6             21.1
-reader candidates               25.9            39.4
-leaf heads to level 2           14.6            14.2
-level 1 loop (leaf pop)         41.4            34.5
-level 2 loop                    7.7             36.3
-level 2 to level 3              7.1             53.2
-level 3 loop                    44.2            68.9
-level 3 to root                 73.1            81.2
-root loop                       67.2            46.7
-root to slot assigner           134.3           85.4
-slot keep                       134.3           85.4
-slot increment                  166.1           114.7
-loader compaction               21.0            15.4
-clock-gate enables              18.9            24.0
-any                             3.6             14.2
-write bus                       not a class     51.6
+west compare                    17.0            22.5
+sram read                       7.6             13.5
+reader word buffer              7.6             13.5
+reader candidates               25.9            22.5
+leaf heads to level 2           14.6            25.3
+level 1 loop (leaf pop)         41.4            40.5
+level 2 loop                    7.7             34.2
+level 2 to level 3              7.1             46.0
+level 3 loop                    44.2            78.5
+level 3 to root                 73.1            80.1
+root loop                       67.2            34.4
+root to slot assigner           134.3           96.7
+slot keep                       134.3           95.2
+slot increment                  166.1           131.5
+loader compaction               21.0            13.7
+clock-gate enables              18.9            39.8
+any                             3.6             13.1
+write bus                       not a class     56.1
 ==============================  ==============  ==============
 
-``ocg_fast``'s classes wait for its layout.
+``make figures-fast`` read ``ocg_fast``'s classes on its second development
+build at 800 ps (05:03 to 05:06 on 2026-12-27). Its ``any`` class equals its
+sign-off setup slack, +7.2 ps.
+
+==============================  ==============
+Class, slack at SS (ps)         ``ocg_fast``
+==============================  ==============
+west compare                    79.6
+sram read                       333.8
+reader word buffer              16.8
+reader candidates               13.2
+leaf heads to level 2           14.3
+level 1 loop (leaf pop)         11.4
+level 2 loop                    14.9
+level 2 to level 3              13.7
+level 3 loop                    21.8
+level 3 to root                 22.5
+root loop                       62.2
+root to slot assigner           50.7
+slot keep                       35.4
+slot increment                  44.1
+loader compaction               12.6
+clock-gate enables              26.4
+any                             7.2
+==============================  ==============
 
 Not checked here
 ----------------

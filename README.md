@@ -32,37 +32,41 @@ FIFO depth that comes nearest 48,000 cells to 7 for revision A and the
 derivatives on its RTL (48,494 cells) and to 4 for `ocg_fast` (46,805), with
 every outline held as frozen.
 
-Every level was laid out again in a development build: one `make signoff
-THREADS=4 ROUTE_THREADS=8` in the working tree at commit 6147fdb, then the
-ECO and later stages of `ocg_fast`, `ocg_lp` and `ocg_ram32` and both
-revision B configurations again on the fixes that it called for (*First
-entry at once*, section Layouts). Its verdicts leave `rebuilt` and `record`
+Every level was laid out again in two development builds in the working
+tree. The first, one `make signoff THREADS=4 ROUTE_THREADS=8` at commit
+6147fdb, left four faults: slew on registers that the tree builder hung on
+inner tree nets in `ocg_lp` and `ocg_fast`, a late chain end in `ocg_fast`,
+an M1 pad beside a pin in revision B's route with both changes, and
+`ocg_ram32`'s scan pins outside their strips. The second build mended them
+and laid out those levels again (*First entry at once*, sections Layouts and
+Second development build). Their verdicts leave `rebuilt` and `record`
 aside, because the committed views and `runs/signoff.csv` were those of the
-old RTL when it ran:
+old RTL when each level ran:
 
 | Level | Development build | Open |
 |---|---|---|
 | Revision A | every other check passes; setup +3.6 ps at SS, hold +2.2 ps at FF, clock slew 36.1 ps | none |
 | `ocg_compact` | every other check passes; setup +2.7 ps, hold +5.0 ps | none |
 | Revision B, flag | every other check passes; `frozen` open on its `tool:` row (20 VIA12 nets) | the `tool:` row |
-| Revision B, both | the ECO route leaves one M1 shape outside revision A's M1 (net `_00017_` at 195.52, 57.28 um, beside change 1's spare NOR2), so the build stops | the ECO route |
-| `ocg_lp` | `clocks` fails: slew 65.4 ps at TT (limit 60) on `u_sync.stage1_reg/CLK`, whose leaf buffer drives 10 flops spread over 53 x 87 um | the clock tree |
-| `ocg_fast` | `clocks` fails: port registers 41.5 ps from the mean (limit 40, chain end `spare_092_sdfhx1_13`) and slew 78.3 ps at TT on a level-2 node's leaf | the clock tree |
-| `ocg_ram32` | every other sign-off check passes; setup +14.2 ps, hold +5.2 ps, port registers 37.5 ps, clock slew 35.4 ps. Its own plan check fails on the nine readers (8.0 to 58.3% in their channels, as before) and now also on chains 5 and 6, whose strips no longer hold their scan pins | the readers (a listed miss) and the two chains |
+| Revision B, both | every other check passes; `frozen` open on its `tool:` row (79 VIA12 nets) | the `tool:` row |
+| `ocg_lp` | every other check passes; setup +10.3 ps, hold +0.5 ps, clock slew 36.4 ps (65.4 in the first build) | none |
+| `ocg_fast` | every other check passes; setup +7.2 ps at SS, hold +2.4 ps, port registers 29.2 ps from the mean (41.5 in the first build, limit 40), clock slew 32.3 ps (78.3) | none |
+| `ocg_ram32` | every other sign-off check passes; setup +13.1 ps, hold +5.1 ps, clock slew 27.9 ps. Its own plan check fails only on the nine readers (9.0 to 57.7% in their channels) | the readers (a listed miss) |
 
 The path-class script now reads the sign-off parasitics before the
 constraints and leaves out the keep-stage reserve, so its worst class equals
-the sign-off setup slack (+3.6 ps in revision A, +14.2 ps in `ocg_ram32` on
-the development build, *First entry at once*, section Routed path classes).
+the sign-off setup slack (+3.6 ps in revision A and +13.1 ps in `ocg_ram32`
+on the development builds, *First entry at once*, section Routed path
+classes).
 The routed class rows of the release tables below were read with the older
 script, which put the constraints first and held the keep stage to its
 reserve: their west compare and slot keep figures are low by about 5 and 60
 ps and are kept only as that release's record.
 
 Release 1.7 will be one `make signoff SIGNOFF_ARGS=--record` from a clean
-clone once these are closed. Until then the last release is 1.6, on the RTL
-before the first-entry change, and the rest of this section gives its
-figures.
+clone of the commit that holds these views. Until then the last release is
+1.6, on the RTL before the first-entry change, and the rest of this section
+gives its figures.
 
 **Release 1.6** (one `make signoff SIGNOFF_ARGS=--record` from a clean clone
 at commit 9c07bb0, *Release 1.6*): `SIGNOFF PASS ocg`, `SIGNOFF PASS
@@ -175,10 +179,11 @@ columns again on the builds of releases 1.5 and 1.6 with equal figures
 
 ![Routed ocg_lp](doc/images/ocg_lp_routed.png)
 
-The final layout of `ocg_lp` from release 1.3's build (commit 0930aa0);
-the builds of releases 1.5 and 1.6 drew the same file.
-Its placement-density and routing-congestion maps are in `runs/images/`
-(`ocg_lp_density.png`, `ocg_lp_congestion.png`). The picture of
+The final layout of `ocg_lp` on the RTL with the first-entry records, drawn
+by the final stage of its second development build. Its placement-density
+and routing-congestion maps in `runs/images/` (`ocg_lp_density.png`,
+`ocg_lp_congestion.png`) are still those of release 1.3's build (commit
+0930aa0). The picture of
 `ocg_compact` below is that of the development build of the RTL with the
 first-entry records.
 
@@ -186,18 +191,19 @@ first-entry records.
 
 ![Routed ocg_fast](doc/images/ocg_fast_routed.png)
 
-The final layout of `ocg_fast` from release 1.4's build (commit e46f550),
-drawn by its final stage (releases 1.5 and 1.6 drew the same file), with its density and congestion maps drawn by the
-commands of `make fast-pictures` from the same build in `runs/images/`
-(`ocg_fast_density.png`, `ocg_fast_congestion.png`).
+The final layout of `ocg_fast` on the RTL with the first-entry records,
+drawn by the final stage of its second development build. Its density and
+congestion maps in `runs/images/` (`ocg_fast_density.png`,
+`ocg_fast_congestion.png`) are still those that `make fast-pictures` drew
+from release 1.4's build (commit e46f550).
 
 ![Routed ocg_ram32](doc/images/ocg_ram32_routed.png)
 
 The final layout of `ocg_ram32` on the RTL with the first-entry records, drawn
-by the final stage of the development build (the maps below are still those
-of its first build, stage inputs of commit ee3e9fd), with its density and congestion maps
-drawn by `make ram32-pictures` from the same build in `runs/images/`
-(`ocg_ram32_density.png`, `ocg_ram32_congestion.png`). Each pair of joined
+by the final stage of its second development build. Its density and
+congestion maps in `runs/images/` (`ocg_ram32_density.png`,
+`ocg_ram32_congestion.png`) are still those that `make ram32-pictures` drew
+from its first build (stage inputs of commit ee3e9fd). Each pair of joined
 outlines is two back-to-back halves of neighbouring copies.
 
 The RTL was frozen at commit 5c00f18 and changed once since, at commit
@@ -317,8 +323,19 @@ configuration with both changes catches it.
 - The sign-off design check allows 12 bench runs, so with both changes the
   overlap run is made by `make revb-bench` and not by the sign-off bench.
 - Revision B's router keeps M1 only because each instance on a rerouted net
-  gets access points of its own. The rule behind the DRT-1231 stops that
-  this avoids was found from the router's failures, not from its source.
+  gets access points of its own, and a rerouted net's guides reach the GCell
+  of a pin's in-pin sites. The rule behind the DRT-1231 stops that this
+  avoids, and the router's landing on a point beside the pin, were found from
+  the router's behaviour, not from its source.
+- Only the tree scripts of `ocg_lp`, `ocg_fast` and `ocg_ram32` move
+  registers off inner tree nets. Revision A's and `ocg_compact`'s trees have
+  no register there today, but their scripts would not catch one.
+- In the second development build `ocg_lp` meets hold at FF by 0.5 ps, and
+  `ocg_fast`'s chain end `spare_092_sdfhx1_13` hangs 57.5 um from its leaf
+  buffer. The level's worst routed clock slew is 32.3 ps at TT, and the
+  slew at that flop was not read on its own.
+- `ocg_ram32`'s chain 6 pins lie 4.8 um inside their strip, the least margin
+  of its chains, so a larger flop count could move the strip off them again.
 - Revision B holds the VIA12 of untouched nets only within 2 um of the new
   routes' guides. A net that the router rips up farther away could still
   move its via, and `make revb-landings` would then fail.
