@@ -114,17 +114,17 @@ from ``SDFHx1``, which has only a QN output, so a chain of odd length inverts.
 =====  ===========  ============  =====  ==============
 Chain  Input        Output        Flops  Polarity
 =====  ===========  ============  =====  ==============
-0      scan_in[0]   scan_out[0]   1,099  inverting
-1      scan_in[1]   scan_out[1]   1,100  not inverting
-2      scan_in[2]   scan_out[2]   1,100  not inverting
-3      scan_in[3]   scan_out[3]   1,100  not inverting
-4      scan_in[4]   scan_out[4]   1,099  inverting
-5      scan_in[5]   scan_out[5]   1,100  not inverting
-6      scan_in[6]   scan_out[6]   1,100  not inverting
-7      scan_in[7]   scan_out[7]   1,100  not inverting
+0      scan_in[0]   scan_out[0]   1,074  not inverting
+1      scan_in[1]   scan_out[1]   1,074  not inverting
+2      scan_in[2]   scan_out[2]   1,074  not inverting
+3      scan_in[3]   scan_out[3]   1,074  not inverting
+4      scan_in[4]   scan_out[4]   1,074  not inverting
+5      scan_in[5]   scan_out[5]   1,074  not inverting
+6      scan_in[6]   scan_out[6]   1,074  not inverting
+7      scan_in[7]   scan_out[7]   1,075  inverting
 =====  ===========  ============  =====  ==============
 
-The chains hold 8,683 design flops and the 115 spare flops. The SRAMs are
+The chains hold 8,491 design flops and the 102 spare flops. The SRAMs are
 not scanned.
 
 Power

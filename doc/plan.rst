@@ -770,8 +770,8 @@ count. Each strip becomes one chain, ordered from north to south in bands of
 four rows with the direction alternating from band to band. Each chain
 starts on the flop nearest its ``scan_in`` pin on the north edge and ends on
 the flop nearest its ``scan_out`` pin on the south edge, both pins at the same
-x offset over the strip (see Pins). The chains hold 1,099 to 1,100 flops
-(8,683 design flops and 115 spare flops). The first stage of the reset
+x offset over the strip (see Pins). The chains hold 1,074 to 1,075 flops
+(8,491 design flops and 102 spare flops). The first stage of the reset
 synchronizer must never end a chain. The macros are not scanned. Inside a
 strip that reaches past a macro, the band order still steps across it, so
 some scan nets between neighbouring flops cross a macro (up to 46 um).
@@ -1243,11 +1243,11 @@ Spares and scan
 ~~~~~~~~~~~~~~~
 
 The spare-group script sets the count from the area and the pitch from the
-grid points clear of the macros, as in revision A. It places 112 groups on a
-10.8 um pitch, 181.3 um2 or 2.55% of 7,121.6 um2, and the farthest row site
-is 12.0 um from a group. The chains are stitched by location on the
-derivative's placement and hold 1,099 to 1,100 flops (8,683 design flops and
-112 spare flops).
+grid points clear of the macros, as in revision A. It places 106 groups on an
+11.4 um pitch, 171.5 um2 or 2.45% of 7,013.6 um2, and the farthest row site
+is 14.4 um from a group. The chains are stitched by location on the
+derivative's placement and hold 1,074 to 1,075 flops (8,491 design flops and
+106 spare flops).
 
 West interface timing
 ~~~~~~~~~~~~~~~~~~~~~
