@@ -244,7 +244,11 @@ change of commit 311b0dd. The kernel stopped the detailed routes of
 and a sign-off run shared the machine, and both ran again from their global
 routes. ``rebuilt`` failed on every level but the flag configuration,
 because the committed views were the first build's or release 1.6's, and
-``record`` failed on the new RTL's figures, as in the first build.
+``record`` failed on the new RTL's figures, as in the first build. Releases
+route at ``ROUTE_THREADS=8``, so ``ocg_lp``'s detailed route was run again
+from the same global route at 8 threads in a scratch folder, and its DEF
+equals the build's byte for byte. Those of ``ocg_fast`` and ``ocg_ram32``
+were not run again.
 
 =========================  ===================================  ===================================
 Level                      First development build              Second development build
