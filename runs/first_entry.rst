@@ -245,10 +245,9 @@ and a sign-off run shared the machine, and both ran again from their global
 routes. ``rebuilt`` failed on every level but the flag configuration,
 because the committed views were the first build's or release 1.6's, and
 ``record`` failed on the new RTL's figures, as in the first build. Releases
-route at ``ROUTE_THREADS=8``, so ``ocg_lp``'s detailed route was run again
-from the same global route at 8 threads in a scratch folder, and its DEF
-equals the build's byte for byte. Those of ``ocg_fast`` and ``ocg_ram32``
-were not run again.
+route at ``ROUTE_THREADS=8``, so the detailed routes of ``ocg_lp``,
+``ocg_fast`` and ``ocg_ram32`` were run again from the same global routes at
+8 threads in scratch folders, and each DEF equals the build's byte for byte.
 
 =========================  ===================================  ===================================
 Level                      First development build              Second development build
