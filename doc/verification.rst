@@ -315,8 +315,9 @@ The case files of that run are locked, so the project's own latency run,
 ``make latency``, writes the same run with more tiles into a case folder of
 its own (``python3 model/gen_cases.py --latency-bounds FOLDER``). After a
 second reset it sends three tiles in which a reader's first useful word gives
-it no entry at once, each twice so that it lands in both slots, and then a
-search over small tiles at the field bounds:
+it no entry at once, each twice so that it lands in both slots, then a search
+over small tiles at the field bounds and last a set of tiles under sparse
+offset enables:
 
 - 13 keys in seven beats, the fifth with lane 0 alone, under a field minimum
   of (127, 250, 3), whose first record is (127, 1272, 3) with mask bits 0, 1,
@@ -326,11 +327,22 @@ search over small tiles at the field bounds:
 - four keys in two beats under a field minimum of (10, 0, 3),
 - 300 tiles of 1 to 12 keys in one or two rows and one to three z planes,
   each placed at a field bound or one step inside or outside it on every axis,
-  with a random field box, offset enables, batch and lane pattern (seed 61).
+  with a random field box, offset enables, batch and lane pattern (seed 61),
+- 108 tiles of 2 to 8 keys, four for each reader and x offset, each drawn
+  (seed 67) until the first useful word of that reader is useful only through
+  its second key.
 
-In the run's log these are tiles 0 and 1, 2 and 3, 4 and 5, and 6 to 305 of
-the section after the second reset. They add about 13,400 cycles, and the run
-takes about 0.13 s on Verilator.
+In the last set the reader's one x offset is enabled alone, or with the same
+offset in some other readers, or with a sparse random mask. The keys lie one
+step outside a z or y bound or at it, and the field is 1 to 6 voxels wide in
+x. These tiles make the loader choose a reader's first entry from the second
+key of a word for every reader and x offset, which the search meets only by
+chance.
+
+In the run's log these are tiles 0 and 1, 2 and 3, 4 and 5, 6 to 305 and 306
+to 413 of the section after the second reset. They add about 16,500 cycles,
+and the run takes about 0.2 s on Verilator. Every configuration measures 425
+tiles.
 
 ``tests/latency/run.sh`` builds the bench on Verilator for one configuration,
 writes that case folder, runs the latency test in it and prints each tile's
@@ -858,6 +870,32 @@ held at most 5 of 7 entries`` after this line::
 A copy with one reader built one entry shorter failed on the reader's
 ``FIFO_DEPTH``, and the test fails when a tool or file is missing, on a
 compile error, a crash or its time-out of 300 s.
+
+Second-key survivor
+-------------------
+
+Revision B's mutation draw left one survivor in the loader:
+``u_loader.wr_flags[10]`` stuck at 0 in ``row_second && wr_flags[10]`` of
+``gen_pair[3].mid_second`` (``rtl/ocg_loader.sv``, line 346). Reader 3
+(dz 0, dy -1) then never takes the x offset 0 candidate of a word's second
+key, so it can start at the wrong word or key. The locked bench runs don't
+make that case, but the latency run does (section Latency measurement). On a
+scratch copy of the RTL with the mutation in pair 3 alone,
+``tests/latency/run.sh`` failed in configurations ``a`` and ``revb`` at tile
+48 of the section after the second reset, one of the search tiles. There the
+reader has only its x offset +1 enabled, and its first key leaves its entry to
+the second key one step above it::
+
+    BENCH FAIL latency: east word 6515 is record b2 z137 y445 x1511 slot 864 mask 0x0001000, expected record b2 z137 y444 x1513 slot 864 mask 0x0000800 at cycle 10051 (6515 east words checked)
+
+That catch rests on one tile of a random search, so the tiles under sparse
+offset enables start every reader at a second key on purpose. With the search
+left out, the same copy failed in ``revb`` at the first of them for reader 3
+and x offset 0, which is tile 316 in the full run. Its two keys lie in row
+(223, 89) with x at 1225 and 1226, the field's x range is 1226 to 1227 and mask
+bits 1 and 10 are enabled, so the reader's only record was lost::
+
+    BENCH FAIL latency: east word 5969 is end record slot 350, expected record b3 z223 y88 x1226 slot 350 mask 0x0000400 at cycle 8654 (5969 east words checked)
 
 Review findings
 ---------------

@@ -42,6 +42,11 @@ FULL_BOX = 0x3FFF_FFFF
 BOUND_SEED = 61
 BOUND_TILES = 300
 
+# Tiles that start a reader at the second key of a word, per reader and x offset
+SPARSE_SEED = 67
+SPARSE_ROUNDS = 4
+SPARSE_DRAWS = 2000
+
 
 class Case:
     """West stimulus and the expected east stream of one bench run"""
@@ -318,8 +323,12 @@ def bound_tile(rng):
                   for dz, dy, dx in rng.sample(cells, rng.randint(min(2, len(cells)), min(12, len(cells)))))
     enables = rng.choice((FULL_KERNEL, FULL_KERNEL, rng.getrandbits(27), 7 << 3 * rng.randrange(9),
                           sum(7 << 3 * reader for reader in range(9) if rng.random() < 0.5)))
+    return make_box(*field_low), make_box(*field_high), enables, lane_beats(rng, keys)
 
-    # Pack the keys with random lane patterns
+
+def lane_beats(rng, keys):
+    """Key beats of sorted keys with random lane patterns"""
+    keys = list(keys)
     beats = []
     while keys:
         keep = rng.choice((3, 3, 3, 1, 2)) if len(keys) > 1 else rng.choice((1, 2))
@@ -329,7 +338,47 @@ def bound_tile(rng):
             data = keys.pop(0) << (32 if keep == 2 else 0)
         beats.append(Beat(0, 0, keep, data))
     beats[-1].last = 1
-    return make_box(*field_low), make_box(*field_high), enables, beats
+    return beats
+
+
+def reader_gives(key, reader, enables, low, high):
+    """Whether a key gives a reader an enabled candidate inside the field"""
+    _, z, y, x = m.split_key(key)
+    dz, dy = reader // 3 - 1, reader % 3 - 1
+    return any(enables >> m.kernel_bit(dz, dy, dx) & 1 and m.in_box((z + dz, y + dy, x + dx), low, high)
+               for dx in (-1, 0, 1))
+
+
+def starts_at_second_key(keys, reader, enables, low, high):
+    """Whether the reader's first useful word is useful through its second key alone"""
+    for start in range(0, len(keys), 2):
+        gives = [reader_gives(key, reader, enables, low, high) for key in keys[start:start + 2]]
+        if any(gives):
+            return gives == [False, True]
+    return False
+
+
+def sparse_tile(rng, reader, x_offset):
+    """Keys, field box and sparse offset enables of a tile across a z or y bound"""
+    limits = (255, 2047, 2047)
+    low = [rng.randrange(5, limit - 12) for limit in limits]
+    high = [low[0] + rng.randrange(4), low[1] + rng.randrange(4), low[2] + rng.choice((0, 0, 1, 2, 5))]
+
+    # Rows one step outside a bound or at it, columns across the x range
+    size = (rng.randint(1, 3), rng.randint(1, 3), rng.randint(1, 4))
+    start = [rng.choice((low[axis] - 1, low[axis], high[axis] - size[axis] + 1, high[axis] - size[axis] + 2))
+             for axis in range(2)]
+    start.append(rng.randint(low[2] - size[2], high[2] + 1))
+    cells = [(dz, dy, dx) for dz in range(size[0]) for dy in range(size[1]) for dx in range(size[2])]
+    batch = rng.randrange(4)
+    keys = sorted(make_key(batch, start[0] + dz, start[1] + dy, start[2] + dx)
+                  for dz, dy, dx in rng.sample(cells, rng.randint(min(2, len(cells)), min(8, len(cells)))))
+
+    # The reader's own offset, alone or with a sparse set of others
+    same_offset = sum(1 << 3 * other + x_offset for other in range(9) if rng.random() < 0.5)
+    sparse = rng.getrandbits(27) & rng.getrandbits(27) & rng.getrandbits(27)
+    enables = 1 << 3 * reader + x_offset | rng.choice((0, 0, same_offset, sparse))
+    return keys, make_box(*low), make_box(*high), enables
 
 
 def restore_defaults(case):
@@ -470,6 +519,25 @@ def latency_case(bounds=False):
         case.write(m.FIELD_MAX, field_max)
         case.write(m.OFFSET_ENABLE, enables)
         one(None, beats)
+    restore_defaults(case)
+
+    # First entry at the second key of a word, under sparse offset enables
+    # A draw is kept only when the chosen reader's first useful word gives it nothing through
+    # its first key, so that every reader and x offset meets that case and not only by chance.
+    rng = random.Random(SPARSE_SEED)
+    for _ in range(SPARSE_ROUNDS):
+        for target in range(27):
+            reader, x_offset = divmod(target, 3)
+            for _ in range(SPARSE_DRAWS):
+                keys, field_min, field_max, enables = sparse_tile(rng, reader, x_offset)
+                if starts_at_second_key(keys, reader, enables, m.split_box(field_min), m.split_box(field_max)):
+                    break
+            else:
+                raise SystemExit("no tile starts reader %d at a second key in %d draws" % (reader, SPARSE_DRAWS))
+            case.write(m.FIELD_MIN, field_min)
+            case.write(m.FIELD_MAX, field_max)
+            case.write(m.OFFSET_ENABLE, enables)
+            one(None, lane_beats(rng, keys))
     restore_defaults(case)
     return case
 
