@@ -149,8 +149,8 @@ VSS    39.048, 89.048, 139.048, 189.048           7.240, 57.240, 107.240
 
 The specification allows a static drop of 3% on each rail inside the block,
 with 4 mW for each SRAM. Sign-off judges it with ideal sources on the M9
-straps under each pad and 7 mW an SRAM, and measured 1.40% on ``VDD`` and
-1.10% on ``VSS`` at 89.2 mW (*Fourth full sign-off run*, commit f353b71).
+straps under each pad and 7 mW an SRAM, and measured 1.17% on ``VDD`` and
+1.06% on ``VSS`` at 88.6 mW in revision A (*Release 1.7*).
 The drop in the package and the bumps comes on top of these figures and
 belongs to the chip's own budget.
 
@@ -389,11 +389,11 @@ South  ``scan_out[0]`` to ``[7]`` at the offsets of ``scan_in``      M5
 
 The committed pin order is ``ram32/flow/floorplan/pin_order.csv``. The
 sign-off power on the workload counts 4 mW for each of the eighteen macros
-on top of their own view. It measured 152.4 mW against revision A's 89.2 mW,
+on top of their own view. It measured 151.7 mW against revision A's 88.6 mW,
 125.9 mW of it in the macros, an estimate on the kit's typical-only view that
 charges both halves of a copy the full clock-pin energy. The drop inside the
-block read 1.36% on ``VDD`` and 1.38% on ``VSS`` at the bump sites of
-revision A (*Trials of the 256x32-memory derivative*).
+block read 1.40% on ``VDD`` and 1.41% on ``VSS`` at the bump sites of
+revision A (*Release 1.7*).
 
 Building the views
 ------------------

@@ -305,7 +305,7 @@ anywhere on this path, enter it in this table first. Edges 4 and 6 hold for
 every tile, those at the field edges included, because each reader reads first
 the word of its start key and loads that key first (section First entry), so
 its first entry is in its leaf FIFO at edge 7. ``make latency`` measures 13
-over 317 tiles in revision A, revision B with both changes, ``ocg_lp`` and
+over 425 tiles in revision A, revision B with both changes, ``ocg_lp`` and
 ``ocg_ram32``. No record is held back to mark the end of a tile, so dropped
 records behind the first one do not delay it.
 
@@ -900,17 +900,16 @@ kind.
 Frozen base
 ~~~~~~~~~~~
 
-The base of revision B is revision A as built from a clean clone at commit
-f353b71 by ``make signoff THREADS=4 ROUTE_THREADS=8``, which gave ``SIGNOFF
-PASS ocg: 28 passed`` (*Fourth full sign-off run*). From that commit on, no
-input of revision A's stages changes, so ``make`` rebuilds the same database.
-Its GDS has SHA-256
-``5d0d9978c23f843f8955f3d5c51dcef9081891c7476e688294262097a7483dc0``. The
+The base of revision B is revision A as built by release 1.7, from a clean
+clone at commit c46e824 by ``make signoff THREADS=4 ROUTE_THREADS=8``, which
+gave ``SIGNOFF PASS ocg: 29 passed`` (*Release 1.7*). It is the first base on
+the RTL with the first-entry records. No later commit changes an input of
+revision A's stages, so ``make`` rebuilds the same database. Its GDS has
+SHA-256
+``04b0cfe58e1f847842229a36df595d6148af66ea3cbc258d7926a8728130d05e``. The
 stream's header holds the time at which it was written, so a rebuild gives
 the same layers under another SHA-256, and you compare two builds by a layout
-XOR. Release 1.1 rebuilt it from a clean clone at commit f9eed04 with the same
-command and thread counts, and every sign-off figure came out equal. Its
-stream was not compared with the first by XOR.
+XOR.
 
 Change 1, z-range clip
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -963,8 +962,8 @@ On revision A's routed database of commit 1ba2835, ``eco/change1.py`` takes
 27 spare gates from 9 groups and moves no cell. With the routed ECO wires the
 keep stage has 97.4 ps at SS before the change and 59.3 ps with both
 changes, with no timing exception (*Routed trial of revision B*). On the
-frozen base of commit f353b71 it has 90.3 ps before the change, 38.1 ps
-with both changes and 90.0 ps with change 2 alone (*Release 1.1*). The
+frozen base of release 1.7 it has 134.3 ps before the change, 25.2 ps
+with both changes and 134.4 ps with change 2 alone (*Release 1.7*). The
 z-range registers stand beside the slot assigner, so the 16 operand wires are
 short. An earlier placement left them beside the input filter, and the keep
 stage then missed by 64.4 ps (finding R15 of *Design review*).
@@ -1253,7 +1252,8 @@ West interface timing
 ~~~~~~~~~~~~~~~~~~~~~
 
 The west input path from ``west_data`` to ``u_west_if.entry0_in_range`` has
-the least setup margin of revision A (+2.4 ps at SS). Its slack moves one for
+the least setup margin of revision A before the first-entry change (+2.4 ps
+at SS, +17.0 ps in release 1.7). Its slack moves one for
 one with the west port registers' clock lateness against the mean, because
 the port delays count from the register nearest the mean arrival. The
 derivative's flow therefore times the west inputs 15 ps inside their budget

@@ -88,7 +88,9 @@ and GDS. The target was seen to fail once on a final folder without
 .. figure:: images/ocg_density.png
 
    Placement density on a 5 um grid, drawn by ``flow/final/maps.tcl`` with
-   the fill removed. The SRAMs count as full.
+   the fill removed. The SRAMs count as full. Both maps are drawn again by
+   ``make pictures``, and those shown are of release 1.7's build, while the
+   track counts below are of the run that this record describes.
 
 .. figure:: images/ocg_congestion.png
 

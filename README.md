@@ -14,287 +14,237 @@ metal-only revision B, a compact-outline and a low-power derivative, a
 
 ![Routed ocg](doc/images/ocg_routed.png)
 
-The final layout of revision A on the RTL with the first-entry records, drawn
-by the final stage of the development build of commit 6147fdb (below). The
-placement-density and routing-congestion maps in `runs/images/` are still
-those of the RTL before that change (build of commit f353b71).
+The final layout of revision A, drawn by the final stage of release 1.7's
+build (commit c46e824). `make pictures` drew the placement-density and
+routing-congestion maps in `runs/images/` from the same build.
 
 ## Status
 
-**The RTL changed after release 1.6, and release 1.7 is not cut yet.**
-Commit b1bbc12 lets each reader start at the first key that gives it an
-entry, because a tile's first record could leave 15 cycles after the last
-beat (16 in `ocg_fast`) against the limit of 14 (*First entry at once*).
-`make latency` now measures at most 13 cycles in revision A, revision B,
-`ocg_lp` and `ocg_ram32` and 14 in `ocg_fast` over 317 tiles, which include
-the failing tiles and a search at the field bounds. The change moved the leaf
-FIFO depth that comes nearest 48,000 cells to 7 for revision A and the
-derivatives on its RTL (48,494 cells) and to 4 for `ocg_fast` (46,805), with
-every outline held as frozen.
+**Release 1.7** is one `make signoff SIGNOFF_ARGS=--record THREADS=4
+ROUTE_THREADS=8` from a clean clone at commit c46e824, which ran for 237
+minutes (*Release 1.7*). Its sign-off verdicts:
 
-Every level was laid out again in two development builds in the working
-tree. The first, one `make signoff THREADS=4 ROUTE_THREADS=8` at commit
-6147fdb, left four faults: slew on registers that the tree builder hung on
-inner tree nets in `ocg_lp` and `ocg_fast`, a late chain end in `ocg_fast`,
-an M1 pad beside a pin in revision B's route with both changes, and
-`ocg_ram32`'s scan pins outside their strips. The second build mended them
-and laid out those levels again (*First entry at once*, sections Layouts and
-Second development build). Their verdicts leave `rebuilt` and `record`
-aside, because the committed views and `runs/signoff.csv` were those of the
-old RTL when each level ran:
+```
+SIGNOFF PASS ocg: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS ocg_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS ocg_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS ocg_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS ocg_ram32: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF OPEN ocg_revb_flag (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record
+SIGNOFF OPEN ocg_revb (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record
+```
 
-| Level | Development build | Open |
-|---|---|---|
-| Revision A | every other check passes; setup +3.6 ps at SS, hold +2.2 ps at FF, clock slew 36.1 ps | none |
-| `ocg_compact` | every other check passes; setup +2.7 ps, hold +5.0 ps | none |
-| Revision B, flag | every other check passes; `frozen` open on its `tool:` row (20 VIA12 nets) | the `tool:` row |
-| Revision B, both | every other check passes; `frozen` open on its `tool:` row (79 VIA12 nets) | the `tool:` row |
-| `ocg_lp` | every other check passes; setup +10.3 ps, hold +0.5 ps, clock slew 36.4 ps (65.4 in the first build) | none |
-| `ocg_fast` | every other check passes; setup +7.2 ps at SS, hold +2.4 ps, port registers 29.2 ps from the mean (41.5 in the first build, limit 40), clock slew 32.3 ps (78.3) | none |
-| `ocg_ram32` | every other sign-off check passes; setup +13.1 ps, hold +5.1 ps, clock slew 27.9 ps. Its own plan check fails only on the nine readers (9.0 to 57.7% in their channels) | the readers (a listed miss) |
+Each configuration passed 29 checks. `rebuilt` held every committed view
+under `views/` to the views that the release wrote. The command ended with
+make's status 2, because the project's own plan check fails on `ocg_ram32`'s
+readers (below). Every other own check of every level passed. `signoff run
+--release` on the same build gave `SIGNOFF PASS` with 30 checks for `ocg`,
+`ocg_compact`, `ocg_lp`, `ocg_fast` and `ocg_ram32`, and fails both
+revision B configurations on their `frozen` rows, since a release run allows
+no open row. Later commits change documents and the project's own tests, and
+no input of a layout stage.
 
-The path-class script now reads the sign-off parasitics before the
-constraints and leaves out the keep-stage reserve, so its worst class equals
-the sign-off setup slack (+3.6 ps in revision A and +13.1 ps in `ocg_ram32`
-on the development builds, *First entry at once*, section Routed path
-classes).
-The routed class rows of the release tables below were read with the older
-script, which put the constraints first and held the keep stage to its
-reserve: their west compare and slot keep figures are low by about 5 and 60
-ps and are kept only as that release's record.
-
-Release 1.7 will be one `make signoff SIGNOFF_ARGS=--record` from a clean
-clone of the commit that holds these views. Until then the last release is
-1.6, on the RTL before the first-entry change, and the rest of this section
-gives its figures.
-
-**Release 1.6** (one `make signoff SIGNOFF_ARGS=--record` from a clean clone
-at commit 9c07bb0, *Release 1.6*): `SIGNOFF PASS ocg`, `SIGNOFF PASS
-ocg_compact`, `SIGNOFF PASS ocg_lp`, `SIGNOFF PASS ocg_fast`, `SIGNOFF PASS
-ocg_ram32`, and both revision B configurations `SIGNOFF OPEN` on their
-`frozen` rows only, each with 29 checks passed: the `rebuilt` check now
-compares each configuration's committed views under `views/` with the views
-that its sign-off target writes afresh from its final database, and passed
-in all seven. The command ended with make's status 2, because the project's
-own plan check fails on `ocg_ram32`'s readers (below). All seven
-configurations repeat release 1.5's verdicts and every recorded figure, so
-the first table below, read on release 1.5's build, stands for this release
-too, and `make figures-a` and `make figures-ram32` read the second again on
-this release's build with equal figures.
+Release 1.7 is the first release of the RTL with the first-entry records
+(commit b1bbc12, *First entry at once*). Each reader now starts at the key
+that gives its first entry, because a tile's first record could leave 15
+cycles after the last beat (16 in `ocg_fast`) against the limit of 14. `make
+latency` measures at most 13 cycles in revision A, revision B, `ocg_lp` and
+`ocg_ram32` and 14 in `ocg_fast`, over 425 tiles: the locked latency run, the tiles
+that failed before, a search at the field bounds and tiles under sparse
+offset enables. The leaf FIFO depth
+that comes nearest 48,000 cells is now 7 for revision A and the derivatives
+on its RTL (48,494 cells) and 4 for `ocg_fast` (46,805), and every outline
+stayed as frozen.
 
 `ocg_compact` is revision A's netlist on a die of 193.536 x 114.480 um
-(22,156 um2, 15.2% smaller), with setup +10.2 ps at SS, hold +4.7 ps at FF
-and port-register skew 41.6 ps (limit 47.2).
+(22,156 um2, 15.2% smaller), with setup +2.7 ps at SS, hold +5.0 ps at FF
+and port-register skew 42.3 ps (limit 47.2).
 
 `ocg_lp` is the low-power derivative on the same outline, with its own RTL
 revision: a clock gate on each SRAM on its chip enable, 43 register gates
 and `FIFO_DEPTH` 4 (*Output coordinate generator specification*, section
-Derivative: low power). On the workload it draws 57.95 mW against the goal
-of 75.7 mW and the 89.05 mW of `ocg_compact`. Outside the macros it draws
-14.99 mW against 26.04 mW (-42.4%). The SRAM part of the saving rests on the
+Derivative: low power). On the workload it draws 58.20 mW against the goal
+of 75.7 mW and the 88.13 mW of `ocg_compact`. Outside the macros it draws
+15.24 mW against 25.11 mW (-39.3%). The SRAM part of the saving rests on the
 kit's typical-only SRAM view, which charges the clock pin on every edge.
-Setup is met by +4.8 ps at SS, hold by +5.0 ps at FF, and the port registers
-lie within 28.0 ps of the mean. The band's hottest M2 window at global route
-reads 92.1% in both derivatives, over the design review's 85%.
+Setup is met by +10.3 ps at SS, hold by +0.5 ps at FF, and the port
+registers lie within 38.9 ps of the mean.
 
 `ocg_fast` is the full instance in a 1.25 GHz speed bin (`core_clk` at 800
 ps), on revision A's die, pins and floorplan, with an RTL revision of its
 own that registers each SRAM's read word once (tile latency 14 cycles) and
-`FIFO_DEPTH` 5 (47,959 cells). The west and east budgets are 322 and 399 ps
+`FIFO_DEPTH` 4 (46,805 cells). The west and east budgets are 322 and 399 ps
 (*Output coordinate generator integration*, section Speed grade). Setup is
-met by +1.5 ps at SS, hold by +5.0 ps at FF in both modes, and the port
-registers lie within 37.1 ps of the mean (limit 40). The fastest period at
-which the routed design meets setup at SS is 798.5 ps. It draws 100.34 mW
-on the workload, with 4.4% of its cells on SLVT and 976 hold buffers against
-revision A's 2,453 (*Release 1.4*, section `ocg_fast` against revision A).
+met by +7.2 ps at SS, hold by +2.4 ps at FF in both modes, and the port
+registers lie within 29.2 ps of the mean (limit 40). The fastest period at
+which the routed design meets setup at SS is 792.8 ps. It draws 99.52 mW on
+the workload, with 4.6% of its cells on SLVT and 708 hold buffers against
+revision A's 2,467.
 
 `ocg_ram32` is the full instance for a memory set whose macro is 256 words by
 32 bits: each SRAM copy is two `fakeram7_256x32` on one address, eighteen
 macros on revision A's die, bump plan and west and east pins, with an RTL
 revision of its own in which only the SRAM wrapper changes (*Output
 coordinate generator specification*, section Derivative: 256x32 memories).
-In release 1.6 it gave `SIGNOFF PASS ocg_ram32` with 29 checks, and 30 with
-`record` in its release run, repeating release 1.5's figures: setup +10.9 ps
-at SS, hold +5.1 ps at FF, port registers 21.2 ps from the mean, clock slew
-56.0 ps at TT, 152.4 mW on the workload (125.9 mW in the macros) and a drop
-of 1.36% and 1.38%. Every stage figure equals those of its earlier builds.
-Its own plan check fails on the readers, which lie east of their channels
-rather than in them and at their mouths as the plan asks, so `make
-signoff-ram32`, and with it `make signoff`, ends with an error. Three
+Setup is met by +13.1 ps at SS, hold by +5.1 ps at FF, the port registers
+lie within 35.5 ps of the mean, and the clock slew at TT is 27.9 ps. It
+draws 151.70 mW on the workload (125.88 mW in the macros), with a drop of
+1.40% on VDD and 1.41% on VSS. Its own plan check fails on the readers, which lie east of
+their channels rather than in them and at their mouths as the plan asks, so
+`make signoff-ram32`, and with it `make signoff`, ends with an error. Three
 attempts at a second floorplan missed its gates, the best by 1.2 points of
 the band's M2 (*Trials of the 256x32-memory derivative*, and below).
 
-| Figure (release 1.5's build) | Revision A, 943 ps | `ocg_fast`, 800 ps |
+| Figure (release 1.7's build) | Revision A, 943 ps | `ocg_fast`, 800 ps |
 |---|---|---|
-| Setup, func, SS / TT / FF | +2.4 / +164.8 / +231.7 ps | +1.5 / +126.6 / +172.4 ps |
-| Setup, shift, SS / TT / FF | +6,027 / +6,288 / +6,439 ps | +6,165 / +6,388 / +6,520 ps |
-| Hold, func, SS / TT / FF | +21.6 / +11.9 / +4.4 ps | +26.6 / +13.9 / +5.0 ps |
-| Hold, shift, SS / TT / FF | +21.6 / +11.9 / +4.4 ps | +25.1 / +11.3 / +5.0 ps |
-| Worst path at SS | `west_data[22]` to `u_west_if.entry0_in_range[0]` | `u_config.field_max[12]` to reader 6's `y_above[10]` |
-| Fastest period, setup at SS | 940.6 ps | 798.5 ps |
-| Worst path by class, routed | west compare -2.7, SRAM read +8.7, reader word buffer +8.7, candidates +23.6, leaf heads to level 2 +34.1, level 1 loop +24.7, level 2 loop +22.6, level 2 to 3 +22.8, level 3 loop +54.1, level 3 to root +35.9, root loop +40.5, root to slot assigner +30.3, slot keep +30.3, slot increment +64.1, loader +44.7, gate enables +32.0 ps | west compare +22.7, SRAM read +320.9, reader word buffer +19.2, candidates +12.2, leaf heads to level 2 +23.0, level 1 loop +12.1, level 2 loop +6.3, level 2 to 3 +5.4, level 3 loop +9.6, level 3 to root +40.2, root loop +48.9, root to slot assigner +31.5, slot keep +30.4, slot increment +61.6, loader +36.6, gate enables +8.8 ps |
-| West inputs at placement, ideal clocks | not run | +28.0 ps (at least 15) |
-| Port registers from the mean at SS | 35.9 ps (limit 47.2) | 37.1 ps (limit 40), 27.7 ps after the tree |
-| Clock slew at TT | 38.3 ps | 39.6 ps |
-| Insertion at SS, at FF | 352.1 to 480.9, 196.0 to 280.9 ps | 315.8 to 462.2, 186.6 to 287.8 ps |
-| Cells synthesized, final; flops | 49,411, 54,953; 8,683 | 47,959, 53,989; 8,287 |
-| Clock buffers, hold buffers | 1,804, 2,453 | 1,663, 976 |
-| Vt by cells, by area (RVT/LVT/SLVT) | 79.9/19.6/0.5%, 55.0/44.7/0.3% | 74.8/20.8/4.4%, 51.2/44.2/4.7% |
-| Leakage at TT, block and standard cells | 1.195 mW, 34.6 uW | 1.237 mW, 77.2 uW |
-| Power on the workload | 89.23 mW | 100.34 mW |
-| IR drop, VDD and VSS | 1.40%, 1.10% | 1.34%, 1.37% |
-| Utilization planned, placed, final | 52.0, 55.7, 57.7% | 50.9, 55.1, 56.7% |
-| Band at global route, hottest M2 and M3 window | 89.3%, 79.2% | 87.7%, 78.3% |
-| Spare groups, area, farthest cell | 115, 2.52%, 14.2 um | 102, 2.31%, 14.2 um |
-| Chain lengths | 1,099 to 1,100 | 1,048 to 1,049 |
-| Wire length | 368,383 um | 375,217 um |
+| Setup, func, SS / TT / FF | +3.6 / +171.7 / +236.0 ps | +7.2 / +103.1 / +135.8 ps |
+| Setup, shift, SS / TT / FF | +6,024 / +6,305 / +6,467 ps | +6,125 / +6,362 / +6,485 ps |
+| Hold, func, SS / TT / FF | +11.1 / +7.7 / +2.2 ps | +28.7 / +15.4 / +3.6 ps |
+| Hold, shift, SS / TT / FF | +11.1 / +7.7 / +2.2 ps | +28.7 / +12.2 / +2.4 ps |
+| Worst path at SS | `u_west_if.entry0[33]` to `u_config.tile_above[21]` | reader 5's `current_slot` to its `y_below[10]` |
+| Fastest period, setup at SS | 939.4 ps | 792.8 ps |
+| Worst path by class, routed | west compare +17.0, SRAM read +7.6, reader word buffer +7.6, candidates +25.9, leaf heads to level 2 +14.6, level 1 loop +41.4, level 2 loop +7.7, level 2 to 3 +7.1, level 3 loop +44.2, level 3 to root +73.1, root loop +67.2, root to slot assigner +134.3, slot keep +134.3, slot increment +166.1, loader +21.0, gate enables +18.9 ps | west compare +79.6, SRAM read +333.8, reader word buffer +16.8, candidates +13.2, leaf heads to level 2 +14.3, level 1 loop +11.4, level 2 loop +14.9, level 2 to 3 +13.7, level 3 loop +21.8, level 3 to root +22.5, root loop +62.2, root to slot assigner +50.7, slot keep +35.4, slot increment +44.1, loader +12.6, gate enables +26.4 ps |
+| West inputs at placement, ideal clocks | not run | +85.7 ps (at least 15) |
+| Port registers from the mean at SS | 35.8 ps (limit 47.2) | 29.2 ps (limit 40) |
+| Clock slew at TT | 36.1 ps | 32.3 ps |
+| Insertion at SS, at FF | 344.8 to 487.7, 187.7 to 280.1 ps | 326.0 to 453.0, 192.2 to 277.9 ps |
+| Cells synthesized, final; flops | 48,494, 54,053; 8,491 | 46,805, 52,913; 8,104 |
+| Clock buffers, hold buffers | 1,767, 2,467 | 1,625, 708 |
+| Vt by cells, by area (RVT/LVT/SLVT) | 79.8/19.6/0.6%, 55.2/44.4/0.4% | 74.5/20.9/4.6%, 51.2/43.9/4.8% |
+| Leakage at TT, block and standard cells | 1.195 mW, 35.0 uW | 1.238 mW, 77.6 uW |
+| Power on the workload | 88.60 mW | 99.52 mW |
+| IR drop, VDD and VSS | 1.17%, 1.06% | 1.23%, 1.11% |
+| Utilization planned, placed, final | 52.0, 55.3, 57.7% | 50.9, 54.8, 56.7% |
+| Band at global route, hottest M2 and M3 window | 87.3%, 80.4% | 89.4%, 81.7% |
+| Spare groups, area, farthest cell | 102, 2.27%, 14.1 um | 102, 2.35%, 14.5 um |
+| Chain lengths | 1,074 to 1,075 | 1,025 to 1,026 |
+| Wire length | 371,885 um | 378,799 um |
 | DRC beyond a stock block | 0 | 0 |
-| Throughput at depth 4, bench; tile latency | 927, 930 (depth 8); 13 | 915, 915 (depth 5); 14 |
+| Endpoints under 20 ps at SS; median | 48; 502.9 ps | 102; 374.7 ps |
+| Throughput at depth 4, bench; tile latency | 927, 929 (depth 7); 13 | 915, 915 (depth 4); 14 |
 
-*Release 1.4* names the script behind each row and gives the endpoint
-histogram, and `make figures-a` and `make figures-fast` read every row again
-on release 1.5's build with equal figures (*Release 1.5*): `ocg_fast` has 101 endpoints under 20 ps of setup slack at SS
-against revision A's 16, and a median of 372.9 ps against 501.5 ps.
-
-| Figure (release 1.6's build) | Revision A | `ocg_ram32` |
+| Figure (release 1.7's build) | Revision A | `ocg_ram32` |
 |---|---|---|
-| Setup, func, SS / TT / FF | +2.4 / +164.8 / +231.7 ps | +10.9 / +169.8 / +236.6 ps |
-| Hold, func and shift, SS / TT / FF | +21.6 / +11.9 / +4.4 ps | +27.4 / +13.6 / +5.1 ps |
-| Worst path at SS | `west_data[22]` to the west compare | reader 2's leaf head to level 2 node 1 |
-| Worst hold path at FF | reader 8 to its SRAM's `ce_in` | loader to copy 4's low half `addr_in[4]` |
-| West inputs at placement, ideal clocks; routed class | not run; -2.7 ps | +48.4 ps; +26.3 ps |
-| Port registers from the mean at SS | 35.9 ps | 21.2 ps, west ones +13.0 to +21.2 ps after it |
-| Insertion at SS, at FF | 352.1 to 480.9, 196.0 to 280.9 ps | 324.2 to 456.0, 182.4 to 268.2 ps |
-| Cells final; clock and hold buffers | 54,953; 1,804, 2,453 | 53,911; 1,830, 939 |
-| Power on the workload, macros and rest | 89.23 mW, 63.01 and 26.22 mW | 152.39 mW, 125.88 and 26.51 mW |
-| Band at global route, hottest M2 / M3 / M4 / M5 / M6 / M7 window | 89.3 / 79.2 / 88.1 / 50.9 / 86.8 / 63.6% | 88.0 / 76.5 / 85.9 / 49.3 / 90.0 / 63.6% |
-| Write bus guide length in the band | not read | 16.6% of 36,011 um |
-| Wire length | 368,383 um | 376,099 um |
+| Setup, func, SS / TT / FF | +3.6 / +171.7 / +236.0 ps | +13.1 / +158.6 / +220.8 ps |
+| Hold, func and shift, SS / TT / FF | +11.1 / +7.7 / +2.2 ps | +24.8 / +14.2 / +5.1 ps |
+| Worst path at SS | `u_west_if.entry0[33]` to `u_config.tile_above[21]` | `u_loader.slot_ready[0]` to reader 5's `reads_left` |
+| Worst hold path at FF | reader 6's `starve_held` to the loader's scan input | reader 6's `next_word[3]` to its high half's `addr_in[3]` |
+| West inputs at placement, ideal clocks; routed class | not run; +17.0 ps | +66.0 ps; +22.5 ps |
+| Port registers from the mean at SS | 35.8 ps | 35.5 ps |
+| Insertion at SS, at FF | 344.8 to 487.7, 187.7 to 280.1 ps | 339.4 to 462.7, 190.5 to 267.0 ps |
+| Cells final; clock and hold buffers | 54,053; 1,767, 2,467 | 53,191; 1,771, 815 |
+| Power on the workload, macros and rest | 88.60 mW, 63.01 and 25.59 mW | 151.70 mW, 125.88 and 25.82 mW |
+| Band at global route, hottest M2 / M3 / M4 / M5 / M6 / M7 window | 87.3 / 80.4 / 85.4 / 53.8 / 92.9 / 63.6% | 87.1 / 76.0 / 84.9 / 54.9 / 91.4 / 63.6% |
+| Write bus guide length in the band | not read | 14.9% of 34,160 um |
+| Wire length | 371,885 um | 383,178 um |
 
-*Trials of the 256x32-memory derivative* gives the whole table with the
-command behind each row, the routed classes and the endpoint histogram, read
-on its first build; `make figures-a` and `make figures-ram32` read both
-columns again on the builds of releases 1.5 and 1.6 with equal figures
-(*Release 1.6*).
+`make figures-a`, `make figures-fast` and `make figures-ram32` read both
+tables on release 1.7's build (*Release 1.7*, section Comparison figures),
+and *Release 1.4* and *Trials of the 256x32-memory derivative* name the
+script behind each row. `ocg_fast` has 102 endpoints under 20 ps of setup
+slack at SS against revision A's 48.
 
 ![Routed ocg_lp](doc/images/ocg_lp_routed.png)
 
-The final layout of `ocg_lp` on the RTL with the first-entry records, drawn
-by the final stage of its second development build. Its placement-density
-and routing-congestion maps in `runs/images/` (`ocg_lp_density.png`,
-`ocg_lp_congestion.png`) are still those of release 1.3's build (commit
-0930aa0). The picture of
-`ocg_compact` below is that of the development build of the RTL with the
-first-entry records.
+The final layout of `ocg_lp`, drawn by the final stage of release 1.7's
+build, as are its density and congestion maps in `runs/images/`
+(`ocg_lp_density.png`, `ocg_lp_congestion.png`, `make lp-pictures`). The
+picture of `ocg_compact` below is also that of release 1.7's build.
 
 ![Routed ocg_compact](doc/images/ocg_compact_routed.png)
 
 ![Routed ocg_fast](doc/images/ocg_fast_routed.png)
 
-The final layout of `ocg_fast` on the RTL with the first-entry records,
-drawn by the final stage of its second development build. Its density and
-congestion maps in `runs/images/` (`ocg_fast_density.png`,
-`ocg_fast_congestion.png`) are still those that `make fast-pictures` drew
-from release 1.4's build (commit e46f550).
+The final layout of `ocg_fast`, drawn by the final stage of release 1.7's
+build, as are its density and congestion maps in `runs/images/`
+(`ocg_fast_density.png`, `ocg_fast_congestion.png`, `make fast-pictures`).
 
 ![Routed ocg_ram32](doc/images/ocg_ram32_routed.png)
 
-The final layout of `ocg_ram32` on the RTL with the first-entry records, drawn
-by the final stage of its second development build. Its density and
-congestion maps in `runs/images/` (`ocg_ram32_density.png`,
-`ocg_ram32_congestion.png`) are still those that `make ram32-pictures` drew
-from its first build (stage inputs of commit ee3e9fd). Each pair of joined
-outlines is two back-to-back halves of neighbouring copies.
+The final layout of `ocg_ram32`, drawn by the final stage of release 1.7's
+build, as are its density and congestion maps in `runs/images/`
+(`ocg_ram32_density.png`, `ocg_ram32_congestion.png`, `make
+ram32-pictures`). Each pair of joined outlines is two back-to-back halves of
+neighbouring copies.
 
 The RTL was frozen at commit 5c00f18 and changed once since, at commit
 b1bbc12, with the outline held: die 228.096 x 114.480 um, core 223.776 x
 110.160 um (see *Output coordinate generator specification*, section RTL
 freeze).
 
-**Revision A of release 1.6 is signed off.** It was the frozen base of
-revision B, built from a clean clone at commit f353b71, whose GDS had SHA-256
-`5d0d9978c23f843f8955f3d5c51dcef9081891c7476e688294262097a7483dc0`
-(*Output coordinate generator specification*, section Frozen base), and
-releases 1.1 to 1.6 rebuilt it with equal sign-off figures. The first-entry
-change makes a new base, which release 1.7 will build and record.
+**Revision A of release 1.7 is signed off.** It is the frozen base of
+revision B, built from a clean clone at commit c46e824, whose GDS has
+SHA-256 `04b0cfe58e1f847842229a36df595d6148af66ea3cbc258d7926a8728130d05e` (*Output coordinate generator specification*, section
+Frozen base). Revision A of releases 1.1 to 1.6, on the RTL before the
+first-entry change, was built from commit f353b71.
 
 **Revision B is not signed off** in either configuration that the next
-stepping can take: change 2 alone (the flag configuration, 12 spare gates on
-the new base, 10 on the base of release 1.6) or both changes (37 spare gates
-in release 1.6). Neither adds, removes, moves or resizes a cell.
-Each sign-off run is open only on the `frozen` check's `layer/M1` item, which
-counts a VIA12 as an M1 change. Every such VIA12 sits on a pin that changed
-net or is new on a spare pin that had none, with its pad inside an unchanged
-M1 pin, and the base-layer XOR through M1 finds no difference. Revision A's
-spare pins carry no M2 stub, so no spare gate can be wired without one. The
-rows stand in `signoff/pending` as the tool's reading, and `make revb-xor`
-stands in for the item (*Revision B VIA12 landings*).
-
-The sign-off verdicts of release 1.6's `make signoff` were:
-
-```
-SIGNOFF PASS ocg: 29 passed; not applicable: frozen, antenna, levels, faults, record
-SIGNOFF PASS ocg_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
-SIGNOFF PASS ocg_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
-SIGNOFF PASS ocg_ram32: 29 passed; not applicable: frozen, antenna, levels, faults, record
-SIGNOFF PASS ocg_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
-SIGNOFF OPEN ocg_revb_flag (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record
-SIGNOFF OPEN ocg_revb (not signed off): 29 passed; open: frozen; not applicable: antenna, levels, faults, record
-```
-
-It ran for 182 minutes and ended with make's status 2, because `make
-ram32-plan-check` fails on the nine readers; every other own check passed
-(*Release 1.6*). `signoff run --release` on its build gave `SIGNOFF PASS`
-with 30 checks for `ocg`, `ocg_compact`, `ocg_lp`, `ocg_fast` and
-`ocg_ram32`. It fails both revision B configurations on their frozen rows,
-since a release run allows no open row. Later commits add the third attempt
-at `ocg_ram32`'s readers to `ram32/floorplan2`, a tree of its own that no
-stage of the seven released configurations reads, and change documents.
+stepping can take: change 2 alone (the flag configuration, 12 spare gates)
+or both changes (39 spare gates, 27 and 12). Neither adds, removes, moves or
+resizes a cell. Each sign-off run is open only on the `frozen` check's
+`layer/M1` item, which counts a VIA12 as an M1 change. Every such VIA12 sits
+on a pin that changed net or is new on a spare pin that had none, with its
+pad inside an unchanged M1 pin, and the base-layer XOR through M1 finds no
+difference. Revision A's spare pins carry no M2 stub, so no spare gate can
+be wired without one. The rows stand in `signoff/pending` as the tool's
+reading, and `make revb-xor` stands in for the item (*Revision B VIA12
+landings*). Change 2's script takes revision A's read-back bit 1 in either
+polarity: the base of release 1.6 made it true, and the current base makes
+it only inverted, so the script adds the wrap flag through a spare inverter
+and an AOI21 there.
 
 | Target | Limit | Revision A | Revision B, flag | Revision B, both | `ocg_compact` | `ocg_lp` | `ocg_fast` | `ocg_ram32` | Run |
 |---|---|---|---|---|---|---|---|---|---|
 | Sign-off verdict | PASS | PASS, 29 passed | OPEN on `frozen` only | OPEN on `frozen` only | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed | PASS, 29 passed | `make signoff` |
-| Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 930 at 8 | 930 at 8 | 930 at 8 | 927 at 4, 930 at 8 | 927 at 4 | 915 at 4, 915 at 5 | 927 at 4, 930 at 8 | `make throughput`, sign-off `bench` |
-| Tile latency | at most 14 cycles | 13 | 13 | 13 | 13 | 13 | 14 (one edge added to the SRAM read) | 13 | bench `test=latency` |
-| Setup at SS, 943 ps, 5% OCV | 0 | +2.4 ps | +2.3 ps | +1.1 ps | +10.2 ps | +4.8 ps | +1.5 ps at 800 ps | +10.9 ps | sign-off `slack` |
-| Hold at FF, both modes | 0 | +4.4 ps | +4.5 ps | +4.4 ps | +4.7 ps | +5.0 ps | +5.0 ps | +5.1 ps | sign-off `slack` |
-| Port registers against the mean | 47.2 ps | 35.9 ps at SS | 35.8 ps at SS | 35.8 ps at SS | 41.6 ps at SS | 28.0 ps at SS | 37.1 ps at SS (limit 40) | 21.2 ps at SS | sign-off `clocks` |
-| Clock slew at TT | 60 ps | 38.3 ps | 38.3 ps | 38.3 ps | 52.6 ps | 44.8 ps | 39.6 ps | 56.0 ps | sign-off `clocks` |
-| Standard cells | about 48,000 | 49,411 synthesized, 54,953 placed | 49,208 synthesized (patched RTL), same cells placed | 50,086 synthesized (patched RTL), same cells placed | 49,411 synthesized, 54,583 placed | 42,475 synthesized, 48,210 placed | 47,959 synthesized (`FIFO_DEPTH` 5), 53,989 placed | 49,411 synthesized, 53,911 placed | *Cell count by leaf FIFO depth* |
-| Utilization | 52% at the outline | 52.0% planned, 55.7% placed | same cells | same cells | 61.5% planned, 65.6% placed | 57.5% planned, 61.0% placed | 50.9% planned, 55.1% placed | 52.0% planned, 55.3% placed | `make plan-check` |
-| SLVT share | at most 32% | 0.5% of cells | same cells | same cells | 0.4% of cells | 0.3% of cells | 4.4% of cells | 0.4% of cells | `make vt-check` |
-| Static IR drop | at most 3% per rail | VDD 1.40%, VSS 1.10% at 89.2 mW | the same | the same | VDD 1.72%, VSS 1.17% at 89.1 mW | VDD 1.16%, VSS 0.79% at 57.9 mW | VDD 1.34%, VSS 1.37% at 100.3 mW | VDD 1.36%, VSS 1.38% at 152.4 mW | sign-off `ir` |
-| Spare cells | 2 to 3%, every cell within 20 um | 2.52% of logic area, 115 groups | 10 gates used | 37 gates used (27 and 10) | 2.45% of logic area, 112 groups, 11.3 um | 2.20% of logic area, 88 groups, 14.2 um | 2.31% of logic area, 102 groups, 14.2 um | 2.45% of logic area, 110 groups, 11.7 um | `make spare-check`, `make revb-gates` |
-| Scan | eight chains within one flop | 1,099 to 1,100 flops, shift passes | shift passes | shift passes | 1,099 to 1,100 flops, shift passes | 931 flops each, shift passes | 1,048 to 1,049 flops, shift passes | 1,099 to 1,100 flops, shift passes | `make scan-shift`, `make revb-scan` |
-| Coverage | 90% of lines and branches | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.4% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
+| Throughput, sustained workload | at least 850 records per 1000 cycles at `FIFO_DEPTH` 4 | 927 at 4, 929 at 7 | 929 at 7 | 929 at 7 | 927 at 4, 929 at 7 | 927 at 4 | 915 at 4 | 927 at 4, 929 at 7 | `make throughput`, sign-off `bench` |
+| Tile latency | at most 14 cycles | 13 (12 in the locked run) | 12 in the locked run | 13 (12) | 13 (12), revision A's RTL | 13 (12) | 14 (13), one edge added to the SRAM read | 13 (12) | `make latency`, sign-off `bench` |
+| Setup at SS, 943 ps, 5% OCV | 0 | +3.6 ps | +3.6 ps | +3.6 ps | +2.7 ps | +10.3 ps | +7.2 ps at 800 ps | +13.1 ps | sign-off `slack` |
+| Hold at FF, both modes | 0 | +2.2 ps | +2.2 ps | +2.2 ps | +5.0 ps | +0.5 ps | +2.4 ps | +5.1 ps | sign-off `slack` |
+| Port registers against the mean | 47.2 ps | 35.8 ps at SS | 35.8 ps at SS | 35.8 ps at SS | 42.3 ps at SS | 38.9 ps at SS | 29.2 ps at SS (limit 40) | 35.5 ps at SS | sign-off `clocks` |
+| Clock slew at TT | 60 ps | 36.1 ps | 36.1 ps | 36.1 ps | 28.3 ps | 36.4 ps | 32.3 ps | 27.9 ps | sign-off `clocks` |
+| Standard cells | about 48,000 | 48,494 synthesized, 54,053 placed | 48,634 synthesized (patched RTL), same cells placed | 48,597 synthesized (patched RTL), same cells placed | 48,494 synthesized, 53,616 placed | 43,783 synthesized, 49,882 placed | 46,805 synthesized, 52,913 placed | 48,633 synthesized, 53,191 placed | *Cell count by leaf FIFO depth* |
+| Utilization | 52% at the outline | 52.0% planned, 55.3% placed | same cells | same cells | 61.5% planned, 65.2% placed | 57.5% planned, 61.9% placed | 50.9% planned, 54.8% placed | 52.0% planned, 55.6% placed | `make plan-check` |
+| SLVT share | at most 32% | 0.6% of cells | same cells | same cells | 0.4% of cells | 0.3% of cells | 4.6% of cells | 0.5% of cells | `make vt-check` |
+| Static IR drop | at most 3% per rail | VDD 1.17%, VSS 1.06% at 88.6 mW | the same | the same | VDD 1.70%, VSS 1.16% at 88.1 mW | VDD 1.29%, VSS 0.79% at 58.2 mW | VDD 1.23%, VSS 1.11% at 99.5 mW | VDD 1.40%, VSS 1.41% at 151.7 mW | sign-off `ir` |
+| Spare cells | 2 to 3%, every cell within 20 um | 2.27% of logic area, 102 groups, 14.1 um | 12 gates used | 39 gates used (27 and 12) | 2.36% of logic area, 106 groups, 13.8 um | 2.52% of logic area, 104 groups, 12.1 um | 2.35% of logic area, 102 groups, 14.5 um | 2.42% of logic area, 108 groups, 11.3 um | `make spare-check`, `make revb-gates` |
+| Scan | eight chains within one flop | 1,074 to 1,075 flops, shift passes | shift passes | shift passes | 1,074 to 1,075 flops, shift passes | 950 to 951 flops, shift passes | 1,025 to 1,026 flops, shift passes | 1,074 to 1,075 flops, shift passes | `make scan-shift`, `make revb-scan` |
+| Coverage | 90% of lines and branches | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.7% | 99.7%, 99.1% | 99.7%, 99.7% | 99.7%, 99.7% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 | 28 of 30, 20 of 20 | 29 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | sign-off `mutants` |
 | Die area | at most 22,195 um2 for `ocg_compact` and `ocg_lp` | 26,112 um2 | the same | the same | 22,156 um2 | 22,156 um2 | 26,112 um2, revision A's | 26,112 um2, revision A's | sign-off `size` |
-| Power on the workload | at most 75.7 mW for `ocg_lp` | 89.2 mW | 89.2 mW | 89.2 mW | 89.05 mW | 57.95 mW (rest of the block 14.99 mW, -42.4% against `ocg_compact`) | 100.34 mW at 800 ps | 152.4 mW (macros 125.9 mW) | sign-off `power` |
+| Power on the workload | at most 75.7 mW for `ocg_lp` | 88.60 mW | 88.60 mW | 88.60 mW | 88.13 mW | 58.20 mW (rest of the block 15.24 mW, -39.3% against `ocg_compact`) | 99.52 mW at 800 ps | 151.70 mW (macros 125.88 mW) | sign-off `power` |
 | DRC, LVS | no class beyond a stock block's | pass | pass | pass | pass | pass | pass | pass | sign-off `drc`, `lvs` |
 | Base-layer XOR | zero differences through M1 | not applicable | 0 differences on 30 layers | 0 differences on 30 layers | not applicable | not applicable | not applicable | not applicable | `make revb-xor` |
-| VIA12 landings | none but on spare pins or pins that changed net | not applicable | 23 nets (20 to sign-off), 0 other | 86 nets (78 to sign-off), 0 other | not applicable | not applicable | not applicable | not applicable | `make revb-landings` |
-| Keep-stage reserve | 60 ps at SS before change 1 | +90.3 ps | +90.0 ps | +38.1 ps | not applicable | not applicable | not applicable | not applicable | `make revb-reserve` |
+| VIA12 landings | none but on spare pins or pins that changed net | not applicable | 24 nets (20 to sign-off), 0 other | 89 nets (79 to sign-off), 0 other | not applicable | not applicable | not applicable | not applicable | `make revb-landings` |
+| Keep-stage reserve | 60 ps at SS before change 1 | +134.3 ps | +134.4 ps | +25.2 ps | not applicable | not applicable | not applicable | not applicable | `make revb-reserve` |
 
 Figures rest on the SRAM's typical-only Liberty view where a path passes
 through it, so they are estimates. The sign-off drop check adds the
 specification's 4 mW to each SRAM's own Liberty power, so the drop is judged
-at about 7 mW a macro. The mutant that survives in revision A and in the
-flag configuration is the same one, listed below; the `clip` run of the
-configuration with both changes catches it.
+at about 7 mW a macro. The latency figures in parentheses are those of the
+locked latency run, which the sign-off bench measures; `make latency` adds
+the tiles at the field bounds. The mutant that survives in every
+configuration on revision A's RTL narrows a leaf FIFO, which `make leaf-fill`
+catches, and the second survivor with both changes is caught by `make
+latency` (both listed below).
 
 ### Known weaknesses
 
-- Setup at SS is met by 2.4 ps in revision A and by 1.1 ps in revision B
-  with both changes, on the west input path from `west_data[22]` to
-  `u_west_if.entry0_in_range[0]_reg` within its port budget. Its cells and
-  nets are untouched. The port delay counts from the registers' mean clock
-  arrival, which the rerouted wires raise by 1.3 ps. SRAM read paths keep
-  8.7 ps or more, on the SRAM's typical-only view.
+- Setup at SS is met by 3.6 ps in revision A and in both revision B
+  configurations, on the path from `u_west_if.entry0[33]_reg` into
+  `u_config.tile_above[21]_reg`. SRAM read paths keep 7.6 ps, on the SRAM's
+  typical-only view. Hold at FF is met by 2.2 ps, on a scan path from reader
+  6 into the loader.
 - The GDS header holds the time at which it was written, so two builds of
   the same database differ in SHA-256 and are compared by a layout XOR.
-- One mutant survives, `u_loader.load_slot` in the first-word logic. It is
-  argued to change no output (*Output coordinate generator verification*),
-  and the tool's proof stays undecided.
+- One mutant survives the sign-off mutation run in revision A,
+  `ocg_compact`, `ocg_ram32` and both revision B configurations: bit 1 of
+  `leaf_count` inverted in reader 1's free-space compare, which stops that
+  reader at 5 of its 7 entries. The bench compares east words and not the
+  cycles in which they leave, so no locked run fails, and `make leaf-fill`
+  fails on it. With both changes a second survives,
+  `u_loader.wr_flags[10]` stuck at 0 in pair 3's `mid_second`, which `make
+  latency` catches (*Output coordinate generator verification*, sections
+  Leaf FIFO fill and Second-key survivor).
 - Inside a scan strip that reaches past a macro, some scan nets between
   neighbouring flops cross it (up to 46 um).
 - The RTL repeats code in the two input FIFOs of `ocg_merge_node`. The
@@ -330,9 +280,8 @@ configuration with both changes catches it.
 - Only the tree scripts of `ocg_lp`, `ocg_fast` and `ocg_ram32` move
   registers off inner tree nets. Revision A's and `ocg_compact`'s trees have
   no register there today, but their scripts would not catch one.
-- In the second development build `ocg_lp` meets hold at FF by 0.5 ps, and
-  `ocg_fast`'s chain end `spare_092_sdfhx1_13` hangs 57.5 um from its leaf
-  buffer. The level's worst routed clock slew is 32.3 ps at TT, and the
+- `ocg_lp` meets hold at FF by 0.5 ps, and `ocg_fast`'s chain end
+  `spare_092_sdfhx1_13` hangs 57.5 um from its leaf buffer. The level's worst routed clock slew is 32.3 ps at TT, and the
   slew at that flop was not read on its own.
 - `ocg_ram32`'s chain 6 pins lie 4.8 um inside their strip, the least margin
   of its chains, so a larger flop count could move the strip off them again.
@@ -343,9 +292,10 @@ configuration with both changes catches it.
   `--record` write to `runs/signoff.csv` is made alone. The runs themselves
   then go one after another, which makes the release longer.
 - `ocg_compact`'s band uses 92.1% of M2 in its hottest 5.4 um window at
-  global route in release 1.3's build, against about 85% that the design review asked and 89.3% in
-  revision A, with no overflow and no DRC marker after detailed routing. A
-  band held to 40% cell density still read 88.1% and failed legalization
+  global route in release 1.3's build, against about 85% that the design
+  review asked and 89.3% in revision A's build of that time, with no
+  overflow and no DRC marker after detailed routing. A band held to 40%
+  cell density still read 88.1% and failed legalization
   (*Compact-outline trials*). The level-2 fence was tried on `ocg_lp` only.
 - `ocg_compact` reaches the west input margin at placement through a flow
   bound of 15 ps on the west inputs, which the sign-off constraints do not
@@ -404,27 +354,26 @@ configuration with both changes catches it.
   synthesis rule does not list those constraints among its inputs, so a
   change to them alone does not synthesize again.
 - `ocg_fast`'s port-register leaves are tapped and sized by the arrival at
-  SS with placement parasitics after the tree, and its chain ends move only
-  to leaves within 30 um behind the same gate. Routing moves both, and the
+  SS with placement parasitics after the tree, and its chain ends move to
+  leaves within 30 um behind the same gate, or within 60 um when none of
+  those lies within 30 ps of the mean. Routing moves both, and the
   figure is measured again on the routed database by sign-off. Every flop
   within 20 um of a scan pin sits behind a reader's clock gate or is a
   spare, so the chain ends are gated flops, and those of reader 2 arrive
-  early: the whole window reads 27.7 ps after the tree, over the design
-  review's 25 ps target, and 37.1 ps at sign-off, 2.9 ps inside the limit.
-- Setup at SS is met by 1.5 ps in `ocg_fast`, on a path from
-  `u_config.field_max[12]` into reader 6's tile bound `y_above[10]`, which
-  no class of the speed grade's plan names. 101 endpoints keep less than
-  20 ps, against 16 in revision A.
-- `ocg_fast`'s band uses 87.7% of M2 in its hottest window at global route
-  in releases 1.4 and 1.5, over the design review's 85%, with no overflow and
-  no DRC marker after detailed routing.
+  early: the whole window reads 24.5 ps after the tree, within the design
+  review's 25 ps target, and 29.2 ps at sign-off.
+- Setup at SS is met by 7.2 ps in `ocg_fast`, on a path from reader 5's
+  `current_slot` into its tile bound `y_below[10]`, which no class of the
+  speed grade's plan names. 102 endpoints keep less than 20 ps, against 48
+  in revision A.
+- `ocg_fast`'s band uses 89.4% of M2 in its hottest window at global route
+  in release 1.7, over the design review's 85%, with no overflow and no DRC
+  marker after detailed routing. Revision A's reads 87.3%.
 - The comparison figures of revision A, `ocg_fast` and `ocg_ram32` (class
   paths, Vt, band, spare, layout figures, power breakdown and histogram)
   were read by `make figures-a`, `figures-fast` and `figures-ram32` on
-  release 1.5's build once each level was finished, two of them while `make
-  signoff` still wrote views, with a script of a later commit, and
-  `figures-a` and `figures-ram32` again after release 1.6's `make signoff`.
-  They are records, not checks of the releases.
+  release 1.7's build after its `make signoff` had ended. They are records,
+  not checks of the release.
 - `ocg_fast`'s west input nets are held up to their first fork, so that no
   hold delay lands on the compare cone. The tree script puts the west data
   registers' hold delay on their multiplexers' data pins before hold repair,
@@ -432,8 +381,9 @@ configuration with both changes catches it.
   repair at global route and in the ECO may still add a buffer at a
   register's input, where it also delays the select path.
 - `ocg_ram32`'s readers lie east of their channels, not in them and at their
-  mouths as the plan asks, so `make ram32-plan-check` fails on all nine (0
-  to 59% of each reader's registers in its channel and mouth, against 90%).
+  mouths as the plan asks, so `make ram32-plan-check` fails on all nine (9.0
+  to 57.7% of each reader's registers in its channel and mouth, against 90%
+  in release 1.7).
   Four placements were tried on floorplan 1. The reader map of floorplan 1
   shows the leaf FIFO, 43% of a reader's registers, leaving every channel
   towards its level-1 node. Floorplan 2 flips the south row and fixes each
@@ -458,22 +408,20 @@ configuration with both changes catches it.
   reader item therefore stays a listed miss after three attempts, and
   floorplan 1 stays the delivered layout (*Trials of the 256x32-memory
   derivative*).
-- `ocg_ram32`'s band uses 88.0% of M2 in its hottest window at global route,
-  within revision A's 89.3% but over the design review's 85%, and 90.0% of
-  M6 against revision A's 86.8%. The write bus is not steered to M6 by any
-  setting: the router put 16.6% of its guide length in the band.
-- `ocg_ram32`'s clock slew at TT is 56.0 ps against the limit of 60, on a
-  leaf of the loader's gated branch whose eight flops spread over 75 um of
-  the band.
+- `ocg_ram32`'s band uses 87.1% of M2 in its hottest window at global route,
+  within revision A's 87.3% but over the design review's 85%, and 91.4% of
+  M6 against revision A's 92.9%. The write bus is not steered to M6 by any
+  setting: the router put 14.9% of its guide length in the band.
 - `ocg_ram32`'s stand-ins for revision A's and the speed grade's synthesis,
   tree, spare, plan-check, layout-figure, stream and power scripts read the
   original and change a named part of its text, so a change to the original
   carries into the derivative, and a moved marker stops the stand-in.
-- Release 1.6's least available memory was 2.9 GB, with two detailed
-  routes, a 5.4 GB process and, beside the release, a floorplan trial of
-  about 2 GB; release 1.5 had left 3.5 GB with nothing beside it (*Release
-  1.6*). A further level, or more sign-off beside the routes, needs
-  `SIGNOFF_ROUTE_SLOTS=2`.
+- `make signoff` needs more memory than the machine's 47 GB at its peak.
+  In release 1.7 two ECO routes of the derivatives and the routes of both
+  revision B configurations, about 10.5 GB each, overlapped, and the release
+  finished only on a 16 GB swap file that held up to 6.3 GB then (*Release
+  1.7*). The route slots (`SIGNOFF_ROUTE_SLOTS`) cover the detailed and ECO
+  routes of the layout stages but not revision B's routes (`eco/route.py`).
 - Revision A's spare pins are M1 only and carry no M2 stub, so every use of a
   spare gate adds a VIA12, which the sign-off `frozen` check counts as an M1
   change. A future base could land a VIA12 and an M2 stub on every spare
@@ -559,5 +507,5 @@ Each stage restarts only when the content of its inputs changes. `THREADS`
 | `eco/` | revision B: the patches of each change, the change scripts on OpenDB and the gate lists |
 | `signoff/` | sign-off configuration of revision A, of both revision B configurations, of `ocg_compact`, `ocg_lp`, `ocg_fast` and `ocg_ram32`, their bump sites and the locked limits |
 | `doc/` | specification, interface, integration guide, verification plan and design review |
-| `views/` | the hand-off views of each of the seven configurations (abstract, Liberty at SS and FF, SDC of both modes), generated by its views target from release 1.5's build and held to every new build by the sign-off `rebuilt` check |
+| `views/` | the hand-off views of each of the seven configurations (abstract, Liberty at SS and FF, SDC of both modes), written by its views target on the development builds of the first-entry RTL and again byte for byte by release 1.7, and held to every new build by the sign-off `rebuilt` check |
 | `runs/` | the run table and records |
